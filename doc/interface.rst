@@ -1,0 +1,417 @@
+Bowfin-WCU interface
+====================
+
+Bowfin-WCU takes dense BF16 weight beats and their 2:4 masks, stores the
+compacted weights as 288-bit lines in four slices, and returns one line from
+every slice to the operand fetch of the next layer. A register ring on its own
+clock reads and writes the row descriptors and the error status. This page
+gives what you see at the ports and the rules that a testbench needs.
+
+All ports of the core domain are sampled and driven on the rising edge of
+``clk``. A valid/ready transfer takes place at an edge where both are high.
+The ring ports belong to ``ring_clk``. Edge *n* is the *n*-th rising edge of
+the port's clock, and cycle *n* is the period that follows it.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Use
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 943 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``wt_valid``
+     - in
+     - 1
+     - clk
+     - a weight beat is offered
+   * - ``wt_ready``
+     - out
+     - 1
+     - clk
+     - the beat is taken at this edge
+   * - ``wt_data``
+     - in
+     - 2048
+     - clk
+     - 128 BF16 weights, weight *i* in bits [16i+15:16i]
+   * - ``wt_desc``
+     - in
+     - 6
+     - clk
+     - descriptor index of the row that the beat belongs to
+   * - ``wt_last``
+     - in
+     - 1
+     - clk
+     - last beat of the row
+   * - ``mask_valid``
+     - in
+     - 1
+     - clk
+     - a mask word is offered
+   * - ``mask_ready``
+     - out
+     - 1
+     - clk
+     - the word is taken at this edge
+   * - ``mask_data``
+     - in
+     - 128
+     - clk
+     - bit *i* keeps weight *i* of one beat
+   * - ``mask_last``
+     - in
+     - 1
+     - clk
+     - closes the staging buffer after this word
+   * - ``fetch_req_valid``
+     - in
+     - 1
+     - clk
+     - a line fetch is requested
+   * - ``fetch_req_ready``
+     - out
+     - 1
+     - clk
+     - the request is taken at this edge
+   * - ``fetch_req_line``
+     - in
+     - 8
+     - clk
+     - line address
+   * - ``fetch_rsp_valid``
+     - out
+     - 1
+     - clk
+     - a response is on ``fetch_rsp_data``, one cycle long, no ready
+   * - ``fetch_rsp_data``
+     - out
+     - 1152
+     - clk
+     - slice *s* line in bits [288s+287:288s]
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - ring clock, 10 ns, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - ring_clk
+     - ring reset, active low, synchronous
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ring_clk
+     - a packet arrives
+   * - ``ring_in_data``
+     - in
+     - 48
+     - ring_clk
+     - packet
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ring_clk
+     - a packet leaves
+   * - ``ring_out_data``
+     - out
+     - 48
+     - ring_clk
+     - packet
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 0 in use; 1 bypasses the reset synchronizer and opens every clock gate
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - 0 in use; 1 shifts the scan chains
+   * - ``scan_in``
+     - in
+     - 6
+     - clk, ring_clk
+     - chain inputs (chains 0 to 3 through the slices, 4 the top's core flops, 5 the ring flops)
+   * - ``scan_out``
+     - out
+     - 6
+     - clk, ring_clk
+     - chain outputs, low in the RTL until the flow stitches the chains
+
+Weights, masks and rows
+-----------------------
+
+A beat carries 128 weights. Weights 32s to 32s+31 go to slice *s*, and the
+weights of a slice form eight groups of four (group *g* holds slice weights
+4g to 4g+3, and the position of a weight in its group is 0 to 3).
+
+Mask words are a stream. Every accepted beat takes the next mask word in the
+order in which the words were accepted, and bit *i* of the word belongs to
+weight *i* of the beat.
+
+A row is a run of beats with the same ``wt_desc`` that ends with ``wt_last``.
+The descriptor named by ``wt_desc`` is read when the row's first beat is
+taken, and that value serves the whole row. Every descriptor has three
+fields.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [11:0]
+     - ``base``
+     - first slot of the row
+   * - [23:12]
+     - ``length``
+     - slots that the row occupies, 0 to 4095
+   * - [27:24]
+     - ``tile``
+     - kept for software, not used by the unit
+
+Slots are numbered line × 16 + position, so there are 4096 slots in 256 lines.
+Slot numbers wrap from 4095 to 0.
+
+Compaction
+----------
+
+Each group of four gives exactly two entries of 18 bits, a 16-bit value and a
+2-bit position, in ascending position order.
+
+- A group with two mask bits set gives those two weights.
+- A group with more than two bits set gives the two lowest positions, and the
+  error bit of its slice is set.
+- A group with fewer than two bits set is filled with the lowest positions
+  that are not set, with value zero. A group with no bit set gives
+  (0, position 0) and (0, position 1).
+
+Every beat therefore gives 16 entries in every slice, group *g* in entries
+2g and 2g+1, and every group keeps its place in the line. This is the usual
+2:4 format, in which operand fetch pairs the two values of each group with
+the activations that their positions select.
+
+Entry *j* of beat *b* of a row (beats counted from 0) goes to slot
+base + 16b + j if 16b + j < length, and is dropped otherwise. A row whose
+beats give more entries than its length sets the over-length error bit. A row
+whose beats give fewer entries than its length is padded, and every pad slot
+is written as 18 zero bits. Every slice uses the same slots, so one line
+address selects the same line in all four.
+
+Slots outside [base, base + length) keep what they held. A row that starts
+or ends inside a line therefore leaves the other slots of that line as the
+last earlier row (or the contents after power-up) left them. Rows are applied
+in the order in which their first beats were taken, so where two rows cover
+one slot, the later row's entry stays.
+
+Line format
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of a slice line
+     - Content
+   * - [16j+15:16j], j = 0 to 15
+     - value of position *j* of the line
+   * - [256+2j+1:256+2j], j = 0 to 15
+     - group position of that value
+
+Line positions 2k and 2k+1 hold the two entries of one group.
+
+Fetch
+-----
+
+A fetch request names a line. Its response carries that line of every slice,
+slice *s* in ``fetch_rsp_data`` bits [288s+287:288s]. Responses come in
+request order, one cycle each, and are never dropped or held back by the
+receiver.
+
+Without contention, a request taken at edge *n* is sampled as a response at
+edge *n* + 7, which is the fetch latency of 7 cycles. ``fetch_req_ready``
+stays high for back-to-back requests of lines that are not under rewrite.
+
+A line is under rewrite from the moment a row that covers it has its first
+beat taken until the last line of every such row has been written in all four
+slices. A fetch of a line under rewrite waits, and ``fetch_req_ready`` is low
+while a request waits. The response for a fetch taken at edge *n* then
+holds:
+
+- every row whose first beat was taken at or before edge *n*, whole;
+- any row whose first beat was taken after edge *n* either whole or not at
+  all (the order between them is free).
+
+A response never shows part of a row's entries in a line.
+
+Ingress rate and write credit
+-----------------------------
+
+Without fetches or partial lines, ingress takes one beat every cycle,
+``beats_per_kcycle`` is 1000, and a row of 32 beats takes 32 cycles. The
+banks of a slice are single-port, and each cycle is a fetch read, a merge
+read or a line write, in that order of priority. ``wt_ready`` falls while the
+lines that the slices owe would exceed their write buffers. The top issues
+every pad line and the close of a partial last line in an issue slot of its
+own, so a padded row holds ingress for one cycle per pad line. A line that a
+row covers only in part is read, merged and written, which takes the bank for
+two cycles.
+
+``wt_ready`` is high only when the beat's mask word has been taken, so an
+accepted beat never waits for its mask.
+
+Mask staging
+------------
+
+The mask port writes two staging buffers of 256 words in turn. A buffer
+closes after the word that carries ``mask_last``, or after its 256th word.
+Ingress reads the words of a closed buffer, and then of the open buffer up to
+the last word written, and frees a closed buffer once its last word has been
+paired with a beat. ``mask_ready`` is low while both buffers hold words that
+no beat has taken.
+
+Register ring
+-------------
+
+The ring is a chain of stations. Each cycle of ``ring_clk`` can carry one
+packet. This unit forwards every packet that is not for it to
+``ring_out`` one cycle later. A request whose hop count is 0 is for this unit.
+A request with another hop count is forwarded with the hop count decreased by
+one. Responses are forwarded unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Request
+     - Response
+   * - [47]
+     - 0
+     - 1
+   * - [46:44]
+     - hop count
+     - 0
+   * - [43:40]
+     - operation
+     - operation of the request
+   * - [39:34]
+     - descriptor index
+     - index of the request
+   * - [33:32]
+     - 0
+     - status
+   * - [31:0]
+     - write data
+     - read data, 0 for writes
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Action
+   * - 0
+     - read descriptor (data [27:0])
+   * - 1
+     - write descriptor from data [27:0]
+   * - 2
+     - read the error status
+   * - 3
+     - clear the error status bits that are set in data [4:0]
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status
+     - Meaning
+   * - 0
+     - done
+   * - 1
+     - busy: another request of this unit is in progress; send it again
+   * - 2
+     - the core is in reset; nothing was done
+   * - 3
+     - unknown operation; nothing was done
+
+A request for this unit leaves an empty ring slot behind it. Some requests
+are answered in that slot one cycle later and go no further: with status 2
+if the core is in reset, else with status 1 if another request is in
+progress or a completed response has not been sent yet, else with status 3
+for an unknown operation. An accepted request crosses to ``clk``, is
+carried out, and its response waits in the station until an empty slot passes.
+At most one request of this unit is in progress at a time.
+
+Error status
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Set when
+   * - [3:0]
+     - slice *s* met a group with more than two mask bits
+   * - [4]
+     - a row gave more entries than its length
+
+Bits stay set until operation 3 clears them. A bit that is set again in the
+cycle of its clear stays set. A core reset clears the status. A ring reset
+leaves it.
+
+A descriptor write that completes (its response is sent) before a row's
+first beat is taken serves that row. A write that is in progress while a
+row's first beat is taken may or may not serve it.
+
+Resets
+------
+
+``rst_n`` is asserted asynchronously and released through a synchronizer.
+While it is low and for at least two edges of ``clk`` after it rises, ``wt_ready``,
+``mask_ready`` and ``fetch_req_ready`` are low, ``fetch_rsp_valid`` is low,
+and no transfer is taken. The ready outputs fall at once when ``rst_n``
+falls, without waiting for an edge. A core reset empties the staging buffers,
+the slice pipelines and write buffers, the pending fetches and the scoreboard,
+and clears the error status. Descriptors and line contents are kept. Rows and
+fetches in flight are lost, and a row cut by the reset leaves its lines in an
+unknown state.
+
+``ring_rst_n`` is timed against ``ring_clk`` and resets the ring station
+synchronously, so the station is live at the first edge at which
+``ring_rst_n`` is sampled high. While it is low, ``ring_out_valid`` is low and
+arriving packets are dropped. A ring reset leaves the core running, and its
+descriptors and error status are kept. A request that was taken before a ring
+reset may or may not be carried out, and its response is never sent.
+
+A core reset while a ring request is in progress ends that request with one
+response of status 2, and a request that arrives while the core is in reset
+gets status 2 at once. No other response is sent for it.
+
+The minimum length of ``rst_n`` low is 30 ns, three periods of ``ring_clk``,
+which lets the ring side see the core reset. The minimum length of
+``ring_rst_n`` low is two edges of ``ring_clk``. Both apply with ``clk`` and
+``ring_clk`` running. After a ring reset, the core side of the ring crossing
+is released within three edges of ``clk``, well inside the first period of
+``ring_clk``.
+
+Test ports
+----------
+
+In use, ``test_mode`` and ``scan_en`` are 0. With ``test_mode`` at 1 the
+reset synchronizer is bypassed, so ``rst_n`` acts on every core flop directly,
+and every clock gate is open. With ``scan_en`` at 1 every chain shifts by one
+bit at each edge of its clock. Chains 0 to 3 and 4 shift on ``clk``, and
+chain 5 on ``ring_clk``.

@@ -1,0 +1,27 @@
+// Reset synchronizer
+
+module wcu_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic sync_rst_n
+);
+
+  logic meta;
+  logic stage;
+
+  // Assert at once, release on the second edge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      meta  <= 1'b0;
+      stage <= 1'b0;
+    end else begin
+      meta  <= 1'b1;
+      stage <= meta;
+    end
+  end
+
+  // The scan flops have no asynchronous reset, so test mode takes the pin directly
+  assign sync_rst_n = test_mode ? rst_n : stage;
+
+endmodule

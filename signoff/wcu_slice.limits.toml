@@ -1,0 +1,26 @@
+# Bowfin-WCU compaction slice: limits from the specification
+kind = "block"
+kit = "asap7"
+cells = 52000
+
+[timing]
+max_slew_ns = 0.090
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.943
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[limits]
+ir_drop_pct = 0.7
+clock_slew_ps = 60
+
+[routing]
+top_layer = "M6"
