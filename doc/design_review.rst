@@ -1,0 +1,203 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by reading, before any design
+work, by reviewers who had no part in it. They worked concrete cases through
+it step by step and recomputed its budgets, and each finding below is shown
+by its failing case. DR-15 to DR-19 were found in a second reading of the
+plan against the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - Row A covers slots 8 to 519 and row B starts at slot 520 in line 32.
+       A's write of line 32 clears its busy bit while B's entries are still
+       in flight, so a fetch of line 32 returns A's new slots beside B's
+       old ones.
+     - serious
+     - The busy state is kept for each line, and a line is free only when
+       every row in flight that covers it has written it in all four
+       slices.
+     - ``protocol/fetch_rewrite.m`` (two rows sharing a line, one fetch)
+       and testbench run fetch_hazard (A and B back to back and apart, a fetch
+       of line 32 every cycle)
+   * - DR-2
+     - A slice owes more than one line per beat (pad lines after
+       ``wt_last``, 33 lines for a row starting inside a line, fetch
+       bursts), so the write backlog grows and lines are lost or never
+       written.
+     - serious
+     - The top counts the lines that each slice owes from the row's layout
+       (every beat gives 16 entries, see DR-15), and withholds beats before
+       any slice exceeds its write buffer of eight lines. See DR-16 for pad
+       lines.
+     - testbench run credit (one slice's mask all zero, back-to-back
+       one-beat rows, rows at base slot 8, a 16-fetch burst at full rate,
+       each line compared with the reference model), and the write-buffer
+       occupancy assertion in every run
+   * - DR-3
+     - With ``XBAR_SLOTS`` below 16, every exact 2:4 beat takes two cycles
+       and the rate falls to 500 beats per kilocycle against 1000.
+     - serious
+     - ``XBAR_SLOTS`` stays at 16 and other values are rejected at
+       elaboration. The planned size is corrected to the measured count.
+     - first synthesis count and testbench run workload
+       (``beats_per_kcycle``)
+   * - DR-4
+     - Row A0 ends inside line 7, a short row B0 follows, then A1 continues
+       line 7. A1's merge read outranks A0's pending write, so the rewrite
+       restores the old slots and A0's last entries are lost.
+     - serious
+     - Merge reads and writes act only on the head of the write buffer, in
+       order, so a merge read sees every earlier write of its line.
+     - testbench run merge_order (B0 of 2 to 7 beats, with and without a
+       fetch burst before A1, then a fetch of line 7)
+   * - DR-5
+     - A ring reset alone returns the request toggle to 0, and the core
+       runs the last request again. A core reset alone after an odd number
+       of requests fakes a response.
+     - serious
+     - Both halves of the crossing are reset together from both resets, as
+       refined by DR-18 and DR-19. A ring access while the core is in reset
+       gets status 2.
+     - testbench run resets (each reset alone after one, two and three
+       accesses and in each cycle of a crossing, checking the error status
+       and the pairing of every response), and
+       ``protocol/ring_crossing.m``
+   * - DR-6
+     - ``rst_n`` falls just after an edge with ``wt_valid`` and
+       ``wt_ready`` high. The ready flop stays high to the next edge, where
+       the sender counts a beat that the logic drops. The same holds for
+       ``mask_ready``, ``fetch_req_ready`` and the first ring packet after
+       a ring reset.
+     - serious
+     - Each ready output is its flop gated by the asynchronous reset.
+       ``ring_rst_n`` is a timed input that resets the station
+       synchronously, so the station is live at its first edge.
+     - testbench run resets (``rst_n`` at several phases with valid high,
+       and ring packets in the first cycle after ``ring_rst_n`` rises, for
+       this unit and another)
+   * - DR-7
+     - The SRAM Liberty views are typical only and sign-off requires 10% on
+       them, but the plan gave them 5%, so the constraint check fails on
+       both levels.
+     - serious
+     - The grade set-up derates the macros by 10% (1.10 × 1.04 late at SS),
+       and figures on SRAM paths are marked as estimates.
+     - ``signoff run --early`` on both levels in CI
+   * - DR-8
+     - The SRAM budgets alone are 55 mW, and one feed point at each bump
+       was estimated to drop 2.7% at the top against its share of 1.8%.
+     - serious
+     - Each bump feeds the M9 straps at points spread over its 16 um pad,
+       50 um apart for each rail.
+     - IR check of the first whole sign-off run at both levels, with both
+       drops added for each rail
+   * - DR-9
+     - The staging SRAMs are 84 um tall and do not fit a band sized from the
+       slices.
+     - minor
+     - The band and spine heights are derived from the 84 um SRAMs.
+     - ``flow/check_floorplan.py`` in CI
+   * - DR-10
+     - Registering both sides of the slice boundary and the port makes the
+       fetch latency 7 cycles, not 6.
+     - minor
+     - The count is 7, with one spare stage. The command registers stand
+       at the slice pins.
+     - testbench run workload (``fetch_latency_cycles``)
+   * - DR-11
+     - The latency figure could pass with no fetch measured.
+     - minor
+     - The workload run has a fetch phase of at least 64 uncontended
+       fetches and fails if none was measured.
+     - testbench run workload
+   * - DR-12
+     - No ASAP7 scan flop has an asynchronous reset, so the reset
+       synchronizer cannot be scanned.
+     - minor
+     - The reset synchronizers and the first stages of the crossings stay
+       out of scan, and ``test_mode`` bypasses the core reset
+       synchronizer.
+     - scan shift simulation through every chain
+   * - DR-13
+     - The ring port budget named ``ring_clk`` and not the ring ports.
+     - minor
+     - The entries name ``ring_in_*``, ``ring_out_*`` and ``ring_rst_n``.
+     - ``signoff run --early`` on both levels in CI
+   * - DR-14
+     - A mask word read ahead is left on the SRAM output, which is not valid
+       in a cycle without ``ce_in``, so after a one-cycle gap in
+       ``wt_valid`` the beat is paired with X.
+     - minor
+     - The word read ahead is held in a register.
+     - testbench run random (one-cycle gaps in ``wt_valid`` and
+       ``mask_valid``)
+   * - DR-15
+     - Dense packing loses the group of a survivor when a group keeps fewer
+       than two. A beat keeping weights 0 and 6 (one survivor in each of
+       groups 0 and 1) and one keeping weights 0 and 2 (both in group 0)
+       give identical lines when the values agree.
+     - serious
+     - Every group gives two entries, filled with zeros at its lowest
+       unused positions.
+     - testbench runs random and workload, checking group positions
+   * - DR-16
+     - The write credit cannot control pad lines. One beat of 16 survivors
+       with a length of 512 slots owes 31 pad lines, and padding that the
+       slice generated in fewer cycles would collide with the next row at
+       S3.
+     - serious
+     - The top issues each pad line and each flush as a command of its own
+       in an issue slot, only with a free write credit.
+     - testbench run credit
+   * - DR-17
+     - A second ring request for this unit during a crossing has nowhere to
+       go, because the ring has no ready.
+     - serious
+     - It is answered with status 1 (busy) in its own slot. Completed
+       responses are held until an empty slot passes.
+     - testbench run ring and ``protocol/ring_crossing.m``
+   * - DR-18
+     - A core reset during a ring access clears the pending request, and no
+       response is ever sent for it.
+     - serious
+     - The ring side's pending flag and response register are reset by
+       ``ring_rst_n`` only. When the synchronized core reset arrives with a
+       request pending, one status-2 response is returned.
+     - testbench run resets and ``protocol/ring_crossing.m``
+   * - DR-19
+     - With both resets synchronized into ``ring_clk``, the first ring
+       access after a ring reset meets a handshake still in reset.
+     - serious
+     - Only ``rst_n`` is synchronized into ``ring_clk``, and it is combined
+       with the synchronous ``ring_rst_n`` after the synchronizer.
+     - testbench run resets and ``protocol/ring_crossing.m``
+
+Two findings were not taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 24
+
+   * - Finding
+     - Reason
+     - Covered by
+   * - The locked cell counts, 52,000 for the slice and 34,000 for the top,
+       relax the planned 26,000 and 17,000.
+     - The planned counts are estimates, and synthesis settings alone move
+       a count by about half, so each locked count is a ceiling at twice its
+       level's estimate. Every synthesis reports its count against the plan.
+     - first synthesis count
+   * - The slice limits hold no utilization goal.
+     - Sign-off's utilization figure counts the bounding box of one level,
+       so the 56% slice utilization is measured by the project's own check.
+       The die outline that it gives joins the limits at RTL freeze.
+     - ``flow/check_floorplan.py`` in CI

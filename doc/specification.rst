@@ -1,0 +1,478 @@
+Bowfin-WCU specification
+========================
+
+Bowfin-WCU compacts dense BF16 weights into the 2:4 sparse format after every
+optimizer step and serves the compacted lines to the operand fetch of the
+next layer. The accelerator die carries eight identical units, one beside
+each matrix-engine cluster. The optimizer streams the weights into a unit,
+the mask generator writes the new mask, and the operand fetch reads the
+result one line address at a time. A register ring on its own clock reads and
+writes the row descriptors and the error status. The unit is closed on ASAP7
+at 1.06 GHz (943 ps) for the long-life grade.
+
+The ports, the compacted format and the rules that a testbench checks are
+given in Bowfin-WCU interface, and the boundary between the top and the
+slices in Slice interface.
+
+Structure
+---------
+
+The top level ``bowfin_wcu`` holds the ports, the mask staging, the
+descriptor table, the scheduler of every bank cycle, the rewrite scoreboard,
+the fetch path and the ring station. It splits each beat across four
+identical slices (``wcu_slice``, instances ``u_slice0`` to ``u_slice3``),
+which are hardened once and placed four times. Slice *s* takes weights 32s to
+32s+31 of every beat and holds the same lines as the other three.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Job
+   * - Ingress
+     - top
+     - takes beats, pairs each with its mask word, reads the descriptor at a
+       row's first beat, lays out the row's slots and issues beat, pad
+       and flush commands
+   * - Mask staging
+     - top
+     - two 256x128 SRAMs used in turn, with the word read ahead held in a
+       register
+   * - Descriptor table
+     - top
+     - 64 descriptors of 28 bits, written and read from the ring
+   * - Bank scheduler
+     - top
+     - decides every bank cycle of all four slices (fetch read, merge read
+       or write, in that priority) and keeps each slice's write credit
+   * - Rewrite scoreboard
+     - top
+     - busy state of each of the 256 lines, checked by a fetch in one cycle
+   * - Fetch path
+     - top
+     - request register, hazard check, return and output registers
+   * - Ring station
+     - top, ``ring_clk``
+     - forwards packets, answers those for this unit, crosses to ``clk``
+   * - Compaction pipeline
+     - slice
+     - legality check, positions, scatter, line assembler, write buffer
+   * - Banks
+     - slice
+     - four 256x64 value banks and one 256x32 metadata bank, 288 bits per
+       line
+
+The top is the only scheduler. It keeps a copy of every slice's line
+assembler and write buffer state, so a slice has no back-pressure output.
+Every signal that crosses the slice boundary is registered on both sides.
+
+The fetch and rewrite protocol and the ring crossing are model-checked in
+Murphi. The protocol page gives what the models found, what they leave out
+and the choices that they forced.
+
+Pipeline
+--------
+
+A beat taken at the port at edge *a* moves through the top and a slice as
+below. Edge *c* is the edge at which the top's issue register loads, and
+edge *t* the edge at which the top registers a bank command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Work
+   * - *a*
+     - port register
+     - the beat is taken (``wt_valid`` and ``wt_ready`` high)
+   * - *a* + 1
+     - I1
+     - pairs the beat with the mask word read ahead and reads the descriptor
+       at a row's first beat
+   * - *a* + 2 = *c*
+     - I2
+     - issue register beside each slice's pins (beat, pad or flush command)
+   * - *c* + 1
+     - S0
+     - slice input register
+   * - *c* + 2
+     - S1
+     - legality, positions and group select
+   * - *c* + 3
+     - S2
+     - scatter into line positions
+   * - *c* + 4
+     - S3
+     - line assembler
+   * - *c* + 5
+     - S4
+     - write buffer
+   * - *t* ≥ *c* + 5
+     - bank command
+     - the top registers the write (or merge read) of the buffer head
+   * - *t* + 1
+     - slice command register
+     -
+   * - *t* + 2
+     - bank
+     - the SRAM samples address and data
+
+A merge read at *t* returns the old line to the slice's read register at
+*t* + 3, and the write of the merged line can be registered at *t* + 4 at the
+earliest.
+
+The fetch path is counted edge by edge from the edge *n* at which the request
+is taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Place
+   * - *n*
+     - request register
+     - column, near the south pins
+   * - *n* + 1
+     - command register (after the hazard check and bank schedule)
+     - spine, beside the slice pins
+   * - *n* + 2
+     - slice command register
+     - slice, at its pins
+   * - *n* + 3
+     - SRAM address sampled
+     - slice banks
+   * - *n* + 4
+     - slice read register
+     - slice, at its pins
+   * - *n* + 5
+     - return register
+     - spine, beside the slice pins
+   * - *n* + 6
+     - fetch output register
+     - near the south pins
+   * - *n* + 7
+     - response sampled by the receiver
+     -
+
+The latency is 7 cycles against the specification's bound of 8, which leaves
+one spare stage. The spare stage is the only margin for retiming the spine,
+so a register stage must not be added to this path without recounting. The
+hazard check in cycle *n* + 1 selects one of 256 busy bits and decides the
+stall in that one cycle.
+
+Memories
+--------
+
+The sizes below are read from the kit's LEF views. Every macro has its
+signal and supply pins on M4, with the signal pins along its west edge in the
+R0 orientation, and has obstructions on M1 to M4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Use
+     - Count
+     - Size (um)
+   * - ``fakeram_256x64``
+     - slice value banks, four values of a line each
+     - 4 per slice, 16
+     - 16.72 × 42
+   * - ``fakeram7_256x32``
+     - slice metadata bank, 16 positions of 2 bits
+     - 1 per slice, 4
+     - 8.36 × 42
+   * - ``fakeram_256x128``
+     - mask staging, used in turn
+     - 2
+     - 16.72 × 84
+   * - ``fakeram7_64x28``
+     - descriptor table
+     - 1
+     - 14.63 × 6
+
+Every SRAM, clock gate and synchronizer is instantiated through a wrapper.
+The SRAM output is not valid in a cycle without ``ce_in``, so a word read
+ahead (the next mask word) is held in a register until it is used. The
+Liberty views of these macros are typical only and their layouts are
+abstracts, so every timing and power figure that rests on them is an
+estimate.
+
+Write buffer and write credit
+-----------------------------
+
+The write buffer of each slice holds eight lines. The depth follows from the
+scheduling distance. A beat command issued at edge *c* puts its line into
+the write buffer by *c* + 5. The top can register the write of that line at
+*t* = *c* + 5 at the earliest, and the SRAM takes it at *t* + 2 = *c* + 7.
+The top counts a line as owed from the command that emits it until its write
+command. At one beat a cycle every beat emits one line, so in steady state
+five lines are owed (those of the beats issued at *c* − 4 to *c* while the
+line of *c* − 5 is written). Eight lines leave three for bank cycles that are
+not writes, so a burst of up to three fetch reads during full-rate ingress
+holds no beat. A merge read at *t* keeps the head of the buffer until its
+write at *t* + 4, so four slots pass without a write and full-rate ingress is
+held for one cycle. Fetch reads can use the three slots between the merge
+read and the write at no further cost. The slack is regained when ingress
+pauses, because the banks then write one line every cycle.
+
+The top issues a command only while the slice would still owe at most eight
+lines, counting the line that the command may emit. Beats already taken wait
+in I1 and I2 meanwhile, and ``wt_ready`` falls before those stages overflow.
+Pad lines and the flush of a partial last line are each issued as a command
+of their own in an issue slot, and only with a free credit, so they are
+counted like any other line. Every beat gives 16 entries in every slice, so
+the top knows from the descriptor and the beat count alone how many lines,
+pad lines included, each slice will emit, and the four slices run in
+lockstep.
+
+Crossbar slots
+--------------
+
+Every group of four gives exactly two entries. A group with fewer than two
+survivors is filled with zero values at its lowest unused positions, because
+the 2:4 format places a value by its group's place in the line and its 2-bit
+position, and dense packing would lose the group of a survivor. Every beat
+therefore gives 16 entries in every slice, in fixed places.
+
+``XBAR_SLOTS`` stays at 16. The requirements accept 8 to 16, but a lower
+value would take two cycles for every beat and halve the throughput, so the
+slice rejects it at elaboration and the second crossbar cycle is not built. The
+planned size of 26,000 cells per slice was estimated for a general 32-to-16
+crossbar, and it will be corrected to the measured count. The first
+synthesis counts … cells per slice and … cells at the top (planned 17,000);
+see the run records.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+     - Drives
+   * - ``clk``
+     - 943 ps
+     - 10 ns
+     - the top's core logic and the slices
+   * - ``ring_clk``
+     - 10 ns
+     - 10 ns
+     - the ring station, asynchronous to ``clk``
+
+The ``func`` mode times normal operation. The ``shift`` mode times scan shift
+with both clocks at 10 ns. The wide beat and line registers are clock-gated
+on their valid, and ``test_mode`` opens every clock gate. The clock trees are
+built from buffers of x2 drive and up, with trunks on M5 and M6 in the slices
+and on M6 and M7 at the top. The SRAM clock pins hang on the register tree.
+The top's tree is balanced against the slices' insertion delay taken from
+their timing views.
+
+Datapath flops have no reset. Control flops reset synchronously from their
+domain's reset, and the reset synchronizers are the only flops with an
+asynchronous reset. No ASAP7 scan flop has one, so every other flop can be
+scanned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Synchronizer
+     - Resets
+   * - ``rst_n``
+     - into ``clk``, asserted at once, released on the second edge
+     - every control flop of the core domain, top and slices
+   * - ``rst_n``
+     - into ``ring_clk``, asserted at once, released on the second edge
+     - the ring half of the crossing, together with ``ring_rst_n``
+   * - ``rst_n`` and ``ring_rst_n`` combined
+     - into ``clk``, asserted at once, released on the second edge
+     - the core half of the crossing
+   * - ``ring_rst_n``
+     - none, timed as a ring input
+     - the ring station, synchronously
+
+The ready outputs are their flops gated by ``rst_n`` itself, so they fall
+when ``rst_n`` falls and no transfer is taken at the edge that follows.
+``test_mode`` bypasses the core reset synchronizer. The ring station is live
+at the first edge at which ``ring_rst_n`` is sampled high.
+
+A request for this unit crosses from ``ring_clk`` to ``clk`` by a toggle
+handshake. The ring side holds the request in a register and flips its
+request toggle, which reaches ``clk`` through a two-flop synchronizer. The
+core side carries out the request, holds the response and flips its
+acknowledge toggle, which returns through a two-flop synchronizer. The ring
+side then loads its response register, and the response waits there until
+an empty ring slot passes. The held data is stable whenever the toggle that
+announces it is sampled, so the data bits cross without synchronizers.
+
+Only ``rst_n`` is synchronized into ``ring_clk``, and it is combined with the
+already synchronous ``ring_rst_n`` after its synchronizer. The ring half of
+the handshake is therefore released at the same edge as the station, and a
+request in the first cycle after a ring reset is taken. The pending flag and
+the response register are reset by ``ring_rst_n`` alone. The core half is
+released within three edges of ``clk`` after ``ring_rst_n`` rises. That is
+before the ``ring_clk`` edge that first samples it high, because the 5 ns
+input budget leaves ``ring_rst_n`` at least 5 ns before that edge. When the
+synchronized core reset arrives while a request is pending, the station
+returns one response of status 2 for it. The other responses of the station
+are given in Bowfin-WCU interface, section Register ring, and the minimum
+reset lengths that let every synchronizer and handshake clear in its section
+Resets.
+
+Grade set-up
+------------
+
+A script reads the installed SS and FF Liberty at build time and writes the
+grade set-up that every stage and sign-off use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Setting
+   * - Slow corner
+     - SS, 0.63 V, 100 C (setup and hold)
+   * - Fast corner
+     - FF, 0.77 V, 0 C (hold)
+   * - On-chip variation
+     - 5% early and late on cells and nets at every corner
+   * - SRAM macros
+     - 10% early and late, because their Liberty is typical only
+   * - Aging
+     - a further 4% late cell derate at SS (1.05 × 1.04 on cells,
+       1.10 × 1.04 on macros)
+   * - Hold at FF
+     - 3% late derate on the capture clock (1.05 × 1.03 on clock paths)
+   * - Uncertainty
+     - 30 ps setup, 8 ps hold
+   * - Maximum transition
+     - 90 ps on data nets, 60 ps on clock nets
+   * - Clock buffers
+     - x2 drive and up
+   * - Clock trunks
+     - M5 and M6 in the slice, M6 and M7 at the top, M8 and M9 for power
+       only
+   * - Threshold voltage
+     - LVT first, SLVT on at most 35% of cells
+
+Floorplan
+---------
+
+.. code-block:: text
+
+                north edge: wt_* over the north slices, mask_* over the column
+    +------------------------------------------------------------------+
+    | port buffers                                                     |
+    | +----------------+  +------------+  +----------------+           |
+    | | NW slice, R0   |  | staging    |  | NE slice, MY   |           |
+    | | macros         |  | SRAMs      |  | macros         |           |
+    | | pins           |  | 84 um tall |  | pins           |           |
+    | +----------------+  +------------+  +----------------+           |
+    | === spine: issue, bank schedule, fetch return, ring station ===  |
+    | +----------------+  +------------+  +----------------+           |
+    | | pins           |  | scoreboard |  | pins           |           |
+    | | macros         |  | descriptor |  | macros         |           |
+    | | SW slice, MX   |  | fetch req. |  | SE slice, R180 |           |
+    | +----------------+  +------------+  +----------------+           |
+    | port buffers                                                     |
+    +------------------------------------------------------------------+
+                south edge: fetch_* under the south slices
+    west edge, at the spine: clk, rst_n, ring_*, test and scan ports
+
+The spine runs east to west through the middle of the die. The north slices
+lie above it and the south slices below it, placed R0 (north-west), MY
+(north-east), MX (south-west) and R180 (south-east), so that every slice's
+pins face the spine. A slice has all its signal pins on M5 along its south
+edge in its own frame, and its five macros stand in a row along the far
+long edge, with their pin edges facing the logic or a routing channel and
+never another macro's back. The compaction pipeline fills the strip between
+the macros and the pins.
+
+Ingress data comes down from the north pins on M7 over the north slices,
+which leave M7 free, into the spine. The fetch return goes from the spine
+down over the south slices to the south pins. Each slice's 512 beat bits and
+288 return bits therefore travel only across the spine. Port buffers stand
+in thin bands along the north and south edges. A column between the east and
+west slices holds the staging SRAMs near the mask pins in the north band, and
+the scoreboard, the descriptor SRAM and the fetch request logic near the
+fetch pins in the south band. The ring station sits at the west end of the
+spine, beside its pins. Plain channels at the top are at most 10 um wide.
+Slices route M1 to M6 and the top routes M1 to M7.
+
+The staging SRAMs are 84 um tall, so they set the band heights. Each band is
+as tall as the taller of a slice and a staging SRAM with its keep-out, and
+both bands take that height so that the slices stand at mirrored places
+about the spine. The die is two slices, the column and two channels wide,
+and two bands, the spine and the two port-buffer bands tall. Its outline is
+fixed at RTL freeze and then joins the limits.
+
+The slice outline follows from the specification's 56% utilization on a 2:1
+rectangle. Utilization counts the standard cells and the macros against the
+slice's core area *A*, so
+
+.. code-block:: text
+
+    A_macros = 4 × 16.72 × 42 + 8.36 × 42 = 3160.08 um²
+    A        = (A_cells + A_macros) / 0.56
+    width    = sqrt(2 × A)
+    height   = sqrt(A / 2)
+
+The standard-cell area *A_cells* is the figure of the first synthesis of
+``wcu_slice``, and the run records give it with the outline that it sets.
+The outline must also hold the macro row, 75.24 um of macros along the long
+edge and 42 um deep, with its channels.
+
+Power plan
+----------
+
+The slice has M1 and M2 rails under the cell rows and M5 and M6 straps, with
+its supply pins on M6. The M5 straps also reach the SRAM supply pins on M4.
+At the top, M7 straps join the slices' M6 pins and the top's own rows to a
+mesh on M8 and M9. The IR analysis feeds the mesh at bumps 50 um apart for
+each rail, each bump as feed points spread over its 16 um pad on the M9
+straps below it. The points are spread because one point at each bump
+centre was estimated to exceed the top's share.
+
+The static IR-drop limit of 2.5% per rail is shared as 0.7% in the slice and
+1.8% at the top, because the drop from a bump to the slice's pins and the
+drop inside the slice add.
+
+Each SRAM is counted at its power budget from the requirements.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Budget
+     - Count
+     - Total
+   * - ``fakeram_256x64``
+     - 2.5 mW
+     - 16
+     - 40 mW
+   * - ``fakeram7_256x32``
+     - 1.5 mW
+     - 4
+     - 6 mW
+   * - ``fakeram_256x128``
+     - 4 mW
+     - 2
+     - 8 mW
+   * - ``fakeram7_64x28``
+     - 1 mW
+     - 1
+     - 1 mW
+
+That is 11.5 mW in each slice and 55 mW in the unit. Sign-off adds
+``power.macro_mw`` to the power that the macro's own Liberty gives on the
+workload, so the value to configure for each macro is its budget minus that
+Liberty power. The Liberty power of each macro on the workload is measured
+in the first power run of each level, and the run records give it with the
+configured values. Where the Liberty power alone exceeds the budget, the
+value is 0 and the macro counts at its Liberty power.
