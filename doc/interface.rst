@@ -343,7 +343,8 @@ one. Responses are forwarded unchanged.
    * - 1
      - busy: another request of this unit is in progress; send it again
    * - 2
-     - the core is in reset; nothing was done
+     - the core was reset: a request that arrived during the reset was not
+       carried out, and one that was in progress may or may not have been
    * - 3
      - unknown operation; nothing was done
 

@@ -1,0 +1,393 @@
+Protocol models
+===============
+
+Two Murphi models check the parts of Bowfin-WCU whose ordering and replay
+rules decide correctness: the register ring station's crossing between
+``ring_clk`` and ``clk``, and the pipeline of rows, rewrite scoreboard, bank
+scheduler and fetches. Each model is as small as it can be while requests
+still collide, and each has switches that put back an earlier, faulty form of
+the design so that you can see the check fail. The rules that the models
+needed are listed at the end of each section. The RTL and the interface
+specification must follow them, and every counterexample is also a testbench
+case.
+
+Running the models
+------------------
+
+Install the checker with ``apt-get install -y rumur``, then run
+``make model`` or ``protocol/run_models.sh`` from the repository root. The
+script translates each case with ``rumur``, compiles the generated C with
+``cc -O2 -mcx16 -lpthread``, runs it on two threads with a limit of 300 s,
+and prints one line per case and ``MODELS PASS`` or ``MODELS FAIL`` at the
+end. A case passes when a correct model finds no error, or when a faulty
+switch finds its expected error. A missing tool, a checker that does not
+finish and a time-out are failures. Generated files, logs and counterexample
+traces go to ``build/protocol/``. The variables ``PROTOCOL_BUILD`` and
+``PROTOCOL_THREADS`` change the folder and the thread count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Model and switch
+     - Expected result
+     - States
+     - Time
+   * - ``ring_crossing``
+     - ring crossing as designed
+     - no error
+     - 6.6 M
+     - 57 s
+   * - ``ring_combined_reset``
+     - ``SCHEME`` 1
+     - a request is lost
+     - < 1 k
+     - < 1 s
+   * - ``ring_own_reset``
+     - ``SCHEME`` 2
+     - a toggle that the core does not expect, or a request carried out twice
+     - < 10 k
+     - < 1 s
+   * - ``ring_short_core_reset``
+     - ``CORE_RESET_EDGES`` 0
+     - a request carried out twice or after its response
+     - < 30 k
+     - < 1 s
+   * - ``fetch_rewrite``
+     - fetch pipeline as designed, three rows, safety
+     - no error
+     - 4.3 M
+     - 240 s
+   * - ``fetch_rewrite_deadlock``
+     - two rows, with the deadlock property
+     - no error
+     - 69 k
+     - 16 s
+   * - ``fetch_busy_bit``
+     - ``SCOREBOARD`` 1
+     - a fetch misses a row taken before it
+     - < 0.4 M
+     - < 15 s
+   * - ``fetch_early_merge``
+     - ``EARLY_MERGE`` true
+     - stale slots restored by a merge, or a fetch that shows them
+     - < 0.6 M
+     - < 20 s
+
+Counts and times come from runs on two threads, and the whole script takes
+about 5.5 minutes. A faulty case can stop at a different first error from run
+to run, because the threads race, so the script accepts every error of the
+same fault. The ``fetch_rewrite`` case uses about 80% of the 300 s limit.
+
+Ring crossing
+-------------
+
+``protocol/ring_crossing.m`` holds one ring station and the core half of its
+crossing. Each step of the model is an edge of ``ring_clk`` or of ``clk``, and
+either clock can step at any time, so the model makes no assumption about
+their ratio. ``rst_n`` and ``ring_rst_n`` can fall at any step and rise once
+they have lasted their minimum.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - State in the model
+   * - ring half
+     - request toggle, held request (its tag), two-flop response synchronizer,
+       last response toggle seen, pending flag, response register, busy or
+       error answer register, whether the next outgoing slot is free, and the
+       two-flop copy of ``rst_n``
+   * - core half
+     - two-flop request synchronizer, last request toggle seen, busy flag for
+       the access, response toggle, held response (its tag), and the reset
+       synchronizer of ``rst_n`` and ``ring_rst_n``
+   * - ring master
+     - five requests, each tagged, each waiting, answered, refused or
+       abandoned, and whether the core carried it out
+
+Every incoming ring slot is empty, taken by another unit's packet, or a
+request for this unit with a known or an unknown operation. The held
+response leaves in the first free slot, after any busy or error answer that
+was owed to that slot.
+
+The model checks the following:
+
+- a taken request gets exactly one response, unless a ring reset cut it, and
+  after a ring reset no response for an earlier request ever appears;
+- no request is carried out twice, or after its response;
+- a response carries the tag of its own request, and status 0 only for a
+  request that was carried out, and status 1 or 3 only for one that was not;
+- a request that waits is always held by the station (in the pending flag,
+  the response register or the answer register);
+- a toggle edge that a half does not expect in its state is an error: a new
+  request toggle while the core carries out an access, or a response toggle
+  with no request pending;
+- once the resets stop, every request is answered (no deadlock).
+
+Cover points confirm that the model reaches each reset case of the design
+review: a ring reset alone and a core reset alone after one, two and three
+completed accesses, each reset alone with the request or response in each of
+the eight places of a crossing, and both resets together. A cover point that
+is never reached fails the run.
+
+Design rules from the ring model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. The ring half resets its request toggle, response synchronizer and last
+   response toggle at every ``ring_clk`` edge where ``ring_rst_n`` is low or
+   the ring's synchronized copy of ``rst_n`` is low. The copy of ``rst_n`` is
+   asserted asynchronously and released by two flops on ``ring_clk``.
+2. The pending flag and the response register are reset by ``ring_rst_n``
+   only. At a ``ring_clk`` edge where the synchronized ``rst_n`` is low and a
+   request is pending, the station loads the response register with the
+   request's index and status 2 and clears the pending flag.
+3. The core half, including its request synchronizer, is reset by ``rst_n``
+   and ``ring_rst_n`` combined and synchronized into ``clk`` (asserted at
+   once, released after two edges).
+4. The ring half toggles the request only while nothing is pending and no
+   response is held, and keeps the held request unchanged while it is
+   pending. A request gets status 1 when, after the edge that takes it, a
+   request is pending or the response register is still full. A response
+   that leaves at that same edge therefore does not make the request busy.
+5. Status 2 for a request that was in progress means that the request may or
+   may not have been carried out, because the core can finish it just before
+   its reset. The Register ring section of the interface specification, which
+   says "nothing was done", must say this for a request ended by a core
+   reset. Status 2 for a request that arrives during the reset still means
+   that nothing was done.
+6. ``rst_n`` must stay low across at least one ``ring_clk`` edge. With a
+   shorter pulse the core half is released while the ring half still holds
+   the request, so the core carries it out after its status-2 response (case
+   ``ring_short_core_reset``). The specification's 30 ns covers this with
+   margin.
+7. Every reset must also span at least one ``clk`` edge, so that the core
+   half has cleared its response toggle before the ring half is released.
+   The specification's minimum lengths give many.
+8. The RTL should assert that a response toggle never arrives while nothing
+   is pending, and that a request toggle never arrives while the core is
+   carrying out an access.
+
+Faulty reset schemes
+~~~~~~~~~~~~~~~~~~~~~
+
+``SCHEME`` 1 resets both halves from ``rst_n`` and ``ring_rst_n`` combined
+and synchronized into each domain. The toggles then stay consistent, but a
+core reset alone also resets the ring side's pending flag, so a request that
+was taken is never answered and the ring master waits for ever. ``SCHEME`` 2
+resets each half from its own domain's reset only. A ring reset alone then
+returns the request toggle to 0 while the core still holds 1, which the core
+takes as a new request, and a core reset alone returns the response toggle
+to 0, which the ring side takes as a response. This is the fault that the
+design review describes.
+
+Ring testbench cases
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Stimulus
+     - Expected outcome
+   * - ``ring_core_reset_pending``
+     - Send a descriptor write. While it is pending (in each of the places
+       of the crossing in turn), hold ``rst_n`` low for 30 ns.
+     - Exactly one response, with status 2 and the request's index. No
+       later response. A read of the descriptor after the reset returns
+       the old or the new value, and the value does not change afterwards.
+   * - ``ring_reset_in_crossing``
+     - Send a descriptor write and, while its request toggle is in the
+       ``clk`` synchronizer or the access is in progress, hold
+       ``ring_rst_n`` low for two ``ring_clk`` edges. Then send a second
+       descriptor write to another index in the first cycle after the
+       reset ends.
+     - No response for the first request. Exactly one response, status 0,
+       for the second. The second index holds its new value, and the first
+       index holds either value.
+   * - ``ring_reset_after_accesses``
+     - Complete one, two and three accesses (the last one a clear of the
+       error status while a new error arrives), then hold ``ring_rst_n`` low
+       for two edges, then read the error status.
+     - No response appears during or after the reset. The error that
+       arrived after the clear is still set.
+   * - ``ring_core_reset_after_accesses``
+     - Complete one, two and three accesses, hold ``rst_n`` low for 30 ns,
+       then send a descriptor read in the first ``ring_clk`` cycle after the
+       station sees the core running again.
+     - No response during the reset apart from status 2 for requests sent
+       in it. The read gets exactly one response with status 0.
+   * - ``ring_busy_and_slots``
+     - Send a request, then a second one before the first completes, with
+       the ring full of other units' packets for a while.
+     - The second request gets status 1 in the slot behind it. The first
+       request's response leaves in the first empty slot.
+
+What the ring model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Packet fields are reduced to a tag and a known or unknown operation, and
+the descriptor and error status contents are not held. A run has five
+requests. Forwarding of other units' packets is reduced to whether a slot is
+free. The clock ratio, metastability, ``test_mode`` and scan are not modeled.
+
+Fetch against rewrite
+---------------------
+
+``protocol/fetch_rewrite.m`` steps the top and one slice edge by edge. All
+four slices get the same commands and keep the same line layout, because
+every beat gives 16 entries in every slice, so one slice stands for all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - State in the model
+   * - ingress
+     - I1 and I2 registers (row, first beat, last beat), whether the row
+       start in I2 has been marked
+   * - issue
+     - current row, next slot, slots still owed, the top's copy of the
+       assembler (first held position), and whether pad and flush commands
+       are owed
+   * - scoreboard
+     - busy bit and tag of the last covering row, for each line
+   * - slice
+     - lines from the assembler to the bank, oldest first, each with its
+       line, position mask, row, delay to the write buffer, merge state,
+       merge wait and merged bank content
+   * - bank
+     - the row that last wrote each slot (0 before any row)
+   * - fetch
+     - request register, its line, and what each position must at least
+       show
+   * - reference
+     - every row applied whole when its first beat is taken
+
+The model has 3 lines of 2 positions (6 slots, wrapping), 3 rows of 1 or 2
+beats and 1 to 3 slots at any base (the first row at base 0 or 1, since the
+other bases are rotations), a write buffer of 2 lines, and one fetch in the
+request register. A beat gives 2 entries, one line's worth. At every edge a
+new beat, a fetch of any line, both or neither can be offered.
+
+The model checks the following:
+
+- a fetch response shows every row whose first beat was taken at or before
+  the edge that took the fetch, and never shows part of a row in the line;
+- once all rows are written, the bank holds every row applied in the order of
+  first beats, so no merge restored stale slots;
+- once all rows are written, the scoreboard is clear;
+- the write buffer never overflows (the check is made as each line is
+  emitted);
+- with two rows, from every state all rows can be written and every fetch
+  answered (no deadlock, and writes are never starved for good).
+
+Cover points confirm two rows sharing a line, pad commands, a full write
+buffer, a fetch waiting on a busy line and a merge read waiting for its
+write.
+
+Design rules from the pipeline model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. Scoreboard state. Each line holds a valid bit and the tag of the last row
+   that covers it. A row gets a tag when its first beat is taken. At the edge
+   after its descriptor is read, every line from its first line to its last
+   (wrapping) gets valid 1 and the row's tag. Rows of length 0 mark nothing.
+2. Scoreboard clear. When the top registers the bank write of line *l* for
+   row *T*, and this is *T*'s last write of *l*, valid[*l*] is cleared if
+   tag[*l*] is *T*. A write of an earlier row never clears a line that a
+   later row has marked. A row longer than 4080 slots that starts inside a
+   line writes that line twice, and only the second write clears it. A mark
+   and a clear of the same line at one edge leave the line marked.
+3. Tag width. Rows whose tags can still be in the scoreboard each own a line
+   in the slice pipelines or write buffers (at most 8), or are in I1, I2 or
+   the issue stage (at most 3). A 4-bit tag that counts rows in order of
+   first beats is therefore unique among them. Counts of rows in flight per
+   line work as well, but need 256 counters that a descriptor read updates
+   over a whole range, so the tag is the rule.
+4. Hazard check. A fetch in the request register passes in a cycle where
+   valid[line] is 0, no row's first beat is in I1, and no row start in I2
+   is still unmarked. Otherwise it waits and ``fetch_req_ready`` is low. The
+   check uses the state after the edge that took the fetch, so a row whose
+   first beat was taken at that same edge stalls it. Every unmarked row start
+   stalls every fetch, because its lines are not known yet (at most 2
+   cycles for each row start).
+5. Bank priority. At each edge the top registers a fetch read if a fetch
+   passes its check, else a merge read of the write-buffer head if it is
+   partial and not yet merged, else a write of the head if it is full, or
+   merged at least 4 edges earlier. A bank command acts on a line no
+   earlier than 5 edges after the beat command that emitted it.
+6. Merge order. A merge read only ever reads the head of the write buffer.
+   Every row that ends inside a line is closed by its own flush command, so
+   a row's partial last line and the next row's partial first line are two
+   entries, each merged at the head after every earlier write of the line.
+   No forwarding from the write buffer or the slice pipeline is needed.
+7. Write credit. The top issues a beat, pad or flush command that emits a
+   line only while the lines issued and not yet written to the bank are
+   fewer than the write buffer's 8 entries. The current row's pad and flush
+   commands go ahead of the next beat in the issue slot.
+8. A waiting fetch also waits for rows taken after it that cover its line,
+   and for every later row start, because ingress is not held for it. Its
+   latency is then bounded only by the ingress traffic, and the fetch latency
+   limit applies to uncontended fetches only.
+
+Faulty forms
+~~~~~~~~~~~~
+
+``SCOREBOARD`` 1 keeps one busy bit per line, set by the mark and cleared by
+any write of the line. Two rows that cover one line clear it at the first
+row's write, and a fetch then reads the line before the second row's entries
+arrive (design review finding DR-1). ``EARLY_MERGE`` true lets a merge read
+of any partial line run once the line is emitted, ahead of writes. The
+second of two partial lines of one line then reads the bank before the first
+is written, and its write restores the stale slot (DR-4).
+
+Pipeline testbench cases
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Slots below are in the design's 16-position lines, with *L* any line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Stimulus
+     - Expected outcome
+   * - ``fetch_shared_line``
+     - Row A at base 16\ *L*, length 8, one beat, and row B at base 16\ *L*,
+       length 8, one beat, on consecutive edges. Repeat with B at base
+       16\ *L* + 8, and with B 2, 5 and 10 cycles after A. Request line *L*
+       at every edge from A's first beat until both are written.
+     - Every response taken at or after B's first beat shows B's entries
+       whole. Every response taken between A's and B's first beats shows A's
+       entries whole. No response mixes old and new entries of one row.
+   * - ``merge_after_partial_write``
+     - Row A0 at base 16\ *L*, length 16, one beat, row B0 at base 16\ *L*,
+       length 8, one beat, row A1 at base 16\ *L* + 8, length 8, one beat,
+       back to back. Repeat with B0 on another line and 2 to 7 beats long,
+       and with a burst of 16 fetches of other lines before A1. Then fetch
+       line *L*.
+     - Positions 0 to 7 of line *L* hold B0's entries (A0's where B0 is on
+       another line) and positions 8 to 15 hold A1's.
+   * - ``fetch_waits_on_row_start``
+     - Take a row's first beat and a fetch of a line that the row covers at
+       the same edge, and again one edge apart in each order.
+     - A fetch taken at or after the row's first beat shows the whole row.
+       A fetch taken before it shows none of it, or all of it.
+
+What the pipeline model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The run with three rows took over five minutes with the design's latencies,
+so the model uses 1 edge from issue to the write buffer instead of 5, and 2
+edges from merge read to write instead of 4. The checks do not depend on
+these values, because marks, merges and writes keep their order at any
+latency. The deadlock property is checked with two rows, because its proof
+over the three-row state space did not finish in ten minutes. The model also
+leaves out tag wrap (three rows), rows that wrap onto their first line, rows
+of length 0, the fetch return path after the bank read (in order by
+construction), descriptor writes during a row, core reset, the mask staging
+buffers, and the register stage behind ``wt_ready`` and
+``fetch_req_ready``. In the model a beat or fetch is taken at the edge where
+its stage frees. An RTL ready that comes from a flop needs a skid register,
+and the hazard check then applies to each held fetch in order.
