@@ -1,0 +1,53 @@
+# Bowfin-WCU
+
+SHELL := /bin/bash
+export TMPDIR ?= /tmp
+
+.PHONY: all ci test lock design-check bench xcheck model model-selftest early mutants floorplan-check signoff handoff clean
+
+all: ci
+
+include flow/flow.mk
+
+# Check the project against the locked limits
+lock:
+	signoff lock
+
+# Run the reference model's self-test
+model-selftest:
+	python3 model/wcu_model.py --self-test
+
+# Run the testbench on the RTL
+bench:
+	bash scripts/run_bench.sh
+
+# Run the four-state simulation in Icarus
+xcheck:
+	bash scripts/run_xcheck.sh
+
+# Check the protocol models (outside CI)
+model:
+	bash protocol/run_models.sh
+
+# Run sign-off's function checks on both levels
+design-check:
+	signoff run signoff/bowfin_wcu.toml --only lock,design,bench --out build/signoff/ci_top
+	signoff run signoff/wcu_slice.toml --only lock,design,bench --out build/signoff/ci_slice
+
+# Run the mutants on both levels
+mutants:
+	signoff run signoff/bowfin_wcu.toml --only mutants --out build/signoff/ci_top_mutants
+
+# Hold the constraints to their limits before routing
+early: place-slice synth-top
+	signoff run signoff/wcu_slice.toml --early build/wcu_slice/3_place.odb --out build/signoff/early_slice
+	signoff run signoff/bowfin_wcu.toml --early build/bowfin_wcu/synth.v --out build/signoff/early_top
+
+# Hold the placed slice to the floorplan and scan targets
+floorplan-check: place-slice
+	python3 flow/check_floorplan.py build/wcu_slice/3_place.odb
+
+ci: lock model-selftest design-check mutants early floorplan-check
+	@echo "CI checks done"
+
+test: ci
