@@ -282,8 +282,16 @@ The mask port writes two staging buffers of 256 words in turn. A buffer
 closes after the word that carries ``mask_last``, or after its 256th word.
 Ingress reads the words of a closed buffer, and then of the open buffer up to
 the last word written, and frees a closed buffer once its last word has been
-paired with a beat. ``mask_ready`` is low while both buffers hold words that
-no beat has taken.
+paired with a beat. The open buffer takes words while ingress drains the
+closed one. ``mask_ready`` is low only while the open buffer has closed and
+the other buffer still holds words that no beat has taken, so a mask stream
+that runs ahead of ingress by up to a buffer never holds the port back.
+
+Ingress and the mask port share a staging SRAM only when ingress has caught
+up with the open buffer. In a cycle in which both want it, the mask word is
+written and the read waits one cycle. At one mask word and one beat per
+cycle, ingress therefore stays at full rate while the mask stream leads by at
+least a few words.
 
 Register ring
 -------------
