@@ -1,0 +1,108 @@
+// Rewrite scoreboard
+
+module wcu_scoreboard #(
+  parameter int TAG_BITS = 4
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                row_start,
+  input  logic [23:0]         table_rdata,
+  input  logic                clear_valid,
+  input  logic [7:0]          clear_line,
+  input  logic [TAG_BITS-1:0] clear_tag,
+  input  logic [7:0]          check_line,
+  output logic                line_busy,
+  output logic                start_pending
+);
+
+  logic                desc_arrive;
+  logic [11:0]         base;
+  logic [11:0]         length;
+  logic [7:0]          last_line;
+  logic                covers_all;
+
+  logic                range_valid;
+  logic                range_all;
+  logic [7:0]          range_first;
+  logic [7:0]          range_last;
+  logic                range_wraps;
+  logic [TAG_BITS-1:0] range_tag;
+  logic [TAG_BITS-1:0] next_tag;
+
+  logic [255:0]        busy;
+  logic [TAG_BITS-1:0] tag [256];
+
+  // Work out the row's line range from the descriptor
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      desc_arrive <= 1'b0;
+    end else begin
+      desc_arrive <= row_start;
+    end
+  end
+
+  assign base       = table_rdata[11:0];
+  assign length     = table_rdata[23:12];
+  assign last_line  = 8'((base + length - 12'd1) >> 4);
+  assign covers_all = ({9'd0, base[3:0]} + {1'b0, length}) > 13'd4080;
+
+  // Register the range, so the 256 comparisons start from flops. Rows of
+  // length 0 still take a tag and mark nothing.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      range_valid <= 1'b0;
+      next_tag    <= '0;
+    end else begin
+      range_valid <= desc_arrive && (length != 12'd0);
+      if (desc_arrive) begin
+        next_tag <= next_tag + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    range_all   <= covers_all;
+    range_first <= base[11:4];
+    range_last  <= last_line;
+    range_wraps <= (last_line < base[11:4]);
+    range_tag   <= next_tag;
+  end
+
+  // Mark the range with the row's tag. A line clears only at the write of
+  // the row that marked it last, and a mark at the same edge wins.
+  for (genvar l = 0; l < 256; l++) begin : g_line
+    logic in_range;
+    logic clear_here;
+
+    // Line 0 and line 255 compare against a bound they always meet
+    /* verilator lint_off CMPCONST */
+    /* verilator lint_off UNSIGNED */
+    assign in_range = range_all
+                   || (range_wraps ? ((8'(l) >= range_first) || (8'(l) <= range_last))
+                                   : ((8'(l) >= range_first) && (8'(l) <= range_last)));
+    /* verilator lint_on UNSIGNED */
+    /* verilator lint_on CMPCONST */
+    assign clear_here = clear_valid && (clear_line == 8'(l)) && (tag[l] == clear_tag);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        busy[l] <= 1'b0;
+      end else if (range_valid && in_range) begin
+        busy[l] <= 1'b1;
+      end else if (clear_here) begin
+        busy[l] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (range_valid && in_range) begin
+        tag[l] <= range_tag;
+      end
+    end
+  end
+
+  // Hazard check: one busy bit, and every row start not yet marked
+  assign line_busy     = busy[check_line];
+  assign start_pending = row_start || desc_arrive || range_valid;
+
+endmodule
