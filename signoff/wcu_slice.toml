@@ -23,6 +23,15 @@ model = ["models/sram/fakeram_256x64.v"]
 name = "fakeram7_256x32"
 model = ["models/sram/fakeram7_256x32.v"]
 
+# Macros of the top, which the top's bench brings in around the slice
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/sram/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/sram/fakeram7_64x28.v"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in", "scan_out"]
