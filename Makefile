@@ -51,3 +51,11 @@ ci: lock model-selftest design-check mutants early floorplan-check
 	@echo "CI checks done"
 
 test: ci
+
+# Draw the placed slice
+.PHONY: picture-slice
+picture-slice: place-slice
+	echo 'read_db build/wcu_slice/3_place.odb' > build/wcu_slice/picture.tcl
+	echo 'write_def build/wcu_slice/3_place.def' >> build/wcu_slice/picture.tcl
+	openroad -no_splash -exit build/wcu_slice/picture.tcl > build/wcu_slice/picture.log
+	klayout -zz -r scripts/layout_picture.py -rd def=build/wcu_slice/3_place.def -rd out=build/wcu_slice/3_place.png
