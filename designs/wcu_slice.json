@@ -67,7 +67,8 @@
       "+test=reset_ring",
       "+test=reset_core",
       "+test=reset_min +seed=3",
-      "+test=cases"
+      "+test=cases",
+      "+test=stress +seed=4"
     ]
   },
   "spec": "doc/specification.rst",

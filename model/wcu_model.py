@@ -13,6 +13,7 @@ DESCRIPTORS = 64
 WEIGHTS_PER_SLICE = 32
 ENTRIES_PER_BEAT = 16
 STATUS_OVER_LENGTH = 1 << 4
+BUFFER_WORDS = 256
 
 
 def descriptor(base, length, tile=0):
@@ -130,6 +131,54 @@ class WcuModel:
         return word, known
 
 
+class MaskStaging:
+    """Two staging buffers that the mask port fills in turn and ingress drains in order."""
+
+    def __init__(self):
+        self.written = [0, 0]
+        self.taken = [0, 0]
+        self.closed = [False, False]
+        self.write_buffer = 0
+        self.words = []
+
+    def reset(self):
+        self.__init__()
+
+    def _free_if_drained(self, buffer):
+        if self.closed[buffer] and self.taken[buffer] == self.written[buffer]:
+            self.written[buffer] = 0
+            self.taken[buffer] = 0
+            self.closed[buffer] = False
+
+    def mask_ready(self):
+        """The port is held only while the buffer in turn has closed and still holds untaken words."""
+        return not self.closed[self.write_buffer]
+
+    def untaken(self):
+        return len(self.words)
+
+    def write(self, word, last):
+        if not self.mask_ready():
+            raise ValueError("mask word written while mask_ready is low")
+        buffer = self.write_buffer
+        self.words.append((word, buffer))
+        self.written[buffer] += 1
+
+        # Close after mask_last or the 256th word
+        if last or self.written[buffer] == BUFFER_WORDS:
+            self.closed[buffer] = True
+            self.write_buffer = 1 - buffer
+
+    def pair(self):
+        """Return the mask word of the next beat, or None when no word is waiting."""
+        if not self.words:
+            return None
+        word, buffer = self.words.pop(0)
+        self.taken[buffer] += 1
+        self._free_if_drained(buffer)
+        return word
+
+
 def beat_from_slices(values, masks):
     """Build a beat from four lists of 32 weights and four 32-bit masks."""
     data = 0
@@ -245,6 +294,45 @@ def self_test():
     word, known = model.line_word(0)
     check("line 0 head", known, 0xFFFF)
     check("line 0 position 0", entry_of(word, 0, 0), (0x010, 0))
+
+    # Check the staging buffers: the open one takes words while the closed one drains
+    print("checking mask staging")
+    staging = MaskStaging()
+    for number in range(BUFFER_WORDS):
+        staging.write(number, False)
+    check("first buffer closes at 256 words", staging.closed, [True, False])
+    check("open buffer takes words while the first drains", staging.mask_ready(), True)
+    for number in range(BUFFER_WORDS - 1):
+        staging.write(BUFFER_WORDS + number, False)
+    staging.write(2 * BUFFER_WORDS - 1, True)
+    check("port held with both buffers closed", staging.mask_ready(), False)
+    check("words paired in order", [staging.pair() for _ in range(3)], [0, 1, 2])
+    check("port still held with words left", staging.mask_ready(), False)
+    for _ in range(BUFFER_WORDS - 4):
+        staging.pair()
+    check("port held until the last word is paired", staging.mask_ready(), False)
+    check("last word of the first buffer", staging.pair(), BUFFER_WORDS - 1)
+    check("port free once the first buffer drains", staging.mask_ready(), True)
+    check("second buffer still closed", staging.closed, [False, True])
+    staging.write(1000, True)
+    check("one-word buffer closes while the other drains", staging.mask_ready(), False)
+    for _ in range(BUFFER_WORDS):
+        staging.pair()
+    check("port free after the second buffer drains", staging.mask_ready(), True)
+    staging.write(1001, True)
+    check("two mask_last words in a row fill both buffers", staging.mask_ready(), False)
+    check("word of the first one-word buffer", staging.pair(), 1000)
+    check("port free after a one-word buffer drains", staging.mask_ready(), True)
+    check("word of the second one-word buffer", staging.pair(), 1001)
+    check("nothing waiting", staging.pair(), None)
+    staging.write(2000, False)
+    check("ingress reads the open buffer", staging.pair(), 2000)
+    staging.write(2001, True)
+    check("closed after its last word", staging.closed, [True, False])
+    check("last word paired", staging.pair(), 2001)
+    check("buffer freed once drained", staging.closed, [False, False])
+    staging.reset()
+    check("reset empties the buffers", (staging.untaken(), staging.mask_ready()), (0, True))
 
     print(f"self-test {'PASS' if failures == 0 else 'FAIL'}: {failures} failures")
     return failures == 0

@@ -4,7 +4,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 
 # Runs, as design.json lists them
 runs=(
@@ -19,6 +19,7 @@ runs=(
   "+test=reset_core"
   "+test=reset_min +seed=3"
   "+test=cases"
+  "+test=stress +seed=4"
 )
 period_ns=0.943
 
@@ -35,12 +36,18 @@ for file in rtl/common/*.sv rtl/slice/*.sv rtl/top/*.sv; do
 done
 sources+=(models/sram/*.v tb/cells/*.v tb/wcu_tb_checker.sv tb/wcu_tb_ring_checker.sv tb/bowfin_wcu_tb.sv)
 
+# Line and branch coverage on request, one data file per run
+coverage=()
+if [ "${BENCH_COVERAGE:-0}" = 1 ]; then
+  coverage=(--coverage-line --coverage-toggle)
+fi
+
 # Build
 echo "building the bench in $build"
 rm -rf "$build"
 mkdir -p "$build"
-if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
-    --timescale 1ns/1ps --top-module bowfin_wcu_tb -Mdir "$build" \
+if ! verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style \
+    --timescale 1ns/1ps --top-module bowfin_wcu_tb -Mdir "$build" "${coverage[@]}" ${BENCH_VERILATOR_FLAGS:-} \
     "${sources[@]}" > "$build/build.log" 2>&1; then
   tail -n 30 "$build/build.log"
   echo "build failed, see $build/build.log"
@@ -56,7 +63,8 @@ for plusargs in "${runs[@]}"; do
   log="$build/$name.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  timeout 120 "$build/Vbowfin_wcu_tb" $plusargs "+period_ns=$period_ns" > "$log" 2>&1
+  timeout 120 "$build/Vbowfin_wcu_tb" $plusargs "+period_ns=$period_ns" \
+    "+verilator+coverage+file+$build/$name.dat" > "$log" 2>&1
   code=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   # Drop the simulator's own report after $finish
@@ -70,6 +78,14 @@ for plusargs in "${runs[@]}"; do
     grep -m 5 'ERROR\|Error\|error' "$log" | sed 's/^/      /'
   fi
 done
+
+# Merge and annotate the coverage of every run
+if [ "${BENCH_COVERAGE:-0}" = 1 ]; then
+  verilator_coverage --write "$build/coverage.dat" "$build"/test=*.dat > /dev/null
+  rm -rf "$build/annotated"
+  verilator_coverage --annotate "$build/annotated" --annotate-min 1 "$build/coverage.dat" | tail -n 1
+  echo "coverage merged in $build/coverage.dat, annotated sources in $build/annotated"
+fi
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

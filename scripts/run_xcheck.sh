@@ -4,7 +4,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-build=build/bench_xcheck
+build=${XCHECK_BUILD:-build/bench_xcheck}
 rm -rf "$build"
 mkdir -p "$build"
 

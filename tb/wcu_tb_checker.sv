@@ -32,6 +32,7 @@ module wcu_tb_checker (
     int     line;
     int     rows_started;
     longint edge_number;
+    bit     quiet;
   } fetch_t;
 
   typedef struct {
@@ -50,6 +51,8 @@ module wcu_tb_checker (
   longint edge_count;
   bit     reset_seen;
   logic [4:0] status_expected;
+  logic [4:0] status_maybe;
+  longint     status_set_edge [5];
   int     latency_max;
   int     latency_count;
   int     latency_min;
@@ -87,17 +90,38 @@ module wcu_tb_checker (
   int           buffer_written [2];
   int           buffer_taken [2];
   bit           buffer_closed [2];
-  int           open_buffer;
+  int           write_buffer;
+  bit           mask_live;
+  bit           fetch_live;
+
+  // Quiet state for the fetch checks
+  longint last_beat_edge;
+  int     last_row_lines;
+  int     fetches_since_beat;
+  int     ready_low_quiet;
 
   fetch_t pending_fetches [$];
 
   bit in_reset;
   int edges_since_release;
+  bit reset_bypassed;
 
   function automatic void fail(input string message);
     errors++;
     if (errors <= ReportLimit) begin
       $display("ERROR: %0.3f ns, edge %0d: %s", $realtime, edge_count, message);
+    end
+  endfunction
+
+  // Report a repeated mask_ready mismatch a few times only, so other errors still show
+  int mask_ready_errors;
+
+  function automatic void fail_mask_ready(input string message);
+    mask_ready_errors++;
+    if (mask_ready_errors <= 5) begin
+      fail(message);
+    end else begin
+      errors++;
     end
   endfunction
 
@@ -108,6 +132,50 @@ module wcu_tb_checker (
 
   function automatic void clear_status(input logic [4:0] bits);
     status_expected &= ~bits;
+    status_maybe &= ~bits;
+  endfunction
+
+  // The specification bounds no delay from a beat to its error bit, so a bit counts as
+  // settled only once the core has been quiet since the beat that raised it
+  longint last_quiet_edge;
+
+  // A bit raised while a clear was on its way may or may not have survived it
+  function automatic void clear_status_from(input logic [4:0] bits, input longint settled_edge);
+    for (int b = 0; b < 5; b++) begin
+      if (bits[b]) begin
+        if (status_expected[b] && status_set_edge[b] >= settled_edge) begin
+          status_maybe[b] = 1;
+        end else begin
+          status_expected[b] = 0;
+          status_maybe[b] = 0;
+        end
+      end
+    end
+  endfunction
+
+  // Compare a status read with the bits that were settled while it was on its way
+  function automatic bit status_read_matches(input logic [4:0] read, input longint settled_edge);
+    logic [4:0] unsettled;
+    unsettled = status_maybe;
+    for (int b = 0; b < 5; b++) begin
+      if (status_set_edge[b] >= settled_edge) unsettled[b] = 1;
+    end
+    if (((read ^ status_expected) & ~unsettled) != 0) return 0;
+
+    // Learn the survivors of a racing clear
+    for (int b = 0; b < 5; b++) begin
+      if (status_maybe[b] && status_set_edge[b] < settled_edge) begin
+        status_expected[b] = read[b];
+        status_maybe[b] = 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic void raise_status(input int b);
+    status_expected[b] = 1'b1;
+    status_maybe[b] = 1'b0;
+    status_set_edge[b] = edge_count;
   endfunction
 
   function automatic void reset_latency();
@@ -250,13 +318,11 @@ module wcu_tb_checker (
       mask = mask_queue.pop_front();
       buffer = mask_buffer_of.pop_front();
       buffer_taken[buffer]++;
-      if (buffer_closed[buffer] && buffer_taken[buffer] == buffer_written[buffer]) begin
-        buffer_written[buffer] = 0;
-        buffer_taken[buffer] = 0;
-        buffer_closed[buffer] = 0;
-      end
+      free_if_drained(buffer);
     end
     beats_taken++;
+    last_beat_edge = edge_count;
+    fetches_since_beat = 0;
 
     // Start a row at its first beat
     if (!row_open) begin
@@ -275,6 +341,8 @@ module wcu_tb_checker (
       record.length = row_length;
       record.closed = 0;
       record.close_edge = 0;
+      if (edge_count - last_beat_edge > 600) last_row_lines = 0;
+      if (row_length / 16 + 2 > last_row_lines) last_row_lines = row_length / 16 + 2;
       recent_rows.push_back(record);
       if (recent_rows.size() > 64) begin
         void'(recent_rows.pop_front());
@@ -285,14 +353,14 @@ module wcu_tb_checker (
     for (int s = 0; s < 4; s++) begin
       entries = compact_slice(wt_data[512*s +: 512], mask[32*s +: 32], illegal);
       if (illegal) begin
-        status_expected[s] = 1'b1;
+        raise_status(s);
       end
       for (int j = 0; j < 16; j++) begin
         offset = 16 * row_beats + j;
         if (offset < row_length) begin
           row_entry[s][offset] = entries[18*j +: 18];
         end else begin
-          status_expected[4] = 1'b1;
+          raise_status(4);
         end
       end
     end
@@ -311,40 +379,40 @@ module wcu_tb_checker (
     end
   endfunction
 
-  function automatic void take_mask_word();
-    check_buffer_room();
-    if (open_buffer < 0) begin
-      if (buffer_written[0] == 0 && !buffer_closed[0]) begin
-        open_buffer = 0;
-      end else if (buffer_written[1] == 0 && !buffer_closed[1]) begin
-        open_buffer = 1;
-      end else begin
-        fail("mask word taken with no free staging buffer");
-        open_buffer = 0;
-      end
-    end
-    mask_queue.push_back(mask_data);
-    mask_buffer_of.push_back(open_buffer);
-    buffer_written[open_buffer]++;
-    masks_taken++;
-
-    // Close after mask_last or the 256th word
-    if (mask_last || buffer_written[open_buffer] == 256) begin
-      buffer_closed[open_buffer] = 1;
-      if (buffer_taken[open_buffer] == buffer_written[open_buffer]) begin
-        buffer_written[open_buffer] = 0;
-        buffer_taken[open_buffer] = 0;
-        buffer_closed[open_buffer] = 0;
-      end
-      open_buffer = -1;
+  // Free a closed buffer once every word in it has been paired with a beat
+  function automatic void free_if_drained(input int buffer);
+    if (buffer_closed[buffer] && buffer_taken[buffer] == buffer_written[buffer]) begin
+      buffer_written[buffer] = 0;
+      buffer_taken[buffer] = 0;
+      buffer_closed[buffer] = 0;
     end
   endfunction
 
-  // A word may not be taken while both buffers hold words that no beat has taken
-  function automatic void check_buffer_room();
-    if (buffer_written[0] > buffer_taken[0] && buffer_written[1] > buffer_taken[1]) begin
-      fail("mask word taken while both staging buffers hold untaken words");
+  // The port has nowhere to write while the buffer in turn is closed and not drained
+  function automatic bit mask_port_full();
+    return buffer_closed[write_buffer];
+  endfunction
+
+  function automatic void take_mask_word();
+    if (mask_port_full()) begin
+      fail($sformatf("mask word taken while buffer %0d has closed and buffer %0d still holds %0d untaken words",
+                     1 - write_buffer, write_buffer, buffer_written[write_buffer] - buffer_taken[write_buffer]));
     end
+    mask_queue.push_back(mask_data);
+    mask_buffer_of.push_back(write_buffer);
+    buffer_written[write_buffer]++;
+    masks_taken++;
+
+    // Close after mask_last or the 256th word
+    if (mask_last || buffer_written[write_buffer] == 256) begin
+      buffer_closed[write_buffer] = 1;
+      write_buffer = 1 - write_buffer;
+    end
+  endfunction
+
+  // Tell whether no line can be under rewrite: rows, pads and writes have had time to finish
+  function automatic bit core_quiet();
+    return !row_open && edge_count - last_beat_edge > 300 + 2 * last_row_lines + fetches_since_beat;
   endfunction
 
   function automatic bit version_matches(input line_version_t version, input logic [1151:0] data);
@@ -391,7 +459,7 @@ module wcu_tb_checker (
     latency_count++;
     if (latency > latency_max) latency_max = latency;
     if (latency < latency_min) latency_min = latency;
-    if (check_latency_exact && latency != 7) begin
+    if ((check_latency_exact || request.quiet) && latency != 7) begin
       fail($sformatf("uncontended fetch of line %0d took %0d cycles, not 7", request.line, latency));
     end
     // Rows taken at or count_before the request must be whole in the response
@@ -449,17 +517,24 @@ module wcu_tb_checker (
     buffer_written = '{0, 0};
     buffer_taken = '{0, 0};
     buffer_closed = '{0, 0};
-    open_buffer = -1;
+    write_buffer = 0;
     pending_fetches.delete();
     status_expected = '0;
+    status_maybe = '0;
+    mask_live = 0;
+    fetch_live = 0;
   endfunction
 
   initial begin
     line_version_t version;
     errors = 0;
+    mask_ready_errors = 0;
+    last_quiet_edge = 0;
     edge_count = 0;
     reset_seen = 0;
     status_expected = '0;
+    status_maybe = '0;
+    for (int b = 0; b < 5; b++) status_set_edge[b] = -1000;
     latency_max = 0;
     latency_min = 1000000;
     latency_count = 0;
@@ -477,12 +552,19 @@ module wcu_tb_checker (
     row_length = 0;
     row_beats = 0;
     row_published = 0;
-    open_buffer = -1;
+    write_buffer = 0;
+    mask_live = 0;
+    fetch_live = 0;
+    last_beat_edge = 0;
+    last_row_lines = 0;
+    fetches_since_beat = 0;
+    ready_low_quiet = 0;
     buffer_written = '{0, 0};
     buffer_taken = '{0, 0};
     buffer_closed = '{0, 0};
     in_reset = 0;
     edges_since_release = 0;
+    reset_bypassed = 0;
     for (int i = 0; i < 64; i++) begin
       descriptor_value[i] = '0;
       descriptor_known[i] = 0;
@@ -514,6 +596,8 @@ module wcu_tb_checker (
       reset_seen = 1;
       in_reset = 1;
       edges_since_release = 0;
+      last_beat_edge = edge_count;
+      fetches_since_beat = 0;
     end else if (reset_seen) begin
       in_reset = 0;
       edges_since_release++;
@@ -523,13 +607,30 @@ module wcu_tb_checker (
         fail($sformatf("control output unknown: wt_ready %b mask_ready %b fetch_req_ready %b fetch_rsp_valid %b scan_out %b",
                        wt_ready, mask_ready, fetch_req_ready, fetch_rsp_valid, scan_out));
       end
-      if (edges_since_release <= 2 && (wt_ready || mask_ready || fetch_req_ready)) begin
+      if (edges_since_release <= 2 && !reset_bypassed && (wt_ready || mask_ready || fetch_req_ready)) begin
         fail($sformatf("ready high at edge %0d after reset release", edges_since_release));
       end
 
-      // Take mask words count_before beats so a word and its beat may share an edge
+      // Check mask_ready against the staging buffers in every cycle once it has risen
+      if (mask_ready === 1'b1) mask_live = 1;
+      if (mask_live && edges_since_release > 2) begin
+        if (mask_port_full() && mask_ready === 1'b1 && !mask_valid) begin
+          fail_mask_ready($sformatf("mask_ready high while buffer %0d has closed and buffer %0d still holds %0d untaken words",
+                         1 - write_buffer, write_buffer, buffer_written[write_buffer] - buffer_taken[write_buffer]));
+        end
+        if (!mask_port_full() && mask_ready !== 1'b1) begin
+          fail_mask_ready($sformatf("mask_ready low with buffer %0d open (%0d written, %0d taken) and buffer %0d holding %0d untaken words",
+                         write_buffer, buffer_written[write_buffer], buffer_taken[write_buffer], 1 - write_buffer,
+                         buffer_written[1 - write_buffer] - buffer_taken[1 - write_buffer]));
+        end
+      end
+
+      // Take mask words before beats so a word and its beat may share an edge
       if (mask_valid && mask_ready) begin
         take_mask_word();
+      end
+      if (wt_ready === 1'b1 && mask_queue.size() == 0) begin
+        fail($sformatf("wt_ready high with no untaken mask word (valid %b)", wt_valid));
       end
       if (wt_valid && wt_ready) begin
         take_beat();
@@ -537,11 +638,23 @@ module wcu_tb_checker (
       if (fetch_rsp_valid) begin
         check_response();
       end
+
+      if (core_quiet()) last_quiet_edge = edge_count;
+
+      // Check fetch_req_ready stays high while no line can be under rewrite
+      if (fetch_req_ready === 1'b1) fetch_live = 1;
+      if (fetch_live && edges_since_release > 2 && core_quiet() && fetch_req_ready !== 1'b1) begin
+        ready_low_quiet++;
+        fail($sformatf("fetch_req_ready low with no row in flight for %0d cycles (valid %b line %0d)",
+                       edge_count - last_beat_edge, fetch_req_valid, fetch_req_line));
+      end
       if (fetch_req_valid && fetch_req_ready) begin
         fetch_t request;
         request.line = int'(fetch_req_line);
         request.rows_started = rows_started;
         request.edge_number = edge_count;
+        request.quiet = core_quiet();
+        fetches_since_beat++;
         pending_fetches.push_back(request);
         fetches_taken++;
       end
