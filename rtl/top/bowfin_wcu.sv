@@ -66,7 +66,10 @@ module bowfin_wcu (
   logic [4:0]          cmd_count;
   logic [3:0]          cmd_pos;
   logic [7:0]          cmd_line;
+  logic [7:0]          cmd_next_line;
   logic                cmd_emit;
+  logic                cmd_fills;
+  logic                cmd_rest;
   logic                cmd_revisit;
   logic [TAG_BITS-1:0] cmd_tag;
   logic                over_length;
@@ -198,50 +201,56 @@ module bowfin_wcu (
   wcu_row_seq #(
     .TAG_BITS (TAG_BITS)
   ) u_seq (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .row_start   (row_start),
-    .table_rdata (table_rdata[23:0]),
-    .head_valid  (head_valid),
-    .head_first  (head_first),
-    .head_last   (head_last),
-    .word_valid  (word_valid),
-    .credit_ok   (credit_ok),
-    .head_pop    (head_pop),
-    .cmd_valid   (cmd_valid),
-    .cmd_data    (cmd_data),
-    .cmd_flush   (cmd_flush),
-    .cmd_pad     (cmd_pad),
-    .cmd_count   (cmd_count),
-    .cmd_pos     (cmd_pos),
-    .cmd_line    (cmd_line),
-    .cmd_emit    (cmd_emit),
-    .cmd_revisit (cmd_revisit),
-    .cmd_tag     (cmd_tag),
-    .over_length (over_length)
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .row_start     (row_start),
+    .table_rdata   (table_rdata[23:0]),
+    .head_valid    (head_valid),
+    .head_first    (head_first),
+    .head_last     (head_last),
+    .word_valid    (word_valid),
+    .credit_ok     (credit_ok),
+    .head_pop      (head_pop),
+    .cmd_valid     (cmd_valid),
+    .cmd_data      (cmd_data),
+    .cmd_flush     (cmd_flush),
+    .cmd_pad       (cmd_pad),
+    .cmd_count     (cmd_count),
+    .cmd_pos       (cmd_pos),
+    .cmd_line      (cmd_line),
+    .cmd_next_line (cmd_next_line),
+    .cmd_emit      (cmd_emit),
+    .cmd_fills     (cmd_fills),
+    .cmd_rest      (cmd_rest),
+    .cmd_revisit   (cmd_revisit),
+    .cmd_tag       (cmd_tag),
+    .over_length   (over_length)
   );
 
   // Write credit and write buffer shadow
   wcu_write_shadow #(
     .TAG_BITS (TAG_BITS)
   ) u_shadow (
-    .clk          (clk),
-    .rst_n        (core_rst_n),
-    .cmd_valid    (cmd_valid),
-    .cmd_flush    (cmd_flush),
-    .cmd_count    (cmd_count),
-    .cmd_pos      (cmd_pos),
-    .cmd_line     (cmd_line),
-    .cmd_emit     (cmd_emit),
-    .cmd_revisit  (cmd_revisit),
-    .cmd_tag      (cmd_tag),
-    .credit_ok    (credit_ok),
-    .head_valid   (wb_valid),
-    .head_full    (wb_full),
-    .head_revisit (wb_revisit),
-    .head_line    (wb_line),
-    .head_tag     (wb_tag),
-    .head_pop     (wb_pop)
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .cmd_valid     (cmd_valid),
+    .cmd_flush     (cmd_flush),
+    .cmd_count     (cmd_count),
+    .cmd_pos       (cmd_pos),
+    .cmd_line      (cmd_line),
+    .cmd_next_line (cmd_next_line),
+    .cmd_emit      (cmd_emit),
+    .cmd_fills     (cmd_fills),
+    .cmd_rest      (cmd_rest),
+    .cmd_revisit   (cmd_revisit),
+    .cmd_tag       (cmd_tag),
+    .credit_ok     (credit_ok),
+    .head_valid    (wb_valid),
+    .head_full     (wb_full),
+    .head_revisit  (wb_revisit),
+    .head_line     (wb_line),
+    .head_tag      (wb_tag),
+    .head_pop      (wb_pop)
   );
 
   // Rewrite scoreboard

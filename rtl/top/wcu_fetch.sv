@@ -20,60 +20,62 @@ module wcu_fetch (
 
   logic       ready_q;
   logic       take;
-  logic       port_valid;
-  logic [7:0] port_line;
-  logic       wait_valid;
-  logic [7:0] wait_line;
-  logic [1:0] held_next;
+  logic [1:0] held;
+  logic [7:0] newer_line;
   logic       output_clk;
 
-  // Ready flop, forced low in reset
+  // Ready flop, forced low at the port in reset. The internal transfer uses
+  // the flop alone, because every state flop behind it resets synchronously.
   assign fetch_req_ready = ready_q && rst_n;
-  assign take            = fetch_req_valid && fetch_req_ready;
+  assign take            = fetch_req_valid && ready_q;
 
-  // Check the oldest held request: the wait register, else the request register
-  assign check_line = wait_valid ? wait_line : port_line;
+  // Check the oldest held request. The ready flop falls one edge late, so a
+  // second request can be held behind the one that waits.
   assign fetch_line = check_line;
-  assign fetch_go   = (wait_valid || port_valid) && !line_busy && !start_pending;
+  assign fetch_go   = (held != 2'd0) && !line_busy && !start_pending;
 
-  // Request register beside the pins
+  // Keep the oldest line in its own flop, so the busy select starts from a flop
+  always_ff @(posedge clk) begin
+    if (fetch_go) begin
+      check_line <= (held == 2'd2) ? newer_line : fetch_req_line;
+    end else if (held == 2'd0) begin
+      check_line <= fetch_req_line;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (take) begin
-      port_line <= fetch_req_line;
+      newer_line <= fetch_req_line;
     end
   end
 
-  // A request that cannot go moves to the wait register, because the ready
-  // flop lets one more request in before it falls
-  always_ff @(posedge clk) begin
-    if (!wait_valid || fetch_go) begin
-      wait_line <= port_line;
-    end
-  end
-
+  // Held requests, with the late go resolved last
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      port_valid <= 1'b0;
-      wait_valid <= 1'b0;
-    end else begin
-      if (wait_valid) begin
-        wait_valid <= !fetch_go || port_valid;
-        port_valid <= take || (port_valid && !fetch_go);
-      end else begin
-        wait_valid <= port_valid && !fetch_go;
-        port_valid <= take;
-      end
+      held <= 2'd0;
+    end else if (take && !fetch_go) begin
+      held <= held + 2'd1;
+    end else if (fetch_go && !take) begin
+      held <= held - 2'd1;
     end
   end
-
-  // Keep a place for the request that the ready flop may still let in
-  assign held_next = {1'b0, wait_valid} + {1'b0, port_valid} + {1'b0, take} - {1'b0, fetch_go};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= (held_next <= 2'd1);
+      case (held)
+        2'd0:    ready_q <= 1'b1;
+        2'd1:    ready_q <= fetch_go || !take;
+        default: ready_q <= fetch_go && !take;
+      endcase
+    end
+  end
+
+  // Check that no more than two requests are held
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (held <= 2'd2);
     end
   end
 

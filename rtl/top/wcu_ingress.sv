@@ -44,11 +44,12 @@ module wcu_ingress (
   logic          skid_clk;
 
   logic [1:0]    held;
-  logic [1:0]    held_next;
+  logic          room;
 
-  // Ready flop, forced low in reset
+  // Ready flop, forced low at the port in reset. The internal transfer uses
+  // the flop alone, because every state flop behind it resets synchronously.
   assign wt_ready  = ready_q && rst_n;
-  assign beat_take = wt_valid && wt_ready;
+  assign beat_take = wt_valid && ready_q;
 
   // Port register, which holds a beat while the skid register is full
   wcu_clock_gate u_port_gate (
@@ -134,14 +135,22 @@ module wcu_ingress (
 
   // Take a beat only with room for it and its mask word taken. The beat that
   // may be taken at this edge counts already, so three places give full rate.
-  assign held      = {1'b0, port_valid} + {1'b0, head_valid} + {1'b0, skid_valid} - {1'b0, head_pop};
-  assign held_next = held + {1'b0, beat_take};
+  // The occupancy is decoded on the flops and the late take and pop come last.
+  assign held = {1'b0, port_valid} + {1'b0, head_valid} + {1'b0, skid_valid};
+
+  always_comb begin
+    case (held)
+      2'd2:    room = head_pop || !beat_take;
+      2'd3:    room = head_pop && !beat_take;
+      default: room = 1'b1;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= (held_next <= 2'd2) && words_ready && !(ring_waiting && row_start);
+      ready_q <= room && words_ready && !(ring_waiting && row_start);
     end
   end
 

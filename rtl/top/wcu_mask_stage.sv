@@ -15,12 +15,17 @@ module wcu_mask_stage (
   output logic [127:0] word
 );
 
+  localparam logic [1:0] FromSram = 2'd0;
+  localparam logic [1:0] FromHist = 2'd1;
+  localparam logic [1:0] FromTail = 2'd2;
+
   logic         ready_q;
   logic         mask_take;
 
   logic         port_valid;
   logic [127:0] port_data;
   logic         port_buf;
+  logic [1:0]   port_seg;
   logic [7:0]   port_addr;
   logic [127:0] hist_data;
   logic         port_clk;
@@ -28,33 +33,42 @@ module wcu_mask_stage (
 
   logic [1:0]   write_seg;
   logic [7:0]   write_count;
-  logic [8:0]   seg_length [2];
+  logic [7:0]   seg_last [2];
   logic         closing;
-  logic [1:0]   write_seg_next;
-  logic [7:0]   write_count_next;
+  logic         close_now;
 
   logic [1:0]   take_seg;
   logic [7:0]   take_addr;
   logic         take_end;
-  logic [1:0]   take_seg_next;
+  logic         end_now;
+  logic [1:0]   take_lead;
+
   logic [9:0]   untaken;
-  logic [9:0]   untaken_next;
+  logic         untaken_some;
+  logic         untaken_more;
+  logic         words_left;
+  logic signed [2:0] read_lead;
+  logic         lead_ok;
 
   logic [1:0]   read_seg;
   logic [7:0]   read_addr;
   logic         read_closed;
   logic         read_assigned;
-  logic         port_conflict;
-  logic         port_match;
-  logic         space;
-  logic         plan_hist;
-  logic         plan_read;
-  logic         plan;
   logic         read_end;
-  logic [1:0]   read_seg_next;
+  logic         port_same;
+  logic         port_match;
+  logic         tail_hit;
+  logic         space;
+  logic         plan;
+  logic         plan_sram;
+  logic         skip_write;
+
+  logic         tail_valid;
+  logic [127:0] tail_data;
+  logic         tail_clk;
 
   logic         inflight;
-  logic         inflight_hist;
+  logic [1:0]   inflight_from;
   logic         inflight_buf;
   logic [127:0] sram_rdata [2];
   logic [127:0] fill_data;
@@ -64,29 +78,14 @@ module wcu_mask_stage (
   logic [1:0]   fifo_tail;
   logic [2:0]   fifo_clk;
 
-  logic [1:0]   take_lead;
-  logic [1:0]   read_lead;
-  logic         both_hold;
-
-  // Ready flop, forced low in reset
+  // Ready flop, forced low at the port in reset. The internal transfer uses
+  // the flop alone, because every state flop behind it resets synchronously.
   assign mask_ready = ready_q && rst_n;
-  assign mask_take  = mask_valid && mask_ready;
+  assign mask_take  = mask_valid && ready_q;
 
   // Place each word in the open buffer
-  assign closing = mask_last || (write_count == 8'd255);
-
-  always_comb begin
-    write_seg_next   = write_seg;
-    write_count_next = write_count;
-    if (mask_take) begin
-      if (closing) begin
-        write_seg_next   = write_seg + 2'd1;
-        write_count_next = 8'd0;
-      end else begin
-        write_count_next = write_count + 8'd1;
-      end
-    end
-  end
+  assign closing   = mask_last || (write_count == 8'd255);
+  assign close_now = mask_take && closing;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -94,19 +93,24 @@ module wcu_mask_stage (
       write_count <= 8'd0;
       port_valid  <= 1'b0;
     end else begin
-      write_seg   <= write_seg_next;
-      write_count <= write_count_next;
-      port_valid  <= mask_take;
+      port_valid <= mask_take;
+      if (close_now) begin
+        write_seg   <= write_seg + 2'd1;
+        write_count <= 8'd0;
+      end else if (mask_take) begin
+        write_count <= write_count + 8'd1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (mask_take) begin
       port_buf  <= write_seg[0];
+      port_seg  <= write_seg;
       port_addr <= write_count;
-      if (closing) begin
-        seg_length[write_seg[0]] <= {1'b0, write_count} + 9'd1;
-      end
+    end
+    if (close_now) begin
+      seg_last[write_seg[0]] <= write_count;
     end
   end
 
@@ -133,39 +137,94 @@ module wcu_mask_stage (
     hist_data <= port_data;
   end
 
-  // Count words that no beat has taken
-  assign untaken_next = untaken + {9'd0, mask_take} - {9'd0, beat_take};
-  assign words_ready  = (untaken_next != 10'd0);
-
-  // Move the take pointer past a closed buffer
-  assign take_end = (take_seg != write_seg) && ({1'b0, take_addr} + 9'd1 == seg_length[take_seg[0]]);
-  assign take_seg_next = (beat_take && take_end) ? take_seg + 2'd1 : take_seg;
+  // Move the take pointer, one word for every beat
+  assign take_end = (take_seg != write_seg) && (take_addr == seg_last[take_seg[0]]);
+  assign end_now  = beat_take && take_end;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      untaken   <= 10'd0;
       take_seg  <= 2'd0;
       take_addr <= 8'd0;
-    end else begin
-      untaken  <= untaken_next;
-      take_seg <= take_seg_next;
-      if (beat_take) begin
-        take_addr <= take_end ? 8'd0 : take_addr + 8'd1;
+    end else if (beat_take) begin
+      if (take_end) begin
+        take_seg  <= take_seg + 2'd1;
+        take_addr <= 8'd0;
+      end else begin
+        take_addr <= take_addr + 8'd1;
       end
     end
   end
 
-  // Plan the next read ahead, from the word just written or from the SRAM
+  // Mask port waits only while the open buffer has closed and the other one
+  // still holds untaken words
+  assign take_lead = write_seg - take_seg;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= !(((take_lead == 2'd2) || ((take_lead == 2'd1) && close_now)) && !end_now);
+    end
+  end
+
+  // Words accepted and not taken, with the compares made on the flops and
+  // the late transfers resolved last
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      untaken <= 10'd0;
+    end else if (mask_take && !beat_take) begin
+      untaken <= untaken + 10'd1;
+    end else if (beat_take && !mask_take) begin
+      untaken <= untaken - 10'd1;
+    end
+  end
+
+  assign untaken_some = (untaken != 10'd0);
+  assign untaken_more = (untaken > 10'd1);
+  assign words_left   = untaken_more || (untaken_some && (mask_take || !beat_take)) || (mask_take && !beat_take);
+
+  // Words read ahead less words taken. A beat is taken only while the read
+  // ahead is level with the take pointer, so the take pointer never passes
+  // the read pointer by more than the word of that beat, and a buffer whose
+  // words have all been taken is read out one cycle later at most.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_lead <= 3'sd0;
+    end else if (plan && !beat_take) begin
+      read_lead <= read_lead + 3'sd1;
+    end else if (beat_take && !plan) begin
+      read_lead <= read_lead - 3'sd1;
+    end
+  end
+
+  always_comb begin
+    if (read_lead > 3'sd0) begin
+      lead_ok = 1'b1;
+    end else if (read_lead == 3'sd0) begin
+      lead_ok = plan || !beat_take;
+    end else begin
+      lead_ok = plan && !beat_take;
+    end
+  end
+
+  assign words_ready = lead_ok && words_left;
+
+  // Plan the next read ahead: the word being written comes from the history
+  // register, and the skipped last word of a closed buffer from the tail register
   assign read_closed   = (read_seg != write_seg);
   assign read_assigned = read_closed || (read_addr < write_count);
-  assign port_conflict = port_valid && (port_buf == read_seg[0]);
-  assign port_match    = port_conflict && (port_addr == read_addr);
+  assign read_end      = read_closed && (read_addr == seg_last[read_seg[0]]);
+  assign port_same     = port_valid && (port_buf == read_seg[0]);
+  assign port_match    = port_same && (port_addr == read_addr);
+  assign tail_hit      = tail_valid && read_end;
   assign space         = ({1'b0, fifo_count} + {2'd0, inflight}) <= 3'd2;
-  assign plan_hist     = space && port_match;
-  assign plan_read     = space && read_assigned && !port_conflict;
-  assign plan          = plan_hist || plan_read;
-  assign read_end      = read_closed && ({1'b0, read_addr} + 9'd1 == seg_length[read_seg[0]]);
-  assign read_seg_next = (plan && read_end) ? read_seg + 2'd1 : read_seg;
+
+  // In the open buffer the write goes first and the read waits. In a closed
+  // buffer the read goes first: the word on the port is that buffer's last,
+  // so it goes to the tail register instead of the SRAM.
+  assign plan_sram  = space && read_assigned && !port_match && !tail_hit && (!port_same || read_closed);
+  assign plan       = plan_sram || (space && (port_match || tail_hit));
+  assign skip_write = plan_sram && port_same;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -173,26 +232,56 @@ module wcu_mask_stage (
       read_addr <= 8'd0;
       inflight  <= 1'b0;
     end else begin
-      read_seg <= read_seg_next;
-      if (plan) begin
-        read_addr <= read_end ? 8'd0 : read_addr + 8'd1;
-      end
       inflight <= plan;
+      if (plan && read_end) begin
+        read_seg  <= read_seg + 2'd1;
+        read_addr <= 8'd0;
+      end else if (plan) begin
+        read_addr <= read_addr + 8'd1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    inflight_hist <= plan_hist;
-    inflight_buf  <= read_seg[0];
+    if (port_match) begin
+      inflight_from <= FromHist;
+    end else if (tail_hit) begin
+      inflight_from <= FromTail;
+    end else begin
+      inflight_from <= FromSram;
+    end
+    inflight_buf <= read_seg[0];
   end
 
-  // Staging SRAMs, write before read
+  // Tail register for a skipped last word
+  wcu_clock_gate u_tail_gate (
+    .clk       (clk),
+    .enable    (skip_write),
+    .test_mode (test_mode),
+    .gated_clk (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk) begin
+    tail_data <= port_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tail_valid <= 1'b0;
+    end else if (skip_write) begin
+      tail_valid <= 1'b1;
+    end else if (space && tail_hit) begin
+      tail_valid <= 1'b0;
+    end
+  end
+
+  // Staging SRAMs
   for (genvar b = 0; b < 2; b++) begin : g_buffer
     logic write_here;
     logic read_here;
 
-    assign write_here = port_valid && (port_buf == b[0]);
-    assign read_here  = plan_read && (read_seg[0] == b[0]);
+    assign write_here = port_valid && (port_buf == b[0]) && !skip_write;
+    assign read_here  = plan_sram && (read_seg[0] == b[0]);
 
     wcu_sram_256x128 u_sram (
       .clk   (clk),
@@ -205,7 +294,13 @@ module wcu_mask_stage (
   end
 
   // Hold the words read ahead
-  assign fill_data = inflight_hist ? hist_data : sram_rdata[inflight_buf];
+  always_comb begin
+    case (inflight_from)
+      FromHist: fill_data = hist_data;
+      FromTail: fill_data = tail_data;
+      default:  fill_data = sram_rdata[inflight_buf];
+    endcase
+  end
 
   for (genvar e = 0; e < 3; e++) begin : g_fifo
     logic [127:0] held_word;
@@ -239,6 +334,7 @@ module wcu_mask_stage (
   end
 
   assign word_valid = (fifo_count != 2'd0);
+
   always_comb begin
     case (fifo_head)
       2'd1:    word = g_fifo[1].held_word;
@@ -247,17 +343,12 @@ module wcu_mask_stage (
     endcase
   end
 
-  // Mask port waits while both buffers hold untaken words, or while the
-  // buffer it would open still has words to be read ahead
-  assign take_lead = write_seg_next - take_seg_next;
-  assign read_lead = write_seg_next - read_seg_next;
-  assign both_hold = (take_lead == 2'd2) || ((take_lead == 2'd1) && (write_count_next != 8'd0));
-
+  // Check that the port writes only the buffer in turn and never one that is still read
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ready_q <= 1'b0;
-    end else begin
-      ready_q <= !both_hold && (read_lead != 2'd2);
+    if (rst_n) begin
+      assert (!port_same || (port_seg == read_seg));
+      assert (read_lead >= -3'sd1);
+      assert (!(tail_valid && skip_write));
     end
   end
 

@@ -20,7 +20,10 @@ module wcu_row_seq #(
   output logic [4:0]          cmd_count,
   output logic [3:0]          cmd_pos,
   output logic [7:0]          cmd_line,
+  output logic [7:0]          cmd_next_line,
   output logic                cmd_emit,
+  output logic                cmd_fills,
+  output logic                cmd_rest,
   output logic                cmd_revisit,
   output logic [TAG_BITS-1:0] cmd_tag,
   output logic                over_length
@@ -35,6 +38,8 @@ module wcu_row_seq #(
     logic        left;
     logic        end_mid;
     logic        emit;
+    logic        fills;
+    logic        rest;
     logic        short_beat;
     logic        wraps;
   } step_t;
@@ -49,6 +54,8 @@ module wcu_row_seq #(
     step.left       = !step.short_beat && (remaining[11:4] != 8'd1 || remaining[3:0] != 4'd0);
     step.end_mid    = end_mid;
     step.emit       = !step.short_beat || ({1'b0, slot[3:0]} + {1'b0, remaining[3:0]} >= 5'd16);
+    step.fills      = !step.short_beat || (remaining[3:0] != 4'd0);
+    step.rest       = step.short_beat ? (4'(slot[3:0] + remaining[3:0]) != 4'd0) : (slot[3:0] != 4'd0);
     step.wraps      = 1'b0;
     return step;
   endfunction
@@ -146,6 +153,9 @@ module wcu_row_seq #(
   assign cmd_pos   = step.slot[3:0];
   assign cmd_line  = step.slot[11:4];
   assign cmd_emit  = step.emit;
+  assign cmd_fills = step.fills;
+  assign cmd_rest  = step.rest;
+  assign cmd_next_line = step.next_slot[11:4];
   assign cmd_tag   = start ? row_count : row_tag;
 
   // The row's first emission is not its last write of that line when the

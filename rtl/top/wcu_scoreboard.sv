@@ -16,6 +16,8 @@ module wcu_scoreboard #(
 );
 
   logic                desc_arrive;
+  logic                desc_held;
+  logic [23:0]         descriptor;
   logic [11:0]         base;
   logic [11:0]         length;
   logic [7:0]          last_line;
@@ -32,17 +34,25 @@ module wcu_scoreboard #(
   logic [255:0]        busy;
   logic [TAG_BITS-1:0] tag [256];
 
-  // Work out the row's line range from the descriptor
+  // Register the descriptor as it leaves the SRAM, then work out the row's line range
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       desc_arrive <= 1'b0;
+      desc_held   <= 1'b0;
     end else begin
       desc_arrive <= row_start;
+      desc_held   <= desc_arrive;
     end
   end
 
-  assign base       = table_rdata[11:0];
-  assign length     = table_rdata[23:12];
+  always_ff @(posedge clk) begin
+    if (desc_arrive) begin
+      descriptor <= table_rdata;
+    end
+  end
+
+  assign base       = descriptor[11:0];
+  assign length     = descriptor[23:12];
   assign last_line  = 8'((base + length - 12'd1) >> 4);
   assign covers_all = ({9'd0, base[3:0]} + {1'b0, length}) > 13'd4080;
 
@@ -53,8 +63,8 @@ module wcu_scoreboard #(
       range_valid <= 1'b0;
       next_tag    <= '0;
     end else begin
-      range_valid <= desc_arrive && (length != 12'd0);
-      if (desc_arrive) begin
+      range_valid <= desc_held && (length != 12'd0);
+      if (desc_held) begin
         next_tag <= next_tag + 1'b1;
       end
     end
@@ -103,6 +113,6 @@ module wcu_scoreboard #(
 
   // Hazard check: one busy bit, and every row start not yet marked
   assign line_busy     = busy[check_line];
-  assign start_pending = row_start || desc_arrive || range_valid;
+  assign start_pending = row_start || desc_arrive || desc_held || range_valid;
 
 endmodule

@@ -10,7 +10,10 @@ module wcu_write_shadow #(
   input  logic [4:0]          cmd_count,
   input  logic [3:0]          cmd_pos,
   input  logic [7:0]          cmd_line,
+  input  logic [7:0]          cmd_next_line,
   input  logic                cmd_emit,
+  input  logic                cmd_fills,
+  input  logic                cmd_rest,
   input  logic                cmd_revisit,
   input  logic [TAG_BITS-1:0] cmd_tag,
   output logic                credit_ok,
@@ -24,13 +27,11 @@ module wcu_write_shadow #(
 
   localparam int ENTRY_BITS = TAG_BITS + 10;
 
-  logic [15:0]           fill;
+  logic                  held_any;
+  logic                  held_zero;
   logic [7:0]            held_line;
+  logic [3:0]            held_end;
   logic [7:0]            emit_line;
-  logic [4:0]            end_pos;
-  logic [15:0]           from_pos;
-  logic [15:0]           below_end;
-  logic [15:0]           carry_over;
   logic                  emit;
   logic                  emit_full;
 
@@ -44,37 +45,54 @@ module wcu_write_shadow #(
   logic                  push;
 
   logic [3:0]            owed;
-  logic [3:0]            owed_next;
-  logic                  credit_next;
 
-  // Follow the assembler's fill mask
-  assign end_pos    = {1'b0, cmd_pos} + cmd_count;
-  assign from_pos   = 16'hffff << cmd_pos;
-  assign below_end  = end_pos[4] ? 16'hffff : ((16'h0001 << end_pos[3:0]) - 16'h0001);
-  assign carry_over = (16'h0001 << end_pos[3:0]) - 16'h0001;
-  assign emit       = cmd_valid && (cmd_flush ? (fill != 16'd0) : cmd_emit);
-  assign emit_full  = !cmd_flush && ((fill | from_pos) == 16'hffff);
+  // Follow the assembler. Within a row every command continues at the end of
+  // the held positions, and a flush empties it between rows, so the held
+  // positions are one run and a line is full when its run starts at position 0.
+  assign emit      = cmd_valid && (cmd_flush ? held_any : cmd_emit);
+  assign emit_full = !cmd_flush && (held_any ? held_zero : (cmd_pos == 4'd0));
 
   // The flush closes the held line, which the command does not name
   assign emit_line = cmd_flush ? held_line : cmd_line;
 
   always_ff @(posedge clk) begin
-    if (cmd_valid && !cmd_flush && (cmd_count != 5'd0)) begin
-      held_line <= end_pos[4] ? cmd_line + 8'd1 : cmd_line;
+    if (!rst_n) begin
+      held_any <= 1'b0;
+    end else if (cmd_valid) begin
+      if (cmd_flush) begin
+        held_any <= 1'b0;
+      end else if (cmd_emit) begin
+        held_any <= cmd_rest;
+      end else if (cmd_fills) begin
+        held_any <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fill <= 16'd0;
-    end else if (cmd_valid) begin
-      if (cmd_flush) begin
-        fill <= 16'd0;
-      end else if (end_pos[4]) begin
-        fill <= carry_over;
-      end else begin
-        fill <= fill | (from_pos & below_end);
+    if (cmd_valid && !cmd_flush) begin
+      if (cmd_emit) begin
+        held_zero <= 1'b1;
+        held_line <= cmd_next_line;
+      end else if (cmd_fills) begin
+        if (!held_any) begin
+          held_zero <= (cmd_pos == 4'd0);
+        end
+        held_line <= cmd_line;
       end
+    end
+  end
+
+  // Check that every command continues the held run
+  always_ff @(posedge clk) begin
+    if (cmd_valid && !cmd_flush && (cmd_count != 5'd0)) begin
+      held_end <= 4'(cmd_pos + cmd_count[3:0]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && cmd_valid && !cmd_flush && (cmd_count != 5'd0) && held_any) begin
+      assert (cmd_pos == held_end);
     end
   end
 
@@ -103,27 +121,27 @@ module wcu_write_shadow #(
     end
   end
 
+  // Count the buffer with the late pop resolved last
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       buffer_count <= 4'd0;
       buffer_head  <= 3'd0;
       buffer_tail  <= 3'd0;
     end else begin
-      buffer_count <= buffer_count + {3'd0, push} - {3'd0, head_pop};
+      if (head_pop) begin
+        buffer_count <= push ? buffer_count : buffer_count - 4'd1;
+        buffer_head  <= buffer_head + 3'd1;
+      end else begin
+        buffer_count <= push ? buffer_count + 4'd1 : buffer_count;
+      end
       if (push) begin
         buffer_tail <= buffer_tail + 3'd1;
-      end
-      if (head_pop) begin
-        buffer_head <= buffer_head + 3'd1;
       end
     end
   end
 
   assign head_valid = (buffer_count != 4'd0);
   assign {head_full, head_revisit, head_line, head_tag} = buffer_entry[buffer_head];
-
-  // Lines owed from the emitting command to its write
-  assign owed_next = owed + {3'd0, emit} - {3'd0, head_pop};
 
   // Check that no slice is owed more lines than its write buffer holds
   always_ff @(posedge clk) begin
@@ -132,22 +150,18 @@ module wcu_write_shadow #(
     end
   end
 
-  // Decide the credit from the late emit and pop at the last gate
-  always_comb begin
-    case ({emit, head_pop})
-      2'b10:   credit_next = (owed <= 4'd6);
-      2'b01:   credit_next = (owed <= 4'd8);
-      default: credit_next = (owed <= 4'd7);
-    endcase
-  end
-
+  // Count the lines owed from the emitting command to its write, and decide
+  // the credit, with the late pop resolved last
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       owed      <= 4'd0;
       credit_ok <= 1'b0;
+    end else if (head_pop) begin
+      owed      <= emit ? owed : owed - 4'd1;
+      credit_ok <= emit ? (owed <= 4'd7) : (owed <= 4'd8);
     end else begin
-      owed      <= owed_next;
-      credit_ok <= credit_next;
+      owed      <= emit ? owed + 4'd1 : owed;
+      credit_ok <= emit ? (owed <= 4'd6) : (owed <= 4'd7);
     end
   end
 
