@@ -97,3 +97,8 @@ timing-top: synth-top abstract-slice
 	  ! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(TOP)/timing.log && grep '^timing:' $(TOP)/timing.log)
 
 flow-top: floorplan-top timing-top
+
+# Later stages and checks
+include flow/slice_backend.mk
+include flow/top_backend.mk
+include flow/checks.mk

@@ -1,0 +1,1 @@
+# Project checks on the laid-out levels

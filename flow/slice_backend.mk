@@ -1,0 +1,1 @@
+# Slice clock tree, routing and hand-off views

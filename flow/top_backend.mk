@@ -1,0 +1,1 @@
+# Top power grid, placement, clock tree, routing and GDS
