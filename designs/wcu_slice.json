@@ -3,10 +3,8 @@
   "files": [
     "rtl/common/wcu_clock_gate.sv",
     "rtl/common/wcu_reset_sync.sv",
-    "rtl/common/wcu_sram_256x128.sv",
     "rtl/common/wcu_sram_256x32.sv",
     "rtl/common/wcu_sram_256x64.sv",
-    "rtl/common/wcu_sram_64x28.sv",
     "rtl/common/wcu_sync_bit.sv",
     "rtl/slice/wcu_bank_port.sv",
     "rtl/slice/wcu_beat_compact.sv",
@@ -33,6 +31,8 @@
   "bench": {
     "top": "bowfin_wcu_tb",
     "files": [
+      "rtl/common/wcu_sram_256x128.sv",
+      "rtl/common/wcu_sram_64x28.sv",
       "rtl/top/bowfin_wcu.sv",
       "rtl/top/wcu_bank_sched.sv",
       "rtl/top/wcu_desc_table.sv",
