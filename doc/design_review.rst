@@ -1,11 +1,15 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by reading, before any design
-work, by reviewers who had no part in it. They worked concrete cases through
-it step by step and recomputed its budgets, and each finding below is shown
-by its failing case. DR-15 to DR-19 were found in a second reading of the
-plan against the requirements.
+The plan was reviewed against the requirements before any design work.
+Concrete cases were worked through it step by step and its budgets were
+recomputed, and each finding below is shown by its failing case. DR-15 to
+DR-19 were found in a second reading of the plan against the requirements.
+
+A testbench run is named as ``make bench`` runs it, and a step by the
+progress line that the run prints when the step starts, without the run's
+name in front (*n* stands for a number that the step varies). A model case
+is named as in Protocol models.
 
 .. list-table::
    :header-rows: 1
@@ -25,9 +29,9 @@ plan against the requirements.
      - The busy state is kept for each line, and a line is free only when
        every row in flight that covers it has written it in all four
        slices.
-     - ``protocol/fetch_rewrite.m`` (two rows sharing a line, one fetch)
-       and testbench run fetch_hazard (A and B back to back and apart, a fetch
-       of line 32 every cycle)
+     - model cases ``fetch_rewrite`` and ``fetch_busy_bit``, and run hazard,
+       steps "rows A (slots 8 to 519) and B (from 520) share line 32" and
+       "A then B, *n* idle cycles between, line 32 fetched every cycle"
    * - DR-2
      - A slice owes more than one line per beat (pad lines after
        ``wt_last``, 33 lines for a row starting inside a line, fetch
@@ -38,18 +42,21 @@ plan against the requirements.
        (every beat gives 16 entries, see DR-15), and withholds beats before
        any slice exceeds its write buffer of eight lines. See DR-16 for pad
        lines.
-     - testbench run credit (one slice's mask all zero, back-to-back
-       one-beat rows, rows at base slot 8, a 16-fetch burst at full rate,
-       each line compared with the reference model), and the write-buffer
-       occupancy assertion in every run
+     - run credit, steps "one slice mask zero for a row, then full-rate
+       2:4 rows", "back-to-back one-beat zero-mask rows", "back-to-back rows
+       at base slot 8" and "16-fetch bursts during full-rate ingress", with
+       every fetched line compared with the testbench's line store, and the
+       occupancy assertions of the write buffer and the write shadow in
+       every run
    * - DR-3
      - With ``XBAR_SLOTS`` below 16, every exact 2:4 beat takes two cycles
        and the rate falls to 500 beats per kilocycle against 1000.
      - serious
      - ``XBAR_SLOTS`` stays at 16 and other values are rejected at
        elaboration. The planned size is corrected to the measured count.
-     - first synthesis count and testbench run workload
-       (``beats_per_kcycle``)
+     - run workload, step "throughput phase, 64 row blocks of 32 beats,
+       masks one buffer ahead" (``beats_per_kcycle``), and the first
+       synthesis count. The rejection of other values is not covered yet.
    * - DR-4
      - Row A0 ends inside line 7, a short row B0 follows, then A1 continues
        line 7. A1's merge read outranks A0's pending write, so the rewrite
@@ -57,8 +64,9 @@ plan against the requirements.
      - serious
      - Merge reads and writes act only on the head of the write buffer, in
        order, so a merge read sees every earlier write of its line.
-     - testbench run merge_order (B0 of 2 to 7 beats, with and without a
-       fetch burst before A1, then a fetch of line 7)
+     - model case ``fetch_early_merge``, and run merge, step "rows A0, B0,
+       A1 around line 7" (B0 of 1 to 8 beats, with and without a fetch
+       burst, then a fetch of line 7)
    * - DR-5
      - A ring reset alone returns the request toggle to 0, and the core
        runs the last request again. A core reset alone after an odd number
@@ -67,10 +75,12 @@ plan against the requirements.
      - Both halves of the crossing are reset together from both resets, as
        refined by DR-18 and DR-19. A ring access while the core is in reset
        gets status 2.
-     - testbench run resets (each reset alone after one, two and three
-       accesses and in each cycle of a crossing, checking the error status
-       and the pairing of every response), and
-       ``protocol/ring_crossing.m``
+     - model cases ``ring_crossing`` and ``ring_own_reset``, run
+       reset_ring, steps "ring reset alone after *n* completed accesses" and
+       "ring reset at each ring cycle of a crossing", and run reset_core,
+       steps "core reset alone after *n* completed accesses", "core reset at
+       each cycle of a ring crossing" and "requests while the core is in
+       reset"
    * - DR-6
      - ``rst_n`` falls just after an edge with ``wt_valid`` and
        ``wt_ready`` high. The ready flop stays high to the next edge, where
@@ -81,9 +91,10 @@ plan against the requirements.
      - Each ready output is its flop gated by the asynchronous reset.
        ``ring_rst_n`` is a timed input that resets the station
        synchronously, so the station is live at its first edge.
-     - testbench run resets (``rst_n`` at several phases with valid high,
-       and ring packets in the first cycle after ``ring_rst_n`` rises, for
-       this unit and another)
+     - run reset_core, step "rst_n at several phases with every valid
+       high", run reset_ring, step "packets in reset are dropped, first
+       packet after reset is served", and the testbench's check in every run
+       that the ready outputs are low 2 ps after ``rst_n`` falls
    * - DR-7
      - The SRAM Liberty views are typical only and sign-off requires 10% on
        them, but the plan gave them 5%, so the constraint check fails on
@@ -98,35 +109,39 @@ plan against the requirements.
      - serious
      - Each bump feeds the M9 straps at points spread over its 16 um pad,
        50 um apart for each rail.
-     - IR check of the first whole sign-off run at both levels, with both
-       drops added for each rail
+     - not covered yet. No IR analysis has run. The IR check of the first
+       whole sign-off run will cover it, with both drops added for each
+       rail.
    * - DR-9
      - The staging SRAMs are 84 um tall and do not fit a band sized from the
        slices.
      - minor
      - The band and spine heights are derived from the 84 um SRAMs.
-     - ``flow/check_floorplan.py`` in CI
+     - not covered yet. The floorplan check in CI reads the placed slice
+       only.
    * - DR-10
      - Registering both sides of the slice boundary and the port makes the
        fetch latency 7 cycles, not 6.
      - minor
      - The count is 7, with one spare stage. The command registers stand
        at the slice pins.
-     - testbench run workload (``fetch_latency_cycles``)
+     - run workload, step "fetch phase, 96 back-to-back fetches"
+       (``fetch_latency_cycles``, every fetch exactly 7 cycles)
    * - DR-11
      - The latency figure could pass with no fetch measured.
      - minor
-     - The workload run has a fetch phase of at least 64 uncontended
-       fetches and fails if none was measured.
-     - testbench run workload
+     - The workload run has a fetch phase of 96 uncontended fetches and
+       fails if fewer than 64 latencies were measured.
+     - run workload, step "fetch phase, 96 back-to-back fetches"
    * - DR-12
      - No ASAP7 scan flop has an asynchronous reset, so the reset
        synchronizer cannot be scanned.
      - minor
      - The reset synchronizers and the first stages of the crossings stay
-       out of scan, and ``test_mode`` bypasses the core reset
-       synchronizer.
-     - scan shift simulation through every chain
+       out of scan, and ``test_mode`` bypasses the reset synchronizers.
+     - run reset_core, step "reset with test_mode high", for the bypass.
+       The scan shift simulation through every chain is not covered yet,
+       because no chain is stitched.
    * - DR-13
      - The ring port budget named ``ring_clk`` and not the ring ports.
      - minor
@@ -138,8 +153,9 @@ plan against the requirements.
        ``wt_valid`` the beat is paired with X.
      - minor
      - The word read ahead is held in a register.
-     - testbench run random (one-cycle gaps in ``wt_valid`` and
-       ``mask_valid``)
+     - run random, step "rows *n* to *n*, gaps wt *n*\ % mask *n*\ %
+       fetch *n*\ %, mask_last *n*\ %", and run stress, step "mask_last
+       at every buffer position, two in a row, and at word 255"
    * - DR-15
      - Dense packing loses the group of a survivor when a group keeps fewer
        than two. A beat keeping weights 0 and 6 (one survivor in each of
@@ -148,7 +164,10 @@ plan against the requirements.
      - serious
      - Every group gives two entries, filled with zeros at its lowest
        unused positions.
-     - testbench runs random and workload, checking group positions
+     - runs random (step "fetching every written line") and workload, with
+       the value and group position of every entry compared, and run cases
+       against the reference model's lines. The two beats of the failing
+       case are not a directed step yet.
    * - DR-16
      - The write credit cannot control pad lines. One beat of 16 survivors
        with a length of 512 slots owes 31 pad lines, and padding that the
@@ -157,14 +176,17 @@ plan against the requirements.
      - serious
      - The top issues each pad line and each flush as a command of its own
        in an issue slot, only with a free write credit.
-     - testbench run credit
+     - run credit, step "long padded rows", and run stress, step "every
+       corner of base and length, short and over-long rows"
    * - DR-17
      - A second ring request for this unit during a crossing has nowhere to
        go, because the ring has no ready.
      - serious
      - It is answered with status 1 (busy) in its own slot. Completed
        responses are held until an empty slot passes.
-     - testbench run ring and ``protocol/ring_crossing.m``
+     - model case ``ring_crossing``, and run ring, steps "second request
+       while one is in progress", "request while a completed response
+       waits" and "response waits for an empty slot"
    * - DR-18
      - A core reset during a ring access clears the pending request, and no
        response is ever sent for it.
@@ -172,14 +194,17 @@ plan against the requirements.
      - The ring side's pending flag and response register are reset by
        ``ring_rst_n`` only. When the synchronized core reset arrives with a
        request pending, one status-2 response is returned.
-     - testbench run resets and ``protocol/ring_crossing.m``
+     - model cases ``ring_crossing`` and ``ring_combined_reset``, and run
+       reset_core, step "core reset at each cycle of a ring crossing"
    * - DR-19
      - With both resets synchronized into ``ring_clk``, the first ring
        access after a ring reset meets a handshake still in reset.
      - serious
      - Only ``rst_n`` is synchronized into ``ring_clk``, and it is combined
        with the synchronous ``ring_rst_n`` after the synchronizer.
-     - testbench run resets and ``protocol/ring_crossing.m``
+     - model case ``ring_crossing``, run reset_ring, step "packets in
+       reset are dropped, first packet after reset is served", and run
+       reset_min, step "ring_rst_n alone for two edges"
 
 Two findings were not taken.
 
@@ -195,9 +220,9 @@ Two findings were not taken.
      - The planned counts are estimates, and synthesis settings alone move
        a count by about half, so each locked count is a ceiling at twice its
        level's estimate. Every synthesis reports its count against the plan.
-     - first synthesis count
+     - first synthesis count, in the run record First placement
    * - The slice limits hold no utilization goal.
      - Sign-off's utilization figure counts the bounding box of one level,
        so the 56% slice utilization is measured by the project's own check.
        The die outline that it gives joins the limits at RTL freeze.
-     - ``flow/check_floorplan.py`` in CI
+     - floorplan check in CI (``make floorplan-check``), item utilization

@@ -180,7 +180,7 @@ The reset synchronizers and the first stages of the clock-domain crossings
 are not scanned.
 
 In use, ``test_mode`` and ``scan_en`` must be held at 0. With ``test_mode``
-at 1 the core reset synchronizer is bypassed and every clock gate is open.
+at 1 the reset synchronizers are bypassed and every clock gate is open.
 With ``scan_en`` at 1 every chain shifts one bit at each edge of its clock.
 Shift is timed at 10 ns on both clocks. Capture is not timed at speed, so
 apply capture pulses at the shift period.

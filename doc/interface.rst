@@ -137,7 +137,7 @@ Ports
      - in
      - 1
      - static
-     - 0 in use; 1 bypasses the reset synchronizer and opens every clock gate
+     - 0 in use; 1 bypasses the reset synchronizers and opens every clock gate
    * - ``scan_en``
      - in
      - 1
@@ -244,14 +244,59 @@ request order, one cycle each, and are never dropped or held back by the
 receiver.
 
 Without contention, a request taken at edge *n* is sampled as a response at
-edge *n* + 7, which is the fetch latency of 7 cycles. ``fetch_req_ready``
-stays high for back-to-back requests of lines that are not under rewrite.
+edge *n* + 7, which is the fetch latency of 7 cycles, and
+``fetch_req_ready`` stays high for back-to-back requests.
 
-A line is under rewrite from the moment a row that covers it has its first
-beat taken until the last line of every such row has been written in all four
-slices. A fetch of a line under rewrite waits, and ``fetch_req_ready`` is low
-while a request waits. The response for a fetch taken at edge *n* then
-holds:
+A line is under rewrite from the edge at which a row that covers it has its
+first beat taken until the last line of every such row has been written in
+all four slices. The unit checks the oldest request that it holds in every
+cycle, starting with the cycle that follows the edge that took it. The
+request passes its check in cycle *m*, and its response is sampled at edge
+*m* + 7, unless one of these holds in cycle *m*:
+
+- its line is under rewrite;
+- a row's first beat was taken at one of the edges *m* − 3 to *m*, because
+  the lines of a new row are known only four cycles after its first beat.
+
+Otherwise the request waits and is checked again in the next cycle. A request
+taken at edge *n* is uncontended when it passes in cycle *n*.
+
+``fetch_req_ready`` comes from a flop that is set before the check, so it
+does not fall when a request starts to wait. It falls after an edge that
+takes a second request while the first still waits, and it rises after edge
+*m* + 1 when the waiting request passes in cycle *m*. The second
+request is held in a wait register behind the first, so at most two requests
+are held. The table gives an example with request A taken at edge *n* for a
+line under rewrite, request B offered from edge *n* + 1 on, and A passing in
+cycle *m*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - ``fetch_req_ready`` at the edge
+     - Event
+   * - *n*
+     - high
+     - A is taken and starts to wait
+   * - *n* + 1
+     - high
+     - B is taken into the wait register
+   * - *n* + 2 to *m* + 1
+     - low
+     - nothing is taken, and A passes in cycle *m*
+   * - *m* + 2
+     - high
+     - the next request can be taken, and B has been checked since cycle
+       *m* + 1
+   * - *m* + 7
+     - 
+     - A's response is sampled
+
+If no second request is offered, ``fetch_req_ready`` stays high for as long
+as A waits. A held request is checked only after the one ahead of it has
+passed, even when its own line is free, so responses keep the request order.
+The response for a fetch taken at edge *n* holds:
 
 - every row whose first beat was taken at or before edge *n*, whole;
 - any row whose first beat was taken after edge *n* either whole or not at
@@ -272,26 +317,53 @@ own, so a padded row holds ingress for one cycle per pad line. A line that a
 row covers only in part is read, merged and written, which takes the bank for
 two cycles.
 
-``wt_ready`` is high only when the beat's mask word has been taken, so an
-accepted beat never waits for its mask.
+A ring access to the descriptor table that meets a row's first beat holds
+ingress for one cycle, so that the access is served.
+
+At an edge that takes a beat, ``wt_ready`` is high only if the beat's mask
+word is taken at that edge or was taken before, so an accepted beat never
+waits for its mask.
 
 Mask staging
 ------------
 
 The mask port writes two staging buffers of 256 words in turn. A buffer
-closes after the word that carries ``mask_last``, or after its 256th word.
-Ingress reads the words of a closed buffer, and then of the open buffer up to
-the last word written, and frees a closed buffer once its last word has been
-paired with a beat. The open buffer takes words while ingress drains the
-closed one. ``mask_ready`` is low only while the open buffer has closed and
-the other buffer still holds words that no beat has taken, so a mask stream
-that runs ahead of ingress by up to a buffer never holds the port back.
+closes after the word that carries ``mask_last``, or after its 256th word,
+and the next word goes to the other buffer. Beats take the words in the order
+in which they were accepted, across both buffers, and a closed buffer is
+freed at the edge at which a beat takes its last word. The open buffer takes
+words while ingress drains the closed one.
 
-Ingress and the mask port share a staging SRAM only when ingress has caught
-up with the open buffer. In a cycle in which both want it, the mask word is
-written and the read waits one cycle. At one mask word and one beat per
-cycle, ingress therefore stays at full rate while the mask stream leads by at
-least a few words.
+``mask_ready`` is low while both buffers are closed, that is, while the
+buffer in turn for the next word still holds words that no beat has taken,
+and while ingress catches up in the open buffer (below). It falls after an
+edge that takes a closing word while the other buffer still holds untaken
+words, and it rises after the edge at which a beat takes the last word of the
+older buffer. A closing word taken at the same
+edge as that beat leaves ``mask_ready`` high.
+With buffers closed only at their 256th word, a stream that leads ingress by
+at most 256 words is therefore held only while ingress catches up.
+
+Ingress reads its words ahead from the staging SRAMs into a register of three
+words, and the mask port writes each accepted word into its SRAM in the
+next cycle. When both want the open buffer in one cycle, the write goes first
+and the read waits, unless the word being written is the one that ingress
+reads next, which is then taken from a register. In a closed buffer the read
+goes first.
+
+The SRAM cannot take a write and a read in one cycle, so a port that writes
+the open buffer in every cycle would hold back a read that is two or more
+words behind. Ingress therefore catches up first. After an edge at which
+ingress has two or more accepted words of the open buffer still to read
+ahead, and room in its register for one, ``mask_ready`` is low for the next
+cycle. The port then waits until ingress reads the word on the port from the
+register. An observer at the ports sees the rule as follows: with the buffer
+in turn open, ``mask_ready`` is low only if, after the previous edge, at least
+two words of the open buffer had not been taken by a beat, and never for
+more than four cycles after the last edge that took a beat. While beats are
+offered and no fetch or merge holds the banks, ingress runs at one beat a
+cycle whatever the lead of the mask stream, after at most three cycles of
+catching up.
 
 Register ring
 -------------
@@ -420,7 +492,8 @@ Test ports
 ----------
 
 In use, ``test_mode`` and ``scan_en`` are 0. With ``test_mode`` at 1 the
-reset synchronizer is bypassed, so ``rst_n`` acts on every core flop directly,
-and every clock gate is open. With ``scan_en`` at 1 every chain shifts by one
+reset synchronizers are bypassed, so ``rst_n`` (combined with ``ring_rst_n``
+for the core half of the ring crossing) acts on the flops directly, and
+every clock gate is open. With ``scan_en`` at 1 every chain shifts by one
 bit at each edge of its clock. Chains 0 to 3 and 4 shift on ``clk``, and
 chain 5 on ``ring_clk``.

@@ -7,8 +7,8 @@ rules decide correctness: the register ring station's crossing between
 scheduler and fetches. Each model is as small as it can be while requests
 still collide, and each has switches that put back an earlier, faulty form of
 the design so that you can see the check fail. The rules that the models
-needed are listed at the end of each section. The RTL and the interface
-specification must follow them, and every counterexample is also a testbench
+needed are listed at the end of each section. The RTL and Bowfin-WCU
+interface must follow them, and every counterexample is also a testbench
 case.
 
 Running the models
@@ -125,11 +125,11 @@ The model checks the following:
   with no request pending;
 - once the resets stop, every request is answered (no deadlock).
 
-Cover points confirm that the model reaches each reset case of the design
-review: a ring reset alone and a core reset alone after one, two and three
-completed accesses, each reset alone with the request or response in each of
-the eight places of a crossing, and both resets together. A cover point that
-is never reached fails the run.
+Cover points confirm that the model reaches each reset case of Design
+review (DR-5, DR-18 and DR-19): a ring reset alone and a core reset alone
+after one, two and three completed accesses, each reset alone with the
+request or response in each of the eight places of a crossing, and both
+resets together. A cover point that is never reached fails the run.
 
 Design rules from the ring model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -152,10 +152,9 @@ Design rules from the ring model
    that leaves at that same edge therefore does not make the request busy.
 5. Status 2 for a request that was in progress means that the request may or
    may not have been carried out, because the core can finish it just before
-   its reset. The Register ring section of the interface specification, which
-   says "nothing was done", must say this for a request ended by a core
-   reset. Status 2 for a request that arrives during the reset still means
-   that nothing was done.
+   its reset. Status 2 for a request that arrives during the reset still
+   means that nothing was done. Bowfin-WCU interface, section Register ring,
+   gives both meanings.
 6. ``rst_n`` must stay low across at least one ``ring_clk`` edge. With a
    shorter pulse the core half is released while the ring half still holds
    the request, so the core carries it out after its status-2 response (case
@@ -178,50 +177,55 @@ was taken is never answered and the ring master waits for ever. ``SCHEME`` 2
 resets each half from its own domain's reset only. A ring reset alone then
 returns the request toggle to 0 while the core still holds 1, which the core
 takes as a new request, and a core reset alone returns the response toggle
-to 0, which the ring side takes as a response. This is the fault that the
-design review describes.
+to 0, which the ring side takes as a response. This is the fault of Design
+review, DR-5.
 
 Ring testbench cases
 ~~~~~~~~~~~~~~~~~~~~~
 
+Each case is carried by the testbench run and step (named by the step's
+progress line) in the last column.
+
 .. list-table::
    :header-rows: 1
 
-   * - Name
-     - Stimulus
+   * - Stimulus
      - Expected outcome
-   * - ``ring_core_reset_pending``
-     - Send a descriptor write. While it is pending (in each of the places
+     - Run and step
+   * - Send a descriptor write. While it is pending (in each of the places
        of the crossing in turn), hold ``rst_n`` low for 30 ns.
-     - Exactly one response, with status 2 and the request's index. No
-       later response. A read of the descriptor after the reset returns
-       the old or the new value, and the value does not change afterwards.
-   * - ``ring_reset_in_crossing``
-     - Send a descriptor write and, while its request toggle is in the
+     - Exactly one response, with the request's index and status 2, or
+       status 0 if the core finished the write first. No later response.
+     - reset_core, "core reset at each cycle of a ring crossing"
+   * - Send a descriptor write and, while its request toggle is in the
        ``clk`` synchronizer or the access is in progress, hold
-       ``ring_rst_n`` low for two ``ring_clk`` edges. Then send a second
-       descriptor write to another index in the first cycle after the
-       reset ends.
+       ``ring_rst_n`` low for two ``ring_clk`` edges. Then send a request
+       in the first cycle after the reset ends.
      - No response for the first request. Exactly one response, status 0,
-       for the second. The second index holds its new value, and the first
-       index holds either value.
-   * - ``ring_reset_after_accesses``
-     - Complete one, two and three accesses (the last one a clear of the
-       error status while a new error arrives), then hold ``ring_rst_n`` low
+       for the second.
+     - reset_ring, "ring reset at each ring cycle of a crossing" and
+       "packets in reset are dropped, first packet after reset is served"
+   * - Complete one, two and three accesses (the last one a clear of the
+       error status followed by a new error), then hold ``ring_rst_n`` low
        for two edges, then read the error status.
      - No response appears during or after the reset. The error that
        arrived after the clear is still set.
-   * - ``ring_core_reset_after_accesses``
-     - Complete one, two and three accesses, hold ``rst_n`` low for 30 ns,
+     - reset_ring, "ring reset alone after *n* completed accesses"
+   * - Complete one, two and three accesses, hold ``rst_n`` low for 30 ns,
        then send a descriptor read in the first ``ring_clk`` cycle after the
        station sees the core running again.
      - No response during the reset apart from status 2 for requests sent
        in it. The read gets exactly one response with status 0.
-   * - ``ring_busy_and_slots``
-     - Send a request, then a second one before the first completes, with
+     - reset_core, "core reset alone after *n* completed accesses" and
+       "requests while the core is in reset". The read is sent as
+       ``rst_n`` rises, not aimed at the first cycle in which the station
+       sees the core running.
+   * - Send a request, then a second one before the first completes, with
        the ring full of other units' packets for a while.
      - The second request gets status 1 in the slot behind it. The first
        request's response leaves in the first empty slot.
+     - ring, "second request while one is in progress", "response waits
+       for an empty slot" and "request while a completed response waits"
 
 What the ring model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -307,11 +311,11 @@ Design rules from the pipeline model
    over a whole range, so the tag is the rule.
 4. Hazard check. A fetch in the request register passes in a cycle where
    valid[line] is 0, no row's first beat is in I1, and no row start in I2
-   is still unmarked. Otherwise it waits and ``fetch_req_ready`` is low. The
-   check uses the state after the edge that took the fetch, so a row whose
-   first beat was taken at that same edge stalls it. Every unmarked row start
-   stalls every fetch, because its lines are not known yet (at most 2
-   cycles for each row start).
+   is still unmarked. Otherwise it waits. The check uses the state after the
+   edge that took the fetch, so a row whose first beat was taken at that
+   same edge stalls it. Every unmarked row start stalls every fetch, because
+   its lines are not known yet (at most 2 cycles for each row start in the
+   model).
 5. Bank priority. At each edge the top registers a fetch read if a fetch
    passes its check, else a merge read of the write-buffer head if it is
    partial and not yet merged, else a write of the head if it is full, or
@@ -337,7 +341,7 @@ Faulty forms
 ``SCOREBOARD`` 1 keeps one busy bit per line, set by the mark and cleared by
 any write of the line. Two rows that cover one line clear it at the first
 row's write, and a fetch then reads the line before the second row's entries
-arrive (design review finding DR-1). ``EARLY_MERGE`` true lets a merge read
+arrive (Design review, DR-1). ``EARLY_MERGE`` true lets a merge read
 of any partial line run once the line is emitted, ahead of writes. The
 second of two partial lines of one line then reads the bank before the first
 is written, and its write restores the stale slot (DR-4).
@@ -350,30 +354,37 @@ Slots below are in the design's 16-position lines, with *L* any line.
 .. list-table::
    :header-rows: 1
 
-   * - Name
-     - Stimulus
+   * - Stimulus
      - Expected outcome
-   * - ``fetch_shared_line``
-     - Row A at base 16\ *L*, length 8, one beat, and row B at base 16\ *L*,
+     - Run and step
+   * - Row A at base 16\ *L*, length 8, one beat, and row B at base 16\ *L*,
        length 8, one beat, on consecutive edges. Repeat with B at base
        16\ *L* + 8, and with B 2, 5 and 10 cycles after A. Request line *L*
        at every edge from A's first beat until both are written.
      - Every response taken at or after B's first beat shows B's entries
        whole. Every response taken between A's and B's first beats shows A's
        entries whole. No response mixes old and new entries of one row.
-   * - ``merge_after_partial_write``
-     - Row A0 at base 16\ *L*, length 16, one beat, row B0 at base 16\ *L*,
+     - hazard, "sixteen one-slot rows share line *n*, fetched every cycle"
+       (one-beat rows of one or two slots in one line, back to back) and
+       "A then B, *n* idle cycles between, line *n* fetched every cycle"
+       (32-beat rows sharing one line, 0 to 40 cycles apart)
+   * - Row A0 at base 16\ *L*, length 16, one beat, row B0 at base 16\ *L*,
        length 8, one beat, row A1 at base 16\ *L* + 8, length 8, one beat,
        back to back. Repeat with B0 on another line and 2 to 7 beats long,
        and with a burst of 16 fetches of other lines before A1. Then fetch
        line *L*.
      - Positions 0 to 7 of line *L* hold B0's entries (A0's where B0 is on
        another line) and positions 8 to 15 hold A1's.
-   * - ``fetch_waits_on_row_start``
-     - Take a row's first beat and a fetch of a line that the row covers at
+     - merge, "rows A0, B0, A1 around line 7" (B0 on another line, 1 to 8
+       beats, with no burst, a burst before A1 or a burst during the
+       merges). B0 on A0's line is not covered yet.
+   * - Take a row's first beat and a fetch of a line that the row covers at
        the same edge, and again one edge apart in each order.
      - A fetch taken at or after the row's first beat shows the whole row.
        A fetch taken before it shows none of it, or all of it.
+     - hazard, "A then B, *n* idle cycles between, line *n* fetched every
+       cycle", in which the shared line is requested in every cycle from
+       before A's first beat
 
 What the pipeline model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -390,4 +401,9 @@ construction), descriptor writes during a row, core reset, the mask staging
 buffers, and the register stage behind ``wt_ready`` and
 ``fetch_req_ready``. In the model a beat or fetch is taken at the edge where
 its stage frees. An RTL ready that comes from a flop needs a skid register,
-and the hazard check then applies to each held fetch in order.
+and the hazard check then applies to each held fetch in order. The RTL holds
+one waiting fetch and one more behind it, and ``fetch_req_ready`` falls only
+when that second fetch is taken. The RTL also registers the descriptor and
+the line range before the mark, so a row start stalls every fetch for four
+cycles instead of two. Bowfin-WCU interface, section Fetch, gives the rule as
+built.

@@ -95,8 +95,9 @@ Beat commands
 -------------
 
 A data command (``beat_flush`` low) turns ``beat_data`` and ``beat_mask``
-into 16 entries as the interface page describes, or into 16 zero entries when
-``beat_pad`` is high, and keeps entries 0 to ``beat_count`` − 1. Kept entry
+into 16 entries as Bowfin-WCU interface, section Compaction, describes, or
+into 16 zero entries when ``beat_pad`` is high, and keeps entries 0 to
+``beat_count`` − 1. Kept entry
 *j* goes to position ``beat_pos`` + *j* of line ``beat_line`` while that is
 below 16, and to position ``beat_pos`` + *j* − 16 of the next line after it.
 

@@ -51,7 +51,8 @@ which are hardened once and placed four times. Slice *s* takes weights 32s to
      - busy state of each of the 256 lines, checked by a fetch in one cycle
    * - Fetch path
      - top
-     - request register, hazard check, return and output registers
+     - request register, wait register for one more request, hazard check,
+       return and output registers
    * - Ring station
      - top, ``ring_clk``
      - forwards packets, answers those for this unit, crosses to ``clk``
@@ -68,7 +69,7 @@ assembler and write buffer state, so a slice has no back-pressure output.
 Every signal that crosses the slice boundary is registered on both sides.
 
 The fetch and rewrite protocol and the ring crossing are model-checked in
-Murphi. The protocol page gives what the models found, what they leave out
+Murphi. Protocol models gives what the models found, what they leave out
 and the choices that they forced.
 
 Pipeline
@@ -160,8 +161,12 @@ is taken.
 The latency is 7 cycles against the specification's bound of 8, which leaves
 one spare stage. The spare stage is the only margin for retiming the spine,
 so a register stage must not be added to this path without recounting. The
-hazard check in cycle *n* + 1 selects one of 256 busy bits and decides the
-stall in that one cycle.
+hazard check between edges *n* and *n* + 1 selects one of 256 busy bits and
+decides the stall in that one cycle. A request that waits stays in the
+request register and is checked again in every cycle, and the command
+register loads one edge after the cycle in which it passes. The rule for
+waiting, and for ``fetch_req_ready``, is given in Bowfin-WCU interface,
+section Fetch.
 
 Memories
 --------
@@ -240,11 +245,45 @@ therefore gives 16 entries in every slice, in fixed places.
 
 ``XBAR_SLOTS`` stays at 16. The requirements accept 8 to 16, but a lower
 value would take two cycles for every beat and halve the throughput, so the
-slice rejects it at elaboration and the second crossbar cycle is not built. The
-planned size of 26,000 cells per slice was estimated for a general 32-to-16
-crossbar, and it will be corrected to the measured count. The first
-synthesis counts … cells per slice and … cells at the top (planned 17,000);
-see the run records.
+slice rejects it at elaboration and the second crossbar cycle is not built.
+
+Cell counts
+-----------
+
+The planned sizes of 26,000 cells per slice and 17,000 at the top were
+estimates, the first for a general 32-to-16 crossbar. The design was neither
+padded nor cut to meet them, and the specification now gives the counts of
+the first synthesis, from the flow run of 2026-12-23 on the committed RTL
+(commit 7ff2fa2). The run record First placement gives the tool's lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned
+     - Cells
+     - Without buffers and ties
+     - Flops
+   * - ``wcu_slice`` at ``XBAR_SLOTS`` = 16
+     - 26,000
+     - 14,872
+     - 13,817
+     - 4,657
+   * - ``bowfin_wcu`` without the slices
+     - 17,000
+     - 36,961
+     - 35,330
+     - 13,434
+
+The slice count replaces the planned 26,000. The top exceeds its plan because
+the plan underestimated the top's registers. Counted by register width in the
+RTL as Yosys elaborates it, about 6,150 of the 13,434 flops are the three
+2,048-bit beat registers of ingress (port, skid and issue), 3,460 the
+registers beside the four slices' pins (beat, mask, command and return), 1,330
+the scoreboard's busy bits and 4-bit line tags, 1,152 the fetch output
+register and 850 the mask staging's read-ahead, history and tail registers.
+The top's count is above the specification's 34,000 and within the 1.5 times
+that figure that sign-off accepts at synthesis.
 
 Clocks and resets
 -----------------
@@ -297,10 +336,11 @@ scanned.
      - none, timed as a ring input
      - the ring station, synchronously
 
-The ready outputs are their flops gated by ``rst_n`` itself, so they fall
-when ``rst_n`` falls and no transfer is taken at the edge that follows.
-``test_mode`` bypasses the core reset synchronizer. The ring station is live
-at the first edge at which ``ring_rst_n`` is sampled high.
+The ready outputs are their flops gated by the output of the core reset
+synchronizer, which falls as soon as ``rst_n`` falls, so no transfer is taken
+at the edge that follows. ``test_mode`` bypasses the reset synchronizers.
+The ring station is live at the first edge at which ``ring_rst_n`` is
+sampled high.
 
 A request for this unit crosses from ``ring_clk`` to ``clk`` by a toggle
 handshake. The ring side holds the request in a register and flips its
