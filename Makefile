@@ -37,6 +37,7 @@ design-check:
 # Run the mutants on both levels
 mutants:
 	signoff run signoff/bowfin_wcu.toml --only mutants --out build/signoff/ci_top_mutants
+	signoff run signoff/wcu_slice.toml --only mutants --out build/signoff/ci_slice_mutants
 
 # Hold the constraints to their limits before routing
 early: place-slice synth-top

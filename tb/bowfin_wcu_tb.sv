@@ -605,6 +605,14 @@ module bowfin_wcu_tb;
       ring_rst_n = 1'b1;
     endtask
 
+    // Change the core clock at a rising edge, so no pulse is cut short
+    static task set_core_period(input real period_ns);
+      @(posedge clk);
+      clk_high_ns = $floor(period_ns * 500.0) / 1000.0;
+      clk_low_ns = period_ns - clk_high_ns;
+      $display("clk period set to %0.3f ns", period_ns);
+    endtask
+
     static task wait_core_ready();
       int waited;
       waited = 0;
@@ -950,6 +958,7 @@ module bowfin_wcu_tb;
       int gaps [9];
       int shift;
       int line;
+      int position;
       gaps = '{0, 1, 2, 3, 5, 8, 13, 20, 40};
       write_descriptor(2, 0, 16, 0);
       queue_row(2, 1, MaskExact, -1);
@@ -1009,6 +1018,26 @@ module bowfin_wcu_tb;
       fetch_all_lines();
       check_status("hazard");
       clear_status(5'h1f);
+
+      // Mark every line by a row of its own. In line order the low four address bits set the
+      // row's tag, in the second order the high four, so every line differs in tag from each
+      // line one address bit away. The second pass of each order finds every neighbour marked.
+      $display("hazard: one-line rows over every line, in line order and then by low address bits");
+      for (int pass = 0; pass < 4; pass++) begin
+        for (int round = 0; round < 4; round++) begin
+          for (int i = 0; i < 64; i++) begin
+            position = 64 * round + i;
+            line = pass < 2 ? position : 16 * (position % 16) + position / 16;
+            write_descriptor(i, 16 * line, 16, 0);
+          end
+          for (int i = 0; i < 64; i++) queue_row(i, 1, MaskExact, -1);
+          wait_ingress_idle();
+        end
+        quiesce(0);
+        for (int l = 0; l < 256; l++) fetch_queue.push_back(l);
+        wait_fetches_idle();
+      end
+      check_status("hazard end");
     endtask
 
     static task run_credit();
@@ -1072,6 +1101,7 @@ module bowfin_wcu_tb;
     static task run_merge();
       int a0_base;
       int ends [4];
+      int combination;
       ends = '{0, 4, 9, 15};
       $display("merge: rows A0, B0, A1 around line 7");
       for (int burst = 0; burst < 3; burst++) begin
@@ -1115,6 +1145,20 @@ module bowfin_wcu_tb;
         for (int line = 100; line < 112; line++) fetch_queue.push_back(line);
         quiesce(0);
       end
+
+      // A short last beat that ends inside its line merges with the entries that the full beat
+      // before it left held there. Both beats give 32 entries, so every row is over-long.
+      $display("merge: two-beat rows at every line offset with every short last beat");
+      for (int round = 0; round < 4; round++) begin
+        for (int i = 0; i < 64; i++) begin
+          combination = 64 * round + i;
+          write_descriptor(i, 48 * i + combination % 16, 16 + combination / 16, 0);
+        end
+        for (int i = 0; i < 64; i++) queue_row(i, 2, MaskExact, -1);
+        quiesce(0);
+        for (int line = 0; line < 192; line++) fetch_queue.push_back(line);
+        wait_fetches_idle();
+      end
       check_status("merge");
       clear_status(5'h1f);
     endtask
@@ -1123,6 +1167,9 @@ module bowfin_wcu_tb;
       logic [1:0]  status;
       logic [31:0] read_data;
       int          count_before;
+      int          masks_before;
+      int          beats_before;
+      longint      start_edge;
       $display("ring: descriptor writes and reads of every index and data bit");
       for (int i = 0; i < 64; i++) begin
         write_descriptor(i, i % 2 == 0 ? $urandom_range(4095) : (i % 4 == 1 ? 12'hfff : 0), $urandom_range(4095), i % 16);
@@ -1241,6 +1288,36 @@ module bowfin_wcu_tb;
       quiesce(0);
       fetch_queue.push_back(3);
       quiesce(0);
+
+      // Row starts take the descriptor table ahead of the ring, and a waiting ring access
+      // holds back one row start at a time to get through
+      $display("ring: descriptor reads during back-to-back one-beat rows");
+      for (int i = 0; i < 8; i++) write_descriptor(48 + i, 16 * (160 + i), 16, i);
+      wt_hold = 1;
+      masks_before = u_checker.masks_taken;
+      for (int row = 0; row < 240; row++) queue_row(48 + row % 8, 1, MaskExact, -1);
+      while (u_checker.masks_taken < masks_before + 240) @(posedge clk);
+      beats_before = u_checker.beats_taken;
+      wt_hold = 0;
+      while (u_checker.beats_taken == beats_before) @(posedge clk);
+      start_edge = u_checker.edge_count;
+      for (int i = 0; i < 4; i++) check_descriptor(49 + 2 * i);
+      wait_ingress_idle();
+      $display("ring: 240 rows taken in %0d cycles", u_checker.edge_count - start_edge);
+      quiesce(0);
+
+      // The crossing must not rely on the clock ratio: with clk at 24 ns the core side takes
+      // several ring cycles, so a response sent before the acknowledge returns carries old data
+      $display("ring: accesses with clk slower than ring_clk");
+      set_core_period(24.0);
+      for (int i = 0; i < 6; i++) begin
+        write_descriptor(56 + i % 2, 16 * (200 + i), 17 * (i + 1), i);
+        check_descriptor(56 + (i + 1) % 2);
+        check_descriptor(56 + i % 2);
+        check_status("slow core clock");
+      end
+      set_core_period(clk_period_ns);
+      clocks(4);
       check_status("ring end");
     endtask
 
@@ -1419,13 +1496,43 @@ module bowfin_wcu_tb;
       rst_n = 1'b0;
       ring_clocks(4);
       ring_access(OpReadStatus, 0, 0, status, read_data);
-      if (status != 2'd2) error($sformatf("request in core reset answered with status %0d", status));
+      if (status != 2'd2 || !u_ring_checker.response_immediate) begin
+        error($sformatf("request in core reset answered with status %0d, in its own slot %b", status, u_ring_checker.response_immediate));
+      end
       ring_access(OpWriteDescriptor, 5, 0, status, read_data);
-      if (status != 2'd2) error($sformatf("write in core reset answered with status %0d", status));
+      if (status != 2'd2 || !u_ring_checker.response_immediate) begin
+        error($sformatf("write in core reset answered with status %0d, in its own slot %b", status, u_ring_checker.response_immediate));
+      end
       rst_n = 1'b1;
       push_ring(1, ring_request(0, OpReadStatus, 0, 0));
       ring_clocks(30);
       wait_core_ready();
+      check_descriptor(1);
+
+      // The ring side takes rst_n asynchronously, so a request sampled at the first ring edge
+      // after rst_n falls is already answered in its own slot
+      $display("reset_core: request at the first ring edge after rst_n falls");
+      for (int k = 0; k < 10; k++) begin
+        @(posedge ring_clk);
+        #2.0;
+        fork
+          ring_access(OpReadStatus, 0, 0, status, read_data);
+          begin
+            @(posedge ring_clk);
+            #(0.5 + 1.0 * k);
+            rst_n = 1'b0;
+            flush_core_stimulus();
+            #30.0;
+            rst_n = 1'b1;
+          end
+        join
+        if (status != 2'd2 || !u_ring_checker.response_immediate) begin
+          error($sformatf("request %0.1f ns after rst_n fell answered with status %0d, in its own slot %b",
+                          9.5 - 1.0 * k, status, u_ring_checker.response_immediate));
+        end
+        wait_core_ready();
+        ring_clocks(8);
+      end
       check_descriptor(1);
 
       $display("reset_core: rst_n at several phases with every valid high");
