@@ -357,13 +357,16 @@ words behind. Ingress therefore catches up first. After an edge at which
 ingress has two or more accepted words of the open buffer still to read
 ahead, and room in its register for one, ``mask_ready`` is low for the next
 cycle. The port then waits until ingress reads the word on the port from the
-register. An observer at the ports sees the rule as follows: with the buffer
-in turn open, ``mask_ready`` is low only if, after the previous edge, at least
-two words of the open buffer had not been taken by a beat, and never for
-more than four cycles after the last edge that took a beat. While beats are
-offered and no fetch or merge holds the banks, ingress runs at one beat a
-cycle whatever the lead of the mask stream, after at most three cycles of
-catching up.
+register. The decision is registered, so at the ports the rule reads as
+follows. With the buffer in turn open, ``mask_ready`` is low in the cycle
+before edge n only if the open buffer held at least one word that no beat
+had taken after edge n-2, and only if a beat was taken at one of the edges
+n-6 to n-1. A beat can take a word before it is read ahead, so one untaken
+word is the least that an observer can count.
+
+While beats are offered and no fetch or merge holds the banks, ingress runs
+at one beat a cycle whatever the lead of the mask stream, after at most
+three cycles of catching up.
 
 Register ring
 -------------

@@ -736,6 +736,8 @@ module bowfin_wcu_tb;
         $display("FIGURE fetch_latency_cycles %0d", u_checker.latency_max);
       end
 
+      catch_up_phase();
+
       // Mixed phase: rows, masks, fetches and ring reads together
       $display("workload: mixed phase, 48 row blocks with fetches and ring reads");
       write_descriptor(8, 8, 512, 0);
@@ -756,6 +758,95 @@ module bowfin_wcu_tb;
       fetch_gap_percent = 0;
       wt_gap_percent = 0;
       check_status("workload");
+    endtask
+
+    // Hold the beats until the mask stream leads by a given number of words inside the open
+    // buffer, then offer beats and mask words every cycle from one edge on. Ingress may wait
+    // at most three cycles for the staging reads to catch up, and must then take a beat in
+    // every cycle for at least 100 cycles.
+    static task catch_up_phase();
+      int leads [6];
+      int lead;
+      int waited;
+      int beats_seen;
+      int held;
+      int held_before_run;
+      int run;
+      int longest;
+      int valid_cycles;
+      int mask_waits;
+      bit ran;
+      leads = '{0, 1, 2, 3, 5, 40};
+      wt_gap_percent = 0;
+      mask_gap_percent = 0;
+      $display("workload: catch-up phase, mask stream 0, 1, 2, 3, 5 and 40 words ahead in the open buffer");
+      foreach (leads[i]) begin
+        lead = leads[i];
+        quiesce(0);
+        if (u_checker.mask_port_full() || u_checker.open_untaken() != 0 || mask_words_in_buffer != 0) begin
+          error($sformatf("catch-up with lead %0d: open buffer not empty at the start (%0d untaken words staged)",
+                          lead, u_checker.mask_queue.size()));
+        end
+
+        // Write the lead with the beats held, six rows of 32 beats closing one buffer
+        wt_hold = 1;
+        mask_limit = u_checker.masks_taken + lead;
+        mask_close_sizes.push_back(192);
+        for (int row = 0; row < 6; row++) queue_row(row, 32, MaskExact, -1);
+        waited = 0;
+        while (u_checker.masks_taken < mask_limit && waited < 1000) begin
+          @(posedge clk);
+          waited++;
+        end
+        clocks(10);
+        if (u_checker.open_untaken() != lead) begin
+          error($sformatf("catch-up with lead %0d: %0d untaken words in the open buffer after the hold",
+                          lead, u_checker.open_untaken()));
+        end
+
+        // Release both streams and sample each edge after the checker has seen it
+        mask_waits = u_checker.mask_catch_up_cycles;
+        mask_limit = 1 << 30;
+        wt_hold = 0;
+        beats_seen = u_checker.beats_taken;
+        held = 0;
+        held_before_run = 0;
+        run = 0;
+        longest = 0;
+        valid_cycles = 0;
+        ran = 0;
+        waited = 0;
+        while ((beat_queue.size() != 0 || wt_valid) && waited < 2000) begin
+          @(posedge clk);
+          #(drive_delay_ns / 2.0);
+          waited++;
+          if (wt_valid) valid_cycles++;
+          if (u_checker.beats_taken != beats_seen) begin
+            run++;
+            if (run > longest) longest = run;
+            if (run == 100 && !ran) begin
+              ran = 1;
+              held_before_run = held;
+            end
+          end else if (wt_valid) begin
+            held++;
+            run = 0;
+          end
+          beats_seen = u_checker.beats_taken;
+        end
+        mask_waits = u_checker.mask_catch_up_cycles - mask_waits;
+        $display("workload: lead %0d, %0d beats in %0d cycles with wt_valid high, %0d held, longest run %0d, mask port held %0d cycles to catch up",
+                 lead, 192 - beat_queue.size(), valid_cycles, held, longest, mask_waits);
+        if (!ran) begin
+          error($sformatf("catch-up with the mask stream %0d words ahead: ingress never took 100 beats in a row (longest run %0d, %0d cycles held)",
+                          lead, longest, held));
+        end else if (held_before_run > 3) begin
+          error($sformatf("catch-up with the mask stream %0d words ahead: ingress held %0d cycles before its run of 100 beats, more than 3",
+                          lead, held_before_run));
+        end
+      end
+      wt_hold = 0;
+      mask_limit = 1 << 30;
     endtask
 
     // Descriptors with every field corner among random ones

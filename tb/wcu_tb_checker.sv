@@ -94,6 +94,13 @@ module wcu_tb_checker (
   bit           mask_live;
   bit           fetch_live;
 
+  // Catch-up history for mask_ready: untaken words of the open buffer after the last two
+  // edges, and the last edge that took a beat
+  int           open_untaken_last;
+  int           open_untaken_before_last;
+  longint       last_take_edge;
+  int           mask_catch_up_cycles;
+
   // Quiet state for the fetch checks
   longint last_beat_edge;
   int     last_row_lines;
@@ -322,6 +329,7 @@ module wcu_tb_checker (
     end
     beats_taken++;
     last_beat_edge = edge_count;
+    last_take_edge = edge_count;
     fetches_since_beat = 0;
 
     // Start a row at its first beat
@@ -391,6 +399,18 @@ module wcu_tb_checker (
   // The port has nowhere to write while the buffer in turn is closed and not drained
   function automatic bit mask_port_full();
     return buffer_closed[write_buffer];
+  endfunction
+
+  function automatic int open_untaken();
+    if (mask_port_full()) return 0;
+    return buffer_written[write_buffer] - buffer_taken[write_buffer];
+  endfunction
+
+  // With the buffer in turn open, mask_ready may be low before edge n only while ingress
+  // catches up: the open buffer held an untaken word after edge n-2 and a beat was taken
+  // at one of the edges n-6 to n-1. Called at edge n before its transfers.
+  function automatic bit mask_wait_allowed();
+    return open_untaken_before_last >= 1 && edge_count - last_take_edge <= 6;
   endfunction
 
   function automatic void take_mask_word();
@@ -523,6 +543,8 @@ module wcu_tb_checker (
     status_maybe = '0;
     mask_live = 0;
     fetch_live = 0;
+    open_untaken_last = 0;
+    open_untaken_before_last = 0;
   endfunction
 
   initial begin
@@ -555,6 +577,10 @@ module wcu_tb_checker (
     write_buffer = 0;
     mask_live = 0;
     fetch_live = 0;
+    open_untaken_last = 0;
+    open_untaken_before_last = 0;
+    last_take_edge = -1000;
+    mask_catch_up_cycles = 0;
     last_beat_edge = 0;
     last_row_lines = 0;
     fetches_since_beat = 0;
@@ -618,10 +644,13 @@ module wcu_tb_checker (
           fail_mask_ready($sformatf("mask_ready high while buffer %0d has closed and buffer %0d still holds %0d untaken words",
                          1 - write_buffer, write_buffer, buffer_written[write_buffer] - buffer_taken[write_buffer]));
         end
-        if (!mask_port_full() && mask_ready !== 1'b1) begin
-          fail_mask_ready($sformatf("mask_ready low with buffer %0d open (%0d written, %0d taken) and buffer %0d holding %0d untaken words",
+        if (!mask_port_full() && mask_ready === 1'b0 && mask_wait_allowed()) begin
+          mask_catch_up_cycles++;
+        end else if (!mask_port_full() && mask_ready !== 1'b1) begin
+          fail_mask_ready($sformatf("mask_ready low with buffer %0d open (%0d written, %0d taken) and buffer %0d holding %0d untaken words, %0d untaken in the open buffer two edges back, last beat at edge %0d",
                          write_buffer, buffer_written[write_buffer], buffer_taken[write_buffer], 1 - write_buffer,
-                         buffer_written[1 - write_buffer] - buffer_taken[1 - write_buffer]));
+                         buffer_written[1 - write_buffer] - buffer_taken[1 - write_buffer], open_untaken_before_last,
+                         last_take_edge));
         end
       end
 
@@ -659,6 +688,10 @@ module wcu_tb_checker (
         fetches_taken++;
       end
     end
+
+    // Record the open buffer's untaken words after this edge
+    open_untaken_before_last = open_untaken_last;
+    open_untaken_last = open_untaken();
   end
 
 endmodule

@@ -42,6 +42,8 @@ module wcu_mask_stage (
   logic         take_end;
   logic         end_now;
   logic [1:0]   take_lead;
+  logic [7:0]   open_gap;
+  logic         catch_up;
 
   logic [9:0]   untaken;
   logic         untaken_some;
@@ -155,15 +157,20 @@ module wcu_mask_stage (
     end
   end
 
-  // Mask port waits only while the open buffer has closed and the other one
-  // still holds untaken words
+  // Mask port waits while the open buffer has closed and the other one still
+  // holds untaken words. It also waits while ingress reads the open buffer two
+  // or more words behind and wants a word: the single-port SRAM cannot take a
+  // write and a read in one cycle, so the read goes first until ingress is one
+  // word behind and reads the word on the port from the history register.
   assign take_lead = write_seg - take_seg;
+  assign open_gap  = write_count - read_addr;
+  assign catch_up  = (read_seg == write_seg) && (open_gap > 8'd1) && space;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= !(((take_lead == 2'd2) || ((take_lead == 2'd1) && close_now)) && !end_now);
+      ready_q <= !(((take_lead == 2'd2) || ((take_lead == 2'd1) && close_now)) && !end_now) && !catch_up;
     end
   end
 
