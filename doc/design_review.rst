@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements before any design work.
 Concrete cases were worked through it step by step and its budgets were
 recomputed, and each finding below is shown by its failing case. DR-15 to
-DR-19 were found in a second reading of the plan against the requirements.
+DR-19 were found in a second reading of the plan against the requirements,
+and DR-20 in a directed run of the mask staging and DR-21 in a reading of
+the fetch path, after the RTL was written.
 
 A testbench run is named as ``make bench`` runs it, and a step by the
 progress line that the run prints when the step starts, without the run's
@@ -31,7 +33,9 @@ is named as in Protocol models.
        slices.
      - model cases ``fetch_rewrite`` and ``fetch_busy_bit``, and run hazard,
        steps "rows A (slots 8 to 519) and B (from 520) share line 32" and
-       "A then B, *n* idle cycles between, line 32 fetched every cycle"
+       "A then B, *n* idle cycles between, line 32 fetched every cycle", and
+       step "one-line rows over every line, in line order and then by low
+       address bits"
    * - DR-2
      - A slice owes more than one line per beat (pad lines after
        ``wt_last``, 33 lines for a row starting inside a line, fetch
@@ -66,7 +70,8 @@ is named as in Protocol models.
        order, so a merge read sees every earlier write of its line.
      - model case ``fetch_early_merge``, and run merge, step "rows A0, B0,
        A1 around line 7" (B0 of 1 to 8 beats, with and without a fetch
-       burst, then a fetch of line 7)
+       burst, then a fetch of line 7), and step "two-beat rows at every
+       line offset with every short last beat"
    * - DR-5
      - A ring reset alone returns the request toggle to 0, and the core
        runs the last request again. A core reset alone after an odd number
@@ -79,8 +84,9 @@ is named as in Protocol models.
        reset_ring, steps "ring reset alone after *n* completed accesses" and
        "ring reset at each ring cycle of a crossing", and run reset_core,
        steps "core reset alone after *n* completed accesses", "core reset at
-       each cycle of a ring crossing" and "requests while the core is in
-       reset"
+       each cycle of a ring crossing", "requests while the core is in
+       reset" and "request at the first ring edge after rst_n falls", and
+       run ring, step "accesses with clk slower than ring_clk"
    * - DR-6
      - ``rst_n`` falls just after an edge with ``wt_valid`` and
        ``wt_ready`` high. The ready flop stays high to the next edge, where
@@ -205,6 +211,25 @@ is named as in Protocol models.
      - model case ``ring_crossing``, run reset_ring, step "packets in
        reset are dropped, first packet after reset is served", and run
        reset_min, step "ring_rst_n alone for two edges"
+   * - DR-20
+     - The mask stream leads ingress by two or more words inside the open
+       staging buffer. Every port write takes the single-port SRAM, the
+       read ahead waits, and ingress takes 4 beats in 199 cycles until the
+       buffer closes.
+     - serious
+     - ``mask_ready`` falls while ingress is two or more words behind in
+       the open buffer, so the read goes first and ingress catches up
+       within three cycles.
+     - run workload, step "catch-up phase, mask stream 0, 1, 2, 3, 5 and
+       40 words ahead in the open buffer"
+   * - DR-21
+     - Every row start holds every fetch for four cycles, whatever its
+       line. Back-to-back one-beat rows can hold a fetch for as long as
+       they last.
+     - minor
+     - None. Rows of the stated workload are 32 beats long, so a fetch
+       waits at most four cycles in 32. The interface states the stall.
+     - not covered yet (no run bounds fetch latency under one-beat rows)
 
 Two findings were not taken.
 
