@@ -43,7 +43,7 @@ def box(shape):
     return (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
 
 
-def check(database, settings_path):
+def check(database, settings_path, outline_tolerance=False):
     import odb
 
     settings = read_settings(settings_path)
@@ -69,9 +69,19 @@ def check(database, settings_path):
     used = sum(area(inst) for inst in insts)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = 100.0 * used / core_area
-    item("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-         "%.1f%% (target %.0f%% +/- %.0f), %d cells, %d macros" % (
-             utilization, UTILIZATION, UTILIZATION_TOLERANCE, len(cells), len(macros)))
+    tolerance = UTILIZATION_TOLERANCE
+    if outline_tolerance:
+        # The die is whole rows high and kept 2:1, so its core grows by one row in height and two in width at a time.
+        # Utilization can meet the target only to within the change that one such step makes.
+        row = min((r.getSite().getHeight() for r in block.getRows()), default=0)
+        if row == 0:
+            item("utilization", False, "no rows")
+            return
+        smaller = (core[2] - core[0] - 2 * row) * (core[3] - core[1] - row)
+        tolerance = 100.0 * used / smaller - utilization
+    item("utilization", abs(utilization - UTILIZATION) <= tolerance,
+         "%.2f%% (target %.0f%% +/- %.2f), %d cells, %d macros" % (
+             utilization, UTILIZATION, tolerance, len(cells), len(macros)))
     unplaced = [inst.getName() for inst in insts if not inst.isPlaced()]
     item("placed", not unplaced, "%d unplaced%s" % (len(unplaced), (", e.g. " + unplaced[0]) if unplaced else ""))
 
@@ -225,6 +235,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("database", nargs="?", default="build/wcu_slice/3_place.odb")
     parser.add_argument("--settings", default="flow/settings/wcu_slice.tcl")
+    parser.add_argument("--outline-tolerance", action="store_true",
+                        help="hold utilization to within one row step of the outline")
     args = parser.parse_args()
 
     # Run under OpenROAD's Python, which has OpenDB
@@ -236,12 +248,14 @@ def main():
                 print("check: missing %s" % path)
                 print("floorplan check: FAIL")
                 return 1
-        result = subprocess.run(["openroad", "-python", "-exit", os.path.abspath(__file__), args.database,
-                                 "--settings", args.settings], stdin=subprocess.DEVNULL)
+        command = ["openroad", "-python", "-exit", os.path.abspath(__file__), args.database, "--settings", args.settings]
+        if args.outline_tolerance:
+            command.append("--outline-tolerance")
+        result = subprocess.run(command, stdin=subprocess.DEVNULL)
         return 1 if result.returncode else 0
 
     try:
-        check(args.database, args.settings)
+        check(args.database, args.settings, args.outline_tolerance)
     except Exception as error:
         item("check ran", False, "%s: %s" % (type(error).__name__, error))
     print("floorplan check: %s" % ("FAIL (%s)" % ", ".join(failures) if failures else "PASS"))

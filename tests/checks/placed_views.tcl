@@ -1,0 +1,20 @@
+# Placed netlist and estimated parasitics of one level
+
+set design $::env(VIEW_DESIGN)
+set out $::env(VIEW_OUT)
+source flow/settings/$design.tcl
+set database $::env(VIEW_DATABASE)
+source flow/openroad/load.tcl
+if {$design eq "bowfin_wcu"} {
+  read_liberty build/wcu_slice/3_place_ss.lib
+}
+source flow/openroad/rc.tcl
+read_sdc flow/constraints/$design.sdc
+
+# Estimate the clock nets too, which an ideal clock leaves out
+set_propagated_clock [all_clocks]
+
+# Write the views
+write_verilog $out/$design.v
+estimate_parasitics -placement -spef_file $out/$design.spef
+puts "placed views: $out/$design.v, $out/$design.spef"
