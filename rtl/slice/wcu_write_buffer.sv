@@ -69,12 +69,23 @@ module wcu_write_buffer (
   assign head_mask = entry_mask[read_index];
   assign head_line = entry_line[read_index];
 
+`ifndef SYNTHESIS
+  // Judge the checks only once reset has acted, since a random start may hold any state
+  logic reset_applied = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
   // Check the depth and the use of the head
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_applied && rst_n) begin
       assert (occupancy <= 4'd8);
       assert (!((pop || head_read) && occupancy == 4'd0));
     end
   end
+`endif
 
 endmodule

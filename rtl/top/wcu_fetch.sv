@@ -72,12 +72,23 @@ module wcu_fetch (
     end
   end
 
+`ifndef SYNTHESIS
+  // Judge the checks only once reset has acted, since a random start may hold any state
+  logic reset_applied = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
   // Check that no more than two requests are held
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_applied && rst_n) begin
       assert (held <= 2'd2);
     end
   end
+`endif
 
   // Fetch output register by the south pins
   wcu_clock_gate u_output_gate (

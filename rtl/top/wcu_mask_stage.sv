@@ -350,13 +350,24 @@ module wcu_mask_stage (
     endcase
   end
 
+`ifndef SYNTHESIS
+  // Judge the checks only once reset has acted, since a random start may hold any state
+  logic reset_applied = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
   // Check that the port writes only the buffer in turn and never one that is still read
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_applied && rst_n) begin
       assert (!port_same || (port_seg == read_seg));
       assert (read_lead >= -3'sd1);
       assert (!(tail_valid && skip_write));
     end
   end
+`endif
 
 endmodule

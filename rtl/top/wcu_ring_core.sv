@@ -59,12 +59,23 @@ module wcu_ring_core (
     end
   end
 
+`ifndef SYNTHESIS
+  // Judge the checks only once reset has acted, since a random start may hold any state
+  logic reset_applied = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!crossing_rst_n) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
   // Check that the request toggle holds while a read is carried out
   always_ff @(posedge clk) begin
-    if (crossing_rst_n && read_wait) begin
+    if (reset_applied && crossing_rst_n && read_wait) begin
       assert (active);
     end
   end
+`endif
 
   // Held response
   always_ff @(posedge clk) begin

@@ -124,12 +124,23 @@ module wcu_ring_station (
     end
   end
 
+`ifndef SYNTHESIS
+  // Judge the checks only once reset has acted, since a random start may hold any state
+  logic reset_applied = 1'b0;
+
+  always_ff @(posedge ring_clk) begin
+    if (!crossing_rst_n) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
   // Check that no acknowledge arrives while nothing is pending
   always_ff @(posedge ring_clk) begin
-    if (crossing_rst_n && !pending) begin
+    if (reset_applied && crossing_rst_n && !pending) begin
       assert (ack_seen == req_toggle);
     end
   end
+`endif
 
   // Output slot
   always_ff @(posedge ring_clk) begin

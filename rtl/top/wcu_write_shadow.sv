@@ -90,11 +90,23 @@ module wcu_write_shadow #(
     end
   end
 
+`ifndef SYNTHESIS
+  // Judge the checks only once reset has acted, since a random start may hold any state
+  logic reset_applied = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && cmd_valid && !cmd_flush && (cmd_count != 5'd0) && held_any) begin
+    if (!rst_n) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
+  // Check that a command starts where the held line ends
+  always_ff @(posedge clk) begin
+    if (reset_applied && rst_n && cmd_valid && !cmd_flush && (cmd_count != 5'd0) && held_any) begin
       assert (cmd_pos == held_end);
     end
   end
+`endif
 
   // Hold each emitted line until the slice has it in its write buffer
   always_ff @(posedge clk) begin
@@ -143,12 +155,14 @@ module wcu_write_shadow #(
   assign head_valid = (buffer_count != 4'd0);
   assign {head_full, head_revisit, head_line, head_tag} = buffer_entry[buffer_head];
 
+`ifndef SYNTHESIS
   // Check that no slice is owed more lines than its write buffer holds
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_applied && rst_n) begin
       assert (owed <= 4'd8);
     end
   end
+`endif
 
   // Count the lines owed from the emitting command to its write, and decide
   // the credit, with the late pop resolved last
