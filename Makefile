@@ -48,6 +48,15 @@ early: place-slice synth-top
 floorplan-check: place-slice
 	python3 flow/check_floorplan.py build/wcu_slice/3_place.odb
 
+# Rebuild both levels to GDS, then run sign-off whole on each and the project's own checks (outside CI)
+# Every step runs even when an earlier one fails, so one run gives the whole picture.
+signoff: views-slice final-top
+	status=0; \
+	signoff run signoff/wcu_slice.toml --out build/signoff/slice-whole || status=1; \
+	signoff run signoff/bowfin_wcu.toml --out build/signoff/top-whole || status=1; \
+	$(MAKE) -k own-checks-slice own-checks-top || status=1; \
+	exit $$status
+
 ci: lock model-selftest design-check mutants early floorplan-check
 	@echo "CI checks done"
 

@@ -7,6 +7,17 @@ synth = "build/wcu_slice/synth.v"
 odb = "build/wcu_slice/final.odb"
 gds = "build/wcu_slice/final.gds"
 
+# IR drop at the specification's SRAM budgets
+# The slice is fed over its own M6 supply pins, which is the default source, so no sources are listed.
+# The specification counts each SRAM at its budget, 2.5 mW for a 256x64 and 1.5 mW for a 256x32, and
+# macro_mw is that budget less the power that the SRAM's Liberty gives on the workload. The Liberty gives
+# 3.029 mW for a 256x64 (mean of the four banks) and 2.995 mW for the 256x32, because both views carry the
+# same internal power. Both already exceed their budgets (2.5 - 3.029 = -0.529 mW, 1.5 - 2.995 = -1.495 mW),
+# and macro_mw must be above zero, so nothing is added. The drop is then judged at the Liberty power, which
+# is the more pessimistic figure.
+[power]
+mode = "func"
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/wcu_slice.sdc"]

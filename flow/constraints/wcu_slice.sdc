@@ -21,23 +21,20 @@ if {$mode eq "func"} {
 }
 
 # Drive and load at the boundary
+# A timing view gets no driving cell: write_timing_model would count it into every arc, and the top drives the pins itself.
+if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+# Port budgets from the mean clock arrival
+# Every port is registered on both sides, so 60% of the period outside leaves the top's wire across the spine room.
 set inputs {}
 foreach port [all_inputs] {
   if {[get_full_name $port] ne "clk"} {
     lappend inputs $port
   }
 }
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $inputs
-
-# Drive the clock port too, except for a timing view
-# write_timing_model would count the driver into every arc of the view, and the top drives the pin itself.
-if {![info exists ::timing_view] || !$::timing_view} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
-}
-set_load 4 [all_outputs]
-
-# Port budgets from the mean clock arrival
-# Every port is registered on both sides, so 60% of the period outside leaves the top's wire across the spine room.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set budget [expr {round(0.6 * $period)}]

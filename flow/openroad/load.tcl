@@ -3,12 +3,24 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count $::env(THREADS)
 
-# Read the slow corner's libraries
-set grade_lists_only 1
-source $::env(GRADE_DIR)/ss.tcl
-unset grade_lists_only
-foreach lib [concat $grade_liberty $grade_macro_liberty] {
-  read_liberty $lib
+# Read the libraries of each corner, the slow one unless a stage names others
+if {![info exists corners]} {
+  set corners ss
+}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  set grade_lists_only 1
+  source $::env(GRADE_DIR)/$corner.tcl
+  unset grade_lists_only
+  foreach lib [concat $grade_liberty $grade_macro_liberty] {
+    if {[llength $corners] > 1} {
+      read_liberty -corner $corner $lib
+    } else {
+      read_liberty $lib
+    }
+  }
 }
 
 # Read the technology and the cell views, unless a database brings them

@@ -30,11 +30,30 @@ set tap_distance 25
 set setup_margin 0
 set max_utilization 0.62
 
+# Clock tree and repair after it
+set cts_cluster_diameter 25
+set cts_buffer_distance 30
+set clock_wire_length 50
+set sram_clock_buffer BUFx24_ASAP7_75t_L
+set setup_margin_cts 10
+set slew_margin 20
+set max_utilization_cts 0.66
+
+# Hold margin: 6 ps kept for flat timing, plus some of what legalization and routing take back
+set hold_margin 10
+
 # Routing
 set route_layer_bottom M2
 set route_layer_top M6
 set clock_layer_bottom M5
 set clock_layer_top M6
+set route_layer_adjustment 0.25
+set fill_cells {}
+foreach flavour {L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
 
 # Scan
 set scan_map {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}

@@ -1,0 +1,32 @@
+# Slice abstract and timing view of one corner
+source flow/settings/wcu_slice.tcl
+set build build/$design
+set database $build/final.odb
+set corners [list $::env(VIEW_CORNER)]
+source flow/openroad/load.tcl
+set role [dict get {ss slow ff fast tt typical} $::env(VIEW_CORNER)]
+
+# Read the constraints without driving cells, against the built tree
+set timing_view 1
+set clock_tree_built 1
+read_sdc flow/constraints/$design.sdc
+set_propagated_clock [all_clocks]
+
+# Keep the scan arcs in the view
+# The top times its shift mode through this view, so scan_in and scan_en keep their arcs here; the top's own case
+# analysis holds scan_en in each mode.
+unset_case_analysis [get_ports scan_en]
+
+# Time with the routed parasitics
+read_spef $build/final.spef
+report_parasitic_annotation
+
+# Write the view
+write_timing_model -library_name ${design}_$role -cell_name $design $build/${design}_$role.lib
+puts "views: $role view written"
+
+# Write the abstract once, with the slow view
+if {$role eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $build/$design.lef
+  puts "views: abstract written"
+}
