@@ -1,6 +1,6 @@
 # Layout picture from a DEF
 #
-# Usage: klayout -zz -r scripts/layout_picture.py -rd def=FILE -rd out=FILE.png [-rd width=900]
+# Usage: klayout -zz -r scripts/layout_picture.py -rd def=FILE -rd out=FILE.png [-rd width=900] [-rd lefs="A.lef B.lef"]
 
 import glob
 import os
@@ -23,7 +23,10 @@ config.lef_files = [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")] + sorted(
     path for path in glob.glob(os.path.join(lef_dir, "*.lef"))
     if "tech" not in os.path.basename(path)
 )
-config.read_lef_with_def = True
+config.lef_files = config.lef_files + globals().get("lefs", "").split()
+
+# Keep out the LEFs beside the DEF, since a build folder may hold several abstracts of one block
+config.read_lef_with_def = False
 config.produce_cell_outlines = True
 config.cell_outline_layer = "OUTLINE"
 config.macro_resolution_mode = 1
@@ -59,9 +62,6 @@ for instance in top.each_inst():
     name = instance.cell.name
     box = instance.bbox()
     if name.startswith("fakeram") or name.startswith("wcu_slice"):
-        size_x, size_y = macro_size[name]
-        outline = db.DBox(0, 0, size_x, size_y).transformed(instance.dcplx_trans)
-        canvas.shapes(macro_layer).insert(outline.to_itype(picture.dbu))
         counts["macro"] += 1
     elif name.startswith(("SDF", "DFF", "ICG")):
         canvas.shapes(flop_layer).insert(box)
@@ -69,6 +69,26 @@ for instance in top.each_inst():
     elif not name.startswith(("TAP", "FILL", "DECAP", "VIA", "via")):
         canvas.shapes(logic_layer).insert(box)
         counts["logic"] += 1
+# Draw the macros from their DEF placement, since the reader places a LEF-only cell by its pins
+import re
+placement = re.compile(r"^\s*-\s+\S+\s+(\S+)\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+units = None
+with open(def_file) as stream:
+    for line in stream:
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            units = float(line.split()[3])
+        found = placement.match(line)
+        if not found or not found.group(1).startswith(("fakeram", "wcu_slice")):
+            continue
+        size_x, size_y = macro_size[found.group(1)]
+        if found.group(4) in ("E", "W", "FE", "FW"):
+            size_x, size_y = size_y, size_x
+        if units is None:
+            raise SystemExit("layout_picture: no UNITS line ahead of the components")
+        left = int(found.group(2)) / units
+        bottom = int(found.group(3)) / units
+        outline = db.DBox(left, bottom, left + size_x, bottom + size_y)
+        canvas.shapes(macro_layer).insert(outline.to_itype(picture.dbu))
 for index in source.layer_indexes():
     if source.get_info(index).name == "M5.PIN":
         for shape in top.shapes(index).each():

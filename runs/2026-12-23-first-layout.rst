@@ -1,0 +1,97 @@
+First layout
+============
+
+Commit 87c1f31 (RTL of commit 8e5731f), ``make views-slice`` on six
+OpenROAD threads, then ``signoff run signoff/wcu_slice.toml`` whole. The top
+ran ``make cts-top`` on five threads against the slice's final views.
+
+Slice
+-----
+
+The slice went through its clock tree, routing, GDS and views twice. The
+first pass failed sign-off on the slew of the ``test_mode`` net (141 ps at
+the clock gates' SE pins, the net being held by case analysis during repair),
+on IR drop (0.81% against 0.7%, worst under the BUFx24 that drives an SRAM
+clock in the top row) and on the gate-level runs, whose all-ones start
+tripped an RTL assertion before reset had acted. The second pass takes the
+test pins out of case analysis in the repair sessions, places the SRAM clock
+buffers three rows below their pins, and runs on RTL whose assertions wait
+for reset.
+
+.. code-block:: text
+
+   cts: SS setup -5.2 ps, hold 30.2 ps
+   cts: FF setup 156.3 ps, hold 8.2 ps
+   route: 0 violations after detailed routing
+   final: SS setup 2.4 ps, hold 23.8 ps
+   final: FF setup 167.8 ps, hold -0.4 ps
+   FAIL  slack        setup/func/SS: -0.001702 ns, 1 of 9666 endpoints; hold/func/FF: -0.008806 ns, 30 endpoints
+   FAIL  electrical   slew/func/SS: 18 pins over; worst output5880/A 0.1188 ns (at most 0.09)
+   PASS  ir, drc, lvs, routing, grid, gatesim, equiv, rtl, crossings, clocks, corners, power
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First pass
+     - Second pass
+   * - Setup at SS (sign-off)
+     - +10.7 ps
+     - -1.7 ps
+   * - Hold at FF (sign-off)
+     - +2.0 ps
+     - -8.8 ps
+   * - Slew pins over 90 ps at SS
+     - 35 (worst 140.9 ps)
+     - 18 (worst 118.8 ps)
+   * - IR drop, VSS
+     - 0.81%
+     - 0.66%
+   * - gatesim
+     - fail (assertion before reset)
+     - pass, 24 of 24
+   * - Cells placed and routed
+     - 21,879
+     - 22,298
+
+Hold repair at global route reached +10 ps, and legalization and the
+incremental route took 17 to 27 ps of it back on a few clock leaves. The
+remaining misses are left to a post-route ECO round on the extracted
+parasitics, which has not run here. The project's clock layer check finds
+93.2% of the trunk wire on M5 and M6 and 18 trunk nets with short M3 or M4
+pieces (longest 12.2 um).
+
+The SRAMs' own Liberty power on the workload (3.03 mW for a 256x64, 3.00 mW
+for the 256x32) already exceeds their budgets in the requirements (2.5 and
+1.5 mW), so no power is added to them, and IR drop is judged at the Liberty
+power.
+
+Top
+---
+
+The top was placed against the slice's final views, with its scan chains
+(13,308 flops on ``clk``, 118 on ``ring_clk``) stitched by location and the
+slices' chains threaded through their own ports.
+
+.. code-block:: text
+
+   place: SS setup -61.2 ps hold 7.9 ps, FF setup 105.9 ps hold -17.4 ps
+   place: 52548 cells, 75 SLVT (0.1%)
+   cts: clk mean register clock arrival 552.4 ps
+   cts: SS setup -115.7 ps hold 0.9 ps, FF setup 15.2 ps hold 2.4 ps, total negative slack -3631.6 ps
+
+The top's clock tree puts 552 ps of insertion delay in front of its
+registers, against 253 ps inside the slices, and its setup fell from -61.2 ps
+at placement to -115.7 ps. The tree and the balancing against the slices
+need work before routing.
+
+The pictures of the routed slice and of the top after its clock tree are
+``runs/pictures/wcu_slice_final.png`` and ``runs/pictures/bowfin_wcu_cts.png``.
+
+Not run
+-------
+
+The top was not routed, so it has no GDS, no whole sign-off run, no IR drop
+and no clock layer report. Flat timing and the scan shift simulation of the
+routed netlists did not run. The slice's build keys are stale after a
+comment edit in its settings, so the next ``make`` rebuilds it.
