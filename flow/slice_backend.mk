@@ -2,7 +2,7 @@
 
 SLICE_CORNERS := $(GRADE_DIR)/ss.tcl $(GRADE_DIR)/ff.tcl
 
-.PHONY: cts-slice route-slice final-slice views-slice
+.PHONY: cts-slice route-slice eco-slice final-slice views-slice
 
 # Clock tree, then setup and hold repair at both corners
 cts-slice: place-slice
@@ -16,6 +16,14 @@ route-slice: cts-slice
 	$(call stage,route-slice,$(SLICE)/5_route.key,$(OPENROAD_COMMON) $(SLICE_CORNERS) flow/openroad/slice_route.tcl \
 	  $(SLICE)/4_cts.odb,$(SLICE)/5_route.odb,\
 	  $(OPENROAD) -log $(SLICE)/5_route.log flow/openroad/slice_route.tcl >/dev/null && grep '^route:' $(SLICE)/5_route.log)
+
+# Slew, setup and hold ECO on extracted parasitics
+# Its first run lost setup and slew in the re-route (see the run record First layout), so the final stage
+# still reads the routed database until the ECO closes.
+eco-slice: route-slice
+	$(call stage,eco-slice,$(SLICE)/5_eco.key,$(OPENROAD_COMMON) $(SLICE_CORNERS) flow/openroad/slice_eco.tcl \
+	  $(SLICE)/5_route.odb,$(SLICE)/5_eco.odb,\
+	  $(OPENROAD) -log $(SLICE)/5_eco.log flow/openroad/slice_eco.tcl >/dev/null && grep '^eco:' $(SLICE)/5_eco.log)
 
 # Final database, DEF, netlist, SPEF and GDS
 # The fakeram macros ship no GDS, so their cells stay empty in the stream as in a stock block. KLayout would

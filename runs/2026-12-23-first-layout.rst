@@ -85,6 +85,37 @@ registers, against 253 ps inside the slices, and its setup fell from -61.2 ps
 at placement to -115.7 ps. The tree and the balancing against the slices
 need work before routing.
 
+A first ECO round (``make eco-slice``, ``flow/openroad/slice_eco.tcl``) then
+ran on the routed slice with sign-off's parasitics. Inside its session,
+repair reached +10.4 ps of setup at SS and +6.1 ps of hold at FF, with 39
+slew buffers, 23 resized cells and 85 hold buffers, and the 309 touched nets
+were routed again with no violation. Sign-off on that layout passed hold
+(+6.7 ps at FF) but lost setup and slew in the re-route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Routed
+     - After the ECO round
+   * - Setup at SS
+     - -1.7 ps, 1 endpoint
+     - -31.8 ps, 7 endpoints
+   * - Hold at FF
+     - -8.8 ps, 30 endpoints
+     - +6.7 ps
+   * - Slew pins over 90 ps at SS
+     - 18 (worst 118.8 ps)
+     - 24 (worst 161.5 ps)
+
+Slew repair drove a 41 um wire from a weak delay cell (HB1xp67), cells that
+were only swapped to another threshold voltage were not held in place and
+moved up to 6.8 um, and the repair was not checked again on the new wires.
+The next round keeps the delay cells out of slew and setup repair, holds
+every cell whose footprint is unchanged, and times the result on extracted
+parasitics before it is accepted. Until then the final stage reads the
+routed database, and the recorded sign-off run is the one before the ECO.
+
 The pictures of the routed slice and of the top after its clock tree are
 ``runs/pictures/wcu_slice_final.png`` and ``runs/pictures/bowfin_wcu_cts.png``.
 
