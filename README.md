@@ -28,8 +28,9 @@ port bands along the north and south edges.
 
 The design is not signed off. The slice is routed, with its GDS and hand-off
 views, and has had a whole sign-off run: it fails on 1.7 ps of setup, 8.8 ps
-of hold at the fast corner and 18 slew pins, and the post-route ECO round
-that should close them is the next step. The top is placed with its clock
+of hold at the fast corner and 18 slew pins. A first post-route ECO round
+fixed hold but lost setup and slew in the re-route, so a second round is the
+next step. The top is placed with its clock
 tree built, 115.7 ps short of setup at the slow corner, and is not routed,
 so it has no GDS and no whole sign-off run yet. RTL freeze has not been
 declared. `signoff/pending` lists every open sign-off item with its figure.
