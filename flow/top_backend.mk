@@ -1,1 +1,74 @@
-# Top power grid, placement, clock tree, routing and GDS
+# Top power grid, scan, placement, clock tree, routing and GDS
+
+# Slice views: place (the placed slice's abstract) or final (the routed slice)
+SLICE_VIEW ?= final
+
+ifeq ($(SLICE_VIEW),final)
+SLICE_LEF := $(SLICE)/wcu_slice.lef
+SLICE_LIB_SS := $(SLICE)/wcu_slice_slow.lib
+SLICE_LIB_FF := $(SLICE)/wcu_slice_fast.lib
+SLICE_GDS := $(SLICE)/final.gds
+else
+SLICE_LEF := $(SLICE)/3_place.lef
+SLICE_LIB_SS := $(SLICE)/3_place_ss.lib
+SLICE_LIB_FF := $(SLICE)/3_place_ss.lib
+SLICE_GDS :=
+endif
+export SLICE_VIEW SLICE_LEF SLICE_LIB_SS SLICE_LIB_FF
+
+TOP_LOAD := flow/openroad/top_load.tcl flow/openroad/rc.tcl flow/settings/bowfin_wcu.tcl flow/settings/wcu_slice.tcl \
+  flow/constraints/bowfin_wcu.sdc /opt/signoff/sdc.tcl $(GRADE_DIR)/ss.tcl $(GRADE_DIR)/ff.tcl $(SLICE_LIB_SS) $(SLICE_LIB_FF)
+KLAYOUT_TECH := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+
+.PHONY: pdn-top bumps-top scan-top global-place-top place-top cts-top route-top final-top
+
+# Floorplan again with the chosen slice views, then taps and the power grid
+pdn-top: synth-top grade
+	$(call stage,pdn-top,$(TOP)/2_pdn.key,$(OPENROAD_COMMON) flow/settings/bowfin_wcu.tcl flow/openroad/top_floorplan.tcl \
+	  flow/openroad/top_pdn.tcl flow/constraints/bowfin_wcu.sdc $(TOP)/synth.v $(SLICE_LEF) $(SLICE_LIB_SS),$(TOP)/2_pdn.odb,\
+	  $(OPENROAD) -log $(TOP)/2_floorplan.log flow/openroad/top_floorplan.tcl >/dev/null && \
+	  $(OPENROAD) -log $(TOP)/2_pdn.log flow/openroad/top_pdn.tcl >/dev/null && grep '^pdn:' $(TOP)/2_pdn.log)
+
+# Bump feed points for the IR analysis, pasted into the sign-off configuration's [power] table
+bumps-top: pdn-top
+	$(call stage,bumps-top,$(TOP)/bump_sources.key,flow/openroad/top_bumps.tcl $(TOP)/2_pdn.odb,$(TOP)/bump_sources.toml,\
+	  $(OPENROAD) -log $(TOP)/bump_sources.log flow/openroad/top_bumps.tcl >/dev/null && grep '^bumps:' $(TOP)/bump_sources.log)
+
+scan-top: pdn-top
+	$(call stage,scan-top,$(TOP)/2_scan.key,$(TOP_LOAD) flow/openroad/top_scan.tcl $(TOP)/2_pdn.odb,$(TOP)/2_scan.odb,\
+	  $(OPENROAD) -log $(TOP)/2_scan.log flow/openroad/top_scan.tcl >/dev/null && grep '^scan:' $(TOP)/2_scan.log)
+
+global-place-top: scan-top
+	$(call stage,global-place-top,$(TOP)/3_1_global_place.key,$(TOP_LOAD) flow/openroad/top_global_place.tcl \
+	  $(TOP)/2_scan.odb,$(TOP)/3_1_global_place.odb,\
+	  $(OPENROAD) -log $(TOP)/3_1_global_place.log flow/openroad/top_global_place.tcl >/dev/null && \
+	  grep '^scan:\|^place:' $(TOP)/3_1_global_place.log)
+
+place-top: global-place-top
+	$(call stage,place-top,$(TOP)/3_place.key,$(TOP_LOAD) flow/openroad/top_place.tcl $(TOP)/3_1_global_place.odb,\
+	  $(TOP)/3_place.odb,$(OPENROAD) -log $(TOP)/3_place.log flow/openroad/top_place.tcl >/dev/null && \
+	  ! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(TOP)/3_place.log && grep '^place:' $(TOP)/3_place.log)
+
+cts-top: place-top
+	$(call stage,cts-top,$(TOP)/4_cts.key,$(TOP_LOAD) flow/openroad/top_cts.tcl $(TOP)/3_place.odb,$(TOP)/4_cts.odb,\
+	  $(OPENROAD) -log $(TOP)/4_cts.log flow/openroad/top_cts.tcl >/dev/null && grep '^cts:' $(TOP)/4_cts.log)
+
+route-top: cts-top
+	$(call stage,route-top,$(TOP)/5_route.key,$(TOP_LOAD) flow/openroad/top_route.tcl $(TOP)/4_cts.odb,$(TOP)/5_route.odb,\
+	  $(OPENROAD) -log $(TOP)/5_route.log flow/openroad/top_route.tcl >/dev/null && grep '^route:' $(TOP)/5_route.log)
+
+# Final views, then the GDS with the slice's and the cells' layouts merged in
+final-top: route-top
+	$(call stage,final-top,$(TOP)/final.key,$(TOP_LOAD) flow/openroad/top_final.tcl $(TOP)/5_route.odb $(SLICE_GDS),\
+	  $(TOP)/final.odb $(TOP)/final.gds,\
+	  $(OPENROAD) -log $(TOP)/final.log flow/openroad/top_final.tcl >/dev/null && grep '^final:' $(TOP)/final.log && \
+	  $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) --output $(TOP)/klayout.lyt \
+	    --lef-files $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	    $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	    $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeram_256x128 fakeram7_64x28,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef) \
+	    $(SLICE_LEF) --reference-dir $(TOP) >$(TOP)/gds.log && \
+	  GDS_ALLOW_EMPTY='fakeram.*$(if $(SLICE_GDS),,|wcu_slice)' klayout -zz -rd design_name=bowfin_wcu -rd in_def=$$(realpath $(TOP)/final.def) \
+	    -rd in_files="$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds $(SLICE_GDS)" \
+	    -rd seal_file="" -rd out_file=$(TOP)/final.gds -rd tech_file=$(TOP)/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py >>$(TOP)/gds.log && \
+	  echo "final: GDS $(TOP)/final.gds")

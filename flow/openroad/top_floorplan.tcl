@@ -4,8 +4,12 @@ set slice_build build/$design
 source flow/settings/bowfin_wcu.tcl
 set build build/$design
 source flow/openroad/load.tcl
-read_lef $slice_build/3_place.lef
-read_liberty $slice_build/3_place_ss.lib
+
+# Read the slice views that make names, else the placed slice's
+set slice_lef [expr {[info exists ::env(SLICE_LEF)] ? $::env(SLICE_LEF) : "$slice_build/3_place.lef"}]
+set slice_lib [expr {[info exists ::env(SLICE_LIB_SS)] ? $::env(SLICE_LIB_SS) : "$slice_build/3_place_ss.lib"}]
+read_lef $slice_lef
+read_liberty $slice_lib
 
 read_verilog $build/synth.v
 link_design $design

@@ -16,18 +16,47 @@ set pin_layer_west M6
 # The ingress and return pins take every free M7 track over their slices
 set pin_pitch_tracks 1
 
-# Power grid, planned
+# Taps
+set tap_distance 25
+set macro_halo 1.08
+
+# Power grid
 set strap_m7_width 0.544
 set strap_m7_spacing 0.4
 set strap_m7_pitch 10.8
 set strap_m7_offset 2.0
+set strap_mesh_width 1.6
+set strap_mesh_spacing 2.0
+set strap_mesh_pitch 10.8
+set strap_m8_offset 3.0
+set strap_m9_offset 3.0
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# Placement
+set place_density 0.60
+set setup_margin 0
+set hold_margin 5
+# Counted over the whole core, where the macros alone take 73%
+set max_utilization 0.95
+
+# Clock tree
+set cts_cluster_diameter 25
+set cts_buffer_distance 40
 
 # Routing
 set route_layer_bottom M2
 set route_layer_top M7
 set clock_layer_bottom M6
 set clock_layer_top M7
+set route_adjustment 0.25
+set route_iterations 64
+
+# Fill
+set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
 
 # Scan
+set scan_map {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
 set scan_exclude {*_sync.meta* *_reset.meta* *_reset.stage*}
 set scan_chains {clk {scan_in[4] scan_out[4]} ring_clk {scan_in[5] scan_out[5]}}
+set scan_strip 10.8

@@ -1,0 +1,37 @@
+# Top fill and final views
+set database build/bowfin_wcu/5_route.odb
+source flow/openroad/top_load.tcl
+source flow/openroad/rc.tcl
+set_propagated_clock [all_clocks]
+set reports $build/reports
+file mkdir $reports
+
+# Fill the rows and connect the fill's rails
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# Give M8 and M9 the extraction rules' resistance, which the platform leaves out
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
+
+# Write the views before extraction, which drops the router's patches
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+write_sdc $build/final.sdc
+
+# Extract and report at both corners
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} \
+  -digits 1 > $reports/final_setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/final_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
+report_clock_skew -setup > $reports/final_skew.rpt
+report_clock_skew -hold >> $reports/final_skew.rpt
+report_clock_latency >> $reports/final_skew.rpt
+foreach clock {clk ring_clk} {
+  puts [format "final: %s mean register clock arrival %s ps" $clock [mean_clock_arrival $clock ss]]
+}
+corner_slacks final

@@ -1,0 +1,103 @@
+# Top global placement and scan stitching
+set database build/bowfin_wcu/2_scan.odb
+source flow/openroad/top_load.tcl
+source flow/openroad/rc.tcl
+
+# Report the room left for cells
+set core [$block getCoreArea]
+set free [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set free [expr {$free - $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+puts [format "place: %.0f um2 of cells and taps in %.0f um2 beside the macros (%.1f%%)" $cell_area $free \
+  [expr {100.0 * $cell_area / $free}]]
+
+# Place the cells
+# Timing weights are left off: the virtual repair inside timing-driven placement stalled for over half an hour
+# on the scan enable and reset nets, which reach some 13,000 pins before repair buffers them.
+global_placement -density $place_density -routability_driven
+estimate_parasitics -placement
+corner_slacks place
+
+# Order each chain's flops by location
+# Strips run east and west in turn, first from the spine to the north edge, then from the south edge back up to
+# the spine, so both ends of a chain lie at the west end of the spine beside its pins.
+set strip [expr {int($scan_strip * $dbu)}]
+set die [$block getDieArea]
+set middle [expr {([$die yMin] + [$die yMax]) / 2 / $strip}]
+set top [expr {[$die yMax] / $strip}]
+set rank [dict create]
+for {set row $middle} {$row <= $top} {incr row} {
+  dict set rank $row [list [expr {$row - $middle}] [expr {($row - $middle) % 2}]]
+}
+for {set row 0} {$row < $middle} {incr row} {
+  dict set rank $row [list [expr {$top + 1 + $row}] [expr {($middle - 1 - $row) % 2 == 0}]]
+}
+
+# Keep the flops of each clock net together
+# Each clock gate gets its own subtree, and the subtrees reach their flops up to 200 ps apart, so a chain that
+# hopped between them would need a hold buffer at every hop. The groups follow each other in the order of their
+# first flop along the strips.
+set groups [dict create]
+foreach inst [$block getInsts] {
+  set property [odb::dbStringProperty_find $inst scan_chain]
+  if {$property eq "NULL"} continue
+  lassign [$inst getLocation] x y
+  lassign [dict get $rank [expr {$y / $strip}]] position west
+  set key [list [$property getValue] [[[$inst findITerm CLK] getNet] getName]]
+  dict lappend groups $key [list $position [expr {$west ? -$x : $x}] $inst]
+}
+set flops [dict create]
+set starts {}
+dict for {key members} $groups {
+  set members [lsort -integer -index 0 [lsort -integer -index 1 $members]]
+  dict set groups $key $members
+  lappend starts [list {*}[lrange [lindex $members 0] 0 1] $key]
+}
+foreach start [lsort -integer -index 0 [lsort -integer -index 1 $starts]] {
+  set key [lindex $start 2]
+  dict lappend flops [lindex $key 0] {*}[dict get $groups $key]
+}
+
+# Stitch each chain from its scan input to its scan output
+dict for {clock ports} $scan_chains {
+  lassign $ports chain_in chain_out
+  set order [dict get $flops $clock]
+  set port [$block findBTerm $chain_in]
+  set previous [$port getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block ${chain_in}_chain]
+    $port connect $previous
+  }
+  foreach entry $order {
+    set inst [lindex $entry 2]
+    [$inst findITerm SI] connect $previous
+    set output [$inst findITerm QN]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block [$inst getName]_scan]
+      $output connect $previous
+    }
+  }
+
+  # Drive the scan output from the last flop, in place of its tie
+  set port [$block findBTerm $chain_out]
+  set tie_net [$port getNet]
+  $port disconnect
+  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
+    set tie [[lindex [$tie_net getITerms] 0] getInst]
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $tie_net
+  }
+  $port connect $previous
+  puts "scan: chain of [llength $order] flops on $clock from $chain_in to $chain_out"
+}
+
+write_db $build/3_1_global_place.odb

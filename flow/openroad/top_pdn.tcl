@@ -1,0 +1,76 @@
+# Top taps and power grid
+source flow/settings/bowfin_wcu.tcl
+set build build/$design
+set database $build/2_floorplan.odb
+source flow/openroad/load.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Place the taps
+tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Connect the supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# Rails, M7 straps and the M8 and M9 mesh, supply pins on M9
+# pdngen counts strap offsets from the core's edge, so the M7 straps are shifted back to the die origin that the
+# pin placement kept clear.
+set core_x [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+define_pdn_grid -name core -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M7 -width $strap_m7_width -spacing $strap_m7_spacing -pitch $strap_m7_pitch \
+  -offset [expr {$strap_m7_offset - $core_x}]
+add_pdn_stripe -grid core -layer M8 -width $strap_mesh_width -spacing $strap_mesh_spacing -pitch $strap_mesh_pitch \
+  -offset $strap_m8_offset
+add_pdn_stripe -grid core -layer M9 -width $strap_mesh_width -spacing $strap_mesh_spacing -pitch $strap_mesh_pitch \
+  -offset $strap_m9_offset
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M7 M8}
+
+# Space the V8 cuts to the deck's 57 nm
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Join the slices' M6 supply pins to the M7 straps
+# The default V6 arrays under wide straps stand 34 nm apart against the deck's 45 nm.
+define_pdn_grid -name slices -macro -cells wcu_slice -grid_over_boundary
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# Join the SRAMs' M4 rails to the M7 straps
+define_pdn_grid -name srams -macro -cells {fakeram_256x128 fakeram7_64x28} -halo [lrepeat 4 $macro_halo] \
+  -grid_over_boundary
+add_pdn_connect -grid srams -layers {M4 M7}
+
+pdngen
+
+# Check every supply pin
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Report the first M7 strap pair against the band that the pins keep clear
+set first ""
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} {
+        set x [expr {double([$box xMin]) / $dbu}]
+        if {$first eq "" || $x < $first} {
+          set first $x
+        }
+      }
+    }
+  }
+}
+set last [expr {$first + 2 * $strap_m7_width + $strap_m7_spacing}]
+if {$first < $strap_m7_offset - 1.0 || $last > $strap_m7_offset + 1.0 + 2 * $strap_m7_width + $strap_m7_spacing} {
+  error [format "pdn: M7 straps from %.3f to %.3f um leave the band kept clear of pins" $first $last]
+}
+puts [format "pdn: M7 strap pairs from %.3f to %.3f um every %.1f um" $first $last $strap_m7_pitch]
+puts "pdn: [llength [$block getInsts]] instances with taps"
+
+write_db $build/2_pdn.odb
