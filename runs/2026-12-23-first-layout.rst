@@ -82,8 +82,17 @@ slices' chains threaded through their own ports.
 
 The top's clock tree puts 552 ps of insertion delay in front of its
 registers, against 253 ps inside the slices, and its setup fell from -61.2 ps
-at placement to -115.7 ps. The tree and the balancing against the slices
-need work before routing.
+at placement to -115.7 ps. The tree builder delays the register tree by about
+265 ps to meet the slices' insertion delay, and the three ingress gated nets
+of about 2,050 sinks each spread from 433 to 648 ps, so skew on ``clk`` is
+433 ps and hold repair added 5,106 buffers. After the tree, 8,220 pins break
+the slew limits, among them the slices' ``scan_in`` at 440 to 480 ps. The
+worst setup paths run from ``scan_in[3]`` into the south-east slice
+(-115.7 ps), from ``mask_valid`` to the mask segment registers (-100.7 ps)
+and from ``rst_n`` to ``wt_ready`` (-21.1 ps). A trial global route of this
+placement was still clearing overflow after 40 minutes and was stopped. The
+top needs its own clock trunk with a branch for the slices, and buffering of
+the scan and test nets, before it is routed.
 
 A first ECO round (``make eco-slice``, ``flow/openroad/slice_eco.tcl``) then
 ran on the routed slice with sign-off's parasitics. Inside its session,

@@ -31,7 +31,8 @@ views, and has had a whole sign-off run: it fails on 1.7 ps of setup, 8.8 ps
 of hold at the fast corner and 18 slew pins. A first post-route ECO round
 fixed hold but lost setup and slew in the re-route, so a second round is the
 next step. The top is placed with its clock
-tree built, 115.7 ps short of setup at the slow corner, and is not routed,
+tree built, 115.7 ps short of setup at the slow corner with 433 ps of clock
+skew, and is not routed (a trial global route did not converge),
 so it has no GDS and no whole sign-off run yet. RTL freeze has not been
 declared. `signoff/pending` lists every open sign-off item with its figure.
 
