@@ -18,11 +18,10 @@ route-slice: cts-slice
 	  $(OPENROAD) -log $(SLICE)/5_route.log flow/openroad/slice_route.tcl >/dev/null && grep '^route:' $(SLICE)/5_route.log)
 
 # Slew, setup and hold ECO on extracted parasitics
-# Its first run lost setup and slew in the re-route (see the run record First layout), so the final stage
-# still reads the routed database until the ECO closes.
 eco-slice: route-slice
-	$(call stage,eco-slice,$(SLICE)/5_eco.key,$(OPENROAD_COMMON) $(SLICE_CORNERS) flow/openroad/slice_eco.tcl \
-	  $(SLICE)/5_route.odb,$(SLICE)/5_eco.odb,\
+	$(call stage,eco-slice,$(SLICE)/5_eco.key,$(OPENROAD_COMMON) $(SLICE_CORNERS) flow/openroad/slice_eco.tcl flow/openroad/extract.tcl \
+	  flow/openroad/slice_extract.tcl $(SLICE)/5_route.odb,$(SLICE)/5_eco.odb,\
+	  $(OPENROAD) -log $(SLICE)/5_extract.log flow/openroad/slice_extract.tcl >/dev/null && \
 	  $(OPENROAD) -log $(SLICE)/5_eco.log flow/openroad/slice_eco.tcl >/dev/null && grep '^eco:' $(SLICE)/5_eco.log)
 
 # Final database, DEF, netlist, SPEF and GDS
@@ -32,9 +31,9 @@ ASAP7 := $(FLOW_HOME)/platforms/asap7
 SLICE_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(ASAP7)/lef/fakeram_256x64.lef $(ASAP7)/lef/fakeram7_256x32.lef
 SLICE_CELL_GDS := $(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_SL_220121a.gds
-final-slice: route-slice
-	$(call stage,final-slice,$(SLICE)/final.key,$(OPENROAD_COMMON) $(SLICE_CORNERS) flow/openroad/slice_final.tcl \
-	  $(SLICE)/5_route.odb,$(SLICE)/final.odb $(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef $(SLICE)/final.gds,\
+final-slice: eco-slice
+	$(call stage,final-slice,$(SLICE)/final.key,$(OPENROAD_COMMON) $(SLICE_CORNERS) flow/openroad/slice_final.tcl flow/openroad/extract.tcl \
+	  $(SLICE)/5_eco.odb,$(SLICE)/final.odb $(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef $(SLICE)/final.gds,\
 	  $(OPENROAD) -log $(SLICE)/final.log flow/openroad/slice_final.tcl >/dev/null && grep '^final:' $(SLICE)/final.log && \
 	  $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
 	    --output $(SLICE)/klayout.lyt --lef-files $(SLICE_LEFS) --reference-dir $(SLICE) && \
@@ -45,7 +44,7 @@ final-slice: route-slice
 
 # Abstract and timing views, one session for each corner
 # The timing views are read without driving cells (timing_view in the SDC) and with the routed parasitics.
-SLICE_VIEWS := $(SLICE)/wcu_slice.lef $(SLICE)/wcu_slice_slow.lib $(SLICE)/wcu_slice_fast.lib $(SLICE)/wcu_slice_typical.lib
+SLICE_VIEWS := $(SLICE)/wcu_slice.lef $(SLICE)/wcu_slice_clock.tcl $(SLICE)/wcu_slice_slow.lib $(SLICE)/wcu_slice_fast.lib $(SLICE)/wcu_slice_typical.lib
 views-slice: final-slice
 	$(call stage,views-slice,$(SLICE)/views.key,$(OPENROAD_COMMON) $(SLICE_CORNERS) $(GRADE_DIR)/tt.tcl \
 	  flow/openroad/slice_views.tcl $(SLICE)/final.odb $(SLICE)/final.spef,$(SLICE_VIEWS),\

@@ -50,7 +50,8 @@ place-top: global-place-top
 	  ! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(TOP)/3_place.log && grep '^place:' $(TOP)/3_place.log)
 
 cts-top: place-top
-	$(call stage,cts-top,$(TOP)/4_cts.key,$(TOP_LOAD) flow/openroad/top_cts.tcl $(TOP)/3_place.odb,$(TOP)/4_cts.odb,\
+	$(call stage,cts-top,$(TOP)/4_cts.key,$(TOP_LOAD) flow/openroad/top_cts.tcl flow/openroad/top_slice_clock.tcl \
+	  $(SLICE)/wcu_slice_clock.tcl $(TOP)/3_place.odb,$(TOP)/4_cts.odb,\
 	  $(OPENROAD) -log $(TOP)/4_cts.log flow/openroad/top_cts.tcl >/dev/null && grep '^cts:' $(TOP)/4_cts.log)
 
 route-top: cts-top
@@ -59,7 +60,7 @@ route-top: cts-top
 
 # Final views, then the GDS with the slice's and the cells' layouts merged in
 final-top: route-top
-	$(call stage,final-top,$(TOP)/final.key,$(TOP_LOAD) flow/openroad/top_final.tcl $(TOP)/5_route.odb $(SLICE_GDS),\
+	$(call stage,final-top,$(TOP)/final.key,$(TOP_LOAD) flow/openroad/top_final.tcl flow/openroad/extract.tcl $(TOP)/5_route.odb $(SLICE_GDS),\
 	  $(TOP)/final.odb $(TOP)/final.gds,\
 	  $(OPENROAD) -log $(TOP)/final.log flow/openroad/top_final.tcl >/dev/null && grep '^final:' $(TOP)/final.log && \
 	  $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) --output $(TOP)/klayout.lyt \

@@ -8,6 +8,7 @@ set clock_tree_built 1
 read_sdc flow/constraints/$design.sdc
 source flow/openroad/rc.tcl
 set_propagated_clock [all_clocks]
+set db [ord::get_db]
 set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports
@@ -21,7 +22,8 @@ foreach pin {scan_en test_mode} {
 
 # Time with routed parasitics
 # ECO_PARASITICS names a folder of sign-off SPEF files (SS.spef, FF.spef) of this very layout, so that repair starts
-# from the figures sign-off reported. Without it the wires are extracted with the kit's rules.
+# from the figures sign-off reported. Without it the routed database's own extraction is read.
+source flow/openroad/extract.tcl
 if {[info exists ::env(ECO_PARASITICS)]} {
   foreach corner $corners {
     set spef $::env(ECO_PARASITICS)/[string toupper $corner].spef
@@ -29,11 +31,8 @@ if {[info exists ::env(ECO_PARASITICS)]} {
     read_spef -corner $corner $spef
   }
 } else {
-  define_process_corner -ext_model_index 0 typical
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/5_eco_extracted.spef
   foreach corner $corners {
-    read_spef -corner $corner $build/5_eco_extracted.spef
+    read_spef -corner $corner $build/5_route.spef
   }
 }
 proc report_slack {label} {
@@ -71,10 +70,15 @@ foreach net [$block getNets] {
 }
 
 # Repair slew, setup and hold
+# Keep the weak and delay cells out of slew and setup repair
+# The first round drove a 41 um wire from an HB1xp67 and lost 30 ps of setup on it once routed.
+set weak_cells [get_lib_cells {*xp*_ASAP7_75t_* *x1p*_ASAP7_75t_*}]
 remove_fillers
 global_route -start_incremental
+set_dont_use $weak_cells
 repair_design -slew_margin $slew_margin -max_utilization [expr {100 * $max_utilization_cts}]
 repair_timing -setup -setup_margin $setup_margin_cts -repair_tns 100 -max_utilization [expr {100 * $max_utilization_cts}]
+unset_dont_use $weak_cells
 
 # Repair hold with 6 ps
 # The routed parasitics are already in, so only the margin kept for flat timing remains.
@@ -84,10 +88,13 @@ repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin_ct
 report_slack "after repair"
 
 # Legalize only new and resized cells
+# A cell swapped to another threshold voltage keeps its footprint, so it is held in place too.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $placed $name] && [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]} {
+  if {![dict exists $placed $name]} continue
+  set before [$db findMaster [lindex [dict get $placed $name] 0]]
+  if {[$before getWidth] == [[$inst getMaster] getWidth]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -151,3 +158,9 @@ write_db $build/5_eco.odb
 if {$violations} {
   error "eco: $violations violations remain, see $reports/5_eco_drc.rpt"
 }
+
+# Time the result on its own extracted wires
+# Extraction drops the router's patches, so it follows the last write of the database.
+extract_wires $build/5_eco_result.spef $corners
+report_slack "routed"
+report_check_types -max_slew -violators > $reports/5_eco_slew_after.rpt

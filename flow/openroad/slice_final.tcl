@@ -1,7 +1,7 @@
 # Slice final database, netlist and parasitics
 source flow/settings/wcu_slice.tcl
 set build build/$design
-set database $build/5_route.odb
+set database $build/5_eco.odb
 set corners {ss ff}
 source flow/openroad/load.tcl
 set clock_tree_built 1
@@ -18,13 +18,8 @@ write_def $build/final.def
 write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fill_cells] $build/final.v
 
 # Extract the routed wires
-# The kit has one set of extraction rules, so one SPEF serves every corner.
-define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
-foreach corner $corners {
-  read_spef -corner $corner $build/final.spef
-}
+source flow/openroad/extract.tcl
+extract_wires $build/final.spef $corners
 
 # Report
 report_clock_skew -setup > $reports/6_final_skew.rpt

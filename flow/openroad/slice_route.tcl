@@ -34,8 +34,16 @@ estimate_parasitics -global_routing
 puts [format "route: global route, setup %.1f ps, hold %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
   [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -max_utilization [expr {100 * $max_utilization_cts}]
+repair_design -slew_margin $slew_margin_route -max_utilization [expr {100 * $max_utilization_cts}]
 repair_timing -setup -setup_margin $setup_margin_cts -repair_tns 100 -max_utilization [expr {100 * $max_utilization_cts}]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin_cts -max_utilization [expr {100 * $max_utilization_cts}]
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_congestion_repair.rpt
+estimate_parasitics -global_routing
+
+# Repair hold again after legalization
+# Legalizing the first round's buffers moved a few clock leaves and took back up to 27 ps of hold at FF.
+global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin_cts -max_utilization [expr {100 * $max_utilization_cts}]
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_congestion_repair.rpt

@@ -25,8 +25,13 @@ report_parasitic_annotation
 write_timing_model -library_name ${design}_$role -cell_name $design $build/${design}_$role.lib
 puts "views: $role view written"
 
-# Write the abstract once, with the slow view
+# Write the abstract and the clock insertion delay once, with the slow view
+# The top feeds each slice clock pin this much ahead of its own mean register arrival.
 if {$role eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/$design.lef
-  puts "views: abstract written"
+  set insertion [open $build/${design}_clock.tcl w]
+  puts $insertion "# Mean register clock arrival of the routed slice at SS, written by flow/openroad/slice_views.tcl"
+  puts $insertion [format "set slice_clock_insertion %.1f" [mean_clock_arrival clk]]
+  close $insertion
+  puts [format "views: abstract written, mean register clock arrival %.1f ps" [mean_clock_arrival clk]]
 }

@@ -13,28 +13,109 @@ proc time_scan_paths {} {
 }
 time_scan_paths
 
-# Take the SRAM clock pins off the clock net
-# The tree builder would put them on the slices' macro tree, ahead of the flops; they go on the register tree instead.
+# Split the wide clock gates by region
+# Each ingress gate fed over 2,000 registers spread across the die from one place, so its subtree reached its
+# flops up to 450 ps after the small gates' flops, and hold repair then buffered every input port. Each gate is
+# cloned until no copy drives more than clock_gate_sinks registers, by halving the longer side of its registers'
+# bounding box at the median, and each copy stands at the middle of its registers.
+proc split_sinks {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set keyed {}
+  foreach iterm $sinks {
+    lappend keyed [list [lindex [[$iterm getInst] getLocation] $index] $iterm]
+  }
+  set keyed [lsort -integer -index 0 $keyed]
+  set half [expr {[llength $keyed] / 2}]
+  set low {}
+  set high {}
+  foreach pair [lrange $keyed 0 [expr {$half - 1}]] {
+    lappend low [lindex $pair 1]
+  }
+  foreach pair [lrange $keyed $half end] {
+    lappend high [lindex $pair 1]
+  }
+  return [concat [split_sinks $low $limit] [split_sinks $high $limit]]
+}
+set clones 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $sinks] <= $clock_gate_sinks} continue
+  set groups [split_sinks $sinks $clock_gate_sinks]
+  set index 0
+  foreach group $groups {
+    if {$index == 0} {
+      set driver $gate
+    } else {
+      set driver [odb::dbInst_create $block [$gate getMaster] [$gate getName]_$index]
+      foreach pin {CLK ENA SE} {
+        [$driver findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block [$gated_net getName]_$index]
+      [$driver findITerm GCLK] connect $net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr clones
+    }
+    set x 0
+    set y 0
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] sink_x sink_y
+      incr x $sink_x
+      incr y $sink_y
+    }
+    $driver setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $driver setPlacementStatus PLACED
+    incr index
+  }
+  puts "cts: [$gate getName] split into [llength $groups] gates for [llength $sinks] registers"
+}
+global_connect
+detailed_placement
+puts "cts: $clones clock gate copies"
+
+# Take the SRAM and slice clock pins off the clock net
+# The tree builder would put them on a macro tree with the clock gates; the SRAMs go on the register tree and the
+# slices on taps of their own once the tree stands.
 set sram_clocks {}
+set slice_clocks {}
 foreach inst [$block getInsts] {
-  if {[string match fakeram* [[$inst getMaster] getName]]} {
+  set master [[$inst getMaster] getName]
+  if {[string match fakeram* $master]} {
     set iterm [$inst findITerm clk]
     lappend sram_clocks $iterm
+    $iterm disconnect
+  } elseif {$master eq "wcu_slice"} {
+    set iterm [$inst findITerm clk]
+    lappend slice_clocks $iterm $inst
     $iterm disconnect
   }
 }
 
 # Build the trees from buffers of x2 drive and up
-# The placed slice's view is timed with an ideal clock, so only a routed slice's insertion delay is balanced.
-set cts_options {}
-if {$::env(SLICE_VIEW) ne "final"} {
-  lappend cts_options -no_insertion_delay
-}
-# Levels are balanced across the clock gates: without that, the gated branches reached their flops 190 ps ahead
-# of the free register tree, which the tree builder had delayed to meet the slices' insertion delay.
-clock_tree_synthesis -buf_list $grade_clock_buffers -sink_clustering_enable -balance_levels \
+clock_tree_synthesis -buf_list $grade_clock_buffers -sink_clustering_enable \
   -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
-  -repair_clock_nets {*}$cts_options
+  -repair_clock_nets
 
 # Find whether a clock pin sits behind a clock gate
 proc gated {iterm} {
@@ -91,21 +172,38 @@ read_sdc flow/constraints/$design.sdc
 time_scan_paths
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source flow/openroad/top_slice_clock.tcl
+estimate_parasitics -placement
 repair_clock_nets
+estimate_parasitics -placement
+foreach {iterm slice} $slice_clocks {
+  puts [format "cts: %s clock pin at %.1f ps" [$slice getName] [get_property [get_pins [$slice getName]/clk] arrival_max_rise]]
+}
 
 # Legalize the new buffers and repair the data nets
+# The weak and delay cells stay out of slew and setup repair, and serve hold only.
+set weak_cells [get_lib_cells {*xp*_ASAP7_75t_* *x1p*_ASAP7_75t_*}]
+set_dont_use $weak_cells
 detailed_placement
 estimate_parasitics -placement
-repair_design -max_utilization [expr {100 * $max_utilization}]
+repair_design -slew_margin $slew_margin -max_utilization [expr {100 * $max_utilization}]
 corner_slacks "cts: before repair"
 write_db $build/4_1_cts.odb
 
 # Repair setup, then hold at both corners
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization [expr {100 * $max_utilization}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -max_utilization [expr {100 * $max_utilization}]
+unset_dont_use $weak_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_utilization [expr {100 * $max_utilization}]
 
 # Legalize
 # The hold buffers crowd the port bands, so they may move further than the default 27 um to find a free site.
+detailed_placement -max_displacement {2000 400}
+
+# Repair the slew that legalized hold buffers left on long wires
+set_dont_use $weak_cells
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -max_utilization [expr {100 * $max_utilization}]
+unset_dont_use $weak_cells
 detailed_placement -max_displacement {2000 400}
 optimize_mirroring
 check_placement -verbose

@@ -18,12 +18,12 @@ set_layer_rc -layer M9 -resistance $m9_resistance
 # Write the views before extraction, which drops the router's patches
 write_db $build/final.odb
 write_def $build/final.def
-write_verilog $build/final.v
+write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $filler_cells] $build/final.v
 write_sdc $build/final.sdc
 
 # Extract and report at both corners
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
+source flow/openroad/extract.tcl
+extract_wires $build/final.spef {ss ff}
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} \
   -digits 1 > $reports/final_setup.rpt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/final_hold.rpt

@@ -8,7 +8,31 @@ source flow/openroad/load.tcl
 # Read the slice views that make names, else the placed slice's
 set slice_lef [expr {[info exists ::env(SLICE_LEF)] ? $::env(SLICE_LEF) : "$slice_build/3_place.lef"}]
 set slice_lib [expr {[info exists ::env(SLICE_LIB_SS)] ? $::env(SLICE_LIB_SS) : "$slice_build/3_place_ss.lib"}]
-read_lef $slice_lef
+# Read the slice abstract without its M6 obstruction
+# The global router also closes the layer above a block's highest obstruction, which left no M7 over the slices
+# for the ingress and return wires. The power grid stage puts the M6 obstruction back as a routing blockage.
+set abstract [open $slice_lef]
+set lines [split [read $abstract] \n]
+close $abstract
+set routing_lef $build/wcu_slice_route.lef
+set abstract [open $routing_lef w]
+set section ""
+set skip 0
+foreach line $lines {
+  if {[regexp {^\s*(OBS|END)\s*$} $line -> word]} {
+    set section $word
+  }
+  if {$section eq "OBS" && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+    set skip [expr {$layer eq "M6"}]
+  } elseif {$skip && ![regexp {^\s*RECT} $line]} {
+    set skip 0
+  }
+  if {!$skip} {
+    puts $abstract $line
+  }
+}
+close $abstract
+read_lef $routing_lef
 read_liberty $slice_lib
 
 read_verilog $build/synth.v

@@ -48,6 +48,16 @@ add_pdn_connect -grid srams -layers {M4 M7}
 
 pdngen
 
+# Block M6 over the slices
+# The floorplan read the slice abstract without its M6 obstruction, so it stands here as a routing blockage.
+set m6 [[[ord::get_db] getTech] findLayer M6]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "wcu_slice"} {
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
 # Check every supply pin
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -17,6 +17,88 @@ corner_slacks "place: before repair"
 # Buffer the ports
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
+# Give the ready outputs and the slices their own copy of the core reset
+# Each ready output is gated by the synchronized reset, whose net reaches every register. Buffered as one tree,
+# it reached wt_ready through 25 buffers (685 ps against 518 ps) and the slices' rst_n pins 220 ps late, so the
+# cells that drive the reset net are copied for these loads alone.
+set reset_loads {}
+foreach port {wt_ready mask_ready fetch_req_ready} {
+  set driver [[[[$block findBTerm $port] getNet] getFirstOutput] getInst]
+  if {[string match output* [$driver getName]]} {
+    set driver [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
+  }
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [llength [[$iterm getNet] getITerms]] > 50} {
+      lappend reset_loads $iterm
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "wcu_slice"} {
+    lappend reset_loads [$inst findITerm rst_n]
+  }
+}
+
+# Copy a cell with its inputs on the same nets and its output on a new net
+proc copy_cell {inst name} {
+  set block [ord::get_db_block]
+  set copy [odb::dbInst_create $block [$inst getMaster] $name]
+  set output [odb::dbNet_create $block $name]
+  foreach pin [$inst getITerms] {
+    if {[$pin isInputSignal]} {
+      [$copy findITerm [[$pin getMTerm] getName]] connect [$pin getNet]
+    } elseif {[$pin isOutputSignal]} {
+      [$copy findITerm [[$pin getMTerm] getName]] connect $output
+    }
+  }
+  $copy setLocation {*}[$inst getLocation]
+  $copy setPlacementStatus PLACED
+  return $copy
+}
+
+# Walk back from each load through single-input cells to the gate that combines the reset, and copy that path
+set reset_copies 0
+foreach iterm $reset_loads {
+  set path {}
+  set net [$iterm getNet]
+  while {[$net getFirstOutput] ne "NULL" && [llength $path] < 4} {
+    set cell [[$net getFirstOutput] getInst]
+    set inputs {}
+    foreach pin [$cell getITerms] {
+      if {[$pin isInputSignal]} {
+        lappend inputs $pin
+      }
+    }
+    if {[llength $inputs] != 1} break
+    lappend path $cell
+    set net [[lindex $inputs 0] getNet]
+  }
+  if {[$net getFirstOutput] eq "NULL" || [[[[$net getFirstOutput] getInst] getMaster] isSequential]} continue
+  set source [[$net getFirstOutput] getInst]
+  set previous [$block findInst [$source getName]_reset]
+  if {$previous eq "NULL"} {
+    set previous [copy_cell $source [$source getName]_reset]
+    incr reset_copies
+  }
+  foreach cell [lreverse $path] {
+    set next [$block findInst [$cell getName]_reset]
+    if {$next eq "NULL"} {
+      set next [copy_cell $cell [$cell getName]_reset]
+      foreach pin [$next getITerms] {
+        if {[$pin isInputSignal]} {
+          $pin disconnect
+          $pin connect [$block findNet [$previous getName]]
+        }
+      }
+      incr reset_copies
+    }
+    set previous $next
+  }
+  $iterm disconnect
+  $iterm connect [$block findNet [$previous getName]]
+}
+puts "place: $reset_copies reset cells copied for the ready outputs and the slices"
+
 # Split the widest nets by location
 # repair_design estimates a net of 13,000 pins again after every buffer it adds and stalled on the scan enable,
 # so each net of more than a thousand loads first gets one buffer for every square of its loads.
@@ -67,7 +149,8 @@ repair_design -max_utilization [expr {100 * $max_utilization}]
 corner_slacks "place: after design repair"
 
 # Repair setup at both corners, LVT first and SLVT where it pays
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization [expr {100 * $max_utilization}]
+# Repeaters stay in: removing them left the 250 um scan input wires to the east slices at 480 ps of slew.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -max_utilization [expr {100 * $max_utilization}]
 
 # Legalize
 detailed_placement

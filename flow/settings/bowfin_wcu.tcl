@@ -42,6 +42,12 @@ set max_utilization 0.95
 
 # Clock tree
 set cts_cluster_diameter 25
+set clock_gate_sinks 256
+# Slice clock taps: the buffer by each pin, and the delay estimate for choosing its tap
+set slice_clock_buffer BUFx16f_ASAP7_75t_L
+set slice_clock_buffer_ps 25
+set slice_clock_wire_ps 0.4
+set slew_margin 20
 set cts_buffer_distance 40
 
 # Routing

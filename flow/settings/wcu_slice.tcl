@@ -37,6 +37,8 @@ set clock_wire_length 50
 set sram_clock_buffer BUFx24_ASAP7_75t_L
 set setup_margin_cts 10
 set slew_margin 20
+# Routed nets came out up to 47 ps slower than their global-route estimate, on weak drivers of long nets
+set slew_margin_route 35
 set max_utilization_cts 0.66
 
 # Hold margin: 6 ps kept for flat timing, plus some of what legalization and routing take back
