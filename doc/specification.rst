@@ -452,6 +452,35 @@ about the spine. The die is two slices, the column and two channels wide,
 and two bands, the spine and the two port-buffer bands tall. Its outline is
 fixed at RTL freeze and then joins the limits.
 
+RTL freeze
+----------
+
+The RTL is frozen at the RTL of commit 8e5731f. After freeze, an RTL change
+needs a reason from a report, a review or a failing test, and its commit
+states that reason. The outlines below are those of the frozen floorplans.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Width
+     - Height
+     - Area
+   * - ``wcu_slice``
+     - 148.50 um
+     - 74.25 um
+     - 11,026.1 um²
+   * - ``bowfin_wcu``
+     - 348.84 um
+     - 196.29 um
+     - 68,473.8 um²
+
+The slice outline is the 2:1 rectangle sized from the first synthesis for
+56% utilization. The placed slice measures 55.47%, one row taller than the
+nearest 2:1 outline, and this miss stays open. The top outline follows from
+the slice, from the staging SRAMs' height and from the spine, band and channel
+widths in the floorplan settings.
+
 The slice outline follows from the specification's 56% utilization on a 2:1
 rectangle. Utilization counts the standard cells and the macros against the
 slice's core area *A*, so
