@@ -310,7 +310,10 @@ on their valid, and ``test_mode`` opens every clock gate. The clock trees are
 built from buffers of x2 drive and up, with trunks on M5 and M6 in the slices
 and on M6 and M7 at the top. The SRAM clock pins hang on the register tree.
 The top's tree is balanced against the slices' insertion delay taken from
-their timing views.
+their timing views. Each slice clock pin is fed by a buffer of its own from
+the point of the top's tree that reaches it one slice insertion delay ahead
+of the top's mean register arrival. A clock gate that would drive more than
+256 registers is copied by region, so that every gated branch stays short.
 
 Datapath flops have no reset. Control flops reset synchronously from their
 domain's reset, and the reset synchronizers are the only flops with an

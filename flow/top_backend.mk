@@ -20,7 +20,7 @@ TOP_LOAD := flow/openroad/top_load.tcl flow/openroad/rc.tcl flow/settings/bowfin
   flow/constraints/bowfin_wcu.sdc /opt/signoff/sdc.tcl $(GRADE_DIR)/ss.tcl $(GRADE_DIR)/ff.tcl $(SLICE_LIB_SS) $(SLICE_LIB_FF)
 KLAYOUT_TECH := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 
-.PHONY: pdn-top bumps-top scan-top global-place-top place-top cts-top route-top final-top
+.PHONY: pdn-top bumps-top scan-top global-place-top place-top cts-top global-route-top route-top final-top
 
 # Floorplan again with the chosen slice views, then taps and the power grid
 pdn-top: synth-top grade
@@ -50,12 +50,18 @@ place-top: global-place-top
 	  ! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(TOP)/3_place.log && grep '^place:' $(TOP)/3_place.log)
 
 cts-top: place-top
-	$(call stage,cts-top,$(TOP)/4_cts.key,$(TOP_LOAD) flow/openroad/top_cts.tcl flow/openroad/top_slice_clock.tcl \
+	$(call stage,cts-top,$(TOP)/4_cts.key,$(TOP_LOAD) flow/openroad/top_cts.tcl flow/openroad/top_slice_clock.tcl flow/openroad/top_port_clock.tcl \
 	  $(SLICE)/wcu_slice_clock.tcl $(TOP)/3_place.odb,$(TOP)/4_cts.odb,\
 	  $(OPENROAD) -log $(TOP)/4_cts.log flow/openroad/top_cts.tcl >/dev/null && grep '^cts:' $(TOP)/4_cts.log)
 
-route-top: cts-top
-	$(call stage,route-top,$(TOP)/5_route.key,$(TOP_LOAD) flow/openroad/top_route.tcl $(TOP)/4_cts.odb,$(TOP)/5_route.odb,\
+# Global routing with repair on its parasitics, then detailed routing
+global-route-top: cts-top
+	$(call stage,global-route-top,$(TOP)/5_1_global_route.key,$(TOP_LOAD) flow/openroad/top_global_route.tcl $(TOP)/4_cts.odb,\
+	  $(TOP)/5_1_global_route.odb,$(OPENROAD) -log $(TOP)/5_1_global_route.log flow/openroad/top_global_route.tcl >/dev/null && \
+	  grep '^route:' $(TOP)/5_1_global_route.log)
+
+route-top: global-route-top
+	$(call stage,route-top,$(TOP)/5_route.key,$(TOP_LOAD) flow/openroad/top_route.tcl $(TOP)/5_1_global_route.odb,$(TOP)/5_route.odb,\
 	  $(OPENROAD) -log $(TOP)/5_route.log flow/openroad/top_route.tcl >/dev/null && grep '^route:' $(TOP)/5_route.log)
 
 # Final views, then the GDS with the slice's and the cells' layouts merged in

@@ -194,10 +194,19 @@ proc bus {name low high} {
 
 # Weight ingress over the north slices
 # Slice s takes weights 32s to 32s+31, so the west half carries slices 0 and 2 and the east half slices 1 and 3,
-# weight by weight, and each bundle drops into the spine beside its slice pair.
+# weight by weight, and each bundle drops into the spine beside its slice pair. The east slices are mirrored, so
+# their pins run from the east, and so do the east half's ports: in the same order as the west's, every bit had
+# crossed the others in the band and the spine.
 foreach {half first second x1 x2} [list west 0 2 $nw_x1 $nw_x2 east 1 3 $ne_x1 $ne_x2] {
   set pins {}
+  set weights {}
   for {set weight 0} {$weight < 32} {incr weight} {
+    lappend weights $weight
+  }
+  if {$half eq "east"} {
+    set weights [lreverse $weights]
+  }
+  foreach weight $weights {
     foreach slice [list $first $second] {
       set base [expr {512 * $slice + 16 * $weight}]
       lappend pins {*}[bus wt_data $base [expr {$base + 15}]]
@@ -213,9 +222,17 @@ foreach {half first second x1 x2} [list west 0 2 $nw_x1 $nw_x2 east 1 3 $ne_x1 $
 edge_pins [list mask_valid mask_ready mask_last {*}[bus mask_data 0 127]] north $a_x1 $b_x2 $pin_layer_edges
 
 # Fetch return under the south slices, request under the column
+# As over the north slices, the east half runs from the east.
 foreach {first second x1 x2} [list 0 2 $sw_x1 $sw_x2 1 3 $se_x1 $se_x2] {
   set pins {}
+  set entries {}
   for {set entry 0} {$entry < 288} {incr entry} {
+    lappend entries $entry
+  }
+  if {$first == 1} {
+    set entries [lreverse $entries]
+  }
+  foreach entry $entries {
     foreach slice [list $first $second] {
       lappend pins "fetch_rsp_data\[[expr {288 * $slice + $entry}]\]"
     }

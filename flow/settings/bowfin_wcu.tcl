@@ -47,6 +47,11 @@ set clock_gate_sinks 256
 set slice_clock_buffer BUFx16f_ASAP7_75t_L
 set slice_clock_buffer_ps 25
 set slice_clock_wire_ps 0.4
+# Input port registers: their clock gates, the lead on the mean register arrival and the buffer that feeds a gate
+set port_clock_gates {u_ingress.u_port_gate.u_icg* u_mask.u_port_gate.u_icg*}
+set port_clock_lead 30
+set port_clock_buffer BUFx6f_ASAP7_75t_L
+set port_clock_reach 50
 set slew_margin 20
 set cts_buffer_distance 40
 
@@ -56,6 +61,9 @@ set route_layer_top M7
 set clock_layer_bottom M6
 set clock_layer_top M7
 set route_adjustment 0.25
+# M7 carries the long straight buses over the slices, with few vias to leave room for
+set route_adjustment_m7 0.10
+set route_congestion_iterations 20
 set route_iterations 64
 
 # Fill

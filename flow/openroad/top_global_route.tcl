@@ -1,0 +1,42 @@
+# Top global routing
+set database build/bowfin_wcu/4_cts.odb
+source flow/openroad/top_load.tcl
+source flow/openroad/rc.tcl
+set_propagated_clock [all_clocks]
+set reports $build/reports
+file mkdir $reports
+
+# Route signals on M2 to M7 and the clock trunks on M6 and M7, with M8 and M9 left to the grid
+set_routing_layers -signal $route_layer_bottom-$route_layer_top -clock $clock_layer_bottom-$clock_layer_top
+set_global_routing_layer_adjustment $route_layer_bottom-$route_layer_top $route_adjustment
+set_global_routing_layer_adjustment M7 $route_adjustment_m7
+
+# Free the test pins for repair
+# As in the clock tree stage, the shift paths are repaired with the function and the static pins stay untimed.
+set test_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $test_ports
+set_false_path -from $test_ports
+
+# Route globally
+# Overflow that the global router leaves after its iterations goes on to the detailed router, whose violations
+# the stage reports.
+global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
+  -congestion_report_file $reports/5_global_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+corner_slacks "route: global"
+
+# Repair on global-route parasitics
+# The weak and delay cells serve hold only, as in the clock tree stage.
+set weak_cells [get_lib_cells {*xp*_ASAP7_75t_* *x1p*_ASAP7_75t_*}]
+global_route -start_incremental
+set_dont_use $weak_cells
+repair_design -slew_margin $slew_margin -max_utilization [expr {100 * $max_utilization}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal \
+  -max_utilization [expr {100 * $max_utilization}]
+unset_dont_use $weak_cells
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_utilization [expr {100 * $max_utilization}]
+detailed_placement -max_displacement {2000 400}
+global_route -end_incremental -congestion_report_file $reports/5_global_route_repair.rpt
+estimate_parasitics -global_routing
+corner_slacks "route: after repair"
+write_db $build/5_1_global_route.odb
