@@ -174,8 +174,23 @@ mirrored, so their beat pins run from east to west, but the east half's
 ingress and fetch return ports ran from west to east like the west half's.
 Every one of the 1,024 ingress and 576 return bits of the east slices
 therefore crossed the others, about 115 um on average, in the north band and
-the spine. The east halves' ports now run in reverse, and the ingress port
-clock gates are moved to earlier taps of the tree within 50 um, so that their
-registers come 30 ps ahead of the mean late arrival and the inputs need
-fewer hold buffers (a trial on the tree above moved the port registers' mean
-from about 520 to 502 ps).
+the spine. The east halves' ports now run in reverse.
+
+A second change moved the ingress port clock gates to earlier taps of the
+tree within 50 um, so that the port registers came 30 ps ahead of the mean
+late arrival. It did not remove the input hold misses. An input's minimum
+delay counts from the clock of a reference register, and that clock path gets
+no common-path credit against the port register's, so at FF with the clock
+derates every one of the 2,048 wt_data inputs still missed hold by about
+26 ps, while 1,214 port-to-skid register paths now missed it too:
+
+.. code-block:: text
+
+   2048 wt_data[] -> u_ingress.port_data[]$_DFF_P_/D
+   1214 u_ingress.port_data[]$_DFF_P_/QN -> u_ingress.skid_data[]$_DFF_P_/D
+    628 g_port[].u_port.cmd_weights -> beat_data[]$_DFF_P_/D
+
+Hold repair of those 6,945 endpoints ran for 40 minutes without a line of
+progress and was stopped, and the change was taken out. The inputs need about
+30 ps of delay each at FF whatever their registers' skew, so hold buffers on
+every input stay.

@@ -173,7 +173,6 @@ time_scan_paths
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source flow/openroad/top_slice_clock.tcl
-source flow/openroad/top_port_clock.tcl
 estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement

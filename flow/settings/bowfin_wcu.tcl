@@ -47,11 +47,6 @@ set clock_gate_sinks 256
 set slice_clock_buffer BUFx16f_ASAP7_75t_L
 set slice_clock_buffer_ps 25
 set slice_clock_wire_ps 0.4
-# Input port registers: their clock gates, the lead on the mean register arrival and the buffer that feeds a gate
-set port_clock_gates {u_ingress.u_port_gate.u_icg* u_mask.u_port_gate.u_icg*}
-set port_clock_lead 30
-set port_clock_buffer BUFx6f_ASAP7_75t_L
-set port_clock_reach 50
 set slew_margin 20
 set cts_buffer_distance 40
 
