@@ -194,3 +194,35 @@ Hold repair of those 6,945 endpoints ran for 40 minutes without a line of
 progress and was stopped, and the change was taken out. The inputs need about
 30 ps of delay each at FF whatever their registers' skew, so hold buffers on
 every input stay.
+
+Top: the last clock tree run
+----------------------------
+
+With the east halves reversed, placement ended at -75.1 ps of setup at SS
+with 50,787 cells, and the clock tree stage reached its timing repair with:
+
+.. code-block:: text
+
+   cts: u_slice0 clock pin at 257.7 ps
+   cts: u_slice2 clock pin at 268.4 ps
+   cts: before repair: SS setup -120.5 ps hold -126.6 ps, FF setup 61.8 ps hold -127.6 ps
+   cts: clk mean register clock arrival 499.4 ps
+   cts: 60410 cells
+
+Setup and hold repair then ran, and the legalization after it, which may
+move a cell up to 2,000 um to find a free site, was still in the detailed
+placer's diamond search 45 minutes after the tree was built (seen with gdb
+on the running process). The north port band holds the ingress port, skid
+and command registers with their input buffers and fills 85% of its area at
+placement, so the hold buffers on the inputs find no room near their pins.
+The south band, under the south slices, is nearly empty.
+
+Not run
+-------
+
+The top was not routed, so it has no GDS, no whole sign-off run, no IR drop,
+no clock layer report, no scan shift simulation and no flat timing. The next
+step is the top floorplan: move part of the ingress pipeline out of the north
+band (into the spine, or into a taller north band with the die outline
+changed for this reason), and repair the inputs' hold with one delay cell per
+input in place of the input buffer.

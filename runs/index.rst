@@ -21,8 +21,8 @@ the specification name the record that gives them.
      - slice fails on 1.7 ps setup, 8.8 ps hold and 18 slew pins; top 115.7 ps short after its tree
    * - `Full pass <2026-12-24-full-pass.rst>`_
      - 7dba24b
-     - slice to GDS with its ECO round and a whole sign-off run, top to GDS and a whole sign-off run
-     - slice OPEN on IR alone (VSS 0.703%); top as in the record
+     - slice to GDS with its ECO round and a whole sign-off run, top to its clock tree
+     - slice OPEN on IR alone (VSS 0.703%); top placed with its clock tree, not routed
 
 Runs
 ----
@@ -88,12 +88,21 @@ logs at the stage reached. Overflow is the global router's final total.
      - 0
      - 0
      - die 11,026 um², cells 3,508 um²
-   * - Full pass
+   * - Full pass, first tree
      - ``bowfin_wcu``
-     - clock tree
+     - clock tree with repair
      - -185.7 ps
      - -16,750.9 ps
      - -24.2 ps
-     - not yet routed
+     - 411,476 after one iteration
+     - not run
+     - die 68,474 um²
+   * - Full pass, last tree
+     - ``bowfin_wcu``
+     - clock tree, before repair
+     - -120.5 ps
+     - -8,456.2 ps
+     - -127.6 ps
+     - not routed
      - not run
      - die 68,474 um²

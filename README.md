@@ -19,57 +19,64 @@ pins in orange along the south edge, which faces the top's spine.
 
 ![bowfin_wcu after its clock tree](runs/pictures/bowfin_wcu_cts.png)
 
-The top after its clock tree (348.84 x 196.29 um, not routed): the four
-slices, the two staging SRAMs back to back in the north column and the
-descriptor SRAM under the spine, with the spine logic between them and the
-port bands along the north and south edges.
+The top after its clock tree and before timing repair (348.84 x 196.29 um,
+not routed): the four slices, the two staging SRAMs back to back in the north
+column and the descriptor SRAM under the spine, with the spine logic between
+them and the port bands along the north and south edges. The north band is
+full and the south band nearly empty.
 
 ## Status
 
-The design is not signed off. The slice is routed, with its GDS and hand-off
-views, and has had a whole sign-off run: it fails on 1.7 ps of setup, 8.8 ps
-of hold at the fast corner and 18 slew pins. A first post-route ECO round
-fixed hold but lost setup and slew in the re-route, so a second round is the
-next step. The top is placed with its clock
-tree built, 115.7 ps short of setup at the slow corner with 433 ps of clock
-skew, and is not routed (a trial global route did not converge),
-so it has no GDS and no whole sign-off run yet. RTL freeze has not been
-declared. `signoff/pending` lists every open sign-off item with its figure.
+The design is not signed off. RTL freeze is declared on the RTL of commit
+8e5731f, with the die outlines in the specification (slice 148.50 x 74.25 um,
+11,026.1 um²; top 348.84 x 196.29 um, 68,473.8 um²).
 
-Slice figures come from the sign-off run in the record First layout (commit
-87c1f31, RTL of commit 8e5731f), top figures from the same record's flow
-logs, and the bench figures from sign-off's bench check on that commit.
+The slice is routed, with its post-route ECO round, GDS and hand-off views,
+and its whole sign-off run is OPEN on one item: the static drop on VSS reads
+0.703% against 0.7% under one repair buffer in the top row. Setup, hold and
+slew pass in both modes at every corner. The top is placed (50,787 cells) with its clock tree built, and is
+not routed: its timing repair after the tree adds about 8,000 hold buffers,
+most of them on the 2,048 weight inputs in the north port band, and the
+stage's legalization of them in that band, which placement already fills to
+85%, was still searching for sites 45 minutes after the tree was built. The top therefore has no GDS, no whole sign-off run, no
+IR drop and no flat timing yet. The record Full pass gives the diagnosis:
+the global router had closed M7 over the slices (fixed), the east halves'
+ports crossed every bit of the mirrored slices (fixed), and the north band
+lacks room for the ingress registers and their input hold buffers (open).
+
+`signoff/pending` lists every open sign-off item with its figure. Slice
+figures come from the sign-off run in the record Full pass (commit 81723ed,
+flow of commit 7dba24b, RTL of commit 8e5731f), top figures from the same
+record, and the bench figures from sign-off's bench check on that commit.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Setup at SS, OCV 5%, 4% aging, 943 ps | slack >= 0 | slice -1.7 ps (1 endpoint); top -115.7 ps after its clock tree, not routed | sign-off run; top flow log |
-| Hold at FF, 3% capture clock derate | slack >= 0 | slice -8.8 ps (30 endpoints); top +2.4 ps after its clock tree | sign-off run; top flow log |
-| Setup and hold at TT, and in shift mode | slack >= 0 | slice: TT +121.8 / +4.5 ps, shift SS +3630 / +14.8 ps, shift FF hold -8.8 ps | sign-off run |
-| Flat timing across the hierarchy | slack >= 0 | not run (no routed top) | |
-| Clock slew | <= 60 ps | slice 47.5 ps | sign-off run |
-| Clock insertion and skew | skew at port registers within budget | slice insertion 253 ps at SS, port skew 19.3 ps, register skew 101 ps | sign-off run |
-| Data slew | <= 90 ps | slice: 18 pins over at SS, worst 118.8 ps | sign-off run |
-| Static IR drop | 0.7% slice, 1.8% top, 2.5% added | slice 0.66% (VSS), 0.62% (VDD); top not run | sign-off run |
-| Routing | M1-M6 slice, M1-M7 top, no violation | slice 0 router violations, 0 DRC, LVS clean; top not routed | sign-off run |
-| Clock trunks | M5-M6 slice, M6-M7 top | slice: 93.2% of trunk wire on M5-M6, 18 nets with M3/M4 pieces (open) | own clock layer check |
-| SLVT share | <= 35% of cells | slice 0.4% of 22,298; top 0.1% placed | own SLVT check; top flow log |
-| Slice utilization on a 2:1 outline | 56% | 55.45% at placement on 148.50 x 74.25 um (open, one row too tall); 61.7% with clock tree and repair | own utilization check; sign-off run |
-| Top plain channels | <= 10 um | widest plain channel 1.10 um at global placement | own channel check |
-| Cells, slice | planned 26,000 | 14,888 at synthesis, 22,298 placed and routed | sign-off run |
-| Cells, top without slices | planned 17,000 (locked 34,000) | 36,961 at synthesis, 52,548 placed | flow logs |
-| Power, slice | | 21.9 mW on the workload (15.1 mW in the SRAMs) | sign-off run |
+| Setup at SS, OCV 5%, 4% aging, 943 ps | slack >= 0 | slice +13.1 ps; top -120.5 ps after its clock tree, before timing repair, not routed | slice sign-off run; top flow log |
+| Hold at FF, 3% capture clock derate | slack >= 0 | slice +3.2 ps; top -127.6 ps before hold repair, not routed | slice sign-off run; top flow log |
+| Setup and hold at TT, and in shift mode | slack >= 0 | slice: TT +125.5 / +16.6 ps, shift SS +3637 / +20.0 ps, shift FF hold +3.2 ps | slice sign-off run |
+| Flat timing across the hierarchy | slack >= 0 | not run (no routed top) | own flat timing |
+| Clock slew | <= 60 ps | slice 38.0 ps; top not routed | sign-off runs |
+| Clock insertion and skew | skew at port registers within budget | slice insertion 254 ps at SS, port skew 18.5 ps, register skew 98 ps; top: mean register arrival 499 ps at SS, slice clock pins at 252 to 268 ps against a 264 ps target, 96% of registers within 150 ps | sign-off runs |
+| Data slew | <= 90 ps | slice 0 pins over, worst 76.5 ps; top not routed | sign-off runs |
+| Static IR drop | 0.7% slice, 1.8% top, 2.5% added | slice 0.63% (VDD), 0.703% (VSS, open); top not run (no routed top) | sign-off runs |
+| Routing | M1-M6 slice, M1-M7 top, no violation | slice 0 router violations, 0 DRC, LVS clean; top not routed | sign-off runs |
+| Clock trunks | M5-M6 slice, M6-M7 top | slice: 92.4% of trunk wire on M5-M6, 19 nets with M3/M4 pieces (open); top not routed | own clock layer check |
+| SLVT share | <= 35% of cells | slice 0.6% of 22,939; top 0.4% of 50,787 placed (flow log) | own SLVT check |
+| Slice utilization on a 2:1 outline | 56% | 55.47% at placement on 148.50 x 74.25 um (open, one row too tall); 62.2% with clock tree and repair | own utilization check; sign-off run |
+| Top plain channels | <= 10 um | widest plain channel 1.10 um at placement | own channel check |
+| Scan chains | every chain shifts on the routed netlist | slice 4,657 of 4,657 flops in one chain; top not routed (chains of 13,308 and 118 flops stitched at placement) | own scan shift simulation |
+| Cells, slice | planned 26,000 | 14,888 at synthesis, 22,939 placed and routed | slice sign-off run |
+| Cells, top without slices | planned 17,000 (locked 34,000) | 36,961 at synthesis, 50,787 placed, 60,410 after the clock tree and slew repair | flow logs |
+| Power | | slice 22.0 mW on the workload at TT (15.1 mW in the SRAMs); top not run | sign-off runs |
 | Throughput | >= 1000 beats per kcycle | 1000 | bench run workload |
 | Fetch latency | <= 8 cycles | 7 | bench run workload |
-| Coverage and mutants | 90% lines and branches | 100% lines and branches at both levels; mutants all 30 killed at each level, 19 of 20 control mutants at the top | sign-off run |
+| Coverage and mutants | 90% lines and branches | 100% lines and branches at both levels; mutants all killed at the slice, 19 of 20 control mutants killed at the top (one survivor, below) | sign-off runs |
 
-Open beyond the table: the slice's post-route ECO round, the top's routing,
-GDS and whole sign-off run, flat timing, the scan shift simulation on the
-routed netlists, the top's IR drop and clock layer report, and RTL freeze
-with the die outline. One mutant of the reset synchronizer's test bypass
-survives because it shows only with an rst_n pulse shorter than the
-specified minimum. Every row start holds fetches for four cycles, so
-back-to-back one-beat rows can hold a fetch for as long as they last
-(design review DR-21).
+One mutant of the reset synchronizer's test bypass survives because it shows
+only with an rst_n pulse shorter than the specified minimum. Every row start
+holds fetches for four cycles, so back-to-back one-beat rows can hold a fetch
+for as long as they last (design review DR-21), and this stays open after
+freeze.
 
 ## Using the repository
 
