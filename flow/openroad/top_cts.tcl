@@ -190,21 +190,14 @@ repair_design -slew_margin $slew_margin -max_utilization [expr {100 * $max_utili
 corner_slacks "cts: before repair"
 write_db $build/4_1_cts.odb
 
-# Repair setup, then hold at both corners
+# Repair setup
+# Hold waits for the routed database. Hold repair here put about 8,000 buffers on the weight inputs, whose
+# north port band was already 85% full, and their legalization did not finish in an hour.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -max_utilization [expr {100 * $max_utilization}]
 unset_dont_use $weak_cells
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_utilization [expr {100 * $max_utilization}]
 
 # Legalize
-# The hold buffers crowd the port bands, so they may move further than the default 27 um to find a free site.
-detailed_placement -max_displacement {2000 400}
-
-# Repair the slew that legalized hold buffers left on long wires
-set_dont_use $weak_cells
-estimate_parasitics -placement
-repair_design -slew_margin $slew_margin -max_utilization [expr {100 * $max_utilization}]
-unset_dont_use $weak_cells
-detailed_placement -max_displacement {2000 400}
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 
