@@ -217,6 +217,15 @@ and command registers with their input buffers and fills 85% of its area at
 placement, so the hold buffers on the inputs find no room near their pins.
 The south band, under the south slices, is nearly empty.
 
+The clock tree and global-route stages were then changed to repair slew and
+setup only and to legalize at the default displacement, leaving hold to the
+routed database. The tree stage then ended in 20 minutes:
+
+.. code-block:: text
+
+   cts: clk mean register clock arrival 497.3 ps
+   cts: SS setup -114.9 ps hold -121.7 ps, FF setup 64.9 ps hold -127.9 ps, total negative slack -524.8 ps
+
 Not run
 -------
 

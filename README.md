@@ -35,14 +35,16 @@ The slice is routed, with its post-route ECO round, GDS and hand-off views,
 and its whole sign-off run is OPEN on one item: the static drop on VSS reads
 0.703% against 0.7% under one repair buffer in the top row. Setup, hold and
 slew pass in both modes at every corner. The top is placed (50,787 cells) with its clock tree built, and is
-not routed: its timing repair after the tree adds about 8,000 hold buffers,
-most of them on the 2,048 weight inputs in the north port band, and the
-stage's legalization of them in that band, which placement already fills to
-85%, was still searching for sites 45 minutes after the tree was built. The top therefore has no GDS, no whole sign-off run, no
-IR drop and no flat timing yet. The record Full pass gives the diagnosis:
-the global router had closed M7 over the slices (fixed), the east halves'
-ports crossed every bit of the mirrored slices (fixed), and the north band
-lacks room for the ingress registers and their input hold buffers (open).
+not routed yet. Hold repair after the tree added about 8,000 buffers, most
+of them on the 2,048 weight inputs in the north port band, which placement
+already fills to 85%, and their legalization did not finish in an hour, so
+the flow now leaves the top's hold to the routed database. After the tree
+and setup repair the top stands at -114.9 ps of setup at SS and -127.9 ps of
+hold at FF, unrepaired. The top has no GDS, no whole sign-off run, no IR drop
+and no flat timing yet. The record Full pass gives the diagnosis: the global
+router had closed M7 over the slices (fixed), the east halves' ports crossed
+every bit of the mirrored slices (fixed), and the north band lacks room for
+the ingress registers and their input hold buffers (open).
 
 `signoff/pending` lists every open sign-off item with its figure. Slice
 figures come from the sign-off run in the record Full pass (commit 81723ed,
@@ -51,12 +53,12 @@ record, and the bench figures from sign-off's bench check on that commit.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Setup at SS, OCV 5%, 4% aging, 943 ps | slack >= 0 | slice +13.1 ps; top -120.5 ps after its clock tree, before timing repair, not routed | slice sign-off run; top flow log |
-| Hold at FF, 3% capture clock derate | slack >= 0 | slice +3.2 ps; top -127.6 ps before hold repair, not routed | slice sign-off run; top flow log |
+| Setup at SS, OCV 5%, 4% aging, 943 ps | slack >= 0 | slice +13.1 ps; top -114.9 ps after its clock tree and setup repair, not routed | slice sign-off run; top flow log |
+| Hold at FF, 3% capture clock derate | slack >= 0 | slice +3.2 ps; top -127.9 ps with hold left to the routed database, not routed | slice sign-off run; top flow log |
 | Setup and hold at TT, and in shift mode | slack >= 0 | slice: TT +125.5 / +16.6 ps, shift SS +3637 / +20.0 ps, shift FF hold +3.2 ps | slice sign-off run |
 | Flat timing across the hierarchy | slack >= 0 | not run (no routed top) | own flat timing |
 | Clock slew | <= 60 ps | slice 38.0 ps; top not routed | sign-off runs |
-| Clock insertion and skew | skew at port registers within budget | slice insertion 254 ps at SS, port skew 18.5 ps, register skew 98 ps; top: mean register arrival 499 ps at SS, slice clock pins at 252 to 268 ps against a 264 ps target, 96% of registers within 150 ps | sign-off runs |
+| Clock insertion and skew | skew at port registers within budget | slice insertion 254 ps at SS, port skew 18.5 ps, register skew 98 ps; top: mean register arrival 497 ps at SS, slice clock pins at 252 to 268 ps against a 264 ps target, 96% of registers within 150 ps | sign-off runs |
 | Data slew | <= 90 ps | slice 0 pins over, worst 76.5 ps; top not routed | sign-off runs |
 | Static IR drop | 0.7% slice, 1.8% top, 2.5% added | slice 0.63% (VDD), 0.703% (VSS, open); top not run (no routed top) | sign-off runs |
 | Routing | M1-M6 slice, M1-M7 top, no violation | slice 0 router violations, 0 DRC, LVS clean; top not routed | sign-off runs |
