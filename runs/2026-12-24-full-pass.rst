@@ -4,7 +4,8 @@ Full pass
 Commits 7dba24b (flow) and 81723ed (record), RTL of commit 8e5731f. The slice
 ran ``make views-slice`` on six OpenROAD threads and ``signoff run
 signoff/wcu_slice.toml --record`` whole. The top ran ``make cts-top`` on five
-threads and ``make route-top`` and ``make final-top`` on eight.
+threads for its first tree and on eight for the later ones, and ``make
+route-top`` on eight.
 
 Slice
 -----
