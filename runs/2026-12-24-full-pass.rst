@@ -227,12 +227,24 @@ routed database. The tree stage then ended in 20 minutes:
    cts: clk mean register clock arrival 497.3 ps
    cts: SS setup -114.9 ps hold -121.7 ps, FF setup 64.9 ps hold -127.9 ps, total negative slack -524.8 ps
 
+A trial global route of this tree with two extra iterations (not a flow
+stage, run by hand to judge the next step) left 203,105 units of overflow,
+half of the first tree's, with total demand down from 2.17 to 1.56 million.
+Nearly all of it is now horizontal, in grid cells of zero capacity just inside
+the slices along their spine edges, under the middle of each slice (x 40 to
+110 um and 230 to 290 um). The ingress wires come down on M7 across the whole
+148.5 um width of a slice, but each slice has its 512 beat pins within 81 um
+of its edge (9 to 90 um) and its 288 return pins within 43 um, so each bus
+must narrow in the 15 um spine, whose horizontal tracks it overfills. The
+next step is to spread each slice's beat and return pins along its whole
+spine edge, in the order in which the top's buses cross it.
+
 Not run
 -------
 
 The top was not routed, so it has no GDS, no whole sign-off run, no IR drop,
 no clock layer report, no scan shift simulation and no flat timing. The next
-step is the top floorplan: move part of the ingress pipeline out of the north
-band (into the spine, or into a taller north band with the die outline
-changed for this reason), and repair the inputs' hold with one delay cell per
-input in place of the input buffer.
+steps are the slice pin order above, then the top floorplan: move part of the
+ingress pipeline out of the north band (into the spine, or into a taller
+north band with the die outline changed for this reason), and repair the
+inputs' hold with one delay cell per input in place of the input buffer.

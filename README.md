@@ -43,8 +43,11 @@ and setup repair the top stands at -114.9 ps of setup at SS and -127.9 ps of
 hold at FF, unrepaired. The top has no GDS, no whole sign-off run, no IR drop
 and no flat timing yet. The record Full pass gives the diagnosis: the global
 router had closed M7 over the slices (fixed), the east halves' ports crossed
-every bit of the mirrored slices (fixed), and the north band lacks room for
-the ingress registers and their input hold buffers (open).
+every bit of the mirrored slices (fixed), each slice gathers its beat and
+return pins within 81 and 43 um of its 148.5 um spine edge, so the buses
+narrow in the spine and overfill its horizontal tracks (open), and the north
+band lacks room for the ingress registers and their input hold buffers
+(open).
 
 `signoff/pending` lists every open sign-off item with its figure. Slice
 figures come from the sign-off run in the record Full pass (commit 81723ed,
