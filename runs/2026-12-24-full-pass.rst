@@ -239,6 +239,15 @@ must narrow in the 15 um spine, whose horizontal tracks it overfills. The
 next step is to spread each slice's beat and return pins along its whole
 spine edge, in the order in which the top's buses cross it.
 
+A first try of that step placed each weight's 16 beat bits, mask bit and
+9 return bits together along the slice edge, with the commands, clock and
+test pins in the middle. The slice then placed with +126.8 ps of setup, but
+its clock tree stage found 4,163 hold endpoints and stopped at the hold
+buffer limit after 3,817 buffers (RSZ-0060, -17.9 ps left at a value bank's
+data input), against a clean stage with the gathered pins. The change was
+taken back, so the slice of this record keeps its gathered pins, and the pin
+spread needs its hold cause found first.
+
 Not run
 -------
 
