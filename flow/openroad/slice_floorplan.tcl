@@ -133,8 +133,11 @@ tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_mast
 # Build the power grid
 source flow/openroad/slice_pdn.tcl
 
-# Collect the pins in data-flow order
-# West to east: beat weights with their mask bits, beat command, clock and test, bank command, then the return.
+# Collect the pins in the order of the top's buses
+# Each weight's 16 beat bits and mask bit stand with a ninth of the return line, so that the ingress bundles
+# that come down over the north slices and the return bundles that leave over the south slices cross the spine
+# straight, in the order of the top's ports, without narrowing in it. The commands, clock and test pins stand in
+# the middle of the edge, nearest the clock tree's root.
 proc bus {name width} {
   set bits {}
   for {set i 0} {$i < $width} {incr i} {
@@ -142,17 +145,27 @@ proc bus {name width} {
   }
   return $bits
 }
-set pins {}
-for {set weight 0} {$weight < 32} {incr weight} {
+proc bundle {weight} {
+  set bits {}
   for {set bit 0} {$bit < 16} {incr bit} {
-    lappend pins "beat_data\[[expr {16 * $weight + $bit}]\]"
+    lappend bits "beat_data\[[expr {16 * $weight + $bit}]\]"
   }
-  lappend pins "beat_mask\[$weight\]"
+  lappend bits "beat_mask\[$weight\]"
+  for {set bit 0} {$bit < 9} {incr bit} {
+    lappend bits "rd_data\[[expr {9 * $weight + $bit}]\]"
+  }
+  return $bits
+}
+set pins {}
+for {set weight 0} {$weight < 16} {incr weight} {
+  lappend pins {*}[bundle $weight]
 }
 lappend pins beat_valid beat_flush beat_pad {*}[bus beat_count 5] {*}[bus beat_pos 4] {*}[bus beat_line 8]
 lappend pins rst_n test_mode scan_en scan_in clk scan_out
-lappend pins bank_valid {*}[bus bank_op 2] {*}[bus bank_line 8]
-lappend pins rd_valid err_illegal {*}[bus rd_data 288]
+lappend pins bank_valid {*}[bus bank_op 2] {*}[bus bank_line 8] rd_valid err_illegal
+for {set weight 16} {$weight < 32} {incr weight} {
+  lappend pins {*}[bundle $weight]
+}
 
 set known {}
 foreach pin $pins {
