@@ -308,11 +308,12 @@ The ``func`` mode times normal operation. The ``shift`` mode times scan shift
 with both clocks at 10 ns. The wide beat and line registers are clock-gated
 on their valid, and ``test_mode`` opens every clock gate. The clock trees are
 built from buffers of x2 drive and up, with trunks on M5 and M6 in the slices
-and on M6 and M7 at the top. The SRAM clock pins hang on the register tree.
+and on M6 and M7 at the top. In a slice, the SRAM clock pins hang on the register tree.
 The top's tree is balanced against the slices' insertion delay taken from
 their timing views. Each slice clock pin is fed by a buffer of its own from
-the point of the top's tree that reaches it one slice insertion delay ahead
-of the top's mean register arrival. A clock gate that would drive more than
+the point of the top's tree within 60 um that reaches it one slice insertion
+delay ahead of the top's mean register arrival. Each top SRAM clock pin is fed
+the same way, at the mean register arrival itself. A clock gate that would drive more than
 256 registers is copied by region, so that every gated branch stays short.
 
 Datapath flops have no reset. Control flops reset synchronously from their
@@ -432,8 +433,11 @@ The spine runs east to west through the middle of the die. The north slices
 lie above it and the south slices below it, placed R0 (north-west), MY
 (north-east), MX (south-west) and R180 (south-east), so that every slice's
 pins face the spine. A slice has all its signal pins on M5 along its south
-edge in its own frame, and its five macros stand in a row along the far
-long edge, with their pin edges facing the logic or a routing channel and
+edge in its own frame, in 32 bundles of one weight's 16 beat bits, its mask
+bit and a ninth of the return line (9 bits), with the commands, clock and test
+pins between bundles 15 and 16. The top's ingress and return ports run in the
+same bundle order, so every bundle crosses the spine straight. The five
+macros stand in a row along the far long edge, with their pin edges facing the logic or a routing channel and
 never another macro's back. The compaction pipeline fills the strip between
 the macros and the pins.
 
@@ -441,7 +445,13 @@ Ingress data comes down from the north pins on M7 over the north slices,
 which leave M7 free, into the spine. The fetch return goes from the spine
 down over the south slices to the south pins. Each slice's 512 beat bits and
 288 return bits therefore travel only across the spine. Port buffers stand
-in thin bands along the north and south edges. A column between the east and
+in bands along the north and south edges. The south band is 5.4 um tall. The
+north band is 13.5 um tall, because every ingress input needs 40 to 130 ps of
+delay for hold beside its port register, about three delay cells. An input's
+minimum delay counts from the clock at a reference register, whose path
+shares no part with the port register's clock, so the clock derates act on
+the whole insertion delay. Each core data input is buffered by a delay cell
+(HB4xp67), and hold repair adds the rest. A column between the east and
 west slices holds the staging SRAMs near the mask pins in the north band, and
 the scoreboard, the descriptor SRAM and the fetch request logic near the
 fetch pins in the south band. The ring station sits at the west end of the

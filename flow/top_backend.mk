@@ -20,7 +20,7 @@ TOP_LOAD := flow/openroad/top_load.tcl flow/openroad/rc.tcl flow/settings/bowfin
   flow/constraints/bowfin_wcu.sdc /opt/signoff/sdc.tcl $(GRADE_DIR)/ss.tcl $(GRADE_DIR)/ff.tcl $(SLICE_LIB_SS) $(SLICE_LIB_FF)
 KLAYOUT_TECH := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 
-.PHONY: pdn-top bumps-top scan-top global-place-top place-top cts-top global-route-top route-top final-top
+.PHONY: pdn-top bumps-top scan-top global-place-top place-top cts-top global-route-top route-top eco-top final-top
 
 # Floorplan again with the chosen slice views, then taps and the power grid
 pdn-top: synth-top grade
@@ -64,9 +64,16 @@ route-top: global-route-top
 	$(call stage,route-top,$(TOP)/5_route.key,$(TOP_LOAD) flow/openroad/top_route.tcl $(TOP)/5_1_global_route.odb,$(TOP)/5_route.odb,\
 	  $(OPENROAD) -log $(TOP)/5_route.log flow/openroad/top_route.tcl >/dev/null && grep '^route:' $(TOP)/5_route.log)
 
+# Slew, setup and hold ECO on extracted parasitics
+eco-top: route-top
+	$(call stage,eco-top,$(TOP)/5_eco.key,$(TOP_LOAD) flow/openroad/top_eco.tcl flow/openroad/eco.tcl flow/openroad/extract.tcl \
+	  flow/openroad/route_extract.tcl $(TOP)/5_route.odb,$(TOP)/5_eco.odb,\
+	  DESIGN=bowfin_wcu $(OPENROAD) -log $(TOP)/5_extract.log flow/openroad/route_extract.tcl >/dev/null && \
+	  $(OPENROAD) -log $(TOP)/5_eco.log flow/openroad/top_eco.tcl >/dev/null && grep '^eco:' $(TOP)/5_eco.log)
+
 # Final views, then the GDS with the slice's and the cells' layouts merged in
-final-top: route-top
-	$(call stage,final-top,$(TOP)/final.key,$(TOP_LOAD) flow/openroad/top_final.tcl flow/openroad/extract.tcl $(TOP)/5_route.odb $(SLICE_GDS),\
+final-top: eco-top
+	$(call stage,final-top,$(TOP)/final.key,$(TOP_LOAD) flow/openroad/top_final.tcl flow/openroad/extract.tcl $(TOP)/5_eco.odb $(SLICE_GDS),\
 	  $(TOP)/final.odb $(TOP)/final.gds,\
 	  $(OPENROAD) -log $(TOP)/final.log flow/openroad/top_final.tcl >/dev/null && grep '^final:' $(TOP)/final.log && \
 	  $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) --output $(TOP)/klayout.lyt \

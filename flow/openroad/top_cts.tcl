@@ -140,31 +140,6 @@ proc gated {iterm} {
   return 0
 }
 
-# Hang each SRAM clock pin on the leaf net of the nearest ungated flop
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  set clock_pin [$inst findITerm CLK]
-  if {[odb::dbStringProperty_find $inst scan_chain] eq "NULL"} continue
-  if {[[odb::dbStringProperty_find $inst scan_chain] getValue] ne "clk" || [gated $clock_pin]} continue
-  lassign [$inst getLocation] x y
-  lappend leaves [list $x $y [$clock_pin getNet]]
-}
-foreach iterm $sram_clocks {
-  set box [$iterm getBBox]
-  set best ""
-  foreach leaf $leaves {
-    lassign $leaf x y net
-    set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $net]
-    }
-  }
-  $iterm connect [lindex $best 1]
-  puts [format "cts: %s clock on %s, %.1f um from its flop" [[$iterm getInst] getName] [[lindex $best 1] getName] \
-    [expr {double([lindex $best 0]) / $dbu}]]
-}
-
 # Time against the built tree
 # Reading the constraints again moves the port budgets to the registers' mean clock arrival.
 set clock_tree_built 1
@@ -173,11 +148,45 @@ time_scan_paths
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source flow/openroad/top_slice_clock.tcl
+
+# Hang each SRAM clock pin on a tap at the registers' mean arrival
+# On the leaf of the nearest flop, a staging SRAM was clocked 120 ps after its write data registers, which sit
+# behind the mask port's clock gate, and every write data bit missed hold. Each SRAM gets a buffer of its own
+# beside its clock pin, fed from the ungated tap that brings the pin nearest to the mean register arrival.
+set sram_target [mean_clock_arrival clk ss]
+set halo [expr {int($macro_halo * $dbu)}]
+foreach iterm $sram_clocks {
+  set box [$iterm getBBox]
+  set macro [[$iterm getInst] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [nearest_tap $taps $pin_x $pin_y $sram_target $clock_tap_reach] net arrival distance
+  set name [string map {. _ [ _ ] _} [[$iterm getInst] getName]]
+  set buffer [odb::dbInst_create $block $clock_buffer ${name}_clock_buffer]
+  set branch [odb::dbNet_create $block ${name}_clock]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  $iterm connect $branch
+  if {$pin_x - [$macro xMin] < [$macro xMax] - $pin_x} {
+    set x [expr {[$macro xMin] - $halo - [$clock_buffer getWidth]}]
+  } else {
+    set x [expr {[$macro xMax] + $halo}]
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s clock from %s (%.1f ps, %.1f um away) for a pin target of %.1f ps" [[$iterm getInst] getName] \
+    [$net getName] $arrival $distance $sram_target]
+}
+global_connect
 estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
 foreach {iterm slice} $slice_clocks {
   puts [format "cts: %s clock pin at %.1f ps" [$slice getName] [get_property [get_pins [$slice getName]/clk] arrival_max_rise]]
+}
+foreach iterm $sram_clocks {
+  set name [[$iterm getInst] getName]
+  puts [format "cts: %s clock pin at %.1f ps" $name [get_property [get_pins $name/clk] arrival_max_rise]]
 }
 
 # Legalize the new buffers and repair the data nets
@@ -190,13 +199,15 @@ repair_design -slew_margin $slew_margin -max_utilization [expr {100 * $max_utili
 corner_slacks "cts: before repair"
 write_db $build/4_1_cts.odb
 
-# Repair setup
-# Hold waits for the routed database. Hold repair here put about 8,000 buffers on the weight inputs, whose
-# north port band was already 85% full, and their legalization did not finish in an hour.
+# Repair setup, then hold at both corners
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -max_utilization [expr {100 * $max_utilization}]
 unset_dont_use $weak_cells
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_utilization [expr {100 * $max_utilization}]
 
-# Legalize
+# Legalize, then repair what legalization took back
+detailed_placement
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_utilization [expr {100 * $max_utilization}]
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -74,7 +74,7 @@ set band [expr {$staging_height + $staging_halo}]
 set column [expr {2 * $staging_width + 2 * $column_channel}]
 set die_width [expr {2 * $edge_margin + 2 * $slice_width + $column}]
 set die_width [expr {ceil($die_width / 0.054) * 0.054}]
-set die_height [expr {2 * $port_band + 2 * $band + $spine_height}]
+set die_height [expr {$port_band + $port_band_north + 2 * $band + $spine_height}]
 set die_height [expr {ceil($die_height / 0.27) * 0.27}]
 set spine_low [expr {$port_band + $band}]
 set spine_high [expr {$spine_low + $spine_height}]
@@ -100,7 +100,7 @@ foreach {name x y orient} $slice_places {
 
 # Place the staging SRAMs back to back in the north column, pins toward the slices
 set column_x [expr {$edge_margin + $slice_width + $column_channel}]
-set staging_y [expr {$die_height - $port_band - $staging_height}]
+set staging_y [expr {$die_height - $port_band_north - $staging_height}]
 place_macro -macro_name [lindex $staging 0] -location [list $column_x $staging_y] -orientation R0
 place_macro -macro_name [lindex $staging 1] -location [list [expr {$column_x + $staging_width}] $staging_y] -orientation MY
 

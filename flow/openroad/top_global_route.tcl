@@ -25,8 +25,7 @@ global_route -congestion_iterations $route_congestion_iterations -allow_congesti
 estimate_parasitics -global_routing
 corner_slacks "route: global"
 
-# Repair slew and setup on global-route parasitics
-# Hold waits for the routed database, as in the clock tree stage.
+# Repair slew, setup and hold on global-route parasitics
 set weak_cells [get_lib_cells {*xp*_ASAP7_75t_* *x1p*_ASAP7_75t_*}]
 global_route -start_incremental
 set_dont_use $weak_cells
@@ -34,6 +33,7 @@ repair_design -slew_margin $slew_margin -max_utilization [expr {100 * $max_utili
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal \
   -max_utilization [expr {100 * $max_utilization}]
 unset_dont_use $weak_cells
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_utilization [expr {100 * $max_utilization}]
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_global_route_repair.rpt
 estimate_parasitics -global_routing

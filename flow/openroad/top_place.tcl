@@ -17,6 +17,25 @@ corner_slacks "place: before repair"
 # Buffer the ports
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
+# Make the core data inputs' buffers delay cells
+# An input's minimum delay counts from the clock at a reference register, which shares no path with the port
+# register's clock, so every input misses hold at both corners by 40 to 130 ps after the tree. A delay cell as
+# the input buffer takes up about a third of that, and hold repair adds the rest beside it.
+set delay_master [$db findMaster $input_delay_cell]
+set delay_inputs 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getIoType] ne "INPUT" || !([string match wt_* $name] || [string match mask_* $name]
+      || [string match fetch_req_* $name])} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[string match input* [[$iterm getInst] getName]]} {
+      [$iterm getInst] swapMaster $delay_master
+      incr delay_inputs
+    }
+  }
+}
+puts "place: $delay_inputs input buffers made [$delay_master getName]"
+
 # Give the ready outputs and the slices their own copy of the core reset
 # Each ready output is gated by the synchronized reset, whose net reaches every register. Buffered as one tree,
 # it reached wt_ready through 25 buffers (685 ps against 518 ps) and the slices' rst_n pins 220 ps late, so the

@@ -22,6 +22,8 @@ proc clock_taps {} {
 }
 
 # Pick the tap whose arrival, with the estimated buffer and wire to a point, comes nearest to a target
+# Only taps within reach count, since the estimate holds for short wires alone. Without one in reach, every tap
+# counts.
 proc nearest_tap {taps point_x point_y target {reach 1e9}} {
   global slice_clock_buffer_ps slice_clock_wire_ps
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -36,7 +38,7 @@ proc nearest_tap {taps point_x point_y target {reach 1e9}} {
     }
   }
   if {$best eq ""} {
-    return {}
+    return [nearest_tap $taps $point_x $point_y $target]
   }
   return [lrange $best 1 end]
 }
@@ -55,7 +57,7 @@ foreach {iterm slice} $slice_clocks {
   set box [$iterm getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  lassign [nearest_tap $taps $pin_x $pin_y $target] net arrival distance
+  lassign [nearest_tap $taps $pin_x $pin_y $target $clock_tap_reach] net arrival distance
   set buffer [odb::dbInst_create $block $clock_buffer [$slice getName]_clock_buffer]
   set branch [odb::dbNet_create $block [$slice getName]_clock]
   [$buffer findITerm A] connect $net

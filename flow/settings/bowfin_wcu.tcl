@@ -6,6 +6,8 @@ set clock_period_ps 943
 
 # Floorplan
 set port_band 5.4
+# The ingress port registers need about three delay cells an input for hold, which the thin band could not hold
+set port_band_north 13.5
 set spine_height 15.12
 set edge_margin 1.08
 set column_channel 8.1
@@ -37,6 +39,7 @@ set m9_resistance 8.9e-3
 set place_density 0.60
 set setup_margin 0
 set hold_margin 5
+set input_delay_cell HB4xp67_ASAP7_75t_L
 # Counted over the whole core, where the macros alone take 73%
 set max_utilization 0.95
 
@@ -47,6 +50,8 @@ set clock_gate_sinks 256
 set slice_clock_buffer BUFx16f_ASAP7_75t_L
 set slice_clock_buffer_ps 25
 set slice_clock_wire_ps 0.4
+# A tap 172 um from a slice pin came in 100 ps over its estimate, after the long wire was buffered
+set clock_tap_reach 60
 set slew_margin 20
 set cts_buffer_distance 40
 

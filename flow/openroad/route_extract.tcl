@@ -1,7 +1,6 @@
-# Slice routed parasitics
+# Routed parasitics
 # Extraction drops the router's patches from the database, so it runs in a session of its own ahead of the ECO.
-source flow/settings/wcu_slice.tcl
-set build build/$design
+set build build/$::env(DESIGN)
 read_db $build/5_route.odb
 source flow/openroad/extract.tcl
 define_process_corner -ext_model_index 0 typical
