@@ -428,6 +428,7 @@ Floorplan
     +------------------------------------------------------------------+
                 south edge: fetch_* under the south slices
     west edge, at the spine: clk, rst_n, ring_*, test and scan ports
+    east edge, at the spine: the east slices' scan ports
 
 The spine runs east to west through the middle of the die. The north slices
 lie above it and the south slices below it, placed R0 (north-west), MY
@@ -455,7 +456,10 @@ the whole insertion delay. Each core data input is buffered by a delay cell
 west slices holds the staging SRAMs near the mask pins in the north band, and
 the scoreboard, the descriptor SRAM and the fetch request logic near the
 fetch pins in the south band. The ring station sits at the west end of the
-spine, beside its pins. Plain channels at the top are at most 10 um wide.
+spine, beside its pins. The scan ports of the east slices' chains
+(``scan_in[1]``, ``scan_in[3]``, ``scan_out[1]`` and ``scan_out[3]``) stand at
+the east end of the spine, because the function mode gives the scan ports
+60% of the period and the wire across the die alone takes up to 245 ps. Plain channels at the top are at most 10 um wide.
 Slices route M1 to M6 and the top routes M1 to M7.
 
 The staging SRAMs are 84 um tall, so they set the band heights. Each band is

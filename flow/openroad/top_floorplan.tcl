@@ -152,7 +152,7 @@ proc edge_pins {pins edge low high layer_name} {
   set dbu [$block getDbUnitsPerMicron]
   set layer [[[ord::get_db] getTech] findLayer $layer_name]
   set grid [$block findTrackGrid $layer]
-  set positions [expr {$edge eq "west" ? [$grid getGridY] : [$grid getGridX]}]
+  set positions [expr {$edge in {west east} ? [$grid getGridY] : [$grid getGridX]}]
   set free {}
   foreach position $positions {
     set value [expr {double($position) / $dbu}]
@@ -177,6 +177,7 @@ proc edge_pins {pins edge low high layer_name} {
       north { set location [list $value $die_height]; set pin_size {0.032 0.2} }
       south { set location [list $value 0] ; set pin_size {0.032 0.2} }
       west { set location [list 0 $value] ; set pin_size {0.2 0.032} }
+      east { set location [list $die_width $value] ; set pin_size {0.2 0.032} }
     }
     place_pin -pin_name $pin -layer $layer_name -location $location -pin_size $pin_size -force_to_die_boundary
     incr index
@@ -244,8 +245,14 @@ edge_pins [list fetch_req_valid fetch_req_ready {*}[bus fetch_req_line 0 7] fetc
 
 # Ring, clocks, reset and test at the west end of the spine
 set west_pins [list ring_clk ring_rst_n ring_in_valid {*}[bus ring_in_data 0 47] ring_out_valid {*}[bus ring_out_data 0 47] \
-  clk rst_n test_mode scan_en {*}[bus scan_in 0 5] {*}[bus scan_out 0 5]]
+  clk rst_n test_mode scan_en scan_in\[0\] scan_in\[2\] scan_in\[4\] scan_in\[5\] scan_out\[0\] scan_out\[2\] \
+  scan_out\[4\] scan_out\[5\]]
 edge_pins $west_pins west $spine_low $spine_high $pin_layer_west
+
+# Scan ports of the east slices at the east end of the spine
+# From the west end, the wire across the die alone took 180 to 245 ps of the 60% budget that the function mode
+# gives the scan ports, and the east slices' chains missed it by up to 144 ps after the tree.
+edge_pins [list scan_in\[1\] scan_out\[1\] scan_in\[3\] scan_out\[3\]] east $spine_low $spine_high $pin_layer_west
 
 # Check that every port has a place
 foreach bterm [$block getBTerms] {

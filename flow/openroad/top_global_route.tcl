@@ -24,6 +24,9 @@ global_route -congestion_iterations $route_congestion_iterations -allow_congesti
   -congestion_report_file $reports/5_global_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 corner_slacks "route: global"
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} \
+  -digits 1 > $reports/5_global_route_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/5_global_route_hold.rpt
 
 # Repair slew, setup and hold on global-route parasitics
 set weak_cells [get_lib_cells {*xp*_ASAP7_75t_* *x1p*_ASAP7_75t_*}]
