@@ -1,5 +1,6 @@
 # Top timing and slew ECO
 set database build/bowfin_wcu/5_route.odb
+set clock_tree_built 1
 source flow/openroad/top_load.tcl
 source flow/openroad/rc.tcl
 set_propagated_clock [all_clocks]

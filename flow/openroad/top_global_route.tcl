@@ -1,5 +1,6 @@
 # Top global routing
 set database build/bowfin_wcu/4_cts.odb
+set clock_tree_built 1
 source flow/openroad/top_load.tcl
 source flow/openroad/rc.tcl
 set_propagated_clock [all_clocks]

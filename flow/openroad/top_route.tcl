@@ -1,5 +1,6 @@
 # Top detailed routing
 set database build/bowfin_wcu/5_1_global_route.odb
+set clock_tree_built 1
 source flow/openroad/top_load.tcl
 set reports $build/reports
 file mkdir $reports
