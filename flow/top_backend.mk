@@ -65,15 +65,18 @@ route-top: global-route-top
 	  $(OPENROAD) -log $(TOP)/5_route.log flow/openroad/top_route.tcl >/dev/null && grep '^route:' $(TOP)/5_route.log)
 
 # Slew, setup and hold ECO on extracted parasitics
+# Not in the chain to the GDS: at the top, repair on routed parasitics reroutes each new buffer's nets globally
+# (about 11 s a buffer at global route), so a hold repair of some hundred endpoints would take hours. The final
+# stage reads the routed database, and what routing leaves goes to sign-off.
 eco-top: route-top
 	$(call stage,eco-top,$(TOP)/5_eco.key,$(TOP_LOAD) flow/openroad/top_eco.tcl flow/openroad/eco.tcl flow/openroad/extract.tcl \
 	  flow/openroad/route_extract.tcl $(TOP)/5_route.odb,$(TOP)/5_eco.odb,\
 	  DESIGN=bowfin_wcu $(OPENROAD) -log $(TOP)/5_extract.log flow/openroad/route_extract.tcl >/dev/null && \
 	  $(OPENROAD) -log $(TOP)/5_eco.log flow/openroad/top_eco.tcl >/dev/null && grep '^eco:' $(TOP)/5_eco.log)
 
-# Final views, then the GDS with the slice's and the cells' layouts merged in
-final-top: eco-top
-	$(call stage,final-top,$(TOP)/final.key,$(TOP_LOAD) flow/openroad/top_final.tcl flow/openroad/extract.tcl $(TOP)/5_eco.odb $(SLICE_GDS),\
+# Final views from the routed database, then the GDS with the slice's and the cells' layouts merged in
+final-top: route-top
+	$(call stage,final-top,$(TOP)/final.key,$(TOP_LOAD) flow/openroad/top_final.tcl flow/openroad/extract.tcl $(TOP)/5_route.odb $(SLICE_GDS),\
 	  $(TOP)/final.odb $(TOP)/final.gds,\
 	  $(OPENROAD) -log $(TOP)/final.log flow/openroad/top_final.tcl >/dev/null && grep '^final:' $(TOP)/final.log && \
 	  $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) --output $(TOP)/klayout.lyt \

@@ -29,9 +29,13 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -
   -digits 1 > $reports/5_global_route_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/5_global_route_hold.rpt
 
-# Repair slew, setup and hold on global-route parasitics
+# Repair slew, setup and hold on placement parasitics, then legalize and route again
+# On global-route parasitics every repeater that slew repair inserts reroutes its nets globally, which took about
+# 11 s a buffer here (320 buffers in an hour under global_route -start_incremental, and the same without it).
+# Repair therefore runs on placement estimates as in the clock tree stage, the cells are legalized once, and the
+# design is routed globally again; the reports above and below give the global-route figures.
+estimate_parasitics -placement
 set weak_cells [get_lib_cells {*xp*_ASAP7_75t_* *x1p*_ASAP7_75t_*}]
-global_route -start_incremental
 set_dont_use $weak_cells
 repair_design -slew_margin $slew_margin -max_utilization [expr {100 * $max_utilization}]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal \
@@ -39,7 +43,12 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_re
 unset_dont_use $weak_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_utilization [expr {100 * $max_utilization}]
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_global_route_repair.rpt
+check_placement -verbose
+global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
+  -congestion_report_file $reports/5_global_route_repair.rpt -verbose
 estimate_parasitics -global_routing
 corner_slacks "route: after repair"
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} \
+  -digits 1 > $reports/5_global_route_repair_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/5_global_route_repair_hold.rpt
 write_db $build/5_1_global_route.odb
