@@ -489,14 +489,17 @@ states that reason. The outlines below are those of the frozen floorplans.
      - 11,026.1 um²
    * - ``bowfin_wcu``
      - 348.84 um
-     - 196.29 um
-     - 68,473.8 um²
+     - 204.39 um
+     - 71,299.4 um²
 
 The slice outline is the 2:1 rectangle sized from the first synthesis for
-56% utilization. The placed slice measures 55.47%, one row taller than the
+56% utilization. The placed slice measures 55.31%, one row taller than the
 nearest 2:1 outline, and this miss stays open. The top outline follows from
 the slice, from the staging SRAMs' height and from the spine, band and channel
-widths in the floorplan settings.
+widths in the floorplan settings. It was first 196.29 um tall with a 5.4 um
+north port band; the band grew to 13.5 um, and the die by 8.10 um, when the
+clock tree stage showed that the ingress inputs' hold delay cells did not fit
+in the thinner band (run record Spread slice pins).
 
 The slice outline follows from the specification's 56% utilization on a 2:1
 rectangle. Utilization counts the standard cells and the macros against the

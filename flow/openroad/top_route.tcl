@@ -8,8 +8,8 @@ file mkdir $reports
 # Route in detail
 # The iterations stop at 24 so that a design which does not converge still reaches its GDS and sign-off, with
 # the violations that remain reported.
-detailed_route -bottom_routing_layer $route_layer_bottom -top_routing_layer $route_layer_top \
-  -output_drc $reports/5_route_drc.rpt -droute_end_iter [expr {min($route_iterations, 24)}] -verbose 1
+set_routing_layers -signal $route_layer_bottom-$route_layer_top -clock $clock_layer_bottom-$clock_layer_top
+detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter [expr {min($route_iterations, 24)}] -verbose 1
 set violations [detailed_route_num_drvs]
 puts "route: $violations violations after detailed routing"
 
