@@ -75,6 +75,8 @@ eco-top: route-top
 	  $(OPENROAD) -log $(TOP)/5_eco.log flow/openroad/top_eco.tcl >/dev/null && grep '^eco:' $(TOP)/5_eco.log)
 
 # Final views from the routed database, then the GDS with the slice's and the cells' layouts merged in
+# KLayout would also read the routing stage's copy of the slice abstract beside the DEF (a duplicate MACRO), so the
+# technology copy turns that off, as at the slice.
 final-top: route-top
 	$(call stage,final-top,$(TOP)/final.key,$(TOP_LOAD) flow/openroad/top_final.tcl flow/openroad/extract.tcl $(TOP)/5_route.odb $(SLICE_GDS),\
 	  $(TOP)/final.odb $(TOP)/final.gds,\
@@ -84,6 +86,7 @@ final-top: route-top
 	    $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	    $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeram_256x128 fakeram7_64x28,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef) \
 	    $(SLICE_LEF) --reference-dir $(TOP) >$(TOP)/gds.log && \
+	  sed -i 's|</lefdef>|<read-lef-with-def>false</read-lef-with-def></lefdef>|' $(TOP)/klayout.lyt && \
 	  GDS_ALLOW_EMPTY='fakeram.*$(if $(SLICE_GDS),,|wcu_slice)' klayout -zz -rd design_name=bowfin_wcu -rd in_def=$$(realpath $(TOP)/final.def) \
 	    -rd in_files="$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds $(SLICE_GDS)" \
 	    -rd seal_file="" -rd out_file=$(TOP)/final.gds -rd tech_file=$(TOP)/klayout.lyt -rd layer_map="" \

@@ -8,6 +8,8 @@ set reports $build/reports
 file mkdir $reports
 
 # Fill the rows and connect the fill's rails
+# Rows that hold SLVT cells need the SLVT flavour of the fillers (DPL-0050 without it).
+lappend filler_cells FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
@@ -15,6 +17,28 @@ check_placement -verbose
 # Give M8 and M9 the extraction rules' resistance, which the platform leaves out
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
+
+# Drop the stray backslashes from the SRAM clock nets' and buffers' names, which the clock tree stage took from
+# the escaped instance names (u_mask_g_buffer\_0\__...): write_spef keeps them and read_spef then stops on a
+# syntax error (STA-1670). Escaped bus bits (\[ and \]) stay as they are.
+set block [ord::get_db_block]
+foreach object [concat [$block getNets] [$block getInsts]] {
+  set name [$object getName]
+  if {[string first "\\_" $name] >= 0} {
+    set clean [string map [list "\\_" "_"] $name]
+    $object rename $clean
+    puts "final: $name renamed $clean"
+  }
+}
+
+# The placement stage named each split buffer as its output net (net191_split_110), so that a SPEF node of the net
+# reads as a pin of the buffer (STA-1652). The buffers take a suffix.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match {*_split_[0-9]*} $name] && [$block findNet $name] ne "NULL"} {
+    $inst rename ${name}_buffer
+  }
+}
 
 # Write the views before extraction, which drops the router's patches
 write_db $build/final.odb
