@@ -31,12 +31,14 @@ foreach object [concat [$block getNets] [$block getInsts]] {
   }
 }
 
-# The placement stage named each split buffer as its output net (net191_split_110), so that a SPEF node of the net
-# reads as a pin of the buffer (STA-1652). The buffers take a suffix.
+# The placement stage named its split buffers and reset copies as their output nets (net191_split_110,
+# _38507__reset), so that a SPEF node of the net reads as a pin of the cell (STA-1652) and Verilator refuses the
+# netlist. Every cell that shares its name with a net takes a suffix.
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string match {*_split_[0-9]*} $name] && [$block findNet $name] ne "NULL"} {
-    $inst rename ${name}_buffer
+  if {[$block findNet $name] ne "NULL"} {
+    $inst rename ${name}_cell
+    puts "final: cell $name renamed ${name}_cell"
   }
 }
 
