@@ -23,6 +23,14 @@ the specification name the record that gives them.
      - 7dba24b
      - slice to GDS with its ECO round and a whole sign-off run, top to its clock tree
      - slice OPEN on IR alone (VSS 0.703%); top placed with its clock tree, not routed
+   * - `Spread slice pins <2026-12-24-spread-pins.rst>`_
+     - ffb4b09
+     - slice pins in 32 bundles, slice to GDS and a whole sign-off run, top trial to global route, top to its clock tree
+     - slice FAIL on 3.1 ps setup and OPEN on IR; top global route without overflow where the gathered pins left 203,105
+   * - `Routed top <2026-12-24-routed-top.rst>`_
+     - e9c0a66
+     - both levels rebuilt from a clean checkout, top to GDS, whole sign-off runs of both, flat timing and own checks
+     - slice as before (OPEN: 3.1 ps setup, IR); top routed to GDS with 22 router violations, sign-off FAIL on slack, slew, IR, routing, LVS shorts, crossings, rtl and macros
 
 Runs
 ----
@@ -106,3 +114,30 @@ logs at the stage reached. Overflow is the global router's final total.
      - not routed
      - not run
      - die 68,474 um²
+   * - Spread slice pins
+     - ``wcu_slice``
+     - GDS with ECO, sign-off
+     - -3.1 ps
+     - -3.1 ps
+     - +7.4 ps
+     - 0
+     - 0
+     - die 11,026 um², cells 3,485 um²
+   * - Routed top
+     - ``wcu_slice``
+     - GDS with ECO, sign-off (same figures as Spread slice pins)
+     - -3.1 ps
+     - -3.1 ps
+     - +7.4 ps
+     - 0
+     - 0
+     - die 11,026 um², cells 3,485 um²
+   * - Routed top
+     - ``bowfin_wcu``
+     - GDS, sign-off
+     - -35.7 ps
+     - -1,066.1 ps (flow)
+     - -21.6 ps
+     - 0
+     - 22 router violations
+     - die 71,299 um²

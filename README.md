@@ -17,71 +17,69 @@ The routed slice (148.5 x 74.25 um): value and metadata banks in blue along
 the north edge, flops and clock gates in red, other cells in green, signal
 pins in orange along the south edge, which faces the top's spine.
 
-![bowfin_wcu after its clock tree](runs/pictures/bowfin_wcu_cts.png)
+![Routed bowfin_wcu](runs/pictures/bowfin_wcu_final.png)
 
-The top after its clock tree and before timing repair (348.84 x 196.29 um,
-not routed): the four slices, the two staging SRAMs back to back in the north
-column and the descriptor SRAM under the spine, with the spine logic between
-them and the port bands along the north and south edges. The north band is
-full and the south band nearly empty.
+The routed top (348.84 x 204.39 um): the four slices and the SRAMs in blue
+(the two staging SRAMs back to back in the north column, the descriptor SRAM
+under the spine), flops and clock gates in red, other cells in green, with
+the spine logic between the slices and the port bands along the north and
+south edges.
 
 ## Status
 
 The design is not signed off. RTL freeze is declared on the RTL of commit
-8e5731f, with the die outlines in the specification (slice 148.50 x 74.25 um,
-11,026.1 um²; top 348.84 x 196.29 um, 68,473.8 um²).
+8e5731f, with the die outlines in the specification (slice 148.50 x
+74.25 um, 11,026.1 um²; top 348.84 x 204.39 um, 71,299.4 um²).
 
-The slice is routed, with its post-route ECO round, GDS and hand-off views,
-and its whole sign-off run is OPEN on one item: the static drop on VSS reads
-0.703% against 0.7% under one repair buffer in the top row. Setup, hold and
-slew pass in both modes at every corner. The top is placed (50,787 cells) with its clock tree built, and is
-not routed yet. Hold repair after the tree added about 8,000 buffers, most
-of them on the 2,048 weight inputs in the north port band, which placement
-already fills to 85%, and their legalization did not finish in an hour, so
-the flow now leaves the top's hold to the routed database. After the tree
-and setup repair the top stands at -114.9 ps of setup at SS and -127.9 ps of
-hold at FF, unrepaired. The top has no GDS, no whole sign-off run, no IR drop
-and no flat timing yet. The record Full pass gives the diagnosis: the global
-router had closed M7 over the slices (fixed), the east halves' ports crossed
-every bit of the mirrored slices (fixed), each slice gathers its beat and
-return pins within 81 and 43 um of its 148.5 um spine edge, so the buses
-narrow in the spine and overfill its horizontal tracks (open), and the north
-band lacks room for the ingress registers and their input hold buffers
-(open).
+Both levels are laid out to GDS and have a whole sign-off run. The top is routed with 22 router violations left, and its whole sign-off run fails on setup (-35.7 ps at SS), hold (-21.6 ps at FF), data slew (1,827 pins), IR drop (2.47% VDD against 1.8%), the routing violations and their shorts, the unlisted clock crossings, the RTL comparison and the slice abstract's M6 obstructions; the items still running when this was written are in the record Routed top.
 
-`signoff/pending` lists every open sign-off item with its figure. Slice
-figures come from the sign-off run in the record Full pass (commit 81723ed,
-flow of commit 7dba24b, RTL of commit 8e5731f), top figures from the same
-record, and the bench figures from sign-off's bench check on that commit.
+The slice's whole sign-off run is OPEN on two items: setup misses by 3.1 ps
+at SS at one endpoint (a value bank's write data behind three hold delay
+cells, after the ECO's rerouting), and the static drop is 0.754% on VDD and
+0.811% on VSS against 0.7% in the top row. Hold, slew, DRC and LVS pass.
+
+`signoff/pending` lists every open sign-off item with its figure, and the own
+checks' misses under keys without a colon. All figures below come from the
+record Routed top (flow of commit e9c0a66, RTL of commit 8e5731f): the
+slice's and the top's whole sign-off runs, the flow logs named, and the own
+checks run on those layouts.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Setup at SS, OCV 5%, 4% aging, 943 ps | slack >= 0 | slice +13.1 ps; top -114.9 ps after its clock tree and setup repair, not routed | slice sign-off run; top flow log |
-| Hold at FF, 3% capture clock derate | slack >= 0 | slice +3.2 ps; top -127.9 ps with hold left to the routed database, not routed | slice sign-off run; top flow log |
-| Setup and hold at TT, and in shift mode | slack >= 0 | slice: TT +125.5 / +16.6 ps, shift SS +3637 / +20.0 ps, shift FF hold +3.2 ps | slice sign-off run |
-| Flat timing across the hierarchy | slack >= 0 | not run (no routed top) | own flat timing |
-| Clock slew | <= 60 ps | slice 38.0 ps; top not routed | sign-off runs |
-| Clock insertion and skew | skew at port registers within budget | slice insertion 254 ps at SS, port skew 18.5 ps, register skew 98 ps; top: mean register arrival 497 ps at SS, slice clock pins at 252 to 268 ps against a 264 ps target, 96% of registers within 150 ps | sign-off runs |
-| Data slew | <= 90 ps | slice 0 pins over, worst 76.5 ps; top not routed | sign-off runs |
-| Static IR drop | 0.7% slice, 1.8% top, 2.5% added | slice 0.63% (VDD), 0.703% (VSS, open); top not run (no routed top) | sign-off runs |
-| Routing | M1-M6 slice, M1-M7 top, no violation | slice 0 router violations, 0 DRC, LVS clean; top not routed | sign-off runs |
-| Clock trunks | M5-M6 slice, M6-M7 top | slice: 92.4% of trunk wire on M5-M6, 19 nets with M3/M4 pieces (open); top not routed | own clock layer check |
-| SLVT share | <= 35% of cells | slice 0.6% of 22,939; top 0.4% of 50,787 placed (flow log) | own SLVT check |
-| Slice utilization on a 2:1 outline | 56% | 55.47% at placement on 148.50 x 74.25 um (open, one row too tall); 62.2% with clock tree and repair | own utilization check; sign-off run |
-| Top plain channels | <= 10 um | widest plain channel 1.10 um at placement | own channel check |
-| Scan chains | every chain shifts on the routed netlist | slice 4,657 of 4,657 flops in one chain; top not routed (chains of 13,308 and 118 flops stitched at placement) | own scan shift simulation |
-| Cells, slice | planned 26,000 | 14,888 at synthesis, 22,939 placed and routed | slice sign-off run |
-| Cells, top without slices | planned 17,000 (locked 34,000) | 36,961 at synthesis, 50,787 placed, 60,410 after the clock tree and slew repair | flow logs |
-| Power | | slice 22.0 mW on the workload at TT (15.1 mW in the SRAMs); top not run | sign-off runs |
+| Setup at SS, OCV 5%, 4% aging, 943 ps | slack >= 0 | slice -3.1 ps (1 endpoint); top -35.7 ps in func (53 endpoints), -30.6 ps in shift; flat -35.7 ps | sign-off runs |
+| Hold at FF, 3% capture clock derate | slack >= 0 | slice +7.4 ps; top -21.6 ps (110 endpoints, ingress port registers' shift paths), -15.3 ps at SS and TT (1 endpoint) | sign-off runs |
+| Setup and hold at TT, and in shift mode | slack >= 0 | slice: TT +121.7 / +17.0 ps, shift SS +3637 / +27.8 ps, shift FF hold +7.4 ps; top see the record Routed top | sign-off runs |
+| Flat timing across the hierarchy | slack >= 0 | SS func -35.7 / -15.3 ps, SS shift -30.6 / +19.5 ps, FF func +151.9 / -21.6 ps, FF shift +223.8 / -0.9 ps (setup / hold); the check fails: 1,555 clock load cells without parasitics, sta crashed after reporting in shift | own flat timing |
+| Clock slew | <= 60 ps | slice 43.8 ps at TT; top in the record Routed top | sign-off runs |
+| Clock insertion and skew | skew at port registers within budget | slice insertion 244 ps at SS, register skew 97.6 ps, port skew 20.7 ps; top flow estimate: mean register arrival 517.6 ps on clk, slice clock pins 287.6 to 349.4 ps against a 299 ps target (east slices 50 ps late) | sign-off runs; own skew check |
+| Static IR drop | 0.7% slice, 1.8% top, 2.5% added | slice 0.754% VDD, 0.811% VSS (open); top 2.47% VDD, 2.26% VSS at the descriptor SRAM (fail); added not yet run | sign-off runs; own IR sum |
+| Routing | M1-M6 slice, M1-M7 top, no violation | slice 0 router violations, 0 DRC, LVS clean; top 22 router violations after 24 iterations, no global-route overflow; 22 routing rule violations and 6 shorts at sign-off (fail) | flow log; sign-off runs |
+| Clock trunks | M5-M6 slice, M6-M7 top | slice 88.1% of trunk wire on M5-M6, 24 nets with M3/M4 pieces (open); top 89.9% on M6-M7, 124 nets with lower pieces (open) | own clock layer check |
+| SLVT share | <= 35% of cells | slice 0.5% of 22,547; top 5.5% of 70,512 | own SLVT check |
+| Slice utilization on a 2:1 outline | 56% | 55.31% at placement on 148.50 x 74.25 um (open, one row too tall); 62.0% with clock tree and repair | own utilization check; slice sign-off run |
+| Top plain channels | <= 10 um | widest plain channel 1.10 um | own channel check |
+| Scan chains | every chain shifts on the routed netlist | slice 4,657 of 4,657 flops in one chain; top 32,054 of 32,054 flops in 6 chains, with the slices' chains threaded | own scan shift simulation |
+| Cells, slice | planned 26,000 | 14,888 at synthesis, 22,547 placed and routed | slice sign-off run |
+| Cells, top without slices | planned 17,000 (locked 34,000) | 37,058 at synthesis (flow log), 49,399 placed, 70,512 routed | flow logs, own SLVT check |
+| Power | | slice 21.9 mW on the workload at TT (15.1 mW in the SRAMs); top power check PASS, figure in the record | sign-off runs |
 | Throughput | >= 1000 beats per kcycle | 1000 | bench run workload |
 | Fetch latency | <= 8 cycles | 7 | bench run workload |
-| Coverage and mutants | 90% lines and branches | 100% lines and branches at both levels; mutants all killed at the slice, 19 of 20 control mutants killed at the top (one survivor, below) | sign-off runs |
+| Coverage and mutants | 90% lines and branches | 100% lines and branches at both levels; slice mutants all killed; top mutants check PASS | sign-off runs |
 
 One mutant of the reset synchronizer's test bypass survives because it shows
 only with an rst_n pulse shorter than the specified minimum. Every row start
 holds fetches for four cycles, so back-to-back one-beat rows can hold a fetch
 for as long as they last (design review DR-21), and this stays open after
 freeze.
+
+Known weaknesses of this pass, each in the record Routed top: the top's
+placement stage lets slew repair use weak and delay cells as repeaters (a
+chain of 15 HB1xp67 on the reset path; keeping them out was tried in a
+second build and improved global route by 8 ps, and waits for the next
+pass); the east slices' clock pins come 50 ps after their target; the top's
+post-route ECO stage is not in the chain to the GDS, because repair on
+routed parasitics reroutes each new buffer's nets globally; a second ECO
+round at the slice stopped on RSZ-0074.
 
 ## Using the repository
 
@@ -104,7 +102,8 @@ Make `build/` a link to a scratch folder first, for example
 | `make place-slice` | synthesis, floorplan, power grid, scan and placement of `wcu_slice` |
 | `make synth-top timing-top floorplan-top` | synthesis, timing and floorplan of the top |
 | `make views-slice` | clock tree, routing, GDS, netlist, SPEF, abstract and timing views of the slice |
-| `make cts-top`, `make route-top`, `make final-top` | power grid, scan, placement, clock tree, routing and GDS of the top |
+| `make cts-top`, `make route-top`, `make final-top` | power grid, scan, placement, clock tree, routing and GDS of the top (detailed routing takes about two hours and 30 GB on eight threads) |
+| `make eco-top` | the top's post-route ECO on the routed database, outside the chain to the GDS |
 | `make signoff` | rebuilds both levels to GDS, runs `signoff` whole on each and the project's own checks (hours, outside CI) |
 | `make own-checks-slice own-checks-top` | scan shift, SLVT share, utilization, channels, clock layers, flat timing, skew and added IR drop |
 | `make checks-selftest` | runs every own check on a bad input, which it must fail |
