@@ -186,7 +186,24 @@ on this layout, read from its log:
    FAIL  lvs          6 of 7 items passed, 691 s
    FAIL  routing      4 of 14 items passed, 862 s
    FAIL  rtl          4 of 6 items passed, 975 s
-   (the run's remaining checks were still running when this was written)
+   FAIL  drc          3 of 4 items passed, 1275 s
+   PASS  exceptions   3 of 3 items passed, 1866 s
+   FAIL  clocks       12 of 16 items passed, 1867 s
+   PASS  constrained  19 of 19 items passed, 1867 s
+   PASS  sdc          23 of 23 items passed, 1879 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.c
+   SIGNOFF FAIL bowfin_wcu (not signed off): 18 passed; failed:
+
+Further failures: DRC, 26,306 V6.S.1-2-3 markers in the power grid's M6-M7
+via arrays; clocks, clock slew 177.0 ps at TT (136 pins) and port skew
+65.1 ps at SS; levels stays open because the slice's run is OPEN. Figures:
+power 127.8 mW at TT (96.5 mW in the SRAMs and slices' macros), register
+skew 150.7 ps, mean clock arrival 517.6 ps at SS, setup +104.3 ps and hold
+-14.9 ps at TT, 70,512 cells placed, 90,736 logic cells over all levels,
+lines 100%, control mutants 95%.
 
 The failing items and their causes, each in the pending list:
 
@@ -238,4 +255,6 @@ function mode 1,555 drivers have no parasitics (the clock tree's load cells,
 ``clkload*``), and in the shift mode sta ended with a segmentation fault after
 its report. Skew and insertion at the port registers across the hierarchy
 (``make skew-check``) and the added IR drop were not run before this record
-was written.
+was written. The skew check then could not run, having no latency
+table, and the added IR check stopped with a Python error on the top's
+report: both count as failed and stand in the pending list.

@@ -31,7 +31,7 @@ The design is not signed off. RTL freeze is declared on the RTL of commit
 8e5731f, with the die outlines in the specification (slice 148.50 x
 74.25 um, 11,026.1 um²; top 348.84 x 204.39 um, 71,299.4 um²).
 
-Both levels are laid out to GDS and have a whole sign-off run. The top is routed with 22 router violations left, and its whole sign-off run fails on setup (-35.7 ps at SS), hold (-21.6 ps at FF), data slew (1,827 pins), IR drop (2.47% VDD against 1.8%), the routing violations and their shorts, the unlisted clock crossings, the RTL comparison and the slice abstract's M6 obstructions; the items still running when this was written are in the record Routed top.
+Both levels are laid out to GDS and have a whole sign-off run. The top is routed with 22 router violations left, and its whole sign-off run fails on setup (-35.7 ps at SS), hold (-21.6 ps at FF), data slew (1,827 pins), IR drop (2.47% VDD against 1.8%), the routing violations and their shorts, the unlisted clock crossings, the RTL comparison and the slice abstract's M6 obstructions; DRC (26,306 V6 spacing markers in the grid's M6-M7 via arrays) and clocks (clock slew 177 ps, port skew 65.1 ps) fail too, and levels is open.
 
 The slice's whole sign-off run is OPEN on two items: setup misses by 3.1 ps
 at SS at one endpoint (a value bank's write data behind three hold delay
@@ -48,12 +48,12 @@ checks run on those layouts.
 |---|---|---|---|
 | Setup at SS, OCV 5%, 4% aging, 943 ps | slack >= 0 | slice -3.1 ps (1 endpoint); top -35.7 ps in func (53 endpoints), -30.6 ps in shift; flat -35.7 ps | sign-off runs |
 | Hold at FF, 3% capture clock derate | slack >= 0 | slice +7.4 ps; top -21.6 ps (110 endpoints, ingress port registers' shift paths), -15.3 ps at SS and TT (1 endpoint) | sign-off runs |
-| Setup and hold at TT, and in shift mode | slack >= 0 | slice: TT +121.7 / +17.0 ps, shift SS +3637 / +27.8 ps, shift FF hold +7.4 ps; top see the record Routed top | sign-off runs |
+| Setup and hold at TT, and in shift mode | slack >= 0 | slice: TT +121.7 / +17.0 ps, shift SS +3637 / +27.8 ps, shift FF hold +7.4 ps; top TT +104.3 / -14.9 ps, shift as func | sign-off runs |
 | Flat timing across the hierarchy | slack >= 0 | SS func -35.7 / -15.3 ps, SS shift -30.6 / +19.5 ps, FF func +151.9 / -21.6 ps, FF shift +223.8 / -0.9 ps (setup / hold); the check fails: 1,555 clock load cells without parasitics, sta crashed after reporting in shift | own flat timing |
-| Clock slew | <= 60 ps | slice 43.8 ps at TT; top in the record Routed top | sign-off runs |
-| Clock insertion and skew | skew at port registers within budget | slice insertion 244 ps at SS, register skew 97.6 ps, port skew 20.7 ps; top flow estimate: mean register arrival 517.6 ps on clk, slice clock pins 287.6 to 349.4 ps against a 299 ps target (east slices 50 ps late) | sign-off runs; own skew check |
-| Static IR drop | 0.7% slice, 1.8% top, 2.5% added | slice 0.754% VDD, 0.811% VSS (open); top 2.47% VDD, 2.26% VSS at the descriptor SRAM (fail); added not yet run | sign-off runs; own IR sum |
-| Routing | M1-M6 slice, M1-M7 top, no violation | slice 0 router violations, 0 DRC, LVS clean; top 22 router violations after 24 iterations, no global-route overflow; 22 routing rule violations and 6 shorts at sign-off (fail) | flow log; sign-off runs |
+| Clock slew | <= 60 ps | slice 43.8 ps at TT; top 177.0 ps at TT (136 pins, fail) | sign-off runs |
+| Clock insertion and skew | skew at port registers within budget | slice insertion 244 ps at SS, register skew 97.6 ps, port skew 20.7 ps; top insertion 517.6 ps at SS, register skew 150.7 ps, port skew 65.1 ps against 47.2 ps (fail); slice clock pins 287.6 to 349.4 ps against a 299 ps target (east slices 50 ps late) | sign-off runs; own skew check |
+| Static IR drop | 0.7% slice, 1.8% top, 2.5% added | slice 0.754% VDD, 0.811% VSS (open); top 2.47% VDD, 2.26% VSS at the descriptor SRAM (fail); added check stopped on a script error (by hand 0.811% + 2.47% = 3.28% against 2.5%) | sign-off runs; own IR sum |
+| Routing | M1-M6 slice, M1-M7 top, no violation | slice 0 router violations, 0 DRC, LVS clean; top 22 router violations after 24 iterations, no global-route overflow; 22 routing rule violations and 6 shorts, 26,306 V6 spacing DRC markers (fail) | flow log; sign-off runs |
 | Clock trunks | M5-M6 slice, M6-M7 top | slice 88.1% of trunk wire on M5-M6, 24 nets with M3/M4 pieces (open); top 89.9% on M6-M7, 124 nets with lower pieces (open) | own clock layer check |
 | SLVT share | <= 35% of cells | slice 0.5% of 22,547; top 5.5% of 70,512 | own SLVT check |
 | Slice utilization on a 2:1 outline | 56% | 55.31% at placement on 148.50 x 74.25 um (open, one row too tall); 62.0% with clock tree and repair | own utilization check; slice sign-off run |
@@ -61,10 +61,10 @@ checks run on those layouts.
 | Scan chains | every chain shifts on the routed netlist | slice 4,657 of 4,657 flops in one chain; top 32,054 of 32,054 flops in 6 chains, with the slices' chains threaded | own scan shift simulation |
 | Cells, slice | planned 26,000 | 14,888 at synthesis, 22,547 placed and routed | slice sign-off run |
 | Cells, top without slices | planned 17,000 (locked 34,000) | 37,058 at synthesis (flow log), 49,399 placed, 70,512 routed | flow logs, own SLVT check |
-| Power | | slice 21.9 mW on the workload at TT (15.1 mW in the SRAMs); top power check PASS, figure in the record | sign-off runs |
+| Power | | slice 21.9 mW on the workload at TT (15.1 mW in the SRAMs); top 127.8 mW at TT (96.5 mW in macros) | sign-off runs |
 | Throughput | >= 1000 beats per kcycle | 1000 | bench run workload |
 | Fetch latency | <= 8 cycles | 7 | bench run workload |
-| Coverage and mutants | 90% lines and branches | 100% lines and branches at both levels; slice mutants all killed; top mutants check PASS | sign-off runs |
+| Coverage and mutants | 90% lines and branches | 100% lines and branches at both levels; slice mutants all killed; top 95% of control mutants killed, mutants check PASS | sign-off runs |
 
 One mutant of the reset synchronizer's test bypass survives because it shows
 only with an rst_n pulse shorter than the specified minimum. Every row start
