@@ -195,7 +195,8 @@ on this layout, read from its log:
    PASS  goals        2 of 2 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       16 figures were written to runs/signoff.c
-   SIGNOFF FAIL bowfin_wcu (not signed off): 18 passed; failed:
+   SIGNOFF FAIL bowfin_wcu (not signed off): 18 passed;
+   failed: rtl, crossings, macros, routing, ir, drc, lvs, slack, clocks, electrical; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
 
 Further failures: DRC, 26,306 V6.S.1-2-3 markers in the power grid's M6-M7
 via arrays; clocks, clock slew 177.0 ps at TT (136 pins) and port skew
