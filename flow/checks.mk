@@ -8,7 +8,7 @@ SLICE_FINAL ?= $(SLICE)/final
 TOP_FINAL ?= $(TOP)/final
 
 # Sign-off runs whose extracted parasitics and reports the checks read
-SLICE_SIGNOFF ?= build/signoff/slice-whole
+SLICE_SIGNOFF ?= build/signoff/wcu_slice
 TOP_SIGNOFF ?= build/signoff/top-whole
 SLICE_SPEF ?= $(SLICE_SIGNOFF)/parasitics/{CORNER}.spef
 TOP_SPEF ?= $(TOP_SIGNOFF)/parasitics/{CORNER}.spef

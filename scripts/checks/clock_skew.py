@@ -16,6 +16,8 @@ def main():
     parser.add_argument("latency", nargs="?", default="build/checks/flat/latency.tsv",
                         help="register latencies that the flat timing sessions wrote")
     parser.add_argument("--slices", type=int, default=4, help="slice instances expected in every session")
+    parser.add_argument("--corners", nargs="+", default=["SS", "FF"], help="corners that the table must hold")
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"], help="modes that the table must hold")
     args = parser.parse_args()
 
     # Read the latencies
@@ -50,8 +52,15 @@ def main():
         return 1
     print("skew: %d register latencies from %s" % (len(lines) - 1, args.latency))
 
-    # Every session must have the top's ports and each slice's pins on the core clock
+    # Check that every session wrote its registers
     failures = []
+    for corner in args.corners:
+        for mode in args.modes:
+            if (corner, mode, "clk") not in periods:
+                print("skew: no clk register latency of %s %s in %s" % (corner, mode, args.latency))
+                failures.append("%s %s missing" % (corner, mode))
+
+    # Every session must have the top's ports and each slice's pins on the core clock
     for corner, mode, clock in sorted(periods):
         if clock != "clk":
             continue

@@ -12,6 +12,8 @@ SESSION = os.path.join(ROOT, "scripts/checks/flat_timing.tcl")
 CORNERS = {"ss": "SS", "ff": "FF"}
 # Physical-only cells have no Liberty view and are linked as empty boxes
 PHYSICAL = re.compile(r"(TAPCELL|FILLER|DECAP)\w*_ASAP7")
+# Clock tree synthesis adds these to balance a branch and leaves their outputs open
+DUMMY_LOAD = re.compile(r"clkload\d+")
 
 
 def session(args, corner, mode):
@@ -30,6 +32,10 @@ def session(args, corner, mode):
     for key in ("FLAT_TOP_NETLIST", "FLAT_SLICE_NETLIST", "FLAT_TOP_SPEF", "FLAT_SLICE_SPEF"):
         if not os.path.isfile(environment[key]):
             return None, "missing %s" % environment[key]
+    for name in ("sta.log", "annotation.rpt", "unannotated.tsv", "opened_gates.txt", "check_setup.rpt", "setup.rpt",
+                 "hold.rpt", "latency.tsv"):
+        if os.path.exists(os.path.join(out, name)):
+            os.remove(os.path.join(out, name))
     log = os.path.join(out, "sta.log")
     print("flat: %s %s: sta, log %s" % (corner, mode, log), flush=True)
     try:
@@ -54,14 +60,52 @@ def session(args, corner, mode):
     if problems:
         return None, "%d unread items, first: %s" % (len(problems), problems[0])
     annotation = open(os.path.join(out, "annotation.rpt")).read()
-    match = re.search(r"Found (\d+) unannotated drivers", annotation)
-    if not match:
+    counts = [re.search(r"^Found (\d+) %sunannotated drivers" % kind, annotation, re.M) for kind in ("", "partially ")]
+    if not all(counts):
         return None, "no annotation count in %s/annotation.rpt" % out
-    if int(match.group(1)):
-        return None, "%s nets without parasitics, see %s/annotation.rpt" % (match.group(1), out)
-    setup_check = open(os.path.join(out, "check_setup.rpt")).read().strip()
+    unannotated, partial = (int(match.group(1)) for match in counts)
+    partial_drivers = re.findall(r"^ (\S+)$", annotation[counts[1].end():], re.M)
+    if len(partial_drivers) != partial:
+        return None, "%s/annotation.rpt does not list the %d partially unannotated drivers" % (out, partial)
+
+    # Leave out the clock tree's dummy loads, whose outputs have no net to extract
+    drivers = [line.split("\t") for line in open(os.path.join(out, "unannotated.tsv")).read().splitlines()]
+    if len(drivers) != unannotated or any(len(fields) != 3 for fields in drivers):
+        return None, "%s/unannotated.tsv does not list the %d unannotated drivers" % (out, unannotated)
+    loads = []
+    nets = ["%s (in part)" % pin for pin in partial_drivers]
+    for pin, cell, net in drivers:
+        instance = pin.rpartition("/")[0].rpartition("/")[2]
+        if net == "-" and DUMMY_LOAD.fullmatch(instance):
+            loads.append(pin)
+        else:
+            nets.append("%s (%s, net %s)" % (pin, cell, net))
+    if nets:
+        return None, "%d nets without parasitics, first %s, see %s/annotation.rpt" % (len(nets), nets[0], out)
+    if loads:
+        print("flat: %s %s: %d clock tree dummy loads (clkload*) without an output net left out of the annotation"
+              % (corner, mode, len(loads)))
+    gates = re.search(r"^flat: (\d+) clock gates held open by SE$", text, re.M)
+    if gates and int(gates.group(1)):
+        print("flat: %s %s: %s clock gates held open by SE, timed with SE at 0 and no ENA check"
+              % (corner, mode, gates.group(1)))
+
+    # Accept only the warnings that holding those gates' SE at 0 gives
+    expected = {"Warning 1521: propagated logic value 1 differs from constraint value of 0 on pin %s." % pin
+                for pin in open(os.path.join(out, "opened_gates.txt")).read().split()}
+    setup_check = [line for line in open(os.path.join(out, "check_setup.rpt")).read().splitlines()
+                   if line.strip() and line not in expected]
     if setup_check:
-        return None, "check_setup reports %s, see %s/check_setup.rpt" % (setup_check.splitlines()[0], out)
+        return None, "check_setup reports %s, see %s/check_setup.rpt" % (setup_check[0], out)
+
+    # Every register of a clock must see its rising edge
+    reached = re.findall(r"^flat: %s %s (\S+) registers without a rising clock arrival (\d+)(.*)$" % (CORNERS[corner], mode),
+                         text, re.M)
+    if not reached:
+        return None, "no clock arrival count in %s" % log
+    for clock, count, examples in reached:
+        if int(count):
+            return None, "%s %s registers without a rising clock arrival, first %s" % (count, clock, examples.strip())
 
     slack = {}
     for label in ("setup", "hold"):
@@ -89,6 +133,9 @@ def main():
         setattr(args, key, os.path.abspath(getattr(args, key)))
 
     # Time one corner in each session, slow first
+    table = os.path.join(args.out, "latency.tsv")
+    if os.path.exists(table):
+        os.remove(table)
     rows = []
     failures = []
     latency = []
@@ -102,10 +149,10 @@ def main():
             rows.append((corner, mode, slack["setup"], slack["hold"]))
             if slack["setup"] < 0 or slack["hold"] < 0:
                 failures.append("%s %s" % (corner, mode))
-            table = os.path.join(args.out, "%s_%s" % (corner, mode), "latency.tsv")
-            lines = open(table).read().splitlines() if os.path.isfile(table) else []
+            registers = os.path.join(args.out, "%s_%s" % (corner, mode), "latency.tsv")
+            lines = open(registers).read().splitlines() if os.path.isfile(registers) else []
             if len(lines) < 2:
-                print("flat: %s %s: no register latency in %s" % (corner, mode, table))
+                print("flat: %s %s: no register latency in %s" % (corner, mode, registers))
                 failures.append("%s %s latency" % (corner, mode))
                 continue
             header = lines[0]
@@ -113,7 +160,7 @@ def main():
 
     # Keep the registers' latencies for the skew check
     if latency:
-        with open(os.path.join(args.out, "latency.tsv"), "w") as handle:
+        with open(table, "w") as handle:
             handle.write(header + "\n" + "\n".join(latency) + "\n")
 
     print("%-6s %-6s %12s %12s" % ("corner", "mode", "setup ps", "hold ps"))

@@ -33,10 +33,51 @@ foreach slice $slices {
 }
 report_parasitic_annotation -report_unannotated > $out/annotation.rpt
 
+# List each unannotated driver with its cell and net
+set report [open $out/annotation.rpt]
+set listing [open $out/unannotated.tsv w]
+set section ""
+foreach line [split [read $report] "\n"] {
+  if {[regexp {^Found \d+ (partially )?unannotated} $line -> partial]} {
+    set section [expr {$partial eq "" ? "drivers" : "partial"}]
+  } elseif {$section eq "drivers" && [regexp {^ (\S+)$} $line -> name]} {
+    set pin [get_pins $name]
+    set net [$pin net]
+    set net_name [expr {$net eq "NULL" ? "-" : [get_full_name $net]}]
+    puts $listing "$name\t[get_property [$pin instance] ref_name]\t$net_name"
+  }
+}
+close $report
+close $listing
+
 # Read the mode's constraints on the built trees
 set ::clock_tree_built 1
 read_sdc flow/constraints/bowfin_wcu.sdc
 set_propagated_clock [all_clocks]
+
+# Open the clock gates that test_mode holds open
+# The gates' Liberty gives GCLK a rising arc without a condition and falling arcs under ENA | SE. sta turns the
+# unconditional arc off while SE is held at 1, so no rising clock edge passes a gate in the shift mode. Holding SE
+# at 0 and dropping the ENA check gives the open gate its arcs back, and ENA does not matter while SE is 1.
+set opened {}
+set enables {}
+foreach gate [get_cells -quiet -filter "ref_name =~ ICG*" -hierarchical *] {
+  set enable [get_pins [get_full_name $gate]/SE]
+  if {[sta::pin_sim_logic_value $enable] eq "1"} {
+    lappend opened $gate
+    lappend enables $enable
+  }
+}
+if {[llength $opened]} {
+  set_case_analysis 0 $enables
+  set_disable_timing -from CLK -to ENA $opened
+}
+set listing [open $out/opened_gates.txt w]
+foreach enable $enables {
+  puts $listing [get_full_name $enable]
+}
+close $listing
+puts "flat: [llength $opened] clock gates held open by SE"
 
 # Report paths and slack
 check_setup -verbose -no_clock -loops -generated_clocks > $out/check_setup.rpt
@@ -54,9 +95,17 @@ foreach side {max min} {
 
 # Collect the registers at every port of each level
 # A register's latency is the midpoint of its early and late arrival, as the port budgets count it.
-proc clock_pins_of {cells} {
+proc clock_pins_of {points} {
+  set cells {}
   set found {}
-  foreach cell $cells {
+  foreach point $points {
+    # Skip the ports among the start and end points. Asking get_fanin for cells in their place gives the top instance,
+    # and asking for its pins ended sta with a segmentation fault in the shift mode, where rst_n reaches the ready
+    # outputs through the reset bypass.
+    if {[$point is_top_level_port]} continue
+    dict set cells [get_full_name [$point instance]] [$point instance]
+  }
+  foreach cell [dict values $cells] {
     foreach pin [get_pins -quiet -of_objects $cell -filter "is_clock == 1"] {
       lappend found [get_full_name $pin]
     }
@@ -83,8 +132,8 @@ foreach port [get_ports *] {
     lappend top_outputs $port
   }
 }
-set pins [concat [clock_pins_of [get_fanout -flat -from $top_inputs -endpoints_only -only_cells]] \
-  [clock_pins_of [get_fanin -flat -to $top_outputs -startpoints_only -only_cells]]]
+set pins [concat [clock_pins_of [get_fanout -flat -from $top_inputs -endpoints_only]] \
+  [clock_pins_of [get_fanin -flat -to $top_outputs -startpoints_only]]]
 dict set groups ports $pins
 
 foreach slice $slices {
@@ -99,8 +148,8 @@ foreach slice $slices {
       }
     }
     if {$skip} continue
-    lappend pins {*}[clock_pins_of [get_fanout -flat -from $pin -endpoints_only -only_cells]]
-    lappend pins {*}[clock_pins_of [get_fanin -flat -to $pin -startpoints_only -only_cells]]
+    lappend pins {*}[clock_pins_of [get_fanout -flat -from $pin -endpoints_only]]
+    lappend pins {*}[clock_pins_of [get_fanin -flat -to $pin -startpoints_only]]
   }
   dict set groups $name [lsort -unique $pins]
 }
@@ -116,17 +165,24 @@ foreach clock [all_clocks] {
     dict set members [get_full_name $pin] 1
   }
   dict set groups all [dict keys $members]
+  set unreached {}
   dict for {group names} $groups {
     foreach pin_name [lsort -unique $names] {
       if {![dict exists $members $pin_name]} continue
       set pin [get_pins $pin_name]
       set early [get_property $pin arrival_min_rise]
       set late [get_property $pin arrival_max_rise]
-      if {$early eq "" || $late eq "" || abs($late) > 1e9} continue
+      if {![string is double -strict $early] || ![string is double -strict $late] || abs($early) > 1e9 \
+        || abs($late) > 1e9} {
+        dict set unreached $pin_name 1
+        continue
+      }
       puts $table [format "%s\t%s\t%s\t%s\t%s\t%.1f\t%.1f" $corner $mode $clock_name $group $pin_name $period \
         [expr {($early + $late) / 2.0}]]
     }
   }
+  puts "flat: $corner $mode $clock_name registers without a rising clock arrival [dict size $unreached]\
+    [lrange [dict keys $unreached] 0 2]"
 }
 close $table
 puts "flat: done"

@@ -13,33 +13,64 @@ class CheckError(Exception):
     pass
 
 
+# Take a bare number or the value of a figure record
+def number(entry, where):
+    if isinstance(entry, dict):
+        unknown = set(entry) - {"value", "recorded", "scale"}
+        if "value" not in entry or unknown:
+            raise CheckError("%s is a record without a plain value: %s" % (where, json.dumps(entry)))
+        entry = entry["value"]
+    if isinstance(entry, bool) or not isinstance(entry, (int, float)) or entry != entry:
+        raise CheckError("%s is not a number: %s" % (where, json.dumps(entry)))
+    return float(entry)
+
+
 def rail_drops(path):
     try:
         report = json.load(open(path))
     except (OSError, ValueError) as error:
         raise CheckError("cannot read %s: %s" % (path, error))
-    check = report.get("checks", {}).get("ir")
-    if not check:
+    if not isinstance(report, dict):
+        raise CheckError("%s is not a report" % path)
+    checks = report.get("checks")
+    check = checks.get("ir") if isinstance(checks, dict) else None
+    if not isinstance(check, dict) or not check:
         raise CheckError("%s has no ir check (verdict %s)" % (path, report.get("verdict", "none")))
 
     # Read each rail's drop from its item
+    items = check.get("items", [])
+    if not isinstance(items, list) or not all(isinstance(item, dict) for item in items):
+        raise CheckError("the ir items of %s are not a list of items" % path)
     drops = {}
-    for item in check.get("items", []):
-        if not item.get("name", "").startswith("drop/"):
+    for item in items:
+        name = item.get("name")
+        if not isinstance(name, str) or not name.startswith("drop/"):
             continue
-        match = re.search(r"(-?\d+(?:\.\d+)?)\s*%", item.get("text", ""))
+        if name[len("drop/"):] in drops:
+            raise CheckError("%s appears twice in %s" % (name, path))
+        text = item.get("text")
+        match = re.match(r"\s*(\d+(?:\.\d+)?)\s*%", text if isinstance(text, str) else "")
         if not match:
-            raise CheckError("cannot read %s in %s: %s" % (item["name"], path, item.get("text")))
-        drops[item["name"][len("drop/"):]] = float(match.group(1))
+            raise CheckError("cannot read %s in %s: %s" % (name, path, json.dumps(text)))
+        drops[name[len("drop/"):]] = float(match.group(1))
     if not drops:
         raise CheckError("no drop/RAIL item in the ir check of %s" % path)
 
-    # The worst rail must be the level's figure
-    figure = check.get("figures", {}).get("ir_drop_pct", report.get("figures", {}).get("ir_drop_pct"))
-    if figure is None:
+    # Check that the worst rail is the level's figure
+    figures = []
+    for where, table in (("checks.ir.figures", check.get("figures")), ("figures", report.get("figures"))):
+        if table is None:
+            continue
+        if not isinstance(table, dict):
+            raise CheckError("%s of %s is not a table: %s" % (where, path, json.dumps(table)))
+        if "ir_drop_pct" in table:
+            figures.append(number(table["ir_drop_pct"], "%s.ir_drop_pct of %s" % (where, path)))
+    if not figures:
         raise CheckError("no ir_drop_pct figure in %s" % path)
-    if abs(max(drops.values()) - figure) > 0.01 + 0.01 * figure:
-        raise CheckError("%s: worst rail %.3f%% differs from ir_drop_pct %.3f%%" % (path, max(drops.values()), figure))
+    worst = max(drops.values())
+    for figure in figures:
+        if abs(worst - figure) > 0.01 + 0.01 * figure:
+            raise CheckError("%s: worst rail %.3f%% differs from ir_drop_pct %.3f%%" % (path, worst, figure))
     return report.get("name", path), drops
 
 

@@ -7,7 +7,7 @@ cd "$root"
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 export GRADE_DIR=${GRADE_DIR:-build/grade}
 export THREADS=2
-work=build/checks/selftest
+work=${CHECKS_SELFTEST_OUT:-build/checks/selftest}
 rm -rf "$work"
 mkdir -p "$work"
 missed=()
@@ -92,11 +92,45 @@ expect_fail flat_parasitics 'nets without parasitics' \
   --top-spef "$work/bowfin_wcu.spef" --slice-spef "$work/wcu_slice_half.spef" --corners ss --modes func \
   --out "$work/flat_half"
 
+# Give a dummy clock load of the top a net without parasitics, beside one left open
+awk '/^endmodule/ && !done {
+    print " wire clkload_source;"
+    print " wire clkload_probe;"
+    print " BUFx2_ASAP7_75t_L clkload90000 (.A(clkload_source));"
+    print " BUFx2_ASAP7_75t_L clkload90001 (.A(clkload_source), .Y(clkload_probe));"
+    done = 1
+  } { print }' "$work/bowfin_wcu.v" > "$work/bowfin_wcu_clock_load.v"
+expect_fail flat_clock_load 'flat: ss func: 1 nets without parasitics, first clkload90001/Y' \
+  python3 scripts/checks/flat_timing.py --top-netlist "$work/bowfin_wcu_clock_load.v" --slice-netlist "$work/wcu_slice.v" \
+  --top-spef "$work/bowfin_wcu.spef" --slice-spef "$work/wcu_slice.spef" --corners ss --modes func \
+  --out "$work/flat_clock_load"
+
+# Tie the enable of one of the slice's clock gates high, which sta then takes for a gate without a rising arc
+awk '/^ ICG/ && !done { tie = 1 } tie && /\.ENA\(/ { sub(/\.ENA\([^)]*\)/, ".ENA(1'"'"'b1)"); tie = 0; done = 1 } { print }' \
+  "$work/wcu_slice.v" > "$work/wcu_slice_gate_tied.v"
+expect_fail flat_gate 'registers without a rising clock arrival' \
+  python3 scripts/checks/flat_timing.py --top-netlist "$work/bowfin_wcu.v" --slice-netlist "$work/wcu_slice_gate_tied.v" \
+  --top-spef "$work/bowfin_wcu.spef" --slice-spef "$work/wcu_slice.spef" --corners ss --modes func \
+  --out "$work/flat_gate"
+
 # Spread the top's port registers beyond their window
-expect_fail skew 'clock skew: FAIL \(SS func clk ports\)' python3 scripts/checks/clock_skew.py tests/checks/skew_spread.tsv
+expect_fail skew 'clock skew: FAIL \(SS func clk ports\)' \
+  python3 scripts/checks/clock_skew.py tests/checks/skew_spread.tsv --corners SS --modes func
+
+# Leave the shift mode out of the latency table
+expect_fail skew_sessions 'clock skew: FAIL \(SS shift missing\)' \
+  python3 scripts/checks/clock_skew.py tests/checks/skew_one_session.tsv --corners SS --modes func shift
 
 # Add two levels' drops past 2.5% on VDD
 expect_fail ir 'ir sum: FAIL \(VDD\)' python3 scripts/checks/ir_sum.py tests/checks/ir_slice.json tests/checks/ir_top.json
+
+# Add past 2.5% on VSS from a report whose figures are records
+expect_fail ir_record 'ir sum: FAIL \(VSS\)' \
+  python3 scripts/checks/ir_sum.py tests/checks/ir_slice.json tests/checks/ir_top_record.json
+
+# Give the top's ir_drop_pct a shape that is neither a number nor a figure record
+expect_fail ir_shape 'record without a plain value' \
+  python3 scripts/checks/ir_sum.py tests/checks/ir_slice.json tests/checks/ir_top_shape.json
 
 if [ ${#missed[@]} -gt 0 ]; then
   echo "checks selftest: FAIL (${missed[*]})"
