@@ -53,7 +53,33 @@ setattr -unset init
 hierarchy -check -top $design
 
 # Map without the adder cells; ABC maps for delay at the end
-synth -top $design -flatten -noabc
+# Synth's coarse steps run one by one here so that memories keep their width: a widened array (the
+# scoreboard's 256 x 4 tags became two 512-bit words) names its flops after the wrong RTL bits.
+synth -top $design -flatten -noabc -run :coarse
+yosys proc
+
+# Keep the slice port registers apart
+# The four slices' port registers hold equal values, and merged they left one register driving all four
+# slices across the die, against the floorplan's registers beside each slice's pins.
+setattr -set keep 1 {c:$driver$g_port*} {t:$*dff*} %i
+
+check
+flatten
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+fsm
+opt
+wreduce
+peepopt
+opt_clean
+alumacc
+share
+opt
+memory -nomap -nowiden
+opt_clean
+synth -top $design -flatten -noabc -run fine:
 opt -purge
 
 # Keep register names for equivalence and scan
