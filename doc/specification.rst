@@ -285,6 +285,12 @@ register and 850 the mask staging's read-ahead, history and tail registers.
 The top's count is above the specification's 34,000 and within the 1.5 times
 that figure that sign-off accepts at synthesis.
 
+Synthesis now keeps the port registers of the four slices apart, where it had
+merged the equal ones into a single set that drove all four slices across the
+die, and keeps each memory array at its own width. The top then has 37,148
+cells (35,534 without buffers and ties) and 13,527 flops, 93 more than in the
+table.
+
 Clocks and resets
 -----------------
 
