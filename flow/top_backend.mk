@@ -20,7 +20,7 @@ TOP_LOAD := flow/openroad/top_load.tcl flow/openroad/rc.tcl flow/settings/bowfin
   flow/constraints/bowfin_wcu.sdc /opt/signoff/sdc.tcl $(GRADE_DIR)/ss.tcl $(GRADE_DIR)/ff.tcl $(SLICE_LIB_SS) $(SLICE_LIB_FF)
 KLAYOUT_TECH := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 
-.PHONY: pdn-top bumps-top scan-top global-place-top place-top cts-top global-route-top route-top eco-top final-top
+.PHONY: pdn-top bumps-top scan-top global-place-top place-top cts-top global-route-top route-top hold-top eco-top final-top
 
 # Floorplan again with the chosen slice views, then taps and the power grid
 pdn-top: synth-top grade
@@ -67,20 +67,31 @@ route-top: global-route-top
 # Slew, setup and hold ECO on extracted parasitics
 # Not in the chain to the GDS: at the top, repair on routed parasitics reroutes each new buffer's nets globally
 # (about 11 s a buffer at global route), so a hold repair of some hundred endpoints would take hours. The final
-# stage reads the routed database, and what routing leaves goes to sign-off.
+# stage reads the hold ECO's database below instead.
 eco-top: route-top
 	$(call stage,eco-top,$(TOP)/5_eco.key,$(TOP_LOAD) flow/openroad/top_eco.tcl flow/openroad/eco.tcl flow/openroad/extract.tcl \
 	  flow/openroad/route_extract.tcl $(TOP)/5_route.odb,$(TOP)/5_eco.odb,\
 	  DESIGN=bowfin_wcu $(OPENROAD) -log $(TOP)/5_extract.log flow/openroad/route_extract.tcl >/dev/null && \
 	  $(OPENROAD) -log $(TOP)/5_eco.log flow/openroad/top_eco.tcl >/dev/null && grep '^eco:' $(TOP)/5_eco.log)
 
+# Hold ECO on the routed database: delay cells at the hold misses, and only their nets routed again
+hold-top: route-top
+	$(call stage,hold-top,$(TOP)/5_hold.key,$(TOP_LOAD) flow/openroad/top_hold_eco.tcl flow/openroad/extract.tcl \
+	  flow/openroad/route_extract.tcl $(TOP)/5_route.odb,$(TOP)/5_hold.odb,\
+	  DESIGN=bowfin_wcu $(OPENROAD) -log $(TOP)/5_extract.log flow/openroad/route_extract.tcl >/dev/null && \
+	  $(OPENROAD) -log $(TOP)/5_hold.log flow/openroad/top_hold_eco.tcl >/dev/null && \
+	  grep '^eco:' $(TOP)/5_hold.log | grep -v 'miss left at')
+
 # Final views from the routed database, then the GDS with the slice's and the cells' layouts merged in
 # KLayout would also read the routing stage's copy of the slice abstract beside the DEF (a duplicate MACRO), so the
 # technology copy turns that off, as at the slice.
-final-top: route-top
-	$(call stage,final-top,$(TOP)/final.key,$(TOP_LOAD) flow/openroad/top_final.tcl flow/openroad/extract.tcl $(TOP)/5_route.odb $(SLICE_GDS),\
+final-top: hold-top
+	$(call stage,final-top,$(TOP)/final.key,$(TOP_LOAD) flow/openroad/top_final.tcl flow/openroad/top_handoff.tcl \
+	  flow/openroad/extract.tcl $(TOP)/5_hold.odb $(SLICE_GDS),\
 	  $(TOP)/final.odb $(TOP)/final.gds,\
 	  $(OPENROAD) -log $(TOP)/final.log flow/openroad/top_final.tcl >/dev/null && grep '^final:' $(TOP)/final.log && \
+	  $(OPENROAD) -log $(TOP)/final_handoff.log flow/openroad/top_handoff.tcl >/dev/null && \
+	  grep '^final:' $(TOP)/final_handoff.log && \
 	  $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) --output $(TOP)/klayout.lyt \
 	    --lef-files $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	    $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \

@@ -30,8 +30,11 @@ add_pdn_stripe -grid core -layer M8 -width $strap_mesh_width -spacing $strap_mes
 add_pdn_stripe -grid core -layer M9 -width $strap_mesh_width -spacing $strap_mesh_spacing -pitch $strap_mesh_pitch \
   -offset $strap_m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
 add_pdn_connect -grid core -layers {M7 M8}
+
+# Space the V6 cuts to the deck's 45 nm
+# pdngen's default arrays in the rail-to-strap stacks put the V6 cuts 34 nm apart (V6.S.1-2-3 in the routed top).
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch $strap_cut_pitch
 
 # Space the V8 cuts to the deck's 57 nm
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
@@ -44,7 +47,7 @@ add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
 # Join the SRAMs' M4 rails to the M7 straps
 define_pdn_grid -name srams -macro -cells {fakeram_256x128 fakeram7_64x28} -halo [lrepeat 4 $macro_halo] \
   -grid_over_boundary
-add_pdn_connect -grid srams -layers {M4 M7}
+add_pdn_connect -grid srams -layers {M4 M7} -cut_pitch $strap_cut_pitch
 
 pdngen
 

@@ -164,12 +164,17 @@ foreach net $wide {
 global_connect
 
 # Repair slew, load and fanout
+# The weak and delay cells stay out, as in the later stages: a chain of fifteen HB1xp67 slew repeaters from this
+# step carried the reset into the ring station 30 ps late in the routed top.
+set weak_cells [get_lib_cells {*xp*_ASAP7_75t_* *x1p*_ASAP7_75t_*}]
+set_dont_use $weak_cells
 repair_design -max_utilization [expr {100 * $max_utilization}]
 corner_slacks "place: after design repair"
 
 # Repair setup at both corners, LVT first and SLVT where it pays
 # Repeaters stay in: removing them left the 250 um scan input wires to the east slices at 480 ps of slew.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -max_utilization [expr {100 * $max_utilization}]
+unset_dont_use $weak_cells
 
 # Legalize
 detailed_placement

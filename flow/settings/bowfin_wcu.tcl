@@ -31,13 +31,17 @@ set strap_mesh_width 1.6
 set strap_mesh_spacing 2.0
 set strap_mesh_pitch 10.8
 set strap_m8_offset 3.0
+set strap_cut_pitch 0.078
 set strap_m9_offset 3.0
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 
 # Placement
 set place_density 0.60
-set setup_margin 0
+# Setup fell by 28 to 38 ps from the placement estimates to global route in the routed top, where repair still
+# runs on those estimates. A hold margin of 20 ps took 18,000 endpoints into hold repair, whose buffers then
+# could not be legalized beside the ingress registers.
+set setup_margin 20
 set hold_margin 5
 set input_delay_cell HB4xp67_ASAP7_75t_L
 # Counted over the whole core, where the macros alone take 73%
