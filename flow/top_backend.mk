@@ -76,9 +76,9 @@ eco-top: route-top
 
 # Hold ECO on the routed database: delay cells at the hold misses, and only their nets routed again
 hold-top: route-top
-	$(call stage,hold-top,$(TOP)/5_hold.key,$(TOP_LOAD) flow/openroad/top_hold_eco.tcl flow/openroad/extract.tcl \
-	  flow/openroad/route_extract.tcl $(TOP)/5_route.odb,$(TOP)/5_hold.odb,\
-	  DESIGN=bowfin_wcu $(OPENROAD) -log $(TOP)/5_extract.log flow/openroad/route_extract.tcl >/dev/null && \
+	$(call stage,hold-top,$(TOP)/5_hold.key,$(TOP_LOAD) flow/openroad/top_hold_eco.tcl flow/openroad/top_names.tcl \
+	  flow/openroad/extract.tcl flow/openroad/top_extract.tcl $(TOP)/5_route.odb,$(TOP)/5_hold.odb,\
+	  $(OPENROAD) -log $(TOP)/5_extract.log flow/openroad/top_extract.tcl >/dev/null && \
 	  $(OPENROAD) -log $(TOP)/5_hold.log flow/openroad/top_hold_eco.tcl >/dev/null && \
 	  grep '^eco:' $(TOP)/5_hold.log | grep -v 'miss left at')
 
@@ -86,7 +86,7 @@ hold-top: route-top
 # KLayout would also read the routing stage's copy of the slice abstract beside the DEF (a duplicate MACRO), so the
 # technology copy turns that off, as at the slice.
 final-top: hold-top
-	$(call stage,final-top,$(TOP)/final.key,$(TOP_LOAD) flow/openroad/top_final.tcl flow/openroad/top_handoff.tcl \
+	$(call stage,final-top,$(TOP)/final.key,$(TOP_LOAD) flow/openroad/top_final.tcl flow/openroad/top_names.tcl flow/openroad/top_handoff.tcl \
 	  flow/openroad/extract.tcl $(TOP)/5_hold.odb $(SLICE_GDS),\
 	  $(TOP)/final.odb $(TOP)/final.gds,\
 	  $(OPENROAD) -log $(TOP)/final.log flow/openroad/top_final.tcl >/dev/null && grep '^final:' $(TOP)/final.log && \

@@ -7,6 +7,9 @@ set_propagated_clock [all_clocks]
 set reports $build/reports
 file mkdir $reports
 
+# Clean the names as the extraction session did
+source flow/openroad/top_names.tcl
+
 # Time with the routed parasitics
 # Repair on routed parasitics reroutes every new buffer's nets globally and never finished here, so the hold
 # misses get delay cells placed by hand, and only their nets are routed again.
