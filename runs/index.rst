@@ -31,6 +31,10 @@ the specification name the record that gives them.
      - e9c0a66
      - both levels rebuilt from a clean checkout, top to GDS, whole sign-off runs of both, flat timing and own checks
      - slice as before (OPEN: 3.1 ps setup, IR); top routed to GDS with 22 router violations, sign-off FAIL on slack, slew, IR, routing, LVS shorts, crossings, rtl and macros
+   * - `Slice strap pitch <2026-12-24-slice-strap-pitch.rst>`_
+     - ca5fe3c and the slice's M5 strap pitch of 2.7 um
+     - slice from synthesis to GDS with its ECO, two whole sign-off runs, own checks
+     - slice SIGNOFF PASS (setup +13.3 ps, hold +8.5 ps, IR 0.239% / 0.253%); own utilization and clock layer checks fail
 
 Runs
 ----
@@ -141,3 +145,12 @@ logs at the stage reached. Overflow is the global router's final total.
      - 0
      - 22 router violations
      - die 71,299 um²
+   * - Slice strap pitch
+     - ``wcu_slice``
+     - GDS with ECO, sign-off
+     - +13.3 ps
+     - 0
+     - +8.5 ps
+     - 0
+     - 0
+     - die 11,026 um², cells 3,512 um²

@@ -18,15 +18,15 @@ bowfin_wcu,wire_length_um,706787
 wcu_slice,bench_beats_per_kcycle,1000
 wcu_slice,bench_cycles,9244
 wcu_slice,bench_fetch_latency_cycles,7
-wcu_slice,cell_area_um2,3484.91
+wcu_slice,cell_area_um2,3511.61
 wcu_slice,core_area_um2,10786.7
 wcu_slice,die_area_um2,11026.1
 wcu_slice,excepted_endpoints,0
 wcu_slice,exceptions,4
-wcu_slice,hold_slack_ns,0.007394
+wcu_slice,hold_slack_ns,0.008508
 wcu_slice,period_ns,0.943
-wcu_slice,power_mw,21.891
-wcu_slice,setup_slack_ns,-0.003129
+wcu_slice,power_mw,21.9341
+wcu_slice,setup_slack_ns,0.013348
 wcu_slice,synth_cells,14888
 wcu_slice,timed_endpoints,19914
-wcu_slice,wire_length_um,132251
+wcu_slice,wire_length_um,133635

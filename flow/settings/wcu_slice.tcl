@@ -17,7 +17,8 @@ set pin_pitch_tracks 2
 set supply_pin_layer M6
 set strap_m5_width 0.12
 set strap_m5_spacing 0.072
-set strap_m5_pitch 5.4
+# The grid leaves out the straps in a bank's halo, and at 5.4 um the rail ends beside it dropped 0.81%
+set strap_m5_pitch 2.7
 set strap_m5_offset 0.3
 set strap_m6_width 0.288
 set strap_m6_spacing 0.096

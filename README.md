@@ -33,10 +33,14 @@ The design is not signed off. RTL freeze is declared on the RTL of commit
 
 Both levels are laid out to GDS and have a whole sign-off run. The top is routed with 22 router violations left, and its whole sign-off run fails on setup (-35.7 ps at SS), hold (-21.6 ps at FF), data slew (1,827 pins), IR drop (2.47% VDD against 1.8%), the routing violations and their shorts, the unlisted clock crossings, the RTL comparison and the slice abstract's M6 obstructions; DRC (26,306 V6 spacing markers in the grid's M6-M7 via arrays) and clocks (clock slew 177 ps, port skew 65.1 ps) fail too, and levels is open.
 
-The slice's whole sign-off run is OPEN on two items: setup misses by 3.1 ps
-at SS at one endpoint (a value bank's write data behind three hold delay
-cells, after the ECO's rerouting), and the static drop is 0.754% on VDD and
-0.811% on VSS against 0.7% in the top row. Hold, slew, DRC and LVS pass.
+The slice is signed off: its whole sign-off run gives `SIGNOFF PASS
+wcu_slice` (record Slice strap pitch), with setup +13.3 ps at SS, hold
++8.5 ps at FF and a static drop of 0.239% on VDD and 0.253% on VSS, after
+the M5 straps went from a 5.4 um to a 2.7 um pitch. Two of its own checks
+still miss: utilization (55.29% against 56%) and the clock layer report (22
+trunk nets with M3 or M4 pieces). The top of this README's figures is still
+built on the slice views of the 5.4 um pitch, so `make signoff` rebuilds it
+on the new slice.
 
 `signoff/pending` lists every open sign-off item with its figure, and the own
 checks' misses under keys without a colon. All figures below come from the
@@ -72,14 +76,28 @@ holds fetches for four cycles, so back-to-back one-beat rows can hold a fetch
 for as long as they last (design review DR-21), and this stays open after
 freeze.
 
-Known weaknesses of this pass, each in the record Routed top: the top's
-placement stage lets slew repair use weak and delay cells as repeaters (a
-chain of 15 HB1xp67 on the reset path; keeping them out was tried in a
-second build and improved global route by 8 ps, and waits for the next
-pass); the east slices' clock pins come 50 ps after their target; the top's
-post-route ECO stage is not in the chain to the GDS, because repair on
-routed parasitics reroutes each new buffer's nets globally; a second ECO
-round at the slice stopped on RSZ-0074.
+Known weaknesses:
+
+- The crossing's two reset synchronizers (`u_ring_reset` and
+  `u_crossing_reset`) assert their outputs at once, while the flops that
+  they reset do so synchronously. In the routed top at SS, the asserting edge
+  reaches `req_seen` 331 ps and `ring_ack_toggle` 400 ps after the
+  assertion, so a `clk` edge between the two resets one toggle a cycle
+  before the other. The core then sees one cycle of a pending request and can
+  carry out the held request again (a held error clear then clears error bits
+  that arrived since, as in design review DR-5). On the ring side, a core
+  reset while a request is pending can split the pending flag from the
+  waiting flag. Zero-delay simulation and the ring crossing model cannot show
+  this. The fix, assertion at a clock edge for these two synchronizers, is not
+  in this RTL, because the ring crossing model must first be brought in line
+  with the new reset order.
+- The east slices' clock pins come up to 42 ps after their target and the
+  west ones up to 26 ps before it, and the top's port registers spread their
+  clock arrivals over more than the port skew budget.
+- The top's repair-based post-route ECO (`make eco-top`) stays outside the
+  chain to the GDS, because repair on routed parasitics reroutes each new
+  buffer's nets globally. The hold ECO (`make hold-top`) places delay cells
+  by script instead.
 
 ## Using the repository
 
@@ -103,7 +121,8 @@ Make `build/` a link to a scratch folder first, for example
 | `make synth-top timing-top floorplan-top` | synthesis, timing and floorplan of the top |
 | `make views-slice` | clock tree, routing, GDS, netlist, SPEF, abstract and timing views of the slice |
 | `make cts-top`, `make route-top`, `make final-top` | power grid, scan, placement, clock tree, routing and GDS of the top (detailed routing takes about two hours and 30 GB on eight threads) |
-| `make eco-top` | the top's post-route ECO on the routed database, outside the chain to the GDS |
+| `make hold-top` | the top's hold ECO on the routed database: delay cells at each hold miss, with only their nets routed again (in the chain to the GDS) |
+| `make eco-top` | the top's repair-based post-route ECO, outside the chain to the GDS |
 | `make signoff` | rebuilds both levels to GDS, runs `signoff` whole on each and the project's own checks (hours, outside CI) |
 | `make own-checks-slice own-checks-top` | scan shift, SLVT share, utilization, channels, clock layers, flat timing, skew and added IR drop |
 | `make checks-selftest` | runs every own check on a bad input, which it must fail |
