@@ -66,8 +66,7 @@ route-top: global-route-top
 
 # Slew, setup and hold ECO on extracted parasitics
 # Not in the chain to the GDS: at the top, repair on routed parasitics reroutes each new buffer's nets globally
-# (about 11 s a buffer at global route), so a hold repair of some hundred endpoints would take hours. The final
-# stage reads the hold ECO's database below instead.
+# (about 11 s a buffer at global route), so a hold repair of some hundred endpoints would take hours.
 eco-top: route-top
 	$(call stage,eco-top,$(TOP)/5_eco.key,$(TOP_LOAD) flow/openroad/top_eco.tcl flow/openroad/eco.tcl flow/openroad/extract.tcl \
 	  flow/openroad/route_extract.tcl $(TOP)/5_route.odb,$(TOP)/5_eco.odb,\
@@ -75,6 +74,8 @@ eco-top: route-top
 	  $(OPENROAD) -log $(TOP)/5_eco.log flow/openroad/top_eco.tcl >/dev/null && grep '^eco:' $(TOP)/5_eco.log)
 
 # Hold ECO on the routed database: delay cells at the hold misses, and only their nets routed again
+# Not in the chain to the GDS yet: its detailed routing stopped in the second iteration on DRT-1231 (no access
+# point for a scan enable pin of a net that the ECO did not touch).
 hold-top: route-top
 	$(call stage,hold-top,$(TOP)/5_hold.key,$(TOP_LOAD) flow/openroad/top_hold_eco.tcl flow/openroad/top_names.tcl \
 	  flow/openroad/extract.tcl flow/openroad/top_extract.tcl $(TOP)/5_route.odb,$(TOP)/5_hold.odb,\
@@ -85,9 +86,9 @@ hold-top: route-top
 # Final views from the routed database, then the GDS with the slice's and the cells' layouts merged in
 # KLayout would also read the routing stage's copy of the slice abstract beside the DEF (a duplicate MACRO), so the
 # technology copy turns that off, as at the slice.
-final-top: hold-top
+final-top: route-top
 	$(call stage,final-top,$(TOP)/final.key,$(TOP_LOAD) flow/openroad/top_final.tcl flow/openroad/top_names.tcl flow/openroad/top_handoff.tcl \
-	  flow/openroad/extract.tcl $(TOP)/5_hold.odb $(SLICE_GDS),\
+	  flow/openroad/extract.tcl $(TOP)/5_route.odb $(SLICE_GDS),\
 	  $(TOP)/final.odb $(TOP)/final.gds,\
 	  $(OPENROAD) -log $(TOP)/final.log flow/openroad/top_final.tcl >/dev/null && grep '^final:' $(TOP)/final.log && \
 	  $(OPENROAD) -log $(TOP)/final_handoff.log flow/openroad/top_handoff.tcl >/dev/null && \
