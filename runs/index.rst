@@ -35,6 +35,10 @@ the specification name the record that gives them.
      - ca5fe3c and the slice's M5 strap pitch of 2.7 um
      - slice from synthesis to GDS with its ECO, two whole sign-off runs, own checks
      - slice SIGNOFF PASS (setup +13.3 ps, hold +8.5 ps, IR 0.239% / 0.253%); own utilization and clock layer checks fail
+   * - `Second routed top <2026-12-25-second-routed-top.rst>`_
+     - 061aad0, final stage of ee65dbe
+     - top from synthesis to GDS on the previous slice views, hold ECO tried, whole sign-off run, own checks and flat timing
+     - top SIGNOFF OPEN (23 passed; open slack -5.9 ps / hold -23.1 ps, electrical, clocks, IR, one router violation, levels); rtl, crossings, macros, DRC and LVS pass
 
 Runs
 ----
@@ -154,3 +158,12 @@ logs at the stage reached. Overflow is the global router's final total.
      - 0
      - 0
      - die 11,026 um², cells 3,512 um²
+   * - Second routed top
+     - ``bowfin_wcu``
+     - GDS, sign-off
+     - -5.9 ps
+     - -10.8 ps (flow)
+     - -23.1 ps
+     - 0
+     - 1 router violation, DRC passes
+     - die 71,299 um², cells 9,985 um²

@@ -13,13 +13,13 @@ four copies of one hardened slice (`wcu_slice`) and a top level
 
 ![Routed wcu_slice](runs/pictures/wcu_slice_final.png)
 
-The routed slice (148.5 x 74.25 um): value and metadata banks in blue along
+The routed slice (148.5 x 74.25 um, record Slice strap pitch): value and metadata banks in blue along
 the north edge, flops and clock gates in red, other cells in green, signal
 pins in orange along the south edge, which faces the top's spine.
 
 ![Routed bowfin_wcu](runs/pictures/bowfin_wcu_final.png)
 
-The routed top (348.84 x 204.39 um): the four slices and the SRAMs in blue
+The routed top (348.84 x 204.39 um, record Second routed top): the four slices and the SRAMs in blue
 (the two staging SRAMs back to back in the north column, the descriptor SRAM
 under the spine), flops and clock gates in red, other cells in green, with
 the spine logic between the slices and the port bands along the north and
@@ -27,48 +27,44 @@ south edges.
 
 ## Status
 
-The design is not signed off. RTL freeze is declared on the RTL of commit
-8e5731f, with the die outlines in the specification (slice 148.50 x
-74.25 um, 11,026.1 um²; top 348.84 x 204.39 um, 71,299.4 um²).
-
-Both levels are laid out to GDS and have a whole sign-off run. The top is routed with 22 router violations left, and its whole sign-off run fails on setup (-35.7 ps at SS), hold (-21.6 ps at FF), data slew (1,827 pins), IR drop (2.47% VDD against 1.8%), the routing violations and their shorts, the unlisted clock crossings, the RTL comparison and the slice abstract's M6 obstructions; DRC (26,306 V6 spacing markers in the grid's M6-M7 via arrays) and clocks (clock slew 177 ps, port skew 65.1 ps) fail too, and levels is open.
-
-The slice is signed off: its whole sign-off run gives `SIGNOFF PASS
-wcu_slice` (record Slice strap pitch), with setup +13.3 ps at SS, hold
-+8.5 ps at FF and a static drop of 0.239% on VDD and 0.253% on VSS, after
-the M5 straps went from a 5.4 um to a 2.7 um pitch. Two of its own checks
-still miss: utilization (55.29% against 56%) and the clock layer report (22
-trunk nets with M3 or M4 pieces). The top of this README's figures is still
-built on the slice views of the 5.4 um pitch, so `make signoff` rebuilds it
-on the new slice.
+The design is not signed off. The slice is: its whole sign-off run gives
+`SIGNOFF PASS wcu_slice` (record Slice strap pitch, slice flow of commit
+f18df3f). The top's whole sign-off run gives `SIGNOFF OPEN bowfin_wcu` with
+23 checks passed and six open: slack, electrical, clocks, ir, routing and
+levels (record Second routed top, top flow of commit 061aad0 with the final
+stage of commit ee65dbe, RTL of commit 8e5731f). That top is built on the
+slice views of the slice's previous strap pitch, whose own run was OPEN, so
+levels stays open until `make signoff` rebuilds the top on the signed-off
+slice. RTL freeze is declared on the RTL of commit 8e5731f, with the die
+outlines in the specification (slice 148.50 x 74.25 um, 11,026.1 um²; top
+348.84 x 204.39 um, 71,299.4 um²).
 
 `signoff/pending` lists every open sign-off item with its figure, and the own
-checks' misses under keys without a colon. All figures below come from the
-record Routed top (flow of commit e9c0a66, RTL of commit 8e5731f): the
-slice's and the top's whole sign-off runs, the flow logs named, and the own
-checks run on those layouts.
+checks' misses under keys without a colon. The slice figures below come from
+the record Slice strap pitch, the top and flat figures from the record
+Second routed top.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Setup at SS, OCV 5%, 4% aging, 943 ps | slack >= 0 | slice -3.1 ps (1 endpoint); top -35.7 ps in func (53 endpoints), -30.6 ps in shift; flat -35.7 ps | sign-off runs |
-| Hold at FF, 3% capture clock derate | slack >= 0 | slice +7.4 ps; top -21.6 ps (110 endpoints, ingress port registers' shift paths), -15.3 ps at SS and TT (1 endpoint) | sign-off runs |
-| Setup and hold at TT, and in shift mode | slack >= 0 | slice: TT +121.7 / +17.0 ps, shift SS +3637 / +27.8 ps, shift FF hold +7.4 ps; top TT +104.3 / -14.9 ps, shift as func | sign-off runs |
-| Flat timing across the hierarchy | slack >= 0 | SS func -35.7 / -15.3 ps, SS shift -30.6 / +19.5 ps, FF func +151.9 / -21.6 ps, FF shift +223.8 / -0.9 ps (setup / hold); the check fails: 1,555 clock load cells without parasitics, sta crashed after reporting in shift | own flat timing |
-| Clock slew | <= 60 ps | slice 43.8 ps at TT; top 177.0 ps at TT (136 pins, fail) | sign-off runs |
-| Clock insertion and skew | skew at port registers within budget | slice insertion 244 ps at SS, register skew 97.6 ps, port skew 20.7 ps; top insertion 517.6 ps at SS, register skew 150.7 ps, port skew 65.1 ps against 47.2 ps (fail); slice clock pins 287.6 to 349.4 ps against a 299 ps target (east slices 50 ps late) | sign-off runs; own skew check |
-| Static IR drop | 0.7% slice, 1.8% top, 2.5% added | slice 0.754% VDD, 0.811% VSS (open); top 2.47% VDD, 2.26% VSS at the descriptor SRAM (fail); added check stopped on a script error (by hand 0.811% + 2.47% = 3.28% against 2.5%) | sign-off runs; own IR sum |
-| Routing | M1-M6 slice, M1-M7 top, no violation | slice 0 router violations, 0 DRC, LVS clean; top 22 router violations after 24 iterations, no global-route overflow; 22 routing rule violations and 6 shorts, 26,306 V6 spacing DRC markers (fail) | flow log; sign-off runs |
-| Clock trunks | M5-M6 slice, M6-M7 top | slice 88.1% of trunk wire on M5-M6, 24 nets with M3/M4 pieces (open); top 89.9% on M6-M7, 124 nets with lower pieces (open) | own clock layer check |
-| SLVT share | <= 35% of cells | slice 0.5% of 22,547; top 5.5% of 70,512 | own SLVT check |
-| Slice utilization on a 2:1 outline | 56% | 55.31% at placement on 148.50 x 74.25 um (open, one row too tall); 62.0% with clock tree and repair | own utilization check; slice sign-off run |
+| Setup at SS, OCV 5%, 4% aging, 943 ps | slack >= 0 | slice +13.3 ps; top -5.9 ps in func (2 endpoints), shift passes | sign-off runs |
+| Hold at FF, 3% capture clock derate | slack >= 0 | slice +8.5 ps; top -23.1 ps (38 endpoints, fetch_rsp_data into the mask FIFO's scan inputs), -29.8 ps at SS (1 endpoint), output hold -1.1 ps at FF | sign-off runs |
+| Setup and hold at TT, and in shift mode | slack >= 0 | slice: TT +121.0 / +17.7 ps, shift SS +3641 / +28.9 ps, shift FF hold +8.5 ps; top TT hold -17.4 ps, shift hold as func | sign-off runs |
+| Flat timing across the hierarchy | slack >= 0 | SS func -5.9 / -29.8 ps, SS shift +107.1 / -29.8 ps, FF func +155.9 / -23.1 ps, FF shift +261.8 / -23.1 ps (setup / hold, fail) | own flat timing |
+| Clock slew | <= 60 ps | slice 42.7 ps at TT; top 95.7 ps at TT (73 pins, fail) | sign-off runs |
+| Clock insertion and skew | skew at port registers within budget | slice port skew 23.3 ps at SS, mean register arrival 227.6 ps; top port skew 82.0 ps at SS against 47.2 ps (fail), mean register arrival 489.0 ps; slice clock pins 248.7 to 316.9 ps against a 274.9 ps target | sign-off runs; flow log; own skew check: mean insertion 488.5 ps at SS and 301.2 ps at FF over 32,057 registers, port registers 152.3 ps and slice groups 71.5 to 103.8 ps from lowest to highest at SS against +/-47 ps (fail) |
+| Static IR drop | 0.7% slice, 1.8% top, 2.5% added | slice 0.239% VDD, 0.253% VSS; top 2.54% VDD, 2.31% VSS at the descriptor SRAM (fail); added 0.754% + 2.538% = 3.29% on VDD against 2.5% with the slice run that the top is built on (fail; 2.78% with the signed-off slice's 0.239%) | sign-off runs; own IR sum |
+| Routing | M1-M6 slice, M1-M7 top, no violation | slice 0 violations; top 1 router violation (M3 spacing) after 24 iterations, no global-route overflow, no short; DRC and LVS pass at both levels | flow logs; sign-off runs |
+| Clock trunks | M5-M6 slice, M6-M7 top | slice 88.7% of trunk wire on M5-M6, 22 nets with M3/M4 pieces (open); top 88.0% on M6-M7, 107 of 287 nets with lower pieces (open) | own clock layer check |
+| SLVT share | <= 35% of cells | slice 0.5% of 22,929; top 5.9% of 60,069 | own SLVT check |
+| Slice utilization on a 2:1 outline | 56% | 55.29% at placement on 148.50 x 74.25 um (open, one row too tall) | own utilization check |
 | Top plain channels | <= 10 um | widest plain channel 1.10 um | own channel check |
-| Scan chains | every chain shifts on the routed netlist | slice 4,657 of 4,657 flops in one chain; top 32,054 of 32,054 flops in 6 chains, with the slices' chains threaded | own scan shift simulation |
-| Cells, slice | planned 26,000 | 14,888 at synthesis, 22,547 placed and routed | slice sign-off run |
-| Cells, top without slices | planned 17,000 (locked 34,000) | 37,058 at synthesis (flow log), 49,399 placed, 70,512 routed | flow logs, own SLVT check |
-| Power | | slice 21.9 mW on the workload at TT (15.1 mW in the SRAMs); top 127.8 mW at TT (96.5 mW in macros) | sign-off runs |
+| Scan chains | every chain shifts on the routed netlist | slice 4,657 of 4,657 flops in one chain; top 32,147 of 32,147 flops in 6 chains, with the slices' chains threaded | own scan shift simulation |
+| Cells, slice | planned 26,000 | 14,888 at synthesis, 22,929 placed and routed | slice sign-off run |
+| Cells, top without slices | planned 17,000 (locked 34,000) | 37,148 at synthesis (flow log), 49,526 placed, 60,069 routed | flow logs, own SLVT check |
+| Power | | slice 21.9 mW on the workload at TT; top 126.5 mW at TT | sign-off runs |
 | Throughput | >= 1000 beats per kcycle | 1000 | bench run workload |
 | Fetch latency | <= 8 cycles | 7 | bench run workload |
-| Coverage and mutants | 90% lines and branches | 100% lines and branches at both levels; slice mutants all killed; top 95% of control mutants killed, mutants check PASS | sign-off runs |
+| Coverage and mutants | 90% lines and branches | 100% lines and branches at both levels; mutants checks PASS at both levels | sign-off runs |
 
 One mutant of the reset synchronizer's test bypass survives because it shows
 only with an rst_n pulse shorter than the specified minimum. Every row start
@@ -94,10 +90,12 @@ Known weaknesses:
 - The east slices' clock pins come up to 42 ps after their target and the
   west ones up to 26 ps before it, and the top's port registers spread their
   clock arrivals over more than the port skew budget.
-- The top's repair-based post-route ECO (`make eco-top`) stays outside the
-  chain to the GDS, because repair on routed parasitics reroutes each new
-  buffer's nets globally. The hold ECO (`make hold-top`) places delay cells
-  by script instead.
+- The top has no post-route ECO in the chain to the GDS. Repair on routed
+  parasitics (`make eco-top`) reroutes each new buffer's nets globally and
+  does not finish. The hold ECO (`make hold-top`) mends every hold miss in
+  timing with delay cells, but its detailed routing stopped on DRT-1231 (a
+  scan enable pin without an access point, on a net that it had not
+  touched).
 
 ## Using the repository
 
@@ -121,7 +119,7 @@ Make `build/` a link to a scratch folder first, for example
 | `make synth-top timing-top floorplan-top` | synthesis, timing and floorplan of the top |
 | `make views-slice` | clock tree, routing, GDS, netlist, SPEF, abstract and timing views of the slice |
 | `make cts-top`, `make route-top`, `make final-top` | power grid, scan, placement, clock tree, routing and GDS of the top (detailed routing takes about two hours and 30 GB on eight threads) |
-| `make hold-top` | the top's hold ECO on the routed database: delay cells at each hold miss, with only their nets routed again (in the chain to the GDS) |
+| `make hold-top` | the top's hold ECO on the routed database: delay cells at each hold miss, with only their nets routed again (outside the chain to the GDS, see Known weaknesses) |
 | `make eco-top` | the top's repair-based post-route ECO, outside the chain to the GDS |
 | `make signoff` | rebuilds both levels to GDS, runs `signoff` whole on each and the project's own checks (hours, outside CI) |
 | `make own-checks-slice own-checks-top` | scan shift, SLVT share, utilization, channels, clock layers, flat timing, skew and added IR drop |
