@@ -50,10 +50,11 @@ floorplan-check: place-slice
 
 # Rebuild both levels to GDS, then run sign-off whole on each and the project's own checks (outside CI)
 # Every step runs even when an earlier one fails, so one run gives the whole picture.
+# The slice's run goes where the top's levels check and the own checks read it (SLICE_SIGNOFF, TOP_SIGNOFF).
 signoff: views-slice final-top
 	status=0; \
-	signoff run signoff/wcu_slice.toml --out build/signoff/slice-whole || status=1; \
-	signoff run signoff/bowfin_wcu.toml --out build/signoff/top-whole || status=1; \
+	signoff run signoff/wcu_slice.toml --record --out build/signoff/wcu_slice || status=1; \
+	signoff run signoff/bowfin_wcu.toml --record --out build/signoff/top-whole || status=1; \
 	$(MAKE) -k own-checks-slice own-checks-top || status=1; \
 	exit $$status
 

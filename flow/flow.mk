@@ -1,13 +1,17 @@
 # Implementation flow
 
 # Tools and threads
-# OpenROAD runs on 6 threads (set_thread_count from THREADS). This Yosys has no thread option and runs on one.
+# OpenROAD runs the slice on 6 threads (THREADS) and the top on 8 (TOP_THREADS), so that both levels fit the
+# machine's 15 cores side by side. Each level's results repeat exactly at its own count only, so both stay pinned.
+# This Yosys has no thread option and runs on one.
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 export THREADS := 6
+TOP_THREADS := 8
 export GRADE_DIR := build/grade
 PYTHON ?= python3
 OPENROAD := openroad -no_splash -exit -threads $(THREADS)
+TOP_OPENROAD := THREADS=$(TOP_THREADS) openroad -no_splash -exit -threads $(TOP_THREADS)
 YOSYS := yosys -q
 
 SLICE := build/wcu_slice
@@ -87,13 +91,13 @@ synth-top: grade
 floorplan-top: synth-top abstract-slice
 	$(call stage,floorplan-top,$(TOP)/2_floorplan.key,$(OPENROAD_COMMON) flow/settings/bowfin_wcu.tcl \
 	  flow/openroad/top_floorplan.tcl flow/constraints/bowfin_wcu.sdc $(TOP)/synth.v $(SLICE)/3_place.lef $(SLICE)/3_place_ss.lib,\
-	  $(TOP)/2_floorplan.odb,$(OPENROAD) -log $(TOP)/2_floorplan.log flow/openroad/top_floorplan.tcl >/dev/null && \
+	  $(TOP)/2_floorplan.odb,$(TOP_OPENROAD) -log $(TOP)/2_floorplan.log flow/openroad/top_floorplan.tcl >/dev/null && \
 	  grep '^floorplan:' $(TOP)/2_floorplan.log)
 
 timing-top: synth-top abstract-slice
 	$(call stage,timing-top,$(TOP)/timing.key,$(OPENROAD_COMMON) flow/settings/bowfin_wcu.tcl flow/openroad/top_timing.tcl \
 	  flow/constraints/bowfin_wcu.sdc $(TOP)/synth.v $(SLICE)/3_place_ss.lib,$(TOP)/reports/timing_ss.rpt,\
-	  $(OPENROAD) -log $(TOP)/timing.log flow/openroad/top_timing.tcl >/dev/null && \
+	  $(TOP_OPENROAD) -log $(TOP)/timing.log flow/openroad/top_timing.tcl >/dev/null && \
 	  ! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(TOP)/timing.log && grep '^timing:' $(TOP)/timing.log)
 
 flow-top: floorplan-top timing-top

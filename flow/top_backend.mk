@@ -26,43 +26,44 @@ KLAYOUT_TECH := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 pdn-top: synth-top grade
 	$(call stage,pdn-top,$(TOP)/2_pdn.key,$(OPENROAD_COMMON) flow/settings/bowfin_wcu.tcl flow/openroad/top_floorplan.tcl \
 	  flow/openroad/top_pdn.tcl flow/constraints/bowfin_wcu.sdc $(TOP)/synth.v $(SLICE_LEF) $(SLICE_LIB_SS),$(TOP)/2_pdn.odb,\
-	  $(OPENROAD) -log $(TOP)/2_floorplan.log flow/openroad/top_floorplan.tcl >/dev/null && \
-	  $(OPENROAD) -log $(TOP)/2_pdn.log flow/openroad/top_pdn.tcl >/dev/null && grep '^pdn:' $(TOP)/2_pdn.log)
+	  $(TOP_OPENROAD) -log $(TOP)/2_floorplan.log flow/openroad/top_floorplan.tcl >/dev/null && \
+	  $(TOP_OPENROAD) -log $(TOP)/2_pdn.log flow/openroad/top_pdn.tcl >/dev/null && grep '^pdn:' $(TOP)/2_pdn.log)
 
 # Bump feed points for the IR analysis, pasted into the sign-off configuration's [power] table
 bumps-top: pdn-top
 	$(call stage,bumps-top,$(TOP)/bump_sources.key,flow/openroad/top_bumps.tcl $(TOP)/2_pdn.odb,$(TOP)/bump_sources.toml,\
-	  $(OPENROAD) -log $(TOP)/bump_sources.log flow/openroad/top_bumps.tcl >/dev/null && grep '^bumps:' $(TOP)/bump_sources.log)
+	  $(TOP_OPENROAD) -log $(TOP)/bump_sources.log flow/openroad/top_bumps.tcl >/dev/null && grep '^bumps:' $(TOP)/bump_sources.log)
 
 scan-top: pdn-top
 	$(call stage,scan-top,$(TOP)/2_scan.key,$(TOP_LOAD) flow/openroad/top_scan.tcl $(TOP)/2_pdn.odb,$(TOP)/2_scan.odb,\
-	  $(OPENROAD) -log $(TOP)/2_scan.log flow/openroad/top_scan.tcl >/dev/null && grep '^scan:' $(TOP)/2_scan.log)
+	  $(TOP_OPENROAD) -log $(TOP)/2_scan.log flow/openroad/top_scan.tcl >/dev/null && grep '^scan:' $(TOP)/2_scan.log)
 
 global-place-top: scan-top
 	$(call stage,global-place-top,$(TOP)/3_1_global_place.key,$(TOP_LOAD) flow/openroad/top_global_place.tcl \
 	  $(TOP)/2_scan.odb,$(TOP)/3_1_global_place.odb,\
-	  $(OPENROAD) -log $(TOP)/3_1_global_place.log flow/openroad/top_global_place.tcl >/dev/null && \
+	  $(TOP_OPENROAD) -log $(TOP)/3_1_global_place.log flow/openroad/top_global_place.tcl >/dev/null && \
 	  grep '^scan:\|^place:' $(TOP)/3_1_global_place.log)
 
 place-top: global-place-top
 	$(call stage,place-top,$(TOP)/3_place.key,$(TOP_LOAD) flow/openroad/top_place.tcl $(TOP)/3_1_global_place.odb,\
-	  $(TOP)/3_place.odb,$(OPENROAD) -log $(TOP)/3_place.log flow/openroad/top_place.tcl >/dev/null && \
+	  $(TOP)/3_place.odb,$(TOP_OPENROAD) -log $(TOP)/3_place.log flow/openroad/top_place.tcl >/dev/null && \
 	  ! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(TOP)/3_place.log && grep '^place:' $(TOP)/3_place.log)
 
 cts-top: place-top
 	$(call stage,cts-top,$(TOP)/4_cts.key,$(TOP_LOAD) flow/openroad/top_cts.tcl flow/openroad/top_slice_clock.tcl \
 	  $(SLICE)/wcu_slice_clock.tcl $(TOP)/3_place.odb,$(TOP)/4_cts.odb,\
-	  $(OPENROAD) -log $(TOP)/4_cts.log flow/openroad/top_cts.tcl >/dev/null && grep '^cts:' $(TOP)/4_cts.log)
+	  $(TOP_OPENROAD) -log $(TOP)/4_cts.log flow/openroad/top_cts.tcl >/dev/null && grep '^cts:' $(TOP)/4_cts.log)
 
 # Global routing with repair on its parasitics, then detailed routing
 global-route-top: cts-top
-	$(call stage,global-route-top,$(TOP)/5_1_global_route.key,$(TOP_LOAD) flow/openroad/top_global_route.tcl $(TOP)/4_cts.odb,\
-	  $(TOP)/5_1_global_route.odb,$(OPENROAD) -log $(TOP)/5_1_global_route.log flow/openroad/top_global_route.tcl >/dev/null && \
+	$(call stage,global-route-top,$(TOP)/5_1_global_route.key,$(TOP_LOAD) flow/openroad/top_global_route.tcl \
+	  flow/openroad/hold_cells.tcl $(TOP)/4_cts.odb,\
+	  $(TOP)/5_1_global_route.odb,$(TOP_OPENROAD) -log $(TOP)/5_1_global_route.log flow/openroad/top_global_route.tcl >/dev/null && \
 	  grep '^route:' $(TOP)/5_1_global_route.log)
 
 route-top: global-route-top
 	$(call stage,route-top,$(TOP)/5_route.key,$(TOP_LOAD) flow/openroad/top_route.tcl $(TOP)/5_1_global_route.odb,$(TOP)/5_route.odb,\
-	  $(OPENROAD) -log $(TOP)/5_route.log flow/openroad/top_route.tcl >/dev/null && grep '^route:' $(TOP)/5_route.log)
+	  $(TOP_OPENROAD) -log $(TOP)/5_route.log flow/openroad/top_route.tcl >/dev/null && grep '^route:' $(TOP)/5_route.log)
 
 # Slew, setup and hold ECO on extracted parasitics
 # Not in the chain to the GDS: at the top, repair on routed parasitics reroutes each new buffer's nets globally
@@ -70,17 +71,17 @@ route-top: global-route-top
 eco-top: route-top
 	$(call stage,eco-top,$(TOP)/5_eco.key,$(TOP_LOAD) flow/openroad/top_eco.tcl flow/openroad/eco.tcl flow/openroad/extract.tcl \
 	  flow/openroad/route_extract.tcl $(TOP)/5_route.odb,$(TOP)/5_eco.odb,\
-	  DESIGN=bowfin_wcu $(OPENROAD) -log $(TOP)/5_extract.log flow/openroad/route_extract.tcl >/dev/null && \
-	  $(OPENROAD) -log $(TOP)/5_eco.log flow/openroad/top_eco.tcl >/dev/null && grep '^eco:' $(TOP)/5_eco.log)
+	  DESIGN=bowfin_wcu $(TOP_OPENROAD) -log $(TOP)/5_extract.log flow/openroad/route_extract.tcl >/dev/null && \
+	  $(TOP_OPENROAD) -log $(TOP)/5_eco.log flow/openroad/top_eco.tcl >/dev/null && grep '^eco:' $(TOP)/5_eco.log)
 
 # Hold ECO on the routed database: delay cells at the hold misses, and only their nets routed again
 # Not in the chain to the GDS yet: its detailed routing stopped in the second iteration on DRT-1231 (no access
 # point for a scan enable pin of a net that the ECO did not touch).
 hold-top: route-top
-	$(call stage,hold-top,$(TOP)/5_hold.key,$(TOP_LOAD) flow/openroad/top_hold_eco.tcl flow/openroad/top_names.tcl \
+	$(call stage,hold-top,$(TOP)/5_hold.key,$(TOP_LOAD) flow/openroad/top_hold_eco.tcl flow/openroad/hold_cells.tcl flow/openroad/top_names.tcl \
 	  flow/openroad/extract.tcl flow/openroad/top_extract.tcl $(TOP)/5_route.odb,$(TOP)/5_hold.odb,\
-	  $(OPENROAD) -log $(TOP)/5_extract.log flow/openroad/top_extract.tcl >/dev/null && \
-	  $(OPENROAD) -log $(TOP)/5_hold.log flow/openroad/top_hold_eco.tcl >/dev/null && \
+	  $(TOP_OPENROAD) -log $(TOP)/5_extract.log flow/openroad/top_extract.tcl >/dev/null && \
+	  $(TOP_OPENROAD) -log $(TOP)/5_hold.log flow/openroad/top_hold_eco.tcl >/dev/null && \
 	  grep '^eco:' $(TOP)/5_hold.log | grep -v 'miss left at')
 
 # Final views from the routed database, then the GDS with the slice's and the cells' layouts merged in
@@ -90,8 +91,8 @@ final-top: route-top
 	$(call stage,final-top,$(TOP)/final.key,$(TOP_LOAD) flow/openroad/top_final.tcl flow/openroad/top_names.tcl flow/openroad/top_handoff.tcl \
 	  flow/openroad/extract.tcl $(TOP)/5_route.odb $(SLICE_GDS),\
 	  $(TOP)/final.odb $(TOP)/final.gds,\
-	  $(OPENROAD) -log $(TOP)/final.log flow/openroad/top_final.tcl >/dev/null && grep '^final:' $(TOP)/final.log && \
-	  $(OPENROAD) -log $(TOP)/final_handoff.log flow/openroad/top_handoff.tcl >/dev/null && \
+	  $(TOP_OPENROAD) -log $(TOP)/final.log flow/openroad/top_final.tcl >/dev/null && grep '^final:' $(TOP)/final.log && \
+	  $(TOP_OPENROAD) -log $(TOP)/final_handoff.log flow/openroad/top_handoff.tcl >/dev/null && \
 	  grep '^final:' $(TOP)/final_handoff.log && \
 	  $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) --output $(TOP)/klayout.lyt \
 	    --lef-files $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \

@@ -3,6 +3,7 @@ set database build/bowfin_wcu/5_route.odb
 set clock_tree_built 1
 source flow/openroad/top_load.tcl
 source flow/openroad/rc.tcl
+source flow/openroad/hold_cells.tcl
 set_propagated_clock [all_clocks]
 set reports $build/reports
 file mkdir $reports
@@ -28,70 +29,17 @@ remove_fillers
 global_route -start_incremental
 
 # Delay each hold miss at its register
-# Each endpoint under the margin gets up to four delay cells in series beside its pin, as long as its setup slack
-# at SS stays above the setup margin. The margin covers the 4 to 6 ps by which flat timing reads hold inside a
-# block worse than the block alone.
-set hold_eco_cell HB1xp67_ASAP7_75t_L
+# The margin covers the 4 to 6 ps by which flat timing reads hold inside a block worse than the block alone.
 set hold_eco_margin 6
-set inserted 0
-set mended 0
-set left {}
-set delay_master [lindex [get_lib_cells $hold_eco_cell] 0]
-set paths [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
-  -slack_max [sta::time_ui_sta $hold_eco_margin]]
-# Take the pins first, since a netlist edit frees the path objects
-set pins [lmap path $paths {$path pin}]
-foreach pin $pins {
-  set pin_name [get_full_name $pin]
-  if {[$pin is_top_level_port]} {
-    # Delay an output port beside the cell that drives it
-    set bterm [$block findBTerm $pin_name]
-    set driver [expr {$bterm eq "NULL" ? "NULL" : [[$bterm getNet] getFirstOutput]}]
-    if {$driver eq "NULL"} {
-      lappend left $pin_name
-      continue
-    }
-    set inst [$driver getInst]
-  } else {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-  }
-  lassign [$inst getLocation] x y
-  set count 0
-  while {$count < 4} {
-    set hold [get_property $pin slack_min]
-    set setup [get_property $pin slack_max]
-    if {$hold >= $hold_eco_margin} break
-    if {$setup < $setup_margin + $hold_eco_margin - $hold} break
-    insert_buffer -buffer_cell $delay_master -load_pins [list $pin] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name hold_eco_$inserted -net_name hold_eco_net_$inserted
-    incr inserted
-    incr count
-  }
-  if {[get_property $pin slack_min] < 0} {
-    lappend left $pin_name
-  } else {
-    incr mended
-  }
-}
-puts "eco: $inserted delay cells at [llength $pins] endpoints, $mended at or above zero, [llength $left] left"
+lassign [add_hold_cells $hold_eco_margin HB1xp67_ASAP7_75t_L 4 hold_eco] inserted endpoints left
+puts "eco: $inserted delay cells at $endpoints endpoints, [llength $left] left under zero"
 foreach pin_name $left {
   puts "eco: hold miss left at $pin_name"
 }
 corner_slacks "eco: after insertion"
 
 # Legalize only the new cells
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $placed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+legalize_new $placed
 check_placement -verbose
 
 # Unroute the nets that lost or gained a pin

@@ -44,10 +44,19 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name slices -macro -cells wcu_slice -grid_over_boundary
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# Join the SRAMs' M4 rails to the M7 straps
+# Join the SRAMs' M4 rails to the M7 straps through M5 and M6 straps
+# Stacks straight from M4 to M7 met each rail only under the one M7 strap pair that crosses an SRAM, and the
+# descriptor SRAM dropped 2.54% on VDD in the second routed top. M5 straps across the rails and M6 straps under
+# the M7 straps spread each SRAM's current over many cuts, as the slice's M5 straps do over its banks.
 define_pdn_grid -name srams -macro -cells {fakeram_256x128 fakeram7_64x28} -halo [lrepeat 4 $macro_halo] \
   -grid_over_boundary
-add_pdn_connect -grid srams -layers {M4 M7} -cut_pitch $strap_cut_pitch
+add_pdn_stripe -grid srams -layer M5 -width $sram_m5_width -spacing $sram_m5_spacing -pitch $sram_m5_pitch \
+  -offset $sram_m5_offset
+add_pdn_stripe -grid srams -layer M6 -width $sram_m6_width -spacing $sram_m6_spacing -pitch $sram_m6_pitch \
+  -offset $sram_m6_offset
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 

@@ -33,6 +33,15 @@ set strap_mesh_pitch 10.8
 set strap_m8_offset 3.0
 set strap_cut_pitch 0.078
 set strap_m9_offset 3.0
+# SRAM straps, in the SRAMs' own grid: M5 across their M4 rails, M6 under the M7 straps
+set sram_m5_width 0.12
+set sram_m5_spacing 0.072
+set sram_m5_pitch 2.7
+set sram_m5_offset 0.3
+set sram_m6_width 0.288
+set sram_m6_spacing 0.096
+set sram_m6_pitch 2.7
+set sram_m6_offset 0.3
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 

@@ -1,0 +1,126 @@
+# Delay cells at hold misses
+
+# Each endpoint under the margin gets up to max_cells delay cells in series beside its pin, as long as its setup
+# slack stays above the setup margin. An output port is delayed beside the cell that drives it. The new cells and
+# nets are named PREFIX_N and PREFIX_net_N. Returns the number of cells and the endpoints left under zero.
+proc add_hold_cells {margin cell_name max_cells prefix} {
+  global setup_margin
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [lindex [get_lib_cells $cell_name] 0]
+  set inserted 0
+  set left {}
+  set paths [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+    -slack_max [sta::time_ui_sta $margin]]
+  # Take the pins first, since a netlist edit frees the path objects
+  set pins [lmap path $paths {$path pin}]
+  foreach pin $pins {
+    set pin_name [get_full_name $pin]
+    if {[$pin is_top_level_port]} {
+      set bterm [$block findBTerm $pin_name]
+      set driver [expr {$bterm eq "NULL" ? "NULL" : [[$bterm getNet] getFirstOutput]}]
+      if {$driver eq "NULL"} {
+        lappend left $pin_name
+        continue
+      }
+      set inst [$driver getInst]
+    } else {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+    }
+    lassign [$inst getLocation] x y
+    set count 0
+    while {$count < $max_cells} {
+      set hold [get_property $pin slack_min]
+      set setup [get_property $pin slack_max]
+      if {$hold >= $margin} break
+      if {$setup < $setup_margin + $margin - $hold} break
+      insert_buffer -buffer_cell $master -load_pins [list $pin] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name ${prefix}_$inserted -net_name ${prefix}_net_$inserted
+      incr inserted
+      incr count
+    }
+    if {[get_property $pin slack_min] < 0} {
+      lappend left $pin_name
+    }
+  }
+  return [list $inserted [llength $pins] $left]
+}
+
+# Legalize the instances that are not in the list of placed names, with the others held in place
+proc legalize_new {placed} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $placed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# List the hold misses under the margin as {pin hold setup}, in ps, on the parasitics loaded now
+proc hold_misses {margin} {
+  set misses {}
+  set paths [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+    -slack_max [sta::time_ui_sta $margin]]
+  foreach path $paths {
+    set pin [$path pin]
+    lappend misses [list [get_full_name $pin] [get_property $pin slack_min] [get_property $pin slack_max]]
+  }
+  return $misses
+}
+
+# Delay each listed miss by what it lacks, measured on the parasitics loaded now
+# Each miss {pin hold setup} came from other parasitics: its pin takes delay cells until its hold slack here has
+# risen by the margin less that hold, while its setup slack here falls by less than that setup less the setup
+# margin. Returns the number of cells and the misses that kept some of their lack.
+proc add_hold_cells_by_need {misses margin cell_name max_cells prefix} {
+  global setup_margin
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [lindex [get_lib_cells $cell_name] 0]
+  set inserted 0
+  set short {}
+  foreach miss $misses {
+    lassign $miss pin_name hold setup
+    set pin [get_pins -quiet $pin_name]
+    set port 0
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $pin_name]
+      set port 1
+    }
+    if {$pin eq ""} {
+      error "hold cells: no pin or port $pin_name"
+    }
+    if {$port} {
+      set driver [[[$block findBTerm $pin_name] getNet] getFirstOutput]
+      set inst [$driver getInst]
+    } else {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+    }
+    lassign [$inst getLocation] x y
+    set need [expr {$margin - $hold}]
+    set room [expr {$setup - $setup_margin}]
+    set hold0 [get_property $pin slack_min]
+    set setup0 [get_property $pin slack_max]
+    set step 0.0
+    for {set count 0} {$count < $max_cells} {incr count} {
+      set gained [expr {[get_property $pin slack_min] - $hold0}]
+      set lost [expr {$setup0 - [get_property $pin slack_max]}]
+      if {$gained >= $need || $lost + $step > $room} break
+      insert_buffer -buffer_cell $master -load_pins [list $pin] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name ${prefix}_$inserted -net_name ${prefix}_net_$inserted
+      set step [expr {$setup0 - [get_property $pin slack_max] - $lost}]
+      incr inserted
+    }
+    if {[get_property $pin slack_min] - $hold0 < $need} {
+      lappend short $pin_name
+    }
+  }
+  return [list $inserted $short]
+}
