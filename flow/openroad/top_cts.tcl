@@ -117,6 +117,112 @@ clock_tree_synthesis -buf_list $grade_clock_buffers -sink_clustering_enable \
   -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
   -repair_clock_nets
 
+# Split the leaf nets that spread too far
+# The tree builder divides a gate's registers into equal parts of its bounding box, so the fetch output registers,
+# strung along the channels, got leaf nets up to 76 by 91 um, and their clock pins reached 60 to 97 ps of slew in
+# the routed top against the 60 ps limit. Each leaf net whose registers spread wider than clock_leaf_span is halved
+# at the median of its longer side until no part does, and each part gets a copy of the leaf buffer at its centre,
+# fed from the same net, so that no register gains a level.
+set clock_leaf_span 30.0
+proc span_groups {sinks span} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set width [expr {double([lindex $xs end] - [lindex $xs 0]) / $dbu}]
+  set height [expr {double([lindex $ys end] - [lindex $ys 0]) / $dbu}]
+  if {[llength $sinks] < 2 || max($width, $height) <= $span} {
+    return [list $sinks]
+  }
+  set index [expr {$width >= $height ? 0 : 1}]
+  set keyed {}
+  foreach iterm $sinks {
+    lappend keyed [list [lindex [[$iterm getInst] getLocation] $index] $iterm]
+  }
+  set keyed [lsort -integer -index 0 $keyed]
+  set half [expr {[llength $keyed] / 2}]
+  set low [lmap pair [lrange $keyed 0 [expr {$half - 1}]] {lindex $pair 1}]
+  set high [lmap pair [lrange $keyed $half end] {lindex $pair 1}]
+  return [concat [span_groups $low $span] [span_groups $high $span]]
+}
+# A copy loads the net above: a gate's two-level tree whose root took 20 copies reached 116 fF and 85 ps of slew,
+# so the net above keeps at most clock_leaf_parent_fanout loads, and the widest leaves are split first.
+set clock_leaf_parent_fanout 20
+set leaf_copies 0
+set split_leaves 0
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set buffer [$driver getInst]
+  if {[[$buffer getMaster] getName] ni $grade_clock_buffers} continue
+  set sinks {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    if {[$iterm getInst] eq $buffer} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master getName] in $grade_clock_buffers || [string match ICG* [$master getName]] || [$master isBlock]} {
+      set leaf 0
+      break
+    }
+    lappend sinks $iterm
+  }
+  if {!$leaf || [llength $sinks] < 2} continue
+  set groups [span_groups $sinks $clock_leaf_span]
+  if {[llength $groups] < 2} continue
+  lappend leaves [list [llength $groups] $net $buffer $groups]
+}
+foreach entry [lsort -integer -decreasing -index 0 $leaves] {
+  lassign $entry parts net buffer groups
+  set input [[$buffer findITerm A] getNet]
+  set loads 0
+  foreach iterm [$input getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      incr loads
+    }
+  }
+  if {$loads + [llength $groups] - 1 > $clock_leaf_parent_fanout} continue
+  set index 0
+  foreach group $groups {
+    if {$index == 0} {
+      set copy $buffer
+    } else {
+      set copy [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_part$index]
+      [$copy findITerm A] connect $input
+      set part [odb::dbNet_create $block [$net getName]_part$index]
+      $part setSigType CLOCK
+      [$copy findITerm Y] connect $part
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $part
+      }
+      incr leaf_copies
+    }
+    set x 0
+    set y 0
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] sink_x sink_y
+      incr x $sink_x
+      incr y $sink_y
+    }
+    $copy setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+  incr split_leaves
+}
+global_connect
+detailed_placement
+puts "cts: $split_leaves leaf nets wider than $clock_leaf_span um split, $leaf_copies leaf buffer copies"
+
 # Find whether a clock pin sits behind a clock gate
 proc gated {iterm} {
   for {set depth 0} {$depth < 40} {incr depth} {
@@ -188,6 +294,79 @@ foreach iterm $sram_clocks {
   set name [[$iterm getInst] getName]
   puts [format "cts: %s clock pin at %.1f ps" $name [get_property [get_pins $name/clk] arrival_max_rise]]
 }
+
+# Delay the clock gates that run early
+# The tree builder balances each gate's subtree but not the gates against one another: in the routed top the
+# fetch output gate's copies clocked their registers 40 to 75 ps before the mean register arrival, which broke the
+# port skew limit and hold from those registers into the mask FIFO's scan inputs. Each gate whose registers' mean
+# arrival at SS lies more than clock_gate_early ps before the mean of all gated registers gets one more clock buffer
+# at its clock input, round by round. A BUFx4 there adds about 30 ps, so the threshold is half of that. The tree's
+# buffers are legalized first: before that, two fetch gates read 15 ps nearer the mean than after.
+set clock_gate_early 15.0
+proc gate_registers {gate} {
+  set registers {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    # Dummy loads of the tree drive no net
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] && [$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "A"} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend registers [$inst getName]/CLK
+      }
+    }
+  }
+  return $registers
+}
+set gate_buffer [lindex [get_lib_cells BUFx4_ASAP7_75t_L] 0]
+set gate_delays 0
+for {set round 0} {$round < 6} {incr round} {
+  # The target is the mean over the gated registers, which are most of the port registers; the mean of the
+  # constraints also counts the slices' clock pins, which stand 200 ps earlier.
+  set means {}
+  set total 0.0
+  set count 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set registers [gate_registers $gate]
+    if {![llength $registers]} continue
+    set sum 0.0
+    foreach name $registers {
+      set sum [expr {$sum + [get_property [get_pins $name] arrival_max_rise]}]
+    }
+    lappend means $gate [expr {$sum / [llength $registers]}]
+    set total [expr {$total + $sum}]
+    incr count [llength $registers]
+  }
+  # Fixed at the first round, so that the delays do not chase the mean that they raise
+  if {$round == 0} {
+    set target [expr {$total / $count}]
+  }
+  set late {}
+  foreach {gate mean} $means {
+    if {$target - $mean > $clock_gate_early} {
+      lappend late $gate
+      puts [format "cts: round %d: %s registers at %.1f ps against their mean of %.1f ps" $round [$gate getName] \
+        $mean $target]
+    }
+  }
+  if {![llength $late]} break
+  foreach gate $late {
+    lassign [$gate getLocation] x y
+    insert_buffer -buffer_cell $gate_buffer -load_pins [list [get_pins [$gate getName]/CLK]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name [$gate getName]_delay$round -net_name [$gate getName]_delay_net$round
+    incr gate_delays
+  }
+  estimate_parasitics -placement
+}
+puts "cts: $gate_delays clock buffers ahead of early clock gates"
 
 # Legalize the new buffers and repair the data nets
 # The weak and delay cells stay out of slew and setup repair, and serve hold only.
