@@ -45,19 +45,20 @@ global-place-top: scan-top
 	  grep '^scan:\|^place:' $(TOP)/3_1_global_place.log)
 
 place-top: global-place-top
-	$(call stage,place-top,$(TOP)/3_place.key,$(TOP_LOAD) flow/openroad/top_place.tcl $(TOP)/3_1_global_place.odb,\
+	$(call stage,place-top,$(TOP)/3_place.key,$(TOP_LOAD) flow/openroad/top_place.tcl flow/openroad/top_test_timing.tcl \
+	  $(TOP)/3_1_global_place.odb,\
 	  $(TOP)/3_place.odb,$(TOP_OPENROAD) -log $(TOP)/3_place.log flow/openroad/top_place.tcl >/dev/null && \
 	  ! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(TOP)/3_place.log && grep '^place:' $(TOP)/3_place.log)
 
 cts-top: place-top
-	$(call stage,cts-top,$(TOP)/4_cts.key,$(TOP_LOAD) flow/openroad/top_cts.tcl flow/openroad/top_slice_clock.tcl \
+	$(call stage,cts-top,$(TOP)/4_cts.key,$(TOP_LOAD) flow/openroad/top_cts.tcl flow/openroad/top_test_timing.tcl flow/openroad/top_slice_clock.tcl \
 	  $(SLICE)/wcu_slice_clock.tcl $(TOP)/3_place.odb,$(TOP)/4_cts.odb,\
 	  $(TOP_OPENROAD) -log $(TOP)/4_cts.log flow/openroad/top_cts.tcl >/dev/null && grep '^cts:' $(TOP)/4_cts.log)
 
 # Global routing with repair on its parasitics, then detailed routing
 global-route-top: cts-top
 	$(call stage,global-route-top,$(TOP)/5_1_global_route.key,$(TOP_LOAD) flow/openroad/top_global_route.tcl \
-	  flow/openroad/hold_cells.tcl $(TOP)/4_cts.odb,\
+	  flow/openroad/hold_cells.tcl flow/openroad/top_test_timing.tcl $(TOP)/4_cts.odb,\
 	  $(TOP)/5_1_global_route.odb,$(TOP_OPENROAD) -log $(TOP)/5_1_global_route.log flow/openroad/top_global_route.tcl >/dev/null && \
 	  grep '^route:' $(TOP)/5_1_global_route.log)
 

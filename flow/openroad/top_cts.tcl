@@ -4,13 +4,8 @@ source flow/openroad/top_load.tcl
 source flow/openroad/rc.tcl
 
 # Time the scan paths with the function
-# As at placement, the static enable's own paths are left untimed and the shift paths are repaired for hold.
-# OpenSTA parses the calling line of set_false_path as a list, so the ports go in through a variable.
-proc time_scan_paths {} {
-  set test_ports [get_ports {scan_en test_mode}]
-  unset_case_analysis $test_ports
-  set_false_path -from $test_ports
-}
+# As at placement, the static pins' own paths are left untimed and the shift paths are repaired for hold.
+source flow/openroad/top_test_timing.tcl
 time_scan_paths
 
 # Split the wide clock gates by region

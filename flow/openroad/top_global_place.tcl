@@ -100,4 +100,34 @@ dict for {clock ports} $scan_chains {
   puts "scan: chain of [llength $order] flops on $clock from $chain_in to $chain_out"
 }
 
+# Hold the clk chains' scan outputs low in function
+# The signed-off slice's chain end reaches its scan_out pin 505 ps after its clock pin, which left the top's
+# scan_out ports 40 ps short of their 60% budget in function, where they carry no data and the RTL ties them low.
+# Each clk chain's scan output passes an AND2 with scan_en, beside its port: constant in function, and timed in
+# shift, whose clock has 10 ns. The ring chain's output has its ring budget and stays as it is.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set and_master [$db findMaster AND2x2_ASAP7_75t_L]
+set core [$block getCoreArea]
+foreach index {0 1 2 3 4} {
+  set port [$block findBTerm "scan_out\[$index\]"]
+  if {$port eq "NULL"} {
+    error "scan: no port scan_out\[$index\]"
+  }
+  set net [$port getNet]
+  set gate [odb::dbInst_create $block $and_master scan_out_${index}_hold]
+  set held [odb::dbNet_create $block scan_out_${index}_held]
+  $port disconnect
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm Y] connect $held
+  $port connect $held
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$and_master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$and_master getHeight])}]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+}
+global_connect
+puts "scan: scan_out\[0\] to scan_out\[4\] held low by scan_en"
+
 write_db $build/3_1_global_place.odb

@@ -4,11 +4,8 @@ source flow/openroad/top_load.tcl
 source flow/openroad/rc.tcl
 
 # Time the scan paths with the function
-# The sign-off modes hold scan_en and test_mode by case analysis, which hides both nets from buffering and the
-# shift paths from repair. Both are lifted here, and the static enable's own paths are left untimed.
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
-set_false_path -from [get_ports {scan_en test_mode}]
+source flow/openroad/top_test_timing.tcl
+time_scan_paths
 
 # Time the global placement
 estimate_parasitics -placement
