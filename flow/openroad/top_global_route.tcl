@@ -3,6 +3,7 @@ set database build/bowfin_wcu/4_cts.odb
 set clock_tree_built 1
 source flow/openroad/top_load.tcl
 source flow/openroad/rc.tcl
+source flow/openroad/hold_cells.tcl
 set_propagated_clock [all_clocks]
 set reports $build/reports
 file mkdir $reports
@@ -14,9 +15,8 @@ set_global_routing_layer_adjustment M7 $route_adjustment_m7
 
 # Free the test pins for repair
 # As in the clock tree stage, the shift paths are repaired with the function and the static pins stay untimed.
-set test_ports [get_ports {scan_en test_mode}]
-unset_case_analysis $test_ports
-set_false_path -from $test_ports
+source flow/openroad/top_test_timing.tcl
+time_scan_paths
 
 # Route globally
 # Overflow that the global router leaves after its iterations goes on to the detailed router, whose violations
@@ -52,47 +52,88 @@ corner_slacks "route: after repair"
 # Strengthen the buffers that drive slow pins on global-route parasitics
 # A net that crosses a slice runs on M7 with no room for a repeater, and in the routed top such 80 um crossings
 # carried 2.5 times their estimated load, with up to 243 ps of slew behind a BUFx3. Each buffer or inverter that
-# drives a pin over its slew limit here takes a strong size of its kind and threshold flavour. A size change needs
-# only legalization and a new global route, where a new repeater would reroute its nets one at a time.
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set slew_report [sta::redirect_string_end]
+# drives a pin over route_slew_limit here takes a strong size of its kind and threshold flavour. A size change
+# needs only legalization and a new global route, where a new repeater would reroute its nets one at a time.
+# Sign-off's extraction read 1.47 times the global-route slew on the worst crossing of the second routed top
+# (226 against 154 ps), so the limit here is the specification's 90 ps over 1.45, and the rounds repeat while
+# new routes bring new slow pins.
+set route_slew_limit 62
 set strong_sizes {BUF BUFx12f INV INVx8}
-set upsized {}
-set kept 0
-foreach line [split $slew_report \n] {
-  if {![regexp {^\s*(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> load_name pin_name]} continue
-  set load [$block findInst [string map {[ \\[ ] \\]} $load_name]]
-  if {$load eq "NULL"} {
-    set load [$block findInst $load_name]
+proc upsize_slow_drivers {limit} {
+  global strong_sizes grade_max_transition_data
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set_max_transition $limit [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set slew_report [sta::redirect_string_end]
+  set_max_transition $grade_max_transition_data [current_design]
+  set upsized {}
+  set kept 0
+  foreach line [split $slew_report \n] {
+    if {![regexp {^\s*(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> load_name pin_name]} continue
+    set load [$block findInst [string map {[ \\[ ] \\]} $load_name]]
+    if {$load eq "NULL"} {
+      set load [$block findInst $load_name]
+    }
+    if {$load eq "NULL"} continue
+    set iterm [$load findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[dict exists $upsized [$inst getName]]} continue
+    if {![regexp {^(BUF|INV)x([0-9]+)[a-z]*_ASAP7_75t_(\S+)$} [[$inst getMaster] getName] -> kind size flavour] || \
+      [string match clkbuf* [$inst getName]]} {
+      incr kept
+      continue
+    }
+    set strong [dict get $strong_sizes $kind]
+    regexp {x([0-9]+)} $strong -> strong_size
+    if {$size >= $strong_size} continue
+    set master [$db findMaster ${strong}_ASAP7_75t_$flavour]
+    if {$master eq "NULL"} continue
+    $inst swapMaster $master
+    dict set upsized [$inst getName] 1
   }
-  if {$load eq "NULL"} continue
-  set iterm [$load findITerm $pin_name]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-  set driver [[$iterm getNet] getFirstOutput]
-  if {$driver eq "NULL"} continue
-  set inst [$driver getInst]
-  if {[dict exists $upsized [$inst getName]]} continue
-  if {![regexp {^(BUF|INV)x([0-9]+)[a-z]*_ASAP7_75t_(\S+)$} [[$inst getMaster] getName] -> kind size flavour] || \
-    [string match clkbuf* [$inst getName]]} {
-    incr kept
-    continue
-  }
-  set strong [dict get $strong_sizes $kind]
-  regexp {x([0-9]+)} $strong -> strong_size
-  if {$size >= $strong_size} continue
-  set master [$db findMaster ${strong}_ASAP7_75t_$flavour]
-  if {$master eq "NULL"} continue
-  $inst swapMaster $master
-  dict set upsized [$inst getName] 1
+  return [list [dict size $upsized] $kept]
 }
-puts "route: [dict size $upsized] buffers and inverters upsized for slew, $kept other drivers of slow pins left"
-detailed_placement
-check_placement -verbose
-global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
-  -congestion_report_file $reports/5_global_route_slew.rpt -verbose
+for {set round 1} {$round <= 3} {incr round} {
+  lassign [upsize_slow_drivers $route_slew_limit] upsized kept
+  puts "route: round $round: $upsized buffers and inverters upsized for slew over $route_slew_limit ps,\
+    $kept other drivers of slow pins left"
+  if {!$upsized} break
+  detailed_placement
+  check_placement -verbose
+  global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
+    -congestion_report_file $reports/5_global_route_slew.rpt -verbose
+  estimate_parasitics -global_routing
+  corner_slacks "route: after upsizing round $round"
+}
+
+# Delay the hold misses that global-route parasitics show
+# Repair ran on placement estimates, which missed the clock wires' load: the second routed top kept 38 hold misses
+# of up to 23 ps at FF, all seen here. A netlist edit can't be timed on global-route parasitics without routing
+# each new net at once, so the misses are listed here and mended on placement estimates by what each lacks here.
+# The margin leaves room for the difference to extraction.
+set route_hold_margin 8
+set misses [hold_misses $route_hold_margin]
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] 1
+}
+estimate_parasitics -placement
+lassign [add_hold_cells_by_need $misses $route_hold_margin HB1xp67_ASAP7_75t_L 4 route_hold] inserted short
+puts "route: $inserted delay cells at [llength $misses] hold endpoints under $route_hold_margin ps,\
+  [llength $short] short of their need"
+if {$inserted} {
+  legalize_new $placed
+  check_placement -verbose
+  global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
+    -congestion_report_file $reports/5_global_route_hold.rpt -verbose
+}
 estimate_parasitics -global_routing
-corner_slacks "route: after upsizing"
+corner_slacks "route: final"
 report_check_types -max_slew -max_capacitance -violators > $reports/5_global_route_electrical.rpt
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} \
   -digits 1 > $reports/5_global_route_repair_setup.rpt
