@@ -117,7 +117,9 @@ puts "place: $reset_copies reset cells copied for the ready outputs and the slic
 
 # Split the widest nets by location
 # repair_design estimates a net of 13,000 pins again after every buffer it adds and stalled on the scan enable,
-# so each net of more than a thousand loads first gets one buffer for every square of its loads.
+# so each wide net first gets one buffer for every square of its loads. Nets of a hundred loads and more are split
+# too: on its own, repair_design strung the mask FIFO's 131 select loads behind u_mask.inflight_buf into chains of
+# some fifteen BUFx12f each, which read 700 ps and -125 ps of setup at SS on global-route parasitics.
 proc split_by_location {net size master} {
   set block [ord::get_db_block]
   set step [expr {int($size * [$block getDbUnitsPerMicron])}]
@@ -148,7 +150,7 @@ proc split_by_location {net size master} {
   }
   puts "place: [$net getName] split into $index branches"
 }
-set split_fanout 1000
+set split_fanout 100
 set split_square 15.0
 set wide {}
 foreach net [$block getNets] {
