@@ -282,6 +282,62 @@ global_connect
 estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
+
+# Bring each slice clock pin to its target
+# The taps' estimate missed by up to 53 ps in the top built on the signed-off slice: the east slices came late from
+# the only taps in reach, and slice 2 early, which took 30 ps from scan_in's budget into it. Each round measures the
+# pins on placement estimates: an early pin gets a BUFx4 ahead of its buffer, and a late one moves its buffer to the
+# tap, in any reach, whose estimate is earlier by the lateness. The clock nets are repaired after each round.
+set slice_clock_tolerance 15.0
+set delay_buffer [lindex [get_lib_cells BUFx4_ASAP7_75t_L] 0]
+for {set round 0} {$round < 4} {incr round} {
+  # Measure every pin before any edit: the tap moves below are made in the database, and the timer can't be asked
+  # again until the parasitics are estimated anew.
+  set taps [clock_taps]
+  set errors {}
+  foreach {iterm slice} $slice_clocks {
+    set name [$slice getName]
+    set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+    lappend errors [expr {$arrival - $target}]
+    puts [format "cts: round %d: %s clock pin at %.1f ps against %.1f ps" $round $name $arrival $target]
+  }
+  set early {}
+  set late {}
+  foreach {iterm slice} $slice_clocks error $errors {
+    if {$error < -$slice_clock_tolerance} {
+      lappend early $slice
+    } elseif {$error > $slice_clock_tolerance} {
+      lappend late $iterm $slice $error
+    }
+  }
+  foreach slice $early {
+    set name [$slice getName]
+    lassign [[$block findInst ${name}_clock_buffer] getLocation] x y
+    insert_buffer -buffer_cell $delay_buffer -load_pins [list [get_pins ${name}_clock_buffer/A]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name ${name}_clock_delay$round -net_name ${name}_clock_delay_net$round
+  }
+  set moved 0
+  foreach {iterm slice error} $late {
+    set name [$slice getName]
+    set box [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign [nearest_tap $taps $pin_x $pin_y [expr {$target - $error}]] net tap_arrival distance
+    set input [[$block findInst ${name}_clock_buffer] findITerm A]
+    if {[$input getNet] eq $net} continue
+    $input disconnect
+    $input connect $net
+    incr moved
+    puts [format "cts: round %d: %s clock from %s (%.1f ps, %.1f um away)" $round $name [$net getName] \
+      $tap_arrival $distance]
+  }
+  if {![llength $early] && !$moved} break
+  global_connect
+  estimate_parasitics -placement
+  repair_clock_nets
+  estimate_parasitics -placement
+}
 foreach {iterm slice} $slice_clocks {
   puts [format "cts: %s clock pin at %.1f ps" [$slice getName] [get_property [get_pins [$slice getName]/clk] arrival_max_rise]]
 }
@@ -294,9 +350,10 @@ foreach iterm $sram_clocks {
 # The tree builder balances each gate's subtree but not the gates against one another: in the routed top the
 # fetch output gate's copies clocked their registers 40 to 75 ps before the mean register arrival, which broke the
 # port skew limit and hold from those registers into the mask FIFO's scan inputs. Each gate whose registers' mean
-# arrival at SS lies more than clock_gate_early ps before the mean of all gated registers gets one more clock buffer
-# at its clock input, round by round. A BUFx4 there adds about 30 ps, so the threshold is half of that. The tree's
-# buffers are legalized first: before that, two fetch gates read 15 ps nearer the mean than after.
+# arrival at SS lies more than clock_gate_early ps before the mean clock arrival that the port budgets and the port
+# skew limit count from (mean_clock_arrival, which counts the slices too) gets one more clock buffer at its clock
+# input, round by round. A BUFx4 there adds about 30 ps, so the threshold is half of that. The tree's buffers are
+# legalized first: before that, two fetch gates read 15 ps nearer the mean than after.
 set clock_gate_early 15.0
 proc gate_registers {gate} {
   set registers {}
@@ -322,11 +379,7 @@ proc gate_registers {gate} {
 set gate_buffer [lindex [get_lib_cells BUFx4_ASAP7_75t_L] 0]
 set gate_delays 0
 for {set round 0} {$round < 6} {incr round} {
-  # The target is the mean over the gated registers, which are most of the port registers; the mean of the
-  # constraints also counts the slices' clock pins, which stand 200 ps earlier.
   set means {}
-  set total 0.0
-  set count 0
   foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]]} continue
     set registers [gate_registers $gate]
@@ -336,18 +389,16 @@ for {set round 0} {$round < 6} {incr round} {
       set sum [expr {$sum + [get_property [get_pins $name] arrival_max_rise]}]
     }
     lappend means $gate [expr {$sum / [llength $registers]}]
-    set total [expr {$total + $sum}]
-    incr count [llength $registers]
   }
   # Fixed at the first round, so that the delays do not chase the mean that they raise
   if {$round == 0} {
-    set target [expr {$total / $count}]
+    set target [mean_clock_arrival clk ss]
   }
   set late {}
   foreach {gate mean} $means {
     if {$target - $mean > $clock_gate_early} {
       lappend late $gate
-      puts [format "cts: round %d: %s registers at %.1f ps against their mean of %.1f ps" $round [$gate getName] \
+      puts [format "cts: round %d: %s registers at %.1f ps against a mean of %.1f ps" $round [$gate getName] \
         $mean $target]
     }
   }
