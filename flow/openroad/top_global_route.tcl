@@ -56,7 +56,8 @@ corner_slacks "route: after repair"
 # needs only legalization and a new global route, where a new repeater would reroute its nets one at a time.
 # Sign-off's extraction read 1.47 times the global-route slew on the worst crossing of the second routed top
 # (226 against 154 ps), so the limit here is the specification's 90 ps over 1.45, and the rounds repeat while
-# new routes bring new slow pins.
+# new routes bring new slow pins. A third round stopped OpenSTA on an assertion (a graph edge out of range) in the
+# top built on the signed-off slice, so there are two.
 set route_slew_limit 62
 set strong_sizes {BUF BUFx12f INV INVx8}
 proc upsize_slow_drivers {limit} {
@@ -98,7 +99,7 @@ proc upsize_slow_drivers {limit} {
   }
   return [list [dict size $upsized] $kept]
 }
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 2} {incr round} {
   lassign [upsize_slow_drivers $route_slew_limit] upsized kept
   puts "route: round $round: $upsized buffers and inverters upsized for slew over $route_slew_limit ps,\
     $kept other drivers of slow pins left"
