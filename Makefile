@@ -51,12 +51,20 @@ floorplan-check: place-slice
 # Rebuild both levels to GDS, then run sign-off whole on each and the project's own checks (outside CI)
 # Every step runs even when an earlier one fails, so one run gives the whole picture.
 # The slice's run goes where the top's levels check and the own checks read it (SLICE_SIGNOFF, TOP_SIGNOFF).
-signoff: views-slice final-top
+# With make -j2 it runs on 6 cores while the top is built; a slice run that fails still lets the top go on.
+signoff: signoff-slice final-top
 	status=0; \
-	signoff run signoff/wcu_slice.toml --record --out build/signoff/wcu_slice || status=1; \
+	[ "$$(cat build/signoff/wcu_slice.status)" = 0 ] || status=1; \
 	signoff run signoff/bowfin_wcu.toml --record --out build/signoff/top-whole || status=1; \
 	$(MAKE) -k own-checks-slice own-checks-top || status=1; \
 	exit $$status
+
+# The slice's whole sign-off run, with its exit status kept for make signoff
+.PHONY: signoff-slice
+signoff-slice: views-slice
+	mkdir -p build/signoff
+	status=0; signoff run signoff/wcu_slice.toml -j 6 --record --out build/signoff/wcu_slice || status=1; \
+	echo $$status > build/signoff/wcu_slice.status
 
 ci: lock model-selftest design-check mutants early floorplan-check
 	@echo "CI checks done"
