@@ -113,14 +113,19 @@ foreach index {0 1 2 3 4} {
   if {$port eq "NULL"} {
     error "scan: no port scan_out\[$index\]"
   }
+  # The port keeps its net, whose name the netlist gives the port: the chain end and any other pins on that net
+  # move to a net of their own, which the AND reads. (Moving the port to a new net instead left the old net under
+  # the port's name, which the netlist writer joins to the port: a loop through the AND and two drivers.)
   set net [$port getNet]
   set gate [odb::dbInst_create $block $and_master scan_out_${index}_hold]
-  set held [odb::dbNet_create $block scan_out_${index}_held]
-  $port disconnect
-  [$gate findITerm A] connect $net
+  set chain_end [odb::dbNet_create $block scan_out_${index}_chain]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $chain_end
+  }
+  [$gate findITerm A] connect $chain_end
   [$gate findITerm B] connect $scan_enable
-  [$gate findITerm Y] connect $held
-  $port connect $held
+  [$gate findITerm Y] connect $net
   set box [[lindex [$port getBPins] 0] getBBox]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$and_master getWidth])}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$and_master getHeight])}]
