@@ -39,6 +39,10 @@ the specification name the record that gives them.
      - 061aad0, final stage of ee65dbe
      - top from synthesis to GDS on the previous slice views, hold ECO tried, whole sign-off run, own checks and flat timing
      - top SIGNOFF OPEN (23 passed; open slack -5.9 ps / hold -23.1 ps, electrical, clocks, IR, one router violation, levels); rtl, crossings, macros, DRC and LVS pass
+   * - `Third routed top <2026-12-25-third-routed-top.rst>`_
+     - 23e930d
+     - ``make -j2 signoff`` from an empty build folder: both levels to GDS on the signed-off slice, both sign-off runs whole, own checks
+     - slice SIGNOFF PASS (27 passed); top FAIL (setup -13.4 ps, hold -19.1 ps; structure, equiv and rtl fail on scan output loops, DRC and LVS on the slice cell in the top GDS, 144 router violations); levels passes
 
 Runs
 ----
@@ -167,3 +171,21 @@ logs at the stage reached. Overflow is the global router's final total.
      - 0
      - 1 router violation, DRC passes
      - die 71,299 um², cells 9,985 um²
+   * - Third routed top
+     - ``wcu_slice``
+     - GDS with ECO, sign-off (rebuilt, same figures as Slice strap pitch)
+     - +13.3 ps
+     - 0
+     - +8.5 ps
+     - 0
+     - 0
+     - die 11,026 um², cells 3,512 um²
+   * - Third routed top
+     - ``bowfin_wcu``
+     - GDS, sign-off
+     - -13.4 ps
+     - -37.2 ps (flow)
+     - -19.1 ps
+     - 0
+     - 144 router violations, DRC fails (7,182 markers)
+     - die 71,299 um², cells 10,155 um²
