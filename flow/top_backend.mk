@@ -86,11 +86,13 @@ hold-top: route-top
 	  grep '^eco:' $(TOP)/5_hold.log | grep -v 'miss left at')
 
 # Final views from the routed database, then the GDS with the slice's and the cells' layouts merged in
+# The top's own via cells are renamed in the merge (flow/gds_merge.py): under the router's names they had taken on
+# the slice GDS's vias of the same names, which changed the slice cell and the top's vias (third routed top).
 # KLayout would also read the routing stage's copy of the slice abstract beside the DEF (a duplicate MACRO), so the
 # technology copy turns that off, as at the slice.
 final-top: route-top
 	$(call stage,final-top,$(TOP)/final.key,$(TOP_LOAD) flow/openroad/top_final.tcl flow/openroad/top_names.tcl flow/openroad/top_handoff.tcl \
-	  flow/openroad/extract.tcl $(TOP)/5_route.odb $(SLICE_GDS),\
+	  flow/openroad/extract.tcl flow/gds_merge.py $(TOP)/5_route.odb $(SLICE_GDS),\
 	  $(TOP)/final.odb $(TOP)/final.gds,\
 	  $(TOP_OPENROAD) -log $(TOP)/final.log flow/openroad/top_final.tcl >/dev/null && grep '^final:' $(TOP)/final.log && \
 	  $(TOP_OPENROAD) -log $(TOP)/final_handoff.log flow/openroad/top_handoff.tcl >/dev/null && \
@@ -103,6 +105,6 @@ final-top: route-top
 	  sed -i 's|</lefdef>|<read-lef-with-def>false</read-lef-with-def></lefdef>|' $(TOP)/klayout.lyt && \
 	  GDS_ALLOW_EMPTY='fakeram.*$(if $(SLICE_GDS),,|wcu_slice)' klayout -zz -rd design_name=bowfin_wcu -rd in_def=$$(realpath $(TOP)/final.def) \
 	    -rd in_files="$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds $(SLICE_GDS)" \
-	    -rd seal_file="" -rd out_file=$(TOP)/final.gds -rd tech_file=$(TOP)/klayout.lyt -rd layer_map="" \
-	    -r $(FLOW_HOME)/util/def2stream.py >>$(TOP)/gds.log && \
+	    -rd out_file=$(TOP)/final.gds -rd tech_file=$(TOP)/klayout.lyt -rd via_prefix=bowfin_wcu_ \
+	    -r flow/gds_merge.py >>$(TOP)/gds.log && \
 	  echo "final: GDS $(TOP)/final.gds")

@@ -8,9 +8,13 @@ source flow/openroad/load.tcl
 # Read the slice views that make names, else the placed slice's
 set slice_lef [expr {[info exists ::env(SLICE_LEF)] ? $::env(SLICE_LEF) : "$slice_build/3_place.lef"}]
 set slice_lib [expr {[info exists ::env(SLICE_LIB_SS)] ? $::env(SLICE_LIB_SS) : "$slice_build/3_place_ss.lib"}]
-# Read the slice abstract without its M6 obstruction
+# Read the slice abstract without its M6 obstruction, and with its M1 to M5 obstructions over the whole outline
 # The global router also closes the layer above a block's highest obstruction, which left no M7 over the slices
 # for the ingress and return wires. The power grid stage puts the M6 obstruction back as a routing blockage.
+# The abstract's obstructions leave a 0.54 um strip free along the east and west edges and 0.21 um along the north
+# edge. The detailed router used the east and west strips as vertical channels on M5, with M4 and M6 jogs at the
+# obstruction's edge, and 144 violations stayed there (third routed top). The routing copy therefore closes
+# M1 to M5 over the whole outline; the pins lie inside the obstruction at the south edge, as in the abstract.
 set abstract [open $slice_lef]
 set lines [split [read $abstract] \n]
 close $abstract
@@ -18,14 +22,28 @@ set routing_lef $build/wcu_slice_route.lef
 set abstract [open $routing_lef w]
 set section ""
 set skip 0
+set full 0
+set outline ""
 foreach line $lines {
+  regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $line -> width height
   if {[regexp {^\s*(OBS|END)\s*$} $line -> word]} {
     set section $word
   }
   if {$section eq "OBS" && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
     set skip [expr {$layer eq "M6"}]
+    set full [expr {$layer in {M1 M2 M3 M4 M5}}]
+    set outline ""
   } elseif {$skip && ![regexp {^\s*RECT} $line]} {
     set skip 0
+  } elseif {$full && ![regexp {^\s*RECT} $line]} {
+    set full 0
+  }
+  if {$full && [regexp {^(\s*)RECT} $line -> indent]} {
+    if {$outline eq ""} {
+      set outline "${indent}RECT  0 0 $width $height ;"
+      puts $abstract $outline
+    }
+    continue
   }
   if {!$skip} {
     puts $abstract $line
