@@ -218,6 +218,104 @@ global_connect
 detailed_placement
 puts "cts: $split_leaves leaf nets wider than $clock_leaf_span um split, $leaf_copies leaf buffer copies"
 
+# Repeat the clock nets that reach too far
+# In the third routed top the register tree's upper nets reached sinks up to 135 um from their buffer (a level-3
+# net along the spine with five leaf buffers and a port register), and the pins at their far ends read 150 to
+# 216 ps of slew at SS after the tree against the 60 ps clock limit; the tree builder's own repair treats only the
+# wire from the clock port. On each clock net, the sinks farther than clock_net_reach from the driver are halved
+# into groups of at most clock_leaf_span, and each group gets a repeater of the driver's kind (a BUFx16f behind a
+# port or a gate), placed clock_net_reach along the way from the driver to the group's centre. A repeater whose
+# sinks still lie too far is repeated in turn. The balancing steps below measure the tree with its repeaters.
+set clock_net_reach 45.0
+set clock_repeaters 0
+proc pin_centre {object} {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc repeat_clock_net {net depth} {
+  global clock_net_reach clock_leaf_span grade_clock_buffers clock_repeaters
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set master [[$driver getInst] getMaster]
+    if {[$master getName] in $grade_clock_buffers} {
+      set kind $master
+    } elseif {[string match ICG* [$master getName]]} {
+      set kind [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+    } else {
+      return
+    }
+    lassign [pin_centre $driver] x0 y0
+    set name [$driver getInst]
+    set name [$name getName]
+  } elseif {[llength [$net getBTerms]] == 1} {
+    set bterm [lindex [$net getBTerms] 0]
+    if {[$bterm getIoType] ne "INPUT"} {
+      return
+    }
+    set kind [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+    lassign [pin_centre [lindex [$bterm getBPins] 0]] x0 y0
+    set name [$bterm getName]
+  } else {
+    return
+  }
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    lassign [pin_centre $iterm] x y
+    if {double(abs($x - $x0) + abs($y - $y0)) / $dbu > $clock_net_reach} {
+      lappend far $iterm
+    }
+  }
+  if {$far eq "" || $depth >= 6} {
+    return
+  }
+  foreach group [span_groups $far $clock_leaf_span] {
+    set cx 0
+    set cy 0
+    foreach iterm $group {
+      lassign [pin_centre $iterm] x y
+      incr cx $x
+      incr cy $y
+    }
+    set cx [expr {$cx / [llength $group]}]
+    set cy [expr {$cy / [llength $group]}]
+    set distance [expr {double(abs($cx - $x0) + abs($cy - $y0)) / $dbu}]
+    set part [expr {min(1.0, $clock_net_reach / max($distance, 1e-3))}]
+    incr clock_repeaters
+    set cell_name [regsub -all {[^A-Za-z0-9_]} $name _]_repeat$clock_repeaters
+    set repeater [odb::dbInst_create $block $kind $cell_name]
+    set repeated [odb::dbNet_create $block clknet_repeat$clock_repeaters]
+    $repeated setSigType CLOCK
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $repeated
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $repeated
+    }
+    $repeater setLocation [expr {int($x0 + $part * ($cx - $x0))}] [expr {int($y0 + $part * ($cy - $y0))}]
+    $repeater setPlacementStatus PLACED
+    repeat_clock_net $repeated [expr {$depth + 1}]
+  }
+}
+proc repeat_clock_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" || [$net getName] in {clk ring_clk} || [string match clknet_* [$net getName]] ||
+        [string match delaynet_* [$net getName]]} {
+      lappend nets $net
+    }
+  }
+  foreach net $nets {
+    repeat_clock_net $net 0
+  }
+}
+repeat_clock_nets
+global_connect
+detailed_placement
+puts "cts: $clock_repeaters clock repeaters on nets that reach farther than $clock_net_reach um"
+
 # Find whether a clock pin sits behind a clock gate
 proc gated {iterm} {
   for {set depth 0} {$depth < 40} {incr depth} {

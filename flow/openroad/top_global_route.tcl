@@ -116,8 +116,10 @@ for {set round 1} {$round <= 2} {incr round} {
 # Repair ran on placement estimates, which missed the clock wires' load: the second routed top kept 38 hold misses
 # of up to 23 ps at FF, all seen here. A netlist edit can't be timed on global-route parasitics without routing
 # each new net at once, so the misses are listed here and mended on placement estimates by what each lacks here.
-# The margin leaves room for the difference to extraction.
-set route_hold_margin 8
+# The margin leaves room for the difference to extraction: in the third routed top, FF hold read -9.3 ps here
+# after the delay cells of a margin of 8 ps and -20.3 ps on the extracted routed top (-19.1 ps at sign-off, 55
+# endpoints), so the margin covers that difference of 11 ps and the 8 ps that were asked for.
+set route_hold_margin 20
 set misses [hold_misses $route_hold_margin]
 set placed {}
 foreach inst [$block getInsts] {
