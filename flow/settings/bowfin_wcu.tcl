@@ -27,9 +27,13 @@ set strap_m7_width 0.544
 set strap_m7_spacing 0.4
 set strap_m7_pitch 10.8
 set strap_m7_offset 2.0
+# M8 and M9 mesh: two pairs in each 10.8 um
+# The third routed top dropped 2.41% on VDD at the slices (limit 1.8%), with its largest currents in the M9 straps
+# under the bump pads and in the M8 straps that lead to the slices' centres. The deck caps M8 and M9 at 2 um wide,
+# so the mesh halves its pitch in place of widening, with 1 um between the straps of a pair (M8.S.8, M9.S.8).
 set strap_mesh_width 1.6
-set strap_mesh_spacing 2.0
-set strap_mesh_pitch 10.8
+set strap_mesh_spacing 1.0
+set strap_mesh_pitch 5.4
 set strap_m8_offset 3.0
 set strap_cut_pitch 0.078
 set strap_m9_offset 3.0
