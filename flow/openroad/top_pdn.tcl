@@ -61,14 +61,38 @@ add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch {0.34 0.08}
 pdngen
 
 # Block M6 over the slices
-# The floorplan read the slice abstract without its M6 obstruction, so it stands here as a routing blockage.
+# The floorplan read the slice abstract without its M6 obstruction, so it stands here as a routing blockage, as
+# the abstract draws it. Over the whole outline, the 0.54 um strips along the slices' east and west edges had no
+# M6 either: a net that crossed a slice on M7 could not turn towards the spine there, and global routing
+# overflowed on M6 in the gcells at those edges (175 of 190 overflows in the first global route on the closed
+# routing abstract).
+source $build/wcu_slice_m6_obstruction.tcl
 set m6 [[[ord::get_db] getTech] findLayer M6]
+set slice_blockages 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "wcu_slice"} {
-    set box [$inst getBBox]
-    odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  if {[[$inst getMaster] getName] ne "wcu_slice"} continue
+  set box [$inst getBBox]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  set orient [$inst getOrient]
+  foreach rect $slice_m6_obstruction {
+    lassign [lmap value $rect {expr {round($value * $dbu)}}] x1 y1 x2 y2
+    # Mirror about the vertical axis for MY (FN) and R180 (S), about the horizontal axis for MX (FS) and R180
+    if {$orient in {MY R180}} {
+      lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2
+    }
+    if {$orient in {MX R180}} {
+      lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2
+    }
+    if {$orient ni {R0 MY MX R180}} {
+      error "pdn: [$inst getName] stands in orientation $orient"
+    }
+    odb::dbObstruction_create $block $m6 [expr {[$box xMin] + $x1}] [expr {[$box yMin] + $y1}] \
+      [expr {[$box xMin] + $x2}] [expr {[$box yMin] + $y2}]
+    incr slice_blockages
   }
 }
+puts "pdn: $slice_blockages M6 blockages over the slices from the abstract's obstruction"
 
 # Check every supply pin
 check_power_grid -net VDD
