@@ -311,7 +311,13 @@ Clocks and resets
      - the ring station, asynchronous to ``clk``
 
 The ``func`` mode times normal operation. The ``shift`` mode times scan shift
-with both clocks at 10 ns. The wide beat and line registers are clock-gated
+with both clocks at 10 ns. In ``func`` the scan inputs keep their input
+delay and their hold check, but their setup check is a false path
+(``flow/constraints/bowfin_wcu_func.sdc``): with ``scan_en`` and
+``test_mode`` at 0 no register reads them. In the RTL they reach only the
+slices' ``scan_in`` ports, which no slice logic reads, and sign-off's
+equivalence check proves the final netlist equal to the RTL at those values
+for every register and every output but ``scan_out``. The wide beat and line registers are clock-gated
 on their valid, and ``test_mode`` opens every clock gate. The clock trees are
 built from buffers of x2 drive and up, with trunks on M5 and M6 in the slices
 and on M6 and M7 at the top. In a slice, the SRAM clock pins hang on the register tree.
@@ -464,8 +470,8 @@ the scoreboard, the descriptor SRAM and the fetch request logic near the
 fetch pins in the south band. The ring station sits at the west end of the
 spine, beside its pins. The scan ports of the east slices' chains
 (``scan_in[1]``, ``scan_in[3]``, ``scan_out[1]`` and ``scan_out[3]``) stand at
-the east end of the spine, because the function mode gives the scan ports
-60% of the period and the wire across the die alone takes up to 245 ps. Plain channels at the top are at most 10 um wide.
+the east end of the spine, because the scan ports have 60% of the period
+outside and the wire across the die alone takes up to 245 ps. Plain channels at the top are at most 10 um wide.
 Slices route M1 to M6 and the top routes M1 to M7.
 
 The staging SRAMs are 84 um tall, so they set the band heights. Each band is

@@ -53,6 +53,9 @@ close $listing
 # Read the mode's constraints on the built trees
 set ::clock_tree_built 1
 read_sdc flow/constraints/bowfin_wcu.sdc
+if {$mode eq "func"} {
+  read_sdc flow/constraints/bowfin_wcu_func.sdc
+}
 set_propagated_clock [all_clocks]
 
 # Open the clock gates that test_mode holds open
