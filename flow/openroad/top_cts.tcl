@@ -343,6 +343,9 @@ proc gated {iterm} {
 # Reading the constraints again moves the port budgets to the registers' mean clock arrival.
 set clock_tree_built 1
 read_sdc flow/constraints/$design.sdc
+if {![info exists ::env(SIGNOFF_MODE)] || $::env(SIGNOFF_MODE) eq "func"} {
+  read_sdc flow/constraints/${design}_func.sdc
+}
 time_scan_paths
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

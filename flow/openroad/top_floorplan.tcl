@@ -67,6 +67,9 @@ read_liberty $slice_lib
 read_verilog $build/synth.v
 link_design $design
 read_sdc flow/constraints/$design.sdc
+if {![info exists ::env(SIGNOFF_MODE)] || $::env(SIGNOFF_MODE) eq "func"} {
+  read_sdc flow/constraints/${design}_func.sdc
+}
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -68,7 +68,34 @@ puts "eco: $touched nets to route again"
 # Route the changes
 set_routing_layers -signal $route_layer_bottom-$route_layer_top -clock $clock_layer_bottom-$clock_layer_top
 global_route -end_incremental -congestion_report_file $reports/5_hold_congestion.rpt
-detailed_route -output_drc $reports/5_hold_drc.rpt -droute_end_iter [expr {min($route_iterations, 24)}] -verbose 1
+# A pin without an access point (DRT-1231) stopped an earlier run of this stage on a scan enable pin of a net that
+# the ECO had not touched. The net named in that error loses its wires too, and the routing runs again, up to
+# hold_eco_route_attempts times; any other error stops the stage.
+set hold_eco_route_attempts 4
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $reports/5_hold_drc.rpt -droute_end_iter [expr {min($route_iterations, 24)}] \
+    -verbose 1} message]} {
+    break
+  }
+  if {$attempt >= $hold_eco_route_attempts || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    error "eco: detailed routing stopped: $message"
+  }
+  set slash [string last / $pin_name]
+  set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco: detailed routing stopped on $pin_name, whose instance is not in the database"
+  }
+  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  puts "eco: attempt $attempt stopped on $pin_name without an access point; [$net getName] routed again"
+}
 puts "eco: [detailed_route_num_drvs] violations after detailed routing"
 global_connect
 

@@ -11,6 +11,9 @@ read_liberty $slice_build/3_place_ss.lib
 read_verilog $build/synth.v
 link_design $design
 read_sdc flow/constraints/$design.sdc
+if {![info exists ::env(SIGNOFF_MODE)] || $::env(SIGNOFF_MODE) eq "func"} {
+  read_sdc flow/constraints/${design}_func.sdc
+}
 
 # Report at the slow corner with ideal clocks and no wires
 set reports $build/reports
