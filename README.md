@@ -30,16 +30,24 @@ south edges.
 The design is not signed off. The slice is: `make -j2 signoff` from an empty
 build folder rebuilt it to the same views, and its whole run gives
 `SIGNOFF PASS wcu_slice` with 27 passed (record Third routed top, slice flow
-of commit f18df3f). The top, built in the same run on that slice (flow of
-commit 23e930d, RTL of commit 8e5731f), gives `SIGNOFF FAIL bowfin_wcu`:
-open on slack, electrical, clocks, ir and routing, and failing on structure,
-equiv and rtl (a loop through each of scan_out[0] to scan_out[3], left by the
-flow's scan output gate, which commit 64b83ba mends but no run has yet
-rebuilt), and on drc and lvs (the slice cell in the top's GDS differs from
-the slice's own GDS; cause not yet found). levels now passes. RTL freeze is
-declared on the RTL of commit 8e5731f, with the die outlines in the
-specification (slice 148.50 x 74.25 um, 11,026.1 um²; top 348.84 x 204.39 um,
-71,299.4 um²).
+of commit f18df3f; the same verdict again in the record Fourth routed top).
+The last top with a whole sign-off run is that of the record Third routed
+top (flow of commit 23e930d, RTL of commit 8e5731f): `SIGNOFF FAIL
+bowfin_wcu`. RTL freeze is declared on the RTL of commit 8e5731f, with the
+die outlines in the specification (slice 148.50 x 74.25 um, 11,026.1 um²;
+top 348.84 x 204.39 um, 71,299.4 um²).
+
+The flow has changed since, from that run's reports (record Fourth routed
+top): the top's GDS merge no longer mixes the slice's via cells with the
+top's (sign-off's drc check passes on the third top's DEF streamed anew), the
+slices' edge strips are closed to top routing, long clock nets get
+repeaters, the M8 and M9 mesh has twice the straps, and the scan inputs'
+setup in the function mode is a false path with its proof (sign-off then
+reads +5.6 ps of setup at SS in func on the third top's database). A top
+built with these changes reached detailed routing (31 global-route
+overflows at slice 0's east edge, 41 router violations at its fourteenth
+iteration) but had not been signed off when this status was written; its
+figures are not in the table.
 
 `signoff/pending` lists every open or failing sign-off item with its figure,
 and the own checks' misses under keys without a colon. The figures below
@@ -47,14 +55,14 @@ come from the record Third routed top unless a row says otherwise.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Setup at SS, OCV 5%, 4% aging, 943 ps | slack >= 0 | slice +13.3 ps; top -13.4 ps in func (4 endpoints, scan_in[1] into u_slice1), shift passes (+148.9 ps) | sign-off runs |
+| Setup at SS, OCV 5%, 4% aging, 943 ps | slack >= 0 | slice +13.3 ps; top -13.4 ps in func (4 endpoints, scan_in[1] into u_slice1), +5.6 ps in func with the scan inputs' function-mode exception (record Fourth routed top, partial run on the third top's database), shift passes (+148.9 ps) | sign-off runs |
 | Hold at FF, 3% capture clock derate | slack >= 0 | slice +8.5 ps; top -19.1 ps in func and shift (55 endpoints, g_port[0] command registers into beat_data), +12.6 ps at SS, output hold +28.7 ps at FF | sign-off runs |
 | Setup and hold at TT | slack >= 0 | slice +121.0 / +17.7 ps; top +97.6 / +5.2 ps | sign-off runs |
 | Flat timing across the hierarchy | slack >= 0 | did not run: 8 top nets without parasitics around the scan output loops (fail); the record Second routed top read SS func -5.9 / -29.8 ps, FF func +155.9 / -23.1 ps | own flat timing |
 | Clock slew | <= 60 ps | slice 42.7 ps at TT; top 163.1 ps at TT (108 pins, a 135 um register-tree net along the spine; fail) | sign-off runs |
 | Clock insertion and skew | skew at port registers within budget | slice port skew 23.3 ps at SS, mean register arrival 227.6 ps; top port skew 68.4 ps at SS against 47.2 ps (9 registers, fail), mean 428.3 ps; slice clock pins 215.9 to 217.2 ps against a 203.8 ps target | sign-off runs; flow log; own skew check did not run (fail) |
 | Static IR drop | 0.7% slice, 1.8% top, 2.5% added | slice 0.239% VDD, 0.253% VSS; top 2.41% VDD at u_slice0, 2.02% VSS at the descriptor SRAM (fail); added 2.647% VDD (fail), 2.275% VSS | sign-off runs; own IR sum |
-| Routing | M1-M6 slice, M1-M7 top, no violation | slice 0 violations; top 144 router violations and 26 supply shorts at the slices' edges, no global-route overflow (fail); slice DRC and LVS pass; top DRC 7,182 markers and LVS not traced (fail) | flow logs; sign-off runs |
+| Routing | M1-M6 slice, M1-M7 top, no violation | slice 0 violations; top 144 router violations and 26 supply shorts at the slices' edges, no global-route overflow (fail); slice DRC and LVS pass; top DRC 7,182 markers and LVS not traced (fail); DRC passes on the third top's DEF streamed with the new merge (record Fourth routed top, partial run) | flow logs; sign-off runs |
 | Clock trunks | M5-M6 slice, M6-M7 top | slice 88.7% of trunk wire on M5-M6, 22 nets with M3/M4 pieces (open); top 89.8% on M6-M7, 118 of 339 nets with lower pieces (open) | own clock layer check |
 | SLVT share | <= 35% of cells | slice 0.5% of 22,929; top 5.4% of 60,350 | own SLVT check |
 | Slice utilization on a 2:1 outline | 56% | 55.29% at placement on 148.50 x 74.25 um (open, one row too tall) | own utilization check |
@@ -88,20 +96,22 @@ Known weaknesses:
   this. The fix, assertion at a clock edge for these two synchronizers, is not
   in this RTL, because the ring crossing model must first be brought in line
   with the new reset order.
-- The top's and the slice's scan input budgets (60% of the period outside
-  each) leave no room for the top's 70 ps of wire from scan_in[k] to the
-  slice, so setup in function misses by 13.4 ps there, where scan_in carries
-  no data.
-- The clock tree builder runs the top's register tree along the spine on one
-  135 um net, and the global-route hold figure moves by up to 70 ps from one
-  global route to the next as the clock nets are routed anew, which the delay
-  cells added at global route follow.
+- The global-route hold figure moves by up to 70 ps from one global route to
+  the next as the clock nets are routed anew, and the delay cells added at
+  global route follow it: with a margin of 20 ps, FF hold still read
+  -20.4 ps after the last global route of the record Fourth routed top.
+- Repeaters that design repair inserts in the spine beside slice 0 for ingress bits
+  bound for the channel below it need the spine's edge columns to reach the
+  channel, since M6 is blocked over the slice; those columns run out (31
+  global-route overflows at slice 0's east edge in the record Fourth routed
+  top).
 - The top has no post-route ECO in the chain to the GDS. Repair on routed
   parasitics (`make eco-top`) reroutes each new buffer's nets globally and
   does not finish. The hold ECO (`make hold-top`) mends every hold miss in
-  timing with delay cells, but its detailed routing stopped on DRT-1231 (a
-  scan enable pin without an access point, on a net that it had not
-  touched).
+  timing with delay cells, but its detailed routing stopped once on DRT-1231
+  (a scan enable pin without an access point, on a net that it had not
+  touched); it now routes that net again and retries, which has not yet run
+  to its end.
 
 ## Using the repository
 
