@@ -4,11 +4,12 @@ Fourth routed top
 ``make -j2 signoff`` in the release clone of the record Third routed top,
 whose build folder kept that run's results: the slice's stages were up to
 date (their inputs unchanged), and the top ran again from its floorplan and
-power grid. The top's stages up to detailed routing ran at commit 6d8b34b,
-the sign-off runs and own checks at commit 51dbc20 (the same flow with the
-function-mode exception below in the sign-off configuration). Slice on 6
+power grid. The top's stages ran on the flow of commit 6d8b34b (the final
+stage at commit 51dbc20, whose flow files are the same), and both sign-off
+runs and the own checks read the files of commit 51dbc20. Slice on 6
 threads, top on 8. Both sign-off runs ran whole with ``--record``, then the
-project's own checks.
+project's own checks. Three earlier attempts in the same clone stopped
+before detailed routing; they are described below.
 
 Changes and their causes
 ------------------------
@@ -98,8 +99,64 @@ cells at a 20 ps margin: the last global route moved the clock nets again.
 
 Global routing ended with 31 overflows (M6 and M7, at slice 0's east edge,
 y 128 to 143 um). Detailed routing had 21,223 violations after its first
-sweep and 41 after its fourteenth iteration, about 2 h 6 min in; this record
-was written before it ended.
+sweep and left 17 after 24 iterations (144 in the third top), in 2 h 38 min
+at a peak of 41.7 GB (28.2 GB in the third top): most at slice 0's east
+edge, where the overflowing nets turn on M6 inside the slice's obstruction.
+
+.. code-block:: text
+
+   route: 17 violations after detailed routing
+   final: clk mean register clock arrival 477.54822980093337 ps
+   final: SS setup -73.2 ps hold 0.2 ps, FF setup 104.9 ps hold -26.3 ps, total negative slack -761.3 ps
+
+The flow's final setup figure is the scan inputs', which its constraints
+still timed.
+
+Sign-off
+--------
+
+The whole top run read the sign-off files of commit 51dbc20, whose pending
+list still held the rows of the third top; a check that passed apart from
+such a row is marked so below.
+
+.. code-block:: text
+
+   SIGNOFF PASS wcu_slice: 27 passed
+   structure, equiv, rtl, ir, drc: fail only on "nothing fails under the pending row ...: remove the row"
+   drop/VDD: 12.0 mV (1.714%, limit 1.8%) at u_slice0; drop/VSS: 10.0 mV (1.435%) at u_desc.u_sram.u_ram
+   crossings: 4 crossings with no [[crossing]] entry: scan_in[3] (asynchronous) to u_slice3.scan_in (clk), ...
+   setup/func/SS: -0.029872 ns, u_ingress.port_first$_DFF_P_/QN to u_shadow.buffer_count[3]$_SDFFE_PN0P_/D; 32 of 29733 endpoints miss
+   hold/func/FF: -0.023939 ns, u_ingress.port_fresh$_SDFF_PN0_/QN to u_desc.u_sram.u_ram/ce_in; 153 of 29709 endpoints miss
+   hold/func/TT: -0.005741 ns, u_mask.tail_data[60]$_DFF_P_/QN to u_mask.tail_data[48]$_DFF_P_/SI; 4 endpoints
+   slew/func/SS: 835 pins over; worst wire4822/A 0.2182 ns (at most 0.09)
+   slew/func/TT: 120 pins over; u_mask.hist_data[88]$_DFF_P_/CLK 0.1323 ns
+   lvs shorts: 2 shorts: VDD to _02240_ to _19168_ to net6997, VSS to net12615 to net8261
+   routing: Short/M6 25, Metal_Spacing/M6 4, Short/M3 2, Metal_Spacing/M3 1; 7 shorts
+   drc: no violation in the 147 windows that the deck ran on
+   port_skew/func/SS/clk: 0.14503 ns (at most 0.04715), fetch_rsp_data[233]$_DFF_P_/CLK at 0.6226, mean 0.4775; 471 of 3421 port registers over
+   slew/func/TT (clocks): 132.28 ps (at most 60), u_mask.hist_data[88]$_DFF_P_/CLK; 17 of 13527 pins over
+   power: 128.6 mW on the workload at TT
+   SIGNOFF FAIL bowfin_wcu (not signed off): 18 passed; failed: equiv, rtl, structure, crossings, ir, drc; open: routing, lvs, slack, clocks, electrical
+
+Against the third top: structure, equiv and rtl pass (the scan output loops
+are gone, and with them the 827 register differences); DRC passes and LVS
+is traced, its only miss being the router's two supply shorts; IR passes at
+both rails (2.41% and 2.02% before); routing is down from 144 to 17 router
+violations. Setup in function is no longer limited by the scan inputs but
+misses by 29.9 ps on u_ingress.port_first (+5.6 ps in the third top's
+database), hold at FF is 4.8 ps worse, and slew at SS is over at 835 pins
+(751 before).
+
+Clock slew fell from 163.1 ps at 108 pins to 132.3 ps at 17, but port skew
+rose from 68.4 ps (9 registers) to 145.0 ps (471 registers late): the
+repeaters delay the registers at the far ends of long clock nets by one or
+more buffers, and no later step of the clock tree stage balances them
+against the others (the gate balancing moves only early gates).
+
+The crossings failure comes from this run's own change: the false setup
+path makes sign-off take the scan inputs as asynchronous. Commit ac014ea
+lists them ([[crossing]] scheme other, with the reason), and sign-off's
+crossings check alone on this database then passes (9 of 9).
 
 Partial sign-off runs on the third top's database
 -------------------------------------------------

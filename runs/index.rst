@@ -44,9 +44,9 @@ the specification name the record that gives them.
      - ``make -j2 signoff`` from an empty build folder: both levels to GDS on the signed-off slice, both sign-off runs whole, own checks
      - slice SIGNOFF PASS (27 passed); top FAIL (setup -13.4 ps, hold -19.1 ps; structure, equiv and rtl fail on scan output loops, DRC and LVS on the slice cell in the top GDS, 144 router violations); levels passes
    * - `Fourth routed top <2026-12-25-fourth-routed-top.rst>`_
-     - 6d8b34b (top to detailed routing), 51dbc20 (sign-off files)
-     - ``make -j2 signoff`` on the previous run's build folder: slice sign-off again, top from its power grid to detailed routing; partial sign-off runs (drc; sdc, constrained, exceptions) on the third top's database
-     - slice SIGNOFF PASS; top global route with 31 overflows at slice 0's edge, FF hold -20.4 ps there; detailed routing not finished at the record; drc passes on the third top's DEF streamed anew, and func setup +5.6 ps there with the scan inputs' exception
+     - 6d8b34b (top flow), 51dbc20 (sign-off files)
+     - ``make -j2 signoff`` on the previous run's build folder: slice sign-off again, top from its power grid to GDS, both sign-off runs whole, own checks; partial sign-off runs (drc; sdc, constrained, exceptions; crossings) on the third and fourth tops' databases
+     - slice SIGNOFF PASS; top FAIL with 18 passed: structure, equiv, rtl, IR and DRC pass but for stale pending rows, LVS traced (two supply shorts), 17 router violations; setup -29.9 ps, hold -23.9 ps, port skew 145.0 ps; crossings on the scan inputs, listed since
 
 Runs
 ----
@@ -195,10 +195,10 @@ logs at the stage reached. Overflow is the global router's final total.
      - die 71,299 um², cells 10,155 um²
    * - Fourth routed top
      - ``bowfin_wcu``
-     - detailed routing (not finished at the record)
-     - -86.2 ps at global route (scan inputs, timed by this flow)
-     - -735.6 ps (flow, global route)
-     - -20.4 ps (flow, global route)
+     - GDS, sign-off
+     - -29.9 ps
+     - -761.3 ps (flow, scan inputs timed)
+     - -23.9 ps
      - 31
-     - 41 router violations after the fourteenth iteration
-     - die 71,299 um²
+     - 17 router violations, DRC passes
+     - die 71,299 um², cells 10,453 um²

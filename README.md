@@ -19,7 +19,7 @@ pins in orange along the south edge, which faces the top's spine.
 
 ![Routed bowfin_wcu](runs/pictures/bowfin_wcu_final.png)
 
-The routed top (348.84 x 204.39 um, record Third routed top): the four slices and the SRAMs in blue
+The routed top (348.84 x 204.39 um, record Fourth routed top): the four slices and the SRAMs in blue
 (the two staging SRAMs back to back in the north column, the descriptor SRAM
 under the spine), flops and clock gates in red, other cells in green, with
 the spine logic between the slices and the port bands along the north and
@@ -31,46 +31,41 @@ The design is not signed off. The slice is: `make -j2 signoff` from an empty
 build folder rebuilt it to the same views, and its whole run gives
 `SIGNOFF PASS wcu_slice` with 27 passed (record Third routed top, slice flow
 of commit f18df3f; the same verdict again in the record Fourth routed top).
-The last top with a whole sign-off run is that of the record Third routed
-top (flow of commit 23e930d, RTL of commit 8e5731f): `SIGNOFF FAIL
-bowfin_wcu`. RTL freeze is declared on the RTL of commit 8e5731f, with the
+The top's latest whole run is that of the record Fourth routed top (top flow
+of commit 6d8b34b, sign-off files of commit 51dbc20, RTL of commit 8e5731f):
+`SIGNOFF FAIL bowfin_wcu`, 18 passed. Its structure, equiv, rtl, ir and drc
+checks failed only on pending rows that those checks no longer needed
+(removed since), and crossings on the scan inputs into the slices, which the
+configuration of commit ac014ea lists (sign-off's crossings check alone on
+that database then passes). Open: slack (setup -29.9 ps, hold -23.9 ps),
+clocks (port skew 145.0 ps, clock slew 132.3 ps), electrical (835 slew pins),
+routing (17 router violations, 7 supply shorts) and lvs (the same two
+supply shorts). RTL freeze is declared on the RTL of commit 8e5731f, with the
 die outlines in the specification (slice 148.50 x 74.25 um, 11,026.1 um²;
 top 348.84 x 204.39 um, 71,299.4 um²).
 
-The flow has changed since, from that run's reports (record Fourth routed
-top): the top's GDS merge no longer mixes the slice's via cells with the
-top's (sign-off's drc check passes on the third top's DEF streamed anew), the
-slices' edge strips are closed to top routing, long clock nets get
-repeaters, the M8 and M9 mesh has twice the straps, and the scan inputs'
-setup in the function mode is a false path with its proof (sign-off then
-reads +5.6 ps of setup at SS in func on the third top's database). A top
-built with these changes reached detailed routing (31 global-route
-overflows at slice 0's east edge, 41 router violations at its fourteenth
-iteration) but had not been signed off when this status was written; its
-figures are not in the table.
-
 `signoff/pending` lists every open or failing sign-off item with its figure,
 and the own checks' misses under keys without a colon. The figures below
-come from the record Third routed top unless a row says otherwise.
+come from the record Fourth routed top unless a row says otherwise.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Setup at SS, OCV 5%, 4% aging, 943 ps | slack >= 0 | slice +13.3 ps; top -13.4 ps in func (4 endpoints, scan_in[1] into u_slice1), +5.6 ps in func with the scan inputs' function-mode exception (record Fourth routed top, partial run on the third top's database), shift passes (+148.9 ps) | sign-off runs |
-| Hold at FF, 3% capture clock derate | slack >= 0 | slice +8.5 ps; top -19.1 ps in func and shift (55 endpoints, g_port[0] command registers into beat_data), +12.6 ps at SS, output hold +28.7 ps at FF | sign-off runs |
-| Setup and hold at TT | slack >= 0 | slice +121.0 / +17.7 ps; top +97.6 / +5.2 ps | sign-off runs |
+| Setup at SS, OCV 5%, 4% aging, 943 ps | slack >= 0 | slice +13.3 ps; top -29.9 ps in func (32 endpoints, u_ingress.port_first into u_shadow.buffer_count), shift +174.3 ps; the scan inputs' setup in func is a false path with its proof | sign-off runs |
+| Hold at FF, 3% capture clock derate | slack >= 0 | slice +8.5 ps; top -23.9 ps in func and shift (153 endpoints, u_ingress.port_fresh into the descriptor SRAM's ce_in), +0.2 ps at SS, output hold +11.3 ps at FF | sign-off runs |
+| Setup and hold at TT | slack >= 0 | slice +121.0 / +17.7 ps; top +181.0 / -5.7 ps (4 endpoints, mask FIFO scan inputs) | sign-off runs |
 | Flat timing across the hierarchy | slack >= 0 | did not run: 8 top nets without parasitics around the scan output loops (fail); the record Second routed top read SS func -5.9 / -29.8 ps, FF func +155.9 / -23.1 ps | own flat timing |
-| Clock slew | <= 60 ps | slice 42.7 ps at TT; top 163.1 ps at TT (108 pins, a 135 um register-tree net along the spine; fail) | sign-off runs |
-| Clock insertion and skew | skew at port registers within budget | slice port skew 23.3 ps at SS, mean register arrival 227.6 ps; top port skew 68.4 ps at SS against 47.2 ps (9 registers, fail), mean 428.3 ps; slice clock pins 215.9 to 217.2 ps against a 203.8 ps target | sign-off runs; flow log; own skew check did not run (fail) |
-| Static IR drop | 0.7% slice, 1.8% top, 2.5% added | slice 0.239% VDD, 0.253% VSS; top 2.41% VDD at u_slice0, 2.02% VSS at the descriptor SRAM (fail); added 2.647% VDD (fail), 2.275% VSS | sign-off runs; own IR sum |
-| Routing | M1-M6 slice, M1-M7 top, no violation | slice 0 violations; top 144 router violations and 26 supply shorts at the slices' edges, no global-route overflow (fail); slice DRC and LVS pass; top DRC 7,182 markers and LVS not traced (fail); DRC passes on the third top's DEF streamed with the new merge (record Fourth routed top, partial run) | flow logs; sign-off runs |
+| Clock slew | <= 60 ps | slice 42.7 ps at TT; top 132.3 ps at TT (17 pins, fail; 163.1 ps at 108 pins in the record Third routed top) | sign-off runs |
+| Clock insertion and skew | skew at port registers within budget | slice port skew 23.3 ps at SS, mean register arrival 227.6 ps; top port skew 145.0 ps at SS against 47.2 ps (471 registers late behind the clock repeaters, fail), mean 477.5 ps | sign-off runs |
+| Static IR drop | 0.7% slice, 1.8% top, 2.5% added | slice 0.239% VDD, 0.253% VSS; top 1.714% VDD at u_slice0, 1.435% VSS at the descriptor SRAM; added 1.953% VDD, 1.688% VSS | sign-off runs; own IR sum |
+| Routing | M1-M6 slice, M1-M7 top, no violation | slice 0 violations; top 17 router violations and 31 global-route overflows at slice 0's east edge, 7 supply shorts at sign-off (fail); slice DRC and LVS pass; top DRC passes, LVS traced with the two supply shorts as its only miss | flow logs; sign-off runs |
 | Clock trunks | M5-M6 slice, M6-M7 top | slice 88.7% of trunk wire on M5-M6, 22 nets with M3/M4 pieces (open); top 89.8% on M6-M7, 118 of 339 nets with lower pieces (open) | own clock layer check |
 | SLVT share | <= 35% of cells | slice 0.5% of 22,929; top 5.4% of 60,350 | own SLVT check |
 | Slice utilization on a 2:1 outline | 56% | 55.29% at placement on 148.50 x 74.25 um (open, one row too tall) | own utilization check |
 | Top plain channels | <= 10 um | widest plain channel 1.10 um | own channel check |
 | Scan chains | every chain shifts on the routed netlist | slice 4,657 of 4,657 flops in one chain; top 32,147 of 32,147 flops in 6 chains, with the slices' chains threaded | own scan shift simulation |
 | Cells, slice | planned 26,000 | 14,888 at synthesis, 22,929 placed and routed | slice sign-off run |
-| Cells, top without slices | planned 17,000 (locked 34,000) | 37,148 at synthesis (flow log), 49,331 placed, 60,350 routed | flow logs, own SLVT check |
-| Power | | slice 21.9 mW on the workload at TT; top 127.5 mW at TT | sign-off runs |
+| Cells, top without slices | planned 17,000 (locked 34,000) | 37,141 at synthesis, 49,331 placed, 63,279 instances in the routed top at sign-off | flow logs, sign-off run |
+| Power | | slice 21.9 mW on the workload at TT; top 128.6 mW at TT | sign-off runs |
 | Throughput | >= 1000 beats per kcycle | 1000 | bench run workload |
 | Fetch latency | <= 8 cycles | 7 | bench run workload |
 | Coverage and mutants | 90% lines and branches | 100% lines and branches at both levels; mutants checks PASS at both levels | sign-off runs |
@@ -100,6 +95,10 @@ Known weaknesses:
   the next as the clock nets are routed anew, and the delay cells added at
   global route follow it: with a margin of 20 ps, FF hold still read
   -20.4 ps after the last global route of the record Fourth routed top.
+- The clock repeaters on nets that reach beyond 45 um delay the registers at
+  those nets' far ends, and nothing balances them afterwards: 471 port
+  registers are late, and port skew is 145.0 ps against 47.2 ps (record
+  Fourth routed top).
 - Repeaters that design repair inserts in the spine beside slice 0 for ingress bits
   bound for the channel below it need the spine's edge columns to reach the
   channel, since M6 is blocked over the slice; those columns run out (31
