@@ -178,3 +178,49 @@ top, in scratch folders that held its build results and this run's files:
 
 The drc row is therefore gone from signoff/pending. LVS did not run on the
 new GDS: that database still has the scan output loops of the third top.
+
+Own checks
+----------
+
+.. code-block:: text
+
+   own checks of the slice: FAIL ( utilization-check clock-layers-slice )   (as before: 55.29%, 88.7% / 22 nets)
+   scan shift: PASS (6 chains, 32147 of 32147 scan flops, 32419 cycles)
+   slvt share: PASS (bowfin_wcu: 5.2% SLVT of 63279 cells, limit 35%)
+   top channels: PASS (widest plain channel 1.10 um, limit 10 um)
+   clock layers: FAIL (137 nets) (90.4% of the wire of 413 nets above the leaf level on M6 M7)
+   corner mode       setup ps      hold ps
+   ss     func          -29.9         -5.5
+   ss     shift          60.3        -36.4
+   ff     func          203.6        -23.9
+   ff     shift         250.9        -40.2
+   flat timing: FAIL (ss func, ss shift, ff func, ff shift) (worst setup -29.9 ps, hold -40.2 ps)
+   SS     func   clk       ports          3423     492.5     378.4     622.6    244.2    +/-47  FAIL
+   SS     func   clk       u_slice0       1754     464.6     392.2     593.2    201.0    +/-47  FAIL
+   clock skew: FAIL (...) (worst port register 130.2 ps from its group's mean)
+   ir sum: PASS (worst rail 1.953% of 2.5% over 2 levels)
+
+Flat timing ran this time (the scan output loops are gone). Its setup
+equals the top's sign-off figure; hold in shift is 12 to 16 ps worse than
+the top alone reads, inside the slices' scan paths. The skew check reads
+each slice's port registers spread over 105.7 to 201.0 ps in the flat
+session, against 23.3 ps of port skew in the slice's own sign-off run; why
+is not yet known.
+
+Layout
+------
+
+.. image:: pictures/bowfin_wcu_final.png
+
+The routed top of this run (348.84 x 204.39 um), drawn from its final DEF by
+scripts/layout_picture.py: macros in blue, flops and clock gates in red,
+other cells in green.
+
+Next
+----
+
+From these reports: balance the registers that the clock repeaters make
+late (port skew); put the hold ECO, with its retry, in the chain to the GDS;
+keep design repair's repeaters for nets that cross a slice out of the
+spine's edge columns beside it; run the flow with the function-mode
+exception (commit 08cc565).

@@ -53,13 +53,13 @@ come from the record Fourth routed top unless a row says otherwise.
 | Setup at SS, OCV 5%, 4% aging, 943 ps | slack >= 0 | slice +13.3 ps; top -29.9 ps in func (32 endpoints, u_ingress.port_first into u_shadow.buffer_count), shift +174.3 ps; the scan inputs' setup in func is a false path with its proof | sign-off runs |
 | Hold at FF, 3% capture clock derate | slack >= 0 | slice +8.5 ps; top -23.9 ps in func and shift (153 endpoints, u_ingress.port_fresh into the descriptor SRAM's ce_in), +0.2 ps at SS, output hold +11.3 ps at FF | sign-off runs |
 | Setup and hold at TT | slack >= 0 | slice +121.0 / +17.7 ps; top +181.0 / -5.7 ps (4 endpoints, mask FIFO scan inputs) | sign-off runs |
-| Flat timing across the hierarchy | slack >= 0 | did not run: 8 top nets without parasitics around the scan output loops (fail); the record Second routed top read SS func -5.9 / -29.8 ps, FF func +155.9 / -23.1 ps | own flat timing |
+| Flat timing across the hierarchy | slack >= 0 | SS func -29.9 / -5.5 ps, SS shift +60.3 / -36.4 ps, FF func +203.6 / -23.9 ps, FF shift +250.9 / -40.2 ps (setup / hold; fail) | own flat timing |
 | Clock slew | <= 60 ps | slice 42.7 ps at TT; top 132.3 ps at TT (17 pins, fail; 163.1 ps at 108 pins in the record Third routed top) | sign-off runs |
-| Clock insertion and skew | skew at port registers within budget | slice port skew 23.3 ps at SS, mean register arrival 227.6 ps; top port skew 145.0 ps at SS against 47.2 ps (471 registers late behind the clock repeaters, fail), mean 477.5 ps | sign-off runs |
+| Clock insertion and skew | skew at port registers within budget | slice port skew 23.3 ps at SS, mean register arrival 227.6 ps; top port skew 145.0 ps at SS against 47.2 ps (471 registers late behind the clock repeaters, fail), mean 477.5 ps; own skew check: port registers spread 244.2 ps at SS in the flat session (fail) | sign-off runs; own skew check |
 | Static IR drop | 0.7% slice, 1.8% top, 2.5% added | slice 0.239% VDD, 0.253% VSS; top 1.714% VDD at u_slice0, 1.435% VSS at the descriptor SRAM; added 1.953% VDD, 1.688% VSS | sign-off runs; own IR sum |
 | Routing | M1-M6 slice, M1-M7 top, no violation | slice 0 violations; top 17 router violations and 31 global-route overflows at slice 0's east edge, 7 supply shorts at sign-off (fail); slice DRC and LVS pass; top DRC passes, LVS traced with the two supply shorts as its only miss | flow logs; sign-off runs |
-| Clock trunks | M5-M6 slice, M6-M7 top | slice 88.7% of trunk wire on M5-M6, 22 nets with M3/M4 pieces (open); top 89.8% on M6-M7, 118 of 339 nets with lower pieces (open) | own clock layer check |
-| SLVT share | <= 35% of cells | slice 0.5% of 22,929; top 5.4% of 60,350 | own SLVT check |
+| Clock trunks | M5-M6 slice, M6-M7 top | slice 88.7% of trunk wire on M5-M6, 22 nets with M3/M4 pieces (open); top 90.4% on M6-M7, 137 of 413 nets with lower pieces (open) | own clock layer check |
+| SLVT share | <= 35% of cells | slice 0.5% of 22,929; top 5.2% of 63,279 | own SLVT check |
 | Slice utilization on a 2:1 outline | 56% | 55.29% at placement on 148.50 x 74.25 um (open, one row too tall) | own utilization check |
 | Top plain channels | <= 10 um | widest plain channel 1.10 um | own channel check |
 | Scan chains | every chain shifts on the routed netlist | slice 4,657 of 4,657 flops in one chain; top 32,147 of 32,147 flops in 6 chains, with the slices' chains threaded | own scan shift simulation |
