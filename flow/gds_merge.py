@@ -12,7 +12,8 @@
 # so that the block's cell no longer matched its library GDS and the top's vias grew.
 #
 # GDS_ALLOW_EMPTY (environment): a regular expression of cells that may stay empty.
-# Exit status: the number of errors (an empty cell that is not allowed, an orphan cell, a via cell still shared).
+# Exit status: the number of errors (an empty cell that is not allowed, an orphan cell, a via cell that took shapes
+# from a merged layout).
 import os
 import re
 import sys
