@@ -11,12 +11,12 @@ time_scan_paths
 # Split the wide clock gates by region
 # Each ingress gate fed over 2,000 registers spread across the die from one place, so its subtree reached its
 # flops up to 450 ps after the small gates' flops, and hold repair then buffered every input port. Each gate is
-# cloned until no copy drives more than clock_gate_sinks registers, by halving the longer side of its registers'
-# bounding box at the median, and each copy stands at the middle of its registers.
+# cloned until no copy drives more than clock_gate_sinks registers or registers spread wider than clock_gate_span,
+# by halving the longer side of its registers' bounding box at the median, and each copy stands at the middle of its
+# registers.
 proc split_sinks {sinks limit} {
-  if {[llength $sinks] <= $limit} {
-    return [list $sinks]
-  }
+  global clock_gate_span
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set xs {}
   set ys {}
   foreach iterm $sinks {
@@ -26,6 +26,10 @@ proc split_sinks {sinks limit} {
   }
   set xs [lsort -integer $xs]
   set ys [lsort -integer $ys]
+  set span [expr {double(max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0])) / $dbu}]
+  if {[llength $sinks] < 2 || ([llength $sinks] <= $limit && $span <= $clock_gate_span)} {
+    return [list $sinks]
+  }
   set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
   set keyed {}
   foreach iterm $sinks {
@@ -53,8 +57,8 @@ foreach gate [$block getInsts] {
       lappend sinks $iterm
     }
   }
-  if {[llength $sinks] <= $clock_gate_sinks} continue
   set groups [split_sinks $sinks $clock_gate_sinks]
+  if {[llength $groups] < 2} continue
   set index 0
   foreach group $groups {
     if {$index == 0} {
@@ -110,6 +114,7 @@ foreach inst [$block getInsts] {
 # Build the trees from buffers of x2 drive and up
 clock_tree_synthesis -buf_list $grade_clock_buffers -sink_clustering_enable \
   -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
+  -macro_clustering_max_diameter $cts_gate_cluster_diameter -macro_clustering_size $cts_gate_cluster_size \
   -repair_clock_nets
 
 # Split the leaf nets that spread too far
@@ -479,41 +484,71 @@ proc gate_registers {gate} {
 }
 set gate_buffer [lindex [get_lib_cells BUFx4_ASAP7_75t_L] 0]
 set gate_delays 0
+# The ungated registers are grouped by their leaf buffer: in the fourth routed top the register tree's leaves
+# clocked at about 360 ps against a mean of 477 ps, behind the gates' subtrees that the repeaters above had made
+# later, and a path from an ingress port register into the shadow buffer count missed setup by 29.9 ps on that skew.
+# A leaf buffer that drives registers alone (no slice or SRAM tap) is delayed at its input like a gate.
+proc leaf_groups {} {
+  global grade_clock_buffers
+  set groups {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $grade_clock_buffers} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [gated [$inst findITerm A]]} continue
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      if {[[$iterm getMTerm] getName] ne "CLK" || [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set registers {}
+        break
+      }
+      lappend registers [[$iterm getInst] getName]/CLK
+    }
+    if {![llength $registers]} continue
+    set pin [get_pins -quiet [$inst getName]/Y]
+    if {$pin eq "" || "clk" ni [lmap clock [get_property $pin clocks] {get_full_name $clock}]} continue
+    lappend groups $inst A $registers
+  }
+  return $groups
+}
 for {set round 0} {$round < 6} {incr round} {
   set means {}
   foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]]} continue
     set registers [gate_registers $gate]
     if {![llength $registers]} continue
-    set sum 0.0
-    foreach name $registers {
-      set sum [expr {$sum + [get_property [get_pins $name] arrival_max_rise]}]
-    }
-    lappend means $gate [expr {$sum / [llength $registers]}]
+    lappend means $gate CLK $registers
   }
+  lappend means {*}[leaf_groups]
   # Fixed at the first round, so that the delays do not chase the mean that they raise
   if {$round == 0} {
     set target [mean_clock_arrival clk ss]
   }
-  set late {}
-  foreach {gate mean} $means {
+  set early {}
+  foreach {inst pin_name registers} $means {
+    set sum 0.0
+    foreach name $registers {
+      set sum [expr {$sum + [get_property [get_pins $name] arrival_max_rise]}]
+    }
+    set mean [expr {$sum / [llength $registers]}]
     if {$target - $mean > $clock_gate_early} {
-      lappend late $gate
-      puts [format "cts: round %d: %s registers at %.1f ps against a mean of %.1f ps" $round [$gate getName] \
+      lappend early $inst $pin_name
+      puts [format "cts: round %d: %s registers at %.1f ps against a mean of %.1f ps" $round [$inst getName] \
         $mean $target]
     }
   }
-  if {![llength $late]} break
-  foreach gate $late {
-    lassign [$gate getLocation] x y
-    insert_buffer -buffer_cell $gate_buffer -load_pins [list [get_pins [$gate getName]/CLK]] \
+  if {![llength $early]} break
+  foreach {inst pin_name} $early {
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $gate_buffer -load_pins [list [get_pins [$inst getName]/$pin_name]] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name [$gate getName]_delay$round -net_name [$gate getName]_delay_net$round
+      -buffer_name [$inst getName]_delay$round -net_name [$inst getName]_delay_net$round
     incr gate_delays
   }
   estimate_parasitics -placement
 }
-puts "cts: $gate_delays clock buffers ahead of early clock gates"
+puts "cts: $gate_delays clock buffers ahead of early clock gates and leaf buffers"
+port_register_spread "cts: tree" clk
 
 # Legalize the new buffers and repair the data nets
 # The weak and delay cells stay out of slew and setup repair, and serve hold only.
@@ -553,6 +588,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 report_design_area
 foreach clock {clk ring_clk} {
   puts [format "cts: %s mean register clock arrival %s ps" $clock [mean_clock_arrival $clock ss]]
+  port_register_spread cts $clock
 }
 corner_slacks cts
 

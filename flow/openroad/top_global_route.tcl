@@ -91,24 +91,64 @@ proc upsize_slow_drivers {limit} {
     if {$driver eq "NULL"} continue
     set inst [$driver getInst]
     if {[dict exists $upsized [$inst getName]]} continue
-    if {![regexp {^(BUF|INV)x([0-9]+)[a-z]*_ASAP7_75t_(\S+)$} [[$inst getMaster] getName] -> kind size flavour] || \
-      [string match clkbuf* [$inst getName]]} {
+    # The clock network stays as the tree stage built it
+    set output [get_pins -quiet [$inst getName]/[[$driver getMTerm] getName]]
+    if {[string match clkbuf* [$inst getName]] || ($output ne "" && [llength [get_property $output clocks]])} {
       incr kept
       continue
     }
-    set strong [dict get $strong_sizes $kind]
-    regexp {x([0-9]+)} $strong -> strong_size
-    if {$size >= $strong_size} continue
-    set master [$db findMaster ${strong}_ASAP7_75t_$flavour]
-    if {$master eq "NULL"} continue
+    if {[regexp {^(BUF|INV)x([0-9]*)(?:p[0-9]+)?[a-z]*_ASAP7_75t_(\S+)$} [[$inst getMaster] getName] -> kind size flavour]} {
+      if {$size eq ""} {
+        set size 0
+      }
+      set strong [dict get $strong_sizes $kind]
+      regexp {x([0-9]+)} $strong -> strong_size
+      if {$size >= $strong_size} continue
+      set master [$db findMaster ${strong}_ASAP7_75t_$flavour]
+    } else {
+      set master [strongest_variant [$inst getMaster]]
+    }
+    if {$master eq "NULL"} {
+      incr kept
+      continue
+    }
     $inst swapMaster $master
     dict set upsized [$inst getName] 1
   }
   return [list [dict size $upsized] $kept]
 }
+
+# The strongest size of a logic cell or register of the same function and threshold flavour, or NULL
+# In the fourth routed top 835 pins missed the slew limit at SS, led by registers' and gates' outputs (ingress port
+# registers' QN at 134 to 147 ps) that the buffer sizing above left alone (3,878 such drivers at its second round).
+# A delay cell (HB) has one drive, and the clock gates stay as the tree built them.
+proc strongest_variant {master} {
+  global variants
+  if {![info exists variants]} {
+    set variants {}
+    foreach lib [[ord::get_db] getLibs] {
+      foreach candidate [$lib getMasters] {
+        if {[regexp {^([A-Z0-9]+)x([0-9]*)(p[0-9]+)?[a-z]*_ASAP7_75t_(\S+)$} [$candidate getName] -> family whole part flavour]} {
+          set size [expr {($whole eq "" ? 0 : $whole) + ($part eq "" ? 0.0 : double("0.[string range $part 1 end]"))}]
+          dict lappend variants $family,$flavour [list $size $candidate]
+        }
+      }
+    }
+  }
+  if {![regexp {^([A-Z0-9]+)x([0-9]*)(p[0-9]+)?[a-z]*_ASAP7_75t_(\S+)$} [$master getName] -> family whole part flavour] || \
+    [string match HB* $family] || [string match ICG* $family] || ![dict exists $variants $family,$flavour]} {
+    return NULL
+  }
+  set size [expr {($whole eq "" ? 0 : $whole) + ($part eq "" ? 0.0 : double("0.[string range $part 1 end]"))}]
+  set best [lindex [lsort -real -index 0 [dict get $variants $family,$flavour]] end]
+  if {[lindex $best 0] <= $size} {
+    return NULL
+  }
+  return [lindex $best 1]
+}
 for {set round 1} {$round <= 2} {incr round} {
   lassign [upsize_slow_drivers $route_slew_limit] upsized kept
-  puts "route: round $round: $upsized buffers and inverters upsized for slew over $route_slew_limit ps,\
+  puts "route: round $round: $upsized drivers upsized for slew over $route_slew_limit ps,\
     $kept other drivers of slow pins left"
   if {!$upsized} break
   detailed_placement

@@ -40,3 +40,55 @@ proc corner_slacks {stage} {
   append line [format " total negative slack %.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
   puts $line
 }
+
+# Report how far the port registers' clock pins lie from the mean register arrival at SS
+# Port registers are the registers whose data input or output is on a port's net; the limit is 5% of the period.
+proc port_register_spread {stage clock} {
+  set block [ord::get_db_block]
+  set mean [mean_clock_arrival $clock ss]
+  set limit [expr {0.05 * [get_property [get_clocks $clock] period]}]
+  set registers {}
+  foreach bterm [$block getBTerms] {
+    set nets [list [$bterm getNet]]
+    # Through the port buffers and repeaters
+    for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+      set next {}
+      foreach net $nets {
+        if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+        foreach iterm [$net getITerms] {
+          set master [[[$iterm getInst] getMaster] getName]
+          set pin [[$iterm getMTerm] getName]
+          if {[regexp {^(BUF|HB|INV)} $master]} {
+            if {[$bterm getIoType] eq "INPUT" && $pin eq "A"} {
+              lappend next [[$iterm getInst] findITerm Y]
+            } elseif {[$bterm getIoType] eq "OUTPUT" && $pin eq "Y"} {
+              lappend next [[$iterm getInst] findITerm A]
+            }
+          } elseif {$pin in {D Q QN}} {
+            dict set registers [[$iterm getInst] getName] 1
+          }
+        }
+      }
+      set nets [lmap iterm $next {$iterm getNet}]
+    }
+  }
+  set count 0
+  set over 0
+  set worst 0.0
+  set worst_pin ""
+  foreach name [dict keys $registers] {
+    set pin [get_pins -quiet $name/CLK]
+    if {$pin eq "" || [lsearch -exact [lmap c [get_property $pin clocks] {get_full_name $c}] $clock] < 0} continue
+    set error [expr {[get_property $pin arrival_max_rise] - $mean}]
+    incr count
+    if {abs($error) > $limit} {
+      incr over
+    }
+    if {abs($error) > abs($worst)} {
+      set worst $error
+      set worst_pin $name
+    }
+  }
+  puts [format "%s: %s port registers %d, %d over %.1f ps from the mean of %.1f ps, worst %+.1f ps at %s" $stage $clock \
+    $count $over $limit $mean $worst $worst_pin]
+}

@@ -62,7 +62,14 @@ set max_utilization 0.95
 
 # Clock tree
 set cts_cluster_diameter 25
+# The tree builder puts the clock gates on a tree of their own, whose clusters default to the core's width (297 um in
+# the fourth routed top): a leaf buffer fed gates up to 111 um away, and the repeaters on those wires came late.
+set cts_gate_cluster_diameter 25
+set cts_gate_cluster_size 4
 set clock_gate_sinks 256
+# A gate's copy also serves no registers wider apart than this, so that it stands among them (fourth routed top: the
+# fetch output gate's copies served both the bottom channel and the middle one, 80 um apart)
+set clock_gate_span 50
 # Slice clock taps: the buffer by each pin, and the delay estimate for choosing its tap
 set slice_clock_buffer BUFx16f_ASAP7_75t_L
 set slice_clock_buffer_ps 25
