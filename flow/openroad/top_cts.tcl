@@ -511,6 +511,68 @@ proc leaf_groups {} {
   }
   return $groups
 }
+# A group that runs late loses the nearest delay buffer above it: the tree builder balances the gates' subtrees with
+# chains of delay buffers on the way to each gate, and the repeaters above then came on top of them (a fetch output
+# gate copy of the first trial of this step sat behind three such buffers and two repeaters, 98 ps late at its port
+# registers). Only a delay buffer with no slice or SRAM tap below it goes, so that those pins keep their targets; its
+# loads move to its input net. Groups that come out early are delayed in the next round.
+set clock_gate_late 25.0
+proc feeds_tap {inst} {
+  set nets [list [[$inst findITerm Y] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set sink [$iterm getInst]
+      set master [$sink getMaster]
+      if {[$master isBlock] || [string match *_clock_buffer [$sink getName]] || [string match *_clock_delay* [$sink getName]]} {
+        return 1
+      }
+      if {[string match BUF* [$master getName]] && [[$iterm getMTerm] getName] eq "A"} {
+        lappend nets [[$sink findITerm Y] getNet]
+      }
+    }
+  }
+  return 0
+}
+proc upstream_delay_buffer {iterm} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return NULL
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if {([string match delaybuf_* [$inst getName]] || [regexp {_delay[0-9]+$} [$inst getName]]) && ![feeds_tap $inst]} {
+      return $inst
+    }
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} {
+      return NULL
+    }
+  }
+  return NULL
+}
+proc remove_buffer {inst} {
+  set block [ord::get_db_block]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  if {![llength [$output getBTerms]]} {
+    odb::dbNet_destroy $output
+  }
+}
+set removed_delays 0
 for {set round 0} {$round < 6} {incr round} {
   set means {}
   foreach gate [$block getInsts] {
@@ -525,6 +587,7 @@ for {set round 0} {$round < 6} {incr round} {
     set target [mean_clock_arrival clk ss]
   }
   set early {}
+  set late {}
   foreach {inst pin_name registers} $means {
     set sum 0.0
     foreach name $registers {
@@ -535,9 +598,16 @@ for {set round 0} {$round < 6} {incr round} {
       lappend early $inst $pin_name
       puts [format "cts: round %d: %s registers at %.1f ps against a mean of %.1f ps" $round [$inst getName] \
         $mean $target]
+    } elseif {$mean - $target > $clock_gate_late} {
+      set buffer [upstream_delay_buffer [$inst findITerm $pin_name]]
+      if {$buffer ne "NULL" && [lsearch -exact $late $buffer] < 0} {
+        lappend late $buffer
+        puts [format "cts: round %d: %s registers at %.1f ps against a mean of %.1f ps, %s taken out" $round \
+          [$inst getName] $mean $target [$buffer getName]]
+      }
     }
   }
-  if {![llength $early]} break
+  if {![llength $early] && ![llength $late]} break
   foreach {inst pin_name} $early {
     lassign [$inst getLocation] x y
     insert_buffer -buffer_cell $gate_buffer -load_pins [list [get_pins [$inst getName]/$pin_name]] \
@@ -545,8 +615,13 @@ for {set round 0} {$round < 6} {incr round} {
       -buffer_name [$inst getName]_delay$round -net_name [$inst getName]_delay_net$round
     incr gate_delays
   }
+  foreach buffer $late {
+    remove_buffer $buffer
+    incr removed_delays
+  }
   estimate_parasitics -placement
 }
+puts "cts: $removed_delays delay buffers taken out above late clock gates and leaf buffers"
 puts "cts: $gate_delays clock buffers ahead of early clock gates and leaf buffers"
 port_register_spread "cts: tree" clk
 
