@@ -51,7 +51,7 @@ place-top: global-place-top
 	  ! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(TOP)/3_place.log && grep '^place:' $(TOP)/3_place.log)
 
 cts-top: place-top
-	$(call stage,cts-top,$(TOP)/4_cts.key,$(TOP_LOAD) flow/openroad/top_cts.tcl flow/openroad/top_test_timing.tcl flow/openroad/top_slice_clock.tcl \
+	$(call stage,cts-top,$(TOP)/4_cts.key,$(TOP_LOAD) flow/openroad/top_cts.tcl flow/openroad/top_test_timing.tcl flow/openroad/top_slice_clock.tcl flow/openroad/top_clock_taps.tcl \
 	  $(SLICE)/wcu_slice_clock.tcl $(TOP)/3_place.odb,$(TOP)/4_cts.odb,\
 	  $(TOP_OPENROAD) -log $(TOP)/4_cts.log flow/openroad/top_cts.tcl >/dev/null && grep '^cts:' $(TOP)/4_cts.log)
 

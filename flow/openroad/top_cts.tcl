@@ -354,103 +354,7 @@ if {![info exists ::env(SIGNOFF_MODE)] || $::env(SIGNOFF_MODE) eq "func"} {
 time_scan_paths
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-source flow/openroad/top_slice_clock.tcl
-
-# Hang each SRAM clock pin on a tap at the registers' mean arrival
-# On the leaf of the nearest flop, a staging SRAM was clocked 120 ps after its write data registers, which sit
-# behind the mask port's clock gate, and every write data bit missed hold. Each SRAM gets a buffer of its own
-# beside its clock pin, fed from the ungated tap that brings the pin nearest to the mean register arrival.
-set sram_target [mean_clock_arrival clk ss]
-set halo [expr {int($macro_halo * $dbu)}]
-foreach iterm $sram_clocks {
-  set box [$iterm getBBox]
-  set macro [[$iterm getInst] getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  lassign [nearest_tap $taps $pin_x $pin_y $sram_target $clock_tap_reach] net arrival distance
-  set name [string map {. _ [ _ ] _} [[$iterm getInst] getName]]
-  set buffer [odb::dbInst_create $block $clock_buffer ${name}_clock_buffer]
-  set branch [odb::dbNet_create $block ${name}_clock]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $branch
-  $iterm connect $branch
-  if {$pin_x - [$macro xMin] < [$macro xMax] - $pin_x} {
-    set x [expr {[$macro xMin] - $halo - [$clock_buffer getWidth]}]
-  } else {
-    set x [expr {[$macro xMax] + $halo}]
-  }
-  $buffer setLocation $x $pin_y
-  $buffer setPlacementStatus PLACED
-  puts [format "cts: %s clock from %s (%.1f ps, %.1f um away) for a pin target of %.1f ps" [[$iterm getInst] getName] \
-    [$net getName] $arrival $distance $sram_target]
-}
-global_connect
-estimate_parasitics -placement
-repair_clock_nets
-estimate_parasitics -placement
-
-# Bring each slice clock pin to its target
-# The taps' estimate missed by up to 53 ps in the top built on the signed-off slice: the east slices came late from
-# the only taps in reach, and slice 2 early, which took 30 ps from scan_in's budget into it. Each round measures the
-# pins on placement estimates: an early pin gets a BUFx4 ahead of its buffer, and a late one moves its buffer to the
-# tap, in any reach, whose estimate is earlier by the lateness. The clock nets are repaired after each round.
-set slice_clock_tolerance 15.0
-set delay_buffer [lindex [get_lib_cells BUFx4_ASAP7_75t_L] 0]
-for {set round 0} {$round < 4} {incr round} {
-  # Measure every pin before any edit: the tap moves below are made in the database, and the timer can't be asked
-  # again until the parasitics are estimated anew.
-  set taps [clock_taps]
-  set errors {}
-  foreach {iterm slice} $slice_clocks {
-    set name [$slice getName]
-    set arrival [get_property [get_pins $name/clk] arrival_max_rise]
-    lappend errors [expr {$arrival - $target}]
-    puts [format "cts: round %d: %s clock pin at %.1f ps against %.1f ps" $round $name $arrival $target]
-  }
-  set early {}
-  set late {}
-  foreach {iterm slice} $slice_clocks error $errors {
-    if {$error < -$slice_clock_tolerance} {
-      lappend early $slice
-    } elseif {$error > $slice_clock_tolerance} {
-      lappend late $iterm $slice $error
-    }
-  }
-  foreach slice $early {
-    set name [$slice getName]
-    lassign [[$block findInst ${name}_clock_buffer] getLocation] x y
-    insert_buffer -buffer_cell $delay_buffer -load_pins [list [get_pins ${name}_clock_buffer/A]] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name ${name}_clock_delay$round -net_name ${name}_clock_delay_net$round
-  }
-  set moved 0
-  foreach {iterm slice error} $late {
-    set name [$slice getName]
-    set box [$iterm getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    lassign [nearest_tap $taps $pin_x $pin_y [expr {$target - $error}]] net tap_arrival distance
-    set input [[$block findInst ${name}_clock_buffer] findITerm A]
-    if {[$input getNet] eq $net} continue
-    $input disconnect
-    $input connect $net
-    incr moved
-    puts [format "cts: round %d: %s clock from %s (%.1f ps, %.1f um away)" $round $name [$net getName] \
-      $tap_arrival $distance]
-  }
-  if {![llength $early] && !$moved} break
-  global_connect
-  estimate_parasitics -placement
-  repair_clock_nets
-  estimate_parasitics -placement
-}
-foreach {iterm slice} $slice_clocks {
-  puts [format "cts: %s clock pin at %.1f ps" [$slice getName] [get_property [get_pins [$slice getName]/clk] arrival_max_rise]]
-}
-foreach iterm $sram_clocks {
-  set name [[$iterm getInst] getName]
-  puts [format "cts: %s clock pin at %.1f ps" $name [get_property [get_pins $name/clk] arrival_max_rise]]
-}
+source flow/openroad/top_clock_taps.tcl
 
 # Delay the clock gates that run early
 # The tree builder balances each gate's subtree but not the gates against one another: in the routed top the
@@ -459,7 +363,9 @@ foreach iterm $sram_clocks {
 # arrival at SS lies more than clock_gate_early ps before the mean clock arrival that the port budgets and the port
 # skew limit count from (mean_clock_arrival, which counts the slices too) gets one more clock buffer at its clock
 # input, round by round. A BUFx4 there adds about 30 ps, so the threshold is half of that. The tree's buffers are
-# legalized first: before that, two fetch gates read 15 ps nearer the mean than after.
+# legalized first: before that, two fetch gates read 15 ps nearer the mean than after. The groups are balanced before
+# the SRAM and slice taps are chosen: in the fifth routed top this step came after them and moved the mean register
+# arrival from 518.7 to 495.6 ps, so the slices' clock pins, set for the first, came 35 ps late.
 set clock_gate_early 15.0
 proc gate_registers {gate} {
   set registers {}
@@ -582,16 +488,27 @@ for {set round 0} {$round < 6} {incr round} {
     lappend means $gate CLK $registers
   }
   lappend means {*}[leaf_groups]
-  # Fixed at the first round, so that the delays do not chase the mean that they raise
+  # The port registers' mean, fixed at the first round so that the delays do not chase it: port skew counts from the
+  # mean of all registers, and the port registers, in the bands along the die's edges, came 24 to 75 ps after it
+  # (ingress +54.8 ps on average) in a trial of this step aimed at the mean of all registers, so the other groups
+  # are brought up to them.
   if {$round == 0} {
-    set target [mean_clock_arrival clk ss]
+    set sum 0.0
+    set count 0
+    foreach {name arrival} [port_register_arrivals clk] {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+    set target [expr {$sum / $count}]
+    puts [format "cts: port registers' mean clock arrival %.1f ps, all registers' %.1f ps" $target [mean_clock_arrival clk ss]]
   }
   set early {}
   set late {}
+  set retap {}
   foreach {inst pin_name registers} $means {
     set sum 0.0
     foreach name $registers {
-      set sum [expr {$sum + [get_property [get_pins $name] arrival_max_rise]}]
+      set sum [expr {$sum + [clock_latency $name]}]
     }
     set mean [expr {$sum / [llength $registers]}]
     if {$target - $mean > $clock_gate_early} {
@@ -604,10 +521,37 @@ for {set round 0} {$round < 6} {incr round} {
         lappend late $buffer
         puts [format "cts: round %d: %s registers at %.1f ps against a mean of %.1f ps, %s taken out" $round \
           [$inst getName] $mean $target [$buffer getName]]
+      } elseif {$buffer eq "NULL"} {
+        lappend retap $inst $pin_name [expr {$mean - $target}]
       }
     }
   }
-  if {![llength $early] && ![llength $late]} break
+  # A late group with no delay buffer to lose above it takes its clock from a nearer and earlier tap, chosen as
+  # the slices' taps are (first trial of this step: the core reset synchronizers by the clock port sat behind three
+  # repeaters at the end of the register tree, 160 ps late, and the ready outputs that they gate missed setup by
+  # 37.4 ps). The input's own tree keeps its other loads.
+  set moved 0
+  set moves {}
+  if {[llength $retap]} {
+    set taps [clock_taps]
+    foreach {inst pin_name lateness} $retap {
+      set iterm [$inst findITerm $pin_name]
+      set own [expr {[$inst findITerm Y] ne "NULL" ? [[$inst findITerm Y] getNet] : "NULL"}]
+      set pin [get_pins [$inst getName]/$pin_name]
+      set wanted [expr {[clock_latency [$inst getName]/$pin_name] - $lateness + $slice_clock_buffer_ps}]
+      lassign [pin_centre $iterm] x y
+      set choices [lsearch -all -inline -not -index 3 $taps $own]
+      lassign [nearest_tap $choices $x $y $wanted $clock_tap_reach] net arrival distance
+      if {$net eq [$iterm getNet] || $arrival + $slice_clock_wire_ps * $distance >= [clock_latency [$inst getName]/$pin_name]} {
+        continue
+      }
+      lappend moves $iterm $net
+      incr moved
+      puts [format "cts: round %d: %s %.1f ps late, clock from %s (%.1f ps, %.1f um away)" $round [$inst getName] \
+        $lateness [$net getName] $arrival $distance]
+    }
+  }
+  if {![llength $early] && ![llength $late] && !$moved} break
   foreach {inst pin_name} $early {
     lassign [$inst getLocation] x y
     insert_buffer -buffer_cell $gate_buffer -load_pins [list [get_pins [$inst getName]/$pin_name]] \
@@ -615,15 +559,124 @@ for {set round 0} {$round < 6} {incr round} {
       -buffer_name [$inst getName]_delay$round -net_name [$inst getName]_delay_net$round
     incr gate_delays
   }
+  # The resizer's edits above come first: insert_buffer stopped on inconsistent parasitics (EST-0104) once a net
+  # that it edited had taken new loads in the database. A buffer taken out hands its loads, moved ones too, to its
+  # input net.
+  foreach {iterm net} $moves {
+    $iterm disconnect
+    $iterm connect $net
+  }
   foreach buffer $late {
     remove_buffer $buffer
     incr removed_delays
   }
   estimate_parasitics -placement
 }
+# The SRAM and slice taps aim at the same arrival. The slices' registers outnumber the top's and the mean of all
+# registers counts them, so a target taken from that mean pulled the slices early and the mean down with them (a
+# trial of this step: slices' registers about 480 ps, the top's 556 ps, mean 512 ps, every port register late).
+set clock_group_target $target
 puts "cts: $removed_delays delay buffers taken out above late clock gates and leaf buffers"
 puts "cts: $gate_delays clock buffers ahead of early clock gates and leaf buffers"
 port_register_spread "cts: tree" clk
+
+source flow/openroad/top_slice_clock.tcl
+
+# Hang each SRAM clock pin on a tap at the registers' mean arrival
+# On the leaf of the nearest flop, a staging SRAM was clocked 120 ps after its write data registers, which sit
+# behind the mask port's clock gate, and every write data bit missed hold. Each SRAM gets a buffer of its own
+# beside its clock pin, fed from the ungated tap that brings the pin nearest to the mean register arrival.
+set sram_target $clock_group_target
+set halo [expr {int($macro_halo * $dbu)}]
+foreach iterm $sram_clocks {
+  set box [$iterm getBBox]
+  set macro [[$iterm getInst] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [nearest_tap $taps $pin_x $pin_y $sram_target $clock_tap_reach] net arrival distance
+  set name [string map {. _ [ _ ] _} [[$iterm getInst] getName]]
+  set buffer [odb::dbInst_create $block $clock_buffer ${name}_clock_buffer]
+  set branch [odb::dbNet_create $block ${name}_clock]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  $iterm connect $branch
+  if {$pin_x - [$macro xMin] < [$macro xMax] - $pin_x} {
+    set x [expr {[$macro xMin] - $halo - [$clock_buffer getWidth]}]
+  } else {
+    set x [expr {[$macro xMax] + $halo}]
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s clock from %s (%.1f ps, %.1f um away) for a pin target of %.1f ps" [[$iterm getInst] getName] \
+    [$net getName] $arrival $distance $sram_target]
+}
+global_connect
+estimate_parasitics -placement
+repair_clock_nets
+estimate_parasitics -placement
+
+# Bring each slice clock pin to its target
+# The taps' estimate missed by up to 53 ps in the top built on the signed-off slice: the east slices came late from
+# the only taps in reach, and slice 2 early, which took 30 ps from scan_in's budget into it. Each round measures the
+# pins on placement estimates: an early pin gets a BUFx4 ahead of its buffer, and a late one moves its buffer to the
+# tap, in any reach, whose estimate is earlier by the lateness. The clock nets are repaired after each round.
+set slice_clock_tolerance 15.0
+set delay_buffer [lindex [get_lib_cells BUFx4_ASAP7_75t_L] 0]
+for {set round 0} {$round < 4} {incr round} {
+  # Measure every pin before any edit: the tap moves below are made in the database, and the timer can't be asked
+  # again until the parasitics are estimated anew.
+  set taps [clock_taps]
+  set errors {}
+  foreach {iterm slice} $slice_clocks {
+    set name [$slice getName]
+    set arrival [clock_latency $name/clk]
+    lappend errors [expr {$arrival - $target}]
+    puts [format "cts: round %d: %s clock pin at %.1f ps against %.1f ps" $round $name $arrival $target]
+  }
+  set early {}
+  set late {}
+  foreach {iterm slice} $slice_clocks error $errors {
+    if {$error < -$slice_clock_tolerance} {
+      lappend early $slice
+    } elseif {$error > $slice_clock_tolerance} {
+      lappend late $iterm $slice $error
+    }
+  }
+  foreach slice $early {
+    set name [$slice getName]
+    lassign [[$block findInst ${name}_clock_buffer] getLocation] x y
+    insert_buffer -buffer_cell $delay_buffer -load_pins [list [get_pins ${name}_clock_buffer/A]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name ${name}_clock_delay$round -net_name ${name}_clock_delay_net$round
+  }
+  set moved 0
+  foreach {iterm slice error} $late {
+    set name [$slice getName]
+    set box [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign [nearest_tap $taps $pin_x $pin_y [expr {$target - $error}]] net tap_arrival distance
+    set input [[$block findInst ${name}_clock_buffer] findITerm A]
+    if {[$input getNet] eq $net} continue
+    $input disconnect
+    $input connect $net
+    incr moved
+    puts [format "cts: round %d: %s clock from %s (%.1f ps, %.1f um away)" $round $name [$net getName] \
+      $tap_arrival $distance]
+  }
+  if {![llength $early] && !$moved} break
+  global_connect
+  estimate_parasitics -placement
+  repair_clock_nets
+  estimate_parasitics -placement
+}
+foreach {iterm slice} $slice_clocks {
+  puts [format "cts: %s clock pin at %.1f ps" [$slice getName] [clock_latency [$slice getName]/clk]]
+}
+foreach iterm $sram_clocks {
+  set name [[$iterm getInst] getName]
+  puts [format "cts: %s clock pin at %.1f ps" $name [clock_latency $name/clk]]
+}
 
 # Legalize the new buffers and repair the data nets
 # The weak and delay cells stay out of slew and setup repair, and serve hold only.

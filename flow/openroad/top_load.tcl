@@ -41,14 +41,22 @@ proc corner_slacks {stage} {
   puts $line
 }
 
-# Report how far the port registers' clock pins lie from the mean register arrival at SS
-# Port registers are the registers whose data input or output is on a port's net; the limit is 5% of the period.
-proc port_register_spread {stage clock} {
-  set block [ord::get_db_block]
-  set mean [mean_clock_arrival $clock ss]
-  set limit [expr {0.05 * [get_property [get_clocks $clock] period]}]
+# A clock pin's latency at SS as sign-off's mean counts it: midway between the early and the late arrival of its
+# rising edge. The late arrival alone (arrival_max_rise) reads about half the derates' spread later, so every group
+# measured with it looked late against the mean (a trial of the clock stage: all port registers +50 ps).
+proc clock_latency {pin_name} {
+  set pin [get_pins $pin_name]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times clk ss]} {
+    return [get_property $pin arrival_max_rise]
+  }
+  return [sta::time_sta_ui [dict get $times clk ss]]
+}
+
+# The port registers: the registers whose data input or output is on a port's net, through its buffers
+proc port_registers {} {
   set registers {}
-  foreach bterm [$block getBTerms] {
+  foreach bterm [[ord::get_db_block] getBTerms] {
     set nets [list [$bterm getNet]]
     # Through the port buffers and repeaters
     for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
@@ -72,14 +80,33 @@ proc port_register_spread {stage clock} {
       set nets [lmap iterm $next {$iterm getNet}]
     }
   }
+  return [dict keys $registers]
+}
+
+# The clock pins of a clock's port registers with their arrival at SS
+proc port_register_arrivals {clock} {
+  set arrivals {}
+  foreach name [port_registers] {
+    set pin [get_pins -quiet $name/CLK]
+    if {$pin eq "" || [lsearch -exact [lmap c [get_property $pin clocks] {get_full_name $c}] $clock] < 0} continue
+    lappend arrivals $name [clock_latency $name/CLK]
+  }
+  return $arrivals
+}
+
+# Report how far the port registers' clock pins lie from the mean register arrival at SS
+# The limit is 5% of the period.
+proc port_register_spread {stage clock} {
+  set mean [mean_clock_arrival $clock ss]
+  set limit [expr {0.05 * [get_property [get_clocks $clock] period]}]
   set count 0
   set over 0
   set worst 0.0
   set worst_pin ""
-  foreach name [dict keys $registers] {
-    set pin [get_pins -quiet $name/CLK]
-    if {$pin eq "" || [lsearch -exact [lmap c [get_property $pin clocks] {get_full_name $c}] $clock] < 0} continue
-    set error [expr {[get_property $pin arrival_max_rise] - $mean}]
+  set sum 0.0
+  foreach {name arrival} [port_register_arrivals $clock] {
+    set error [expr {$arrival - $mean}]
+    set sum [expr {$sum + $error}]
     incr count
     if {abs($error) > $limit} {
       incr over
@@ -89,6 +116,6 @@ proc port_register_spread {stage clock} {
       set worst_pin $name
     }
   }
-  puts [format "%s: %s port registers %d, %d over %.1f ps from the mean of %.1f ps, worst %+.1f ps at %s" $stage $clock \
-    $count $over $limit $mean $worst $worst_pin]
+  puts [format "%s: %s port registers %d, %d over %.1f ps from the mean of %.1f ps, on average %+.1f ps, worst %+.1f ps at %s" \
+    $stage $clock $count $over $limit $mean [expr {$count ? $sum / $count : 0.0}] $worst $worst_pin]
 }
