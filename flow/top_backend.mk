@@ -58,9 +58,11 @@ cts-top: place-top
 # Global routing with repair on its parasitics, then detailed routing
 global-route-top: cts-top
 	$(call stage,global-route-top,$(TOP)/5_1_global_route.key,$(TOP_LOAD) flow/openroad/top_global_route.tcl \
+	  flow/openroad/top_global_route_hold.tcl flow/openroad/top_route_layers.tcl \
 	  flow/openroad/hold_cells.tcl flow/openroad/top_test_timing.tcl $(TOP)/4_cts.odb,\
 	  $(TOP)/5_1_global_route.odb,$(TOP_OPENROAD) -log $(TOP)/5_1_global_route.log flow/openroad/top_global_route.tcl >/dev/null && \
-	  grep '^route:' $(TOP)/5_1_global_route.log)
+	  $(TOP_OPENROAD) -log $(TOP)/5_1_global_route_hold.log flow/openroad/top_global_route_hold.tcl >/dev/null && \
+	  grep -h '^route:' $(TOP)/5_1_global_route.log $(TOP)/5_1_global_route_hold.log)
 
 route-top: global-route-top
 	$(call stage,route-top,$(TOP)/5_route.key,$(TOP_LOAD) flow/openroad/top_route.tcl $(TOP)/5_1_global_route.odb,$(TOP)/5_route.odb,\

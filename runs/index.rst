@@ -47,6 +47,10 @@ the specification name the record that gives them.
      - 6d8b34b (top flow), 51dbc20 (sign-off files)
      - ``make -j2 signoff`` on the previous run's build folder: slice sign-off again, top from its power grid to GDS, both sign-off runs whole, own checks; partial sign-off runs (drc; sdc, constrained, exceptions; crossings) on the third and fourth tops' databases
      - slice SIGNOFF PASS; top FAIL with 18 passed: structure, equiv, rtl, IR and DRC pass but for stale pending rows, LVS traced (two supply shorts), 17 router violations; setup -29.9 ps, hold -23.9 ps, port skew 145.0 ps; crossings on the scan inputs, listed since
+   * - `Fifth routed top <2026-12-25-fifth-routed-top.rst>`_
+     - 356e757 (top from its clock tree; placement of 23298e6); trials to 28cbf52
+     - slice whole sign-off run; top power grid to detailed routing (stopped at iteration 13); clock stage and global-route trials
+     - slice SIGNOFF PASS; top global route without overflow (SS setup -51.5 ps), detailed routing unfinished, no top sign-off; new clock stage keeps every port register inside the skew limit at its estimate
 
 Runs
 ----
@@ -202,3 +206,21 @@ logs at the stage reached. Overflow is the global router's final total.
      - 31
      - 17 router violations, DRC passes
      - die 71,299 um², cells 10,453 um²
+   * - Fifth routed top
+     - ``bowfin_wcu``
+     - global route; detailed routing stopped at iteration 13 (627 violations)
+     - -51.5 ps (flow, global route)
+     - -453.6 ps (flow)
+     - -7.5 ps (flow)
+     - 0
+     - not run
+     - not measured
+   * - Fifth routed top, clock stage trial 4 and split global route
+     - ``bowfin_wcu``
+     - global route (scratch folder, commit 28cbf52 and the split stage)
+     - -14.3 ps (flow)
+     - -91.5 ps (flow)
+     - -2.7 ps (flow)
+     - 20
+     - not run
+     - not measured

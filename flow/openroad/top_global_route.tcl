@@ -8,17 +8,7 @@ set_propagated_clock [all_clocks]
 set reports $build/reports
 file mkdir $reports
 
-# Route signals on M2 to M7 and the clock trunks on M6 and M7, with M8 and M9 left to the grid
-# The capacity that the global router takes off M2 to M6 is lowered from the settings' 0.25 to 0.15 here. With the
-# routing abstract closed over the slice outline on M1 to M5, the first global route overflowed 82 to 89 times,
-# all at the slices' east and west edges: nets from the repeaters beside a slice to the spine channel's registers
-# ran out of vertical room in the spine's edge columns (M7 overflowed too) and turned on the blocked M6 over the
-# slice; the stage then stopped in the global router's overflow iterations. Overall the demand was 27% of the
-# derated capacity.
-set_routing_layers -signal $route_layer_bottom-$route_layer_top -clock $clock_layer_bottom-$clock_layer_top
-set top_route_adjustment 0.15
-set_global_routing_layer_adjustment $route_layer_bottom-$route_layer_top $top_route_adjustment
-set_global_routing_layer_adjustment M7 $route_adjustment_m7
+source flow/openroad/top_route_layers.tcl
 
 # Free the test pins for repair
 # As in the clock tree stage, the shift paths are repaired with the function and the static pins stay untimed.
@@ -159,33 +149,8 @@ for {set round 1} {$round <= 2} {incr round} {
   corner_slacks "route: after upsizing round $round"
 }
 
-# Delay the hold misses that global-route parasitics show
-# Repair ran on placement estimates, which missed the clock wires' load: the second routed top kept 38 hold misses
-# of up to 23 ps at FF, all seen here. A netlist edit can't be timed on global-route parasitics without routing
-# each new net at once, so the misses are listed here and mended on placement estimates by what each lacks here.
-# The margin leaves room for the difference to extraction: in the third routed top, FF hold read -9.3 ps here
-# after the delay cells of a margin of 8 ps and -20.3 ps on the extracted routed top (-19.1 ps at sign-off, 55
-# endpoints), so the margin covers that difference of 11 ps and the 8 ps that were asked for.
-set route_hold_margin 20
-set misses [hold_misses $route_hold_margin]
-set placed {}
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] 1
-}
-estimate_parasitics -placement
-lassign [add_hold_cells_by_need $misses $route_hold_margin HB1xp67_ASAP7_75t_L 4 route_hold] inserted short
-puts "route: $inserted delay cells at [llength $misses] hold endpoints under $route_hold_margin ps,\
-  [llength $short] short of their need"
-if {$inserted} {
-  legalize_new $placed
-  check_placement -verbose
-  global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
-    -congestion_report_file $reports/5_global_route_hold.rpt -verbose
-}
-estimate_parasitics -global_routing
-corner_slacks "route: final"
-report_check_types -max_slew -max_capacitance -violators > $reports/5_global_route_electrical.rpt
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} \
-  -digits 1 > $reports/5_global_route_repair_setup.rpt
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/5_global_route_repair_hold.rpt
-write_db $build/5_1_global_route.odb
+# Continue in a session of its own
+# In a trial on the clock tree of commit 28cbf52, OpenSTA stopped on a segmentation fault (in sta::Path::vertex) at
+# the first path search after the second upsizing round; a third round had once stopped it on an assertion. The
+# sized database is written here, and top_global_route_hold.tcl routes it again in a fresh session for the hold step.
+write_db $build/5_1_global_route_sized.odb

@@ -44,6 +44,14 @@ supply shorts). RTL freeze is declared on the RTL of commit 8e5731f, with the
 die outlines in the specification (slice 148.50 x 74.25 um, 11,026.1 um²;
 top 348.84 x 204.39 um, 71,299.4 um²).
 
+A fifth top (record Fifth routed top, flow of commit 356e757) was routed
+globally without overflow and went into detailed routing; its sign-off
+runs did not finish in that session, so the figures below stay those of the
+fourth. The slice's whole run in it gave `SIGNOFF PASS wcu_slice` again (27
+passed). Commit 28cbf52 changes the top's clock tree stage after trials on
+that placement (port registers within the skew limit at the stage's
+estimate); it has not been routed.
+
 `signoff/pending` lists every open or failing sign-off item with its figure,
 and the own checks' misses under keys without a colon. The figures below
 come from the record Fourth routed top unless a row says otherwise.
@@ -95,22 +103,38 @@ Known weaknesses:
   the next as the clock nets are routed anew, and the delay cells added at
   global route follow it: with a margin of 20 ps, FF hold still read
   -20.4 ps after the last global route of the record Fourth routed top.
-- The clock repeaters on nets that reach beyond 45 um delay the registers at
-  those nets' far ends, and nothing balances them afterwards: 471 port
-  registers are late, and port skew is 145.0 ps against 47.2 ps (record
-  Fourth routed top).
+- Until commit 28cbf52 the top's clock tree stage measured each clock group
+  with its late arrival, while the mean that port skew counts from lies
+  midway between each register's early and late arrival; every group read
+  about 45 ps late, and the stage balanced against the wrong figure (port
+  skew 145.0 ps in the record Fourth routed top). With the midway figure,
+  the gate tree clustered at 25 um and compact gate copies, a trial on the
+  fifth top's placement left no port register over the limit at the stage's
+  estimate (worst +24.6 ps); no routed top has this tree yet.
+- The own skew check's slice groups hold the top's registers on each slice's
+  pins as well as the slice's own, so their spread (105.7 to 201.0 ps in the
+  record Fourth routed top) follows the top's tree, not the slice's.
+- Hold repair stacks up to three HB4 delay cells on some ingress inputs (465
+  ps on wt_data[703] in the fifth top), which then miss setup when the clock
+  moves (-51.5 ps at the fifth top's global route).
 - Repeaters that design repair inserts in the spine beside slice 0 for ingress bits
   bound for the channel below it need the spine's edge columns to reach the
-  channel, since M6 is blocked over the slice; those columns run out (31
+  channel, since M6 is blocked over the slice; those columns ran out (31
   global-route overflows at slice 0's east edge in the record Fourth routed
-  top).
+  top, whose three remaining nets are the two LVS shorts' nets). The fifth
+  top's global route ended without overflow; its detailed routing is not
+  recorded to its end.
 - The top has no post-route ECO in the chain to the GDS. Repair on routed
   parasitics (`make eco-top`) reroutes each new buffer's nets globally and
   does not finish. The hold ECO (`make hold-top`) mends every hold miss in
-  timing with delay cells, but its detailed routing stopped once on DRT-1231
-  (a scan enable pin without an access point, on a net that it had not
-  touched); it now routes that net again and retries, which has not yet run
-  to its end.
+  timing with delay cells (328 cells at 202 endpoints on the fourth top), but
+  its detailed routing stopped again on DRT-1231 (an ingress register's scan
+  enable pin without an access point) halfway through its first iteration,
+  and that run was then killed when the machine ran out of memory (29 GB in
+  it) while a sign-off compile ran beside it, before the retry ran.
+- Detailed routing of the top takes 2.5 to 3 hours and up to 42 GB, so one
+  routed top fits in a working session with its sign-off only when nothing
+  else runs.
 
 ## Using the repository
 
