@@ -129,8 +129,9 @@ weaknesses).
 Detailed routing and sign-off
 -----------------------------
 
-Detailed routing of this run started at about 15:57 and had run 13
-iterations by 19:00, with these violation counts after each:
+Detailed routing of this run started at about 15:57 and had finished its
+iterations 0 to 13 when it was stopped at 19:05, with these violation
+counts after each:
 
 .. code-block:: text
 
@@ -139,7 +140,7 @@ iterations by 19:00, with these violation counts after each:
 at 6 to 9 minutes an iteration and 25 to 29 GB (the fourth top's took
 2 h 38 min for 24 iterations). It could not end, with the final stage and
 both sign-off runs after it, inside the working session, so the run was
-stopped there. The top's sign-off, own checks, layout picture and final
+stopped there (the make process group ended by its id). The top's sign-off, own checks, layout picture and final
 figures of this run do not exist; the README's figures remain those of the
 record Fourth routed top.
 

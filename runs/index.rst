@@ -49,7 +49,7 @@ the specification name the record that gives them.
      - slice SIGNOFF PASS; top FAIL with 18 passed: structure, equiv, rtl, IR and DRC pass but for stale pending rows, LVS traced (two supply shorts), 17 router violations; setup -29.9 ps, hold -23.9 ps, port skew 145.0 ps; crossings on the scan inputs, listed since
    * - `Fifth routed top <2026-12-25-fifth-routed-top.rst>`_
      - 356e757 (top from its clock tree; placement of 23298e6); trials to 28cbf52
-     - slice whole sign-off run; top power grid to detailed routing (stopped at iteration 13); clock stage and global-route trials
+     - slice whole sign-off run; top power grid to detailed routing (stopped after iteration 13 of 24); clock stage and global-route trials
      - slice SIGNOFF PASS; top global route without overflow (SS setup -51.5 ps), detailed routing unfinished, no top sign-off; new clock stage keeps every port register inside the skew limit at its estimate
 
 Runs
@@ -208,7 +208,7 @@ logs at the stage reached. Overflow is the global router's final total.
      - die 71,299 um², cells 10,453 um²
    * - Fifth routed top
      - ``bowfin_wcu``
-     - global route; detailed routing stopped at iteration 13 (627 violations)
+     - global route; detailed routing stopped after iteration 13 (627 violations)
      - -51.5 ps (flow, global route)
      - -453.6 ps (flow)
      - -7.5 ps (flow)
