@@ -694,6 +694,7 @@ unset_dont_use $weak_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_utilization [expr {100 * $max_utilization}]
 
 # Legalize, then repair what legalization took back
+move_off_slices cts
 detailed_placement
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_utilization [expr {100 * $max_utilization}]

@@ -119,3 +119,38 @@ proc port_register_spread {stage clock} {
   puts [format "%s: %s port registers %d, %d over %.1f ps from the mean of %.1f ps, on average %+.1f ps, worst %+.1f ps at %s" \
     $stage $clock $count $over $limit $mean [expr {$count ? $sum / $count : 0.0}] $worst $worst_pin]
 }
+
+# Move the cells that repair left over a slice to the channel above or below it
+# Repair places repeaters along a net's Steiner tree, also over a slice, and legalization took each one to the
+# nearest free site, which was mostly in the column channels beside the slices. Their nets then ran out of
+# vertical room in the channels' edge columns and turned on the blocked M6 over the slice, so each such cell goes
+# to the nearer of the slice's north and south edges, where its net crosses the slice on M7.
+proc move_off_slices {stage} {
+  set block [ord::get_db_block]
+  set slices {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "wcu_slice"} {
+      lappend slices [$inst getBBox]
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach slice $slices {
+      if {$x <= [$slice xMin] || $x >= [$slice xMax] || $y <= [$slice yMin] || $y >= [$slice yMax]} continue
+      if {$y - [$slice yMin] < [$slice yMax] - $y} {
+        set new_y [expr {[$slice yMin] - [$master getHeight]}]
+      } else {
+        set new_y [$slice yMax]
+      }
+      $inst setLocation [$box xMin] $new_y
+      incr moved
+      break
+    }
+  }
+  puts "$stage: $moved cells moved off the slices"
+}

@@ -169,6 +169,9 @@ set weak_cells [get_lib_cells {*xp*_ASAP7_75t_* *x1p*_ASAP7_75t_*}]
 set_dont_use $weak_cells
 repair_design -max_utilization [expr {100 * $max_utilization}]
 corner_slacks "place: after design repair"
+move_off_slices "place: design repair"
+estimate_parasitics -placement
+corner_slacks "place: repeaters off the slices"
 
 # Repair setup at both corners, LVT first and SLVT where it pays
 # Repeaters stay in: removing them left the 250 um scan input wires to the east slices at 480 ps of slew.
@@ -176,6 +179,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_re
 unset_dont_use $weak_cells
 
 # Legalize
+move_off_slices place
 detailed_placement
 optimize_mirroring
 check_placement -verbose
