@@ -480,12 +480,18 @@ arriving packets are dropped. A ring reset leaves the core running, and its
 descriptors and error status are kept. A request that was taken before a ring
 reset may or may not be carried out, and its response is never sent.
 
-A core reset while a ring request is in progress ends that request with one
-response of status 2, and a request that arrives while the core is in reset
-gets status 2 at once. No other response is sent for it.
+The station sees a core reset from the third edge of ``ring_clk`` after
+``rst_n`` falls (the fourth if ``rst_n`` falls within the set-up window of
+an edge) to the second edge after it rises. A core reset while a ring request
+is in progress ends that request with one response of status 2, and a
+request that arrives while the station sees the core reset gets status 2 at
+once. A request that arrives at the first or second edge after ``rst_n``
+falls may be taken and then ended with status 2. No other response is sent
+for it.
 
-The minimum length of ``rst_n`` low is 30 ns, three periods of ``ring_clk``,
-which lets the ring side see the core reset. The minimum length of
+The minimum length of ``rst_n`` low is 30 ns, three periods of ``ring_clk``.
+That lets the ring half of the crossing be reset before the core half is
+released, two edges of ``clk`` after ``rst_n`` rises. The minimum length of
 ``ring_rst_n`` low is two edges of ``ring_clk``. Both apply with ``clk`` and
 ``ring_clk`` running. After a ring reset, the core side of the ring crossing
 is released within three edges of ``clk``, well inside the first period of

@@ -343,10 +343,10 @@ scanned.
      - into ``clk``, asserted at once, released on the second edge
      - every control flop of the core domain, top and slices
    * - ``rst_n``
-     - into ``ring_clk``, asserted at once, released on the second edge
+     - into ``ring_clk``, asserted and released on the second edge
      - the ring half of the crossing, together with ``ring_rst_n``
    * - ``rst_n`` and ``ring_rst_n`` combined
-     - into ``clk``, asserted at once, released on the second edge
+     - into ``clk``, asserted and released on the second edge
      - the core half of the crossing
    * - ``ring_rst_n``
      - none, timed as a ring input
@@ -354,7 +354,13 @@ scanned.
 
 The ready outputs are their flops gated by the output of the core reset
 synchronizer, which falls as soon as ``rst_n`` falls, so no transfer is taken
-at the edge that follows. ``test_mode`` bypasses the reset synchronizers.
+at the edge that follows. The two crossing synchronizers assert at an edge of
+their clock as well as release there. Each of them resets flops that must
+change together (the two toggles and their synchronizers, or the pending flag
+and the response register), and an asynchronous assertion would reach those
+flops at different times, so one of them could be reset a cycle before the
+others. Asserted at an edge, these resets are ordinary synchronous paths of
+their own clock. ``test_mode`` bypasses the reset synchronizers.
 The ring station is live at the first edge at which ``ring_rst_n`` is
 sampled high.
 
@@ -374,7 +380,13 @@ request in the first cycle after a ring reset is taken. The pending flag and
 the response register are reset by ``ring_rst_n`` alone. The core half is
 released within three edges of ``clk`` after ``ring_rst_n`` rises. That is
 before the ``ring_clk`` edge that first samples it high, because the 5 ns
-input budget leaves ``ring_rst_n`` at least 5 ns before that edge. When the
+input budget leaves ``ring_rst_n`` at least 5 ns before that edge. For the
+same reason the core half is reset within three edges of ``clk`` after
+``ring_rst_n`` falls, before the station resets its request toggle. After
+``rst_n`` falls, the core half is reset within three edges of ``clk`` and the
+ring half at the third edge of ``ring_clk``. The acknowledge toggle that the
+core reset clears takes three ``ring_clk`` edges to reach the station, so the
+station is in reset before it could take that change as a response. When the
 synchronized core reset arrives while a request is pending, the station
 returns one response of status 2 for it. The other responses of the station
 are given in Bowfin-WCU interface, section Register ring, and the minimum

@@ -1600,29 +1600,40 @@ module bowfin_wcu_tb;
       wait_core_ready();
       check_descriptor(1);
 
-      // The ring side takes rst_n asynchronously, so a request sampled at the first ring edge
-      // after rst_n falls is already answered in its own slot
-      $display("reset_core: request at the first ring edge after rst_n falls");
-      for (int k = 0; k < 10; k++) begin
-        @(posedge ring_clk);
-        #2.0;
-        fork
-          ring_access(OpReadStatus, 0, 0, status, read_data);
-          begin
-            @(posedge ring_clk);
-            #(0.5 + 1.0 * k);
-            rst_n = 1'b0;
-            flush_core_stimulus();
-            #30.0;
-            rst_n = 1'b1;
+      // The ring side sees rst_n through a two-flop synchronizer, so a request sampled at the
+      // first or second ring edge after rst_n falls may be taken and then ended with status 2
+      $display("reset_core: requests at the first three ring edges after rst_n falls");
+      for (int late = 0; late < 3; late++) begin
+        for (int k = 0; k < 10; k += 3) begin
+          @(posedge ring_clk);
+          #2.0;
+          count_before = u_ring_checker.response_count;
+          fork
+            begin
+              ring_clocks(late);
+              if (late > 0) #2.0;
+              ring_access(OpReadStatus, 0, 0, status, read_data);
+            end
+            begin
+              @(posedge ring_clk);
+              #(0.5 + 1.0 * k);
+              rst_n = 1'b0;
+              flush_core_stimulus();
+              #30.0;
+              rst_n = 1'b1;
+            end
+          join
+          ring_clocks(8);
+          if (status != 2'd2 || (late == 2 && !u_ring_checker.response_immediate)) begin
+            error($sformatf("request at ring edge %0d after rst_n fell (%0.1f ns) answered with status %0d, in its own slot %b",
+                            late + 1, 9.5 - 1.0 * k, status, u_ring_checker.response_immediate));
           end
-        join
-        if (status != 2'd2 || !u_ring_checker.response_immediate) begin
-          error($sformatf("request %0.1f ns after rst_n fell answered with status %0d, in its own slot %b",
-                          9.5 - 1.0 * k, status, u_ring_checker.response_immediate));
+          if (u_ring_checker.response_count != count_before + 1) begin
+            error($sformatf("%0d responses to a request at ring edge %0d after rst_n fell",
+                            u_ring_checker.response_count - count_before, late + 1));
+          end
+          wait_core_ready();
         end
-        wait_core_ready();
-        ring_clocks(8);
       end
       check_descriptor(1);
 

@@ -140,7 +140,9 @@ module wcu_tb_ring_checker (
             2'd3: if (previous_data[43:40] < 4'd4) fail($sformatf("request %h answered unknown operation", previous_data));
             default: ;
           endcase
-          if (ring_out_data[33:32] != 2'd1 && in_progress) begin
+          // The station's view of a core reset outlasts rst_n by two edges, and it takes
+          // precedence over busy
+          if (ring_out_data[33:32] != 2'd1 && !(ring_out_data[33:32] == 2'd2 && core_reset_recent) && in_progress) begin
             fail($sformatf("request %h during another request answered with status %0d", previous_data, ring_out_data[33:32]));
           end
           record_response(ring_out_data, 1);

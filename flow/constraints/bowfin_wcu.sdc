@@ -89,7 +89,8 @@ set_output_delay {*}$ring -max 6000 [get_ports {scan_out[5]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[5]}]
 
 # Core reset
-# rst_n is asynchronous: it clears the reset synchronizers of both clocks and forces the ready outputs low at once.
+# rst_n is asynchronous: it clears the core reset synchronizer, forces the ready outputs low at once and feeds the first
+# stage of both crossing reset synchronizers.
 # Bound it to one core period and drop its hold check.
 set_max_delay -ignore_clock_latency 943 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

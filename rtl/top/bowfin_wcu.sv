@@ -132,14 +132,20 @@ module bowfin_wcu (
     .sync_rst_n (core_rst_n)
   );
 
-  wcu_reset_sync u_ring_reset (
+  // Assert the crossing resets at an edge too, since they reset flops synchronously
+  // that must change together
+  wcu_reset_sync #(
+    .ASSERT_AT_ONCE (1'b0)
+  ) u_ring_reset (
     .clk        (ring_clk),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
     .sync_rst_n (ring_core_live)
   );
 
-  wcu_reset_sync u_crossing_reset (
+  wcu_reset_sync #(
+    .ASSERT_AT_ONCE (1'b0)
+  ) u_crossing_reset (
     .clk        (clk),
     .rst_n      (rst_n && ring_rst_n),
     .test_mode  (test_mode),
@@ -491,5 +497,28 @@ module bowfin_wcu (
 
   // Slice chains pass through, the top's own chains are low until stitched
   assign scan_out = {2'b00, slice_scan_out};
+
+`ifndef SYNTHESIS
+  // Check that the crossing resets change only while their clock is high, as the outputs of
+  // its registers do. A reset that changes between edges reaches its flops at different times.
+  // Skip the settling at time zero.
+  logic clock_started = 1'b0;
+
+  always_ff @(posedge clk) begin
+    clock_started <= 1'b1;
+  end
+
+  always @(crossing_rst_n) begin
+    if (clock_started && !test_mode) begin
+      assert (clk);
+    end
+  end
+
+  always @(ring_core_live) begin
+    if (clock_started && !test_mode) begin
+      assert (ring_clk);
+    end
+  end
+`endif
 
 endmodule
