@@ -36,8 +36,8 @@ traces go to ``build/protocol/``. The variables ``PROTOCOL_BUILD`` and
    * - ``ring_crossing``
      - ring crossing as designed
      - no error
-     - 6.6 M
-     - 57 s
+     - 7.1 M
+     - 103 s
    * - ``ring_combined_reset``
      - ``SCHEME`` 1
      - a request is lost
@@ -49,7 +49,27 @@ traces go to ``build/protocol/``. The variables ``PROTOCOL_BUILD`` and
      - < 10 k
      - < 1 s
    * - ``ring_short_core_reset``
-     - ``CORE_RESET_EDGES`` 0
+     - ``CORE_RESET_EDGES`` 2
+     - a request carried out twice or after its response
+     - < 50 k
+     - < 1 s
+   * - ``ring_core_half_reset_at_once``
+     - ``CORE_SYNC_AT_EDGE`` false
+     - a request carried out twice or after its response
+     - < 30 k
+     - < 1 s
+   * - ``ring_station_reset_at_once``
+     - ``RING_SYNC_AT_EDGE`` false
+     - a request is lost, answered twice or carried out again
+     - < 5 k
+     - < 1 s
+   * - ``ring_reset_sampled_at_once``
+     - ``RING_RESET_LEAD`` 0
+     - a request carried out twice or after its response
+     - < 30 k
+     - < 1 s
+   * - ``ring_fast_ring_clock``
+     - ``CORE_RESET_LEAD`` 2
      - a request carried out twice or after its response
      - < 30 k
      - < 1 s
@@ -75,18 +95,23 @@ traces go to ``build/protocol/``. The variables ``PROTOCOL_BUILD`` and
      - < 20 s
 
 Counts and times come from runs on two threads, and the whole script takes
-about 5.5 minutes. A faulty case can stop at a different first error from run
+about 7.5 minutes. A faulty case can stop at a different first error from run
 to run, because the threads race, so the script accepts every error of the
-same fault. The ``fetch_rewrite`` case uses about 80% of the 300 s limit.
+same fault. The ``fetch_rewrite`` case uses 80% to 97% of the 300 s limit,
+depending on the load of the machine, so it can time out on a busy one.
 
 Ring crossing
 -------------
 
 ``protocol/ring_crossing.m`` holds one ring station and the core half of its
 crossing. Each step of the model is an edge of ``ring_clk`` or of ``clk``, and
-either clock can step at any time, so the model makes no assumption about
-their ratio. ``rst_n`` and ``ring_rst_n`` can fall at any step and rise once
-they have lasted their minimum.
+either clock can step at any time, apart from two assumptions about their
+ratio that the reset order needs. At least one ``clk`` edge passes between a
+fall of ``ring_rst_n`` and the ``ring_clk`` edge that samples it, and at least
+three pass between a fall of ``rst_n`` and the second ``ring_clk`` edge after
+it. The 5 ns input budget of ``ring_rst_n`` and the 10 ns period of
+``ring_clk`` leave at least four and nine. ``rst_n`` and ``ring_rst_n`` can
+fall at any step and rise once they have lasted their minimum.
 
 .. list-table::
    :header-rows: 1
@@ -95,21 +120,38 @@ they have lasted their minimum.
      - State in the model
    * - ring half
      - request toggle, held request (its tag), two-flop response synchronizer,
-       last response toggle seen, pending flag, response register, busy or
-       error answer register, whether the next outgoing slot is free, and the
-       two-flop copy of ``rst_n``
+       pending flag, response register, busy or error answer register,
+       whether the next outgoing slot is free, and the two-flop copy of
+       ``rst_n``
    * - core half
-     - two-flop request synchronizer, last request toggle seen, busy flag for
-       the access, response toggle, held response (its tag), and the reset
-       synchronizer of ``rst_n`` and ``ring_rst_n``
+     - two-flop request synchronizer, read flag for a descriptor read,
+       response toggle, held response (its tag), and the reset synchronizer
+       of ``rst_n`` and ``ring_rst_n``
    * - ring master
-     - five requests, each tagged, each waiting, answered, refused or
+     - four requests, each tagged, each waiting, answered, refused or
        abandoned, and whether the core carried it out
+   * - earlier design only
+     - for each crossing reset synchronizer asserted at once, which of its
+       flops the assertion has reached before the next edge
 
 Every incoming ring slot is empty, taken by another unit's packet, or a
 request for this unit with a known or an unknown operation. The held
 response leaves in the first free slot, after any busy or error answer that
 was owed to that slot.
+
+The core carries out the held request in a cycle in which its synchronized
+request toggle differs from its response toggle, and finishes it at the end of
+that cycle (a status operation or a descriptor write) or of the next (a
+descriptor read). It does so in the cycle before a reset edge too, because
+the descriptor table request and the error clear follow the two toggles
+alone.
+
+Both crossing reset synchronizers assert and release at an edge of their own
+clock, so every flop that one of them resets or steers sees the change at
+the same edge. The switches ``CORE_SYNC_AT_EDGE`` and ``RING_SYNC_AT_EDGE``
+put back the earlier assertion at once. The synchronizer's output then falls
+with its input, and each of its flops sees the fall at the next edge or the
+one after, independently of the others, as the routed delays allow.
 
 The model checks the following:
 
@@ -134,17 +176,17 @@ resets together. A cover point that is never reached fails the run.
 Design rules from the ring model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-1. The ring half resets its request toggle, response synchronizer and last
-   response toggle at every ``ring_clk`` edge where ``ring_rst_n`` is low or
-   the ring's synchronized copy of ``rst_n`` is low. The copy of ``rst_n`` is
-   asserted asynchronously and released by two flops on ``ring_clk``.
+1. The ring half resets its request toggle and response synchronizer at
+   every ``ring_clk`` edge where ``ring_rst_n`` is low or the ring's
+   synchronized copy of ``rst_n`` is low. The copy of ``rst_n`` is asserted
+   and released by two flops on ``ring_clk``.
 2. The pending flag and the response register are reset by ``ring_rst_n``
    only. At a ``ring_clk`` edge where the synchronized ``rst_n`` is low and a
    request is pending, the station loads the response register with the
    request's index and status 2 and clears the pending flag.
 3. The core half, including its request synchronizer, is reset by ``rst_n``
-   and ``ring_rst_n`` combined and synchronized into ``clk`` (asserted at
-   once, released after two edges).
+   and ``ring_rst_n`` combined and synchronized into ``clk`` (asserted and
+   released at the second edge).
 4. The ring half toggles the request only while nothing is pending and no
    response is held, and keeps the held request unchanged while it is
    pending. A request gets status 1 when, after the edge that takes it, a
@@ -155,17 +197,33 @@ Design rules from the ring model
    its reset. Status 2 for a request that arrives during the reset still
    means that nothing was done. Bowfin-WCU interface, section Register ring,
    gives both meanings.
-6. ``rst_n`` must stay low across at least one ``ring_clk`` edge. With a
-   shorter pulse the core half is released while the ring half still holds
-   the request, so the core carries it out after its status-2 response (case
-   ``ring_short_core_reset``). The specification's 30 ns covers this with
-   margin.
-7. Every reset must also span at least one ``clk`` edge, so that the core
-   half has cleared its response toggle before the ring half is released.
-   The specification's minimum lengths give many.
+6. ``rst_n`` must stay low across three ``ring_clk`` edges, so that the ring
+   half has seen it before the core half is released. With a shorter pulse
+   the core half is released while the ring half still holds the request,
+   so the core carries it out after its status-2 response (case
+   ``ring_short_core_reset``). The specification's 30 ns gives three edges.
+   When the first of them falls in the set-up window, the fourth still comes
+   before the core half is released, two ``clk`` edges after ``rst_n`` rises.
+7. Every reset must also span three ``clk`` edges, so that the core half has
+   cleared its response toggle before the ring half is released. The
+   specification's minimum lengths give many.
 8. The RTL should assert that a response toggle never arrives while nothing
    is pending, and that a request toggle never arrives while the core is
    carrying out an access.
+9. Both crossing reset synchronizers assert at an edge of their own clock,
+   not at once. Asserted at once, the core half's synchronizer can reset the
+   synchronized request toggle an edge before the response toggle, or the
+   other way round, and the core carries out the held request again (case
+   ``ring_core_half_reset_at_once``). The ring's copy of ``rst_n`` can stop
+   a request or end one with status 2 in some of the station's flops and not
+   in others, so the pending flag parts from the request toggle or from the
+   response register and the request is lost (case
+   ``ring_station_reset_at_once``).
+10. The core half's reset synchronizer must sample a fall of ``ring_rst_n``
+    before the station does (case ``ring_reset_sampled_at_once``), and the
+    core half must be in reset before the second ``ring_clk`` edge after a
+    fall of ``rst_n`` (case ``ring_fast_ring_clock``). These take one and
+    three ``clk`` edges, and the timing above leaves more.
 
 Faulty reset schemes
 ~~~~~~~~~~~~~~~~~~~~~
@@ -179,6 +237,12 @@ returns the request toggle to 0 while the core still holds 1, which the core
 takes as a new request, and a core reset alone returns the response toggle
 to 0, which the ring side takes as a response. This is the fault of Design
 review, DR-5.
+
+Either of ``CORE_SYNC_AT_EDGE`` and ``RING_SYNC_AT_EDGE`` set false gives the
+earlier design's reset synchronizer that asserts at once, with the right
+scheme. The flops of one half then see the reset at different edges,
+which gives DR-5's fault again (rule 9). Zero-delay simulation cannot show
+it, because there every flop sees the assertion at the same edge.
 
 Ring testbench cases
 ~~~~~~~~~~~~~~~~~~~~~
@@ -220,6 +284,13 @@ progress line) in the last column.
        "requests while the core is in reset". The read is sent as
        ``rst_n`` rises, not aimed at the first cycle in which the station
        sees the core running.
+   * - Pull ``rst_n`` low at many phases of ``clk`` and ``ring_clk``, and
+       ``ring_rst_n`` low for two edges, during ring traffic.
+     - The outputs of both crossing reset synchronizers change only at an
+       edge of their own clock, which an assertion in the top level checks.
+       Every request gets one response.
+     - reset_ring, reset_core and reset_min, in each step that pulls a
+       reset
    * - Send a request, then a second one before the first completes, with
        the ring full of other units' packets for a while.
      - The second request gets status 1 in the slot behind it. The first
@@ -231,9 +302,15 @@ What the ring model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Packet fields are reduced to a tag and a known or unknown operation, and
-the descriptor and error status contents are not held. A run has five
-requests. Forwarding of other units' packets is reduced to whether a slot is
-free. The clock ratio, metastability, ``test_mode`` and scan are not modeled.
+the descriptor and error status contents are not held. A run has four
+requests, because with five the design case ran past five minutes. Forwarding
+of other units' packets is reduced to whether a slot is free. A descriptor
+access that waits for the table while ingress reads it is not modeled, and
+the core carries out every request in the first cycle in which it sees it.
+The clock ratio is modeled only by the two assumptions above. A
+synchronizer's first flop takes its input at the edge that follows a change,
+which stands for either outcome of a metastable sample. ``test_mode`` and
+scan are not modeled.
 
 Fetch against rewrite
 ---------------------

@@ -8,13 +8,28 @@ const
   -- 2: each half from its own domain's reset only
   SCHEME : 0;
 
-  TAGS : 5;
+  -- Assertion of the crossing's reset synchronizers, into clk for the core
+  -- half and into ring_clk for the ring's copy of rst_n.
+  -- true: at an edge of their own clock, as they release (the design)
+  -- false: at once, so that each flop that one of them resets sees the
+  --    assertion at the first or at the second edge after it, on its own
+  CORE_SYNC_AT_EDGE : true;
+  RING_SYNC_AT_EDGE : true;
+
+  TAGS : 4;
 
   -- Shortest resets, counted in edges of each clock while low.
   -- Every reset of the specification's length spans many clk edges.
   RING_RESET_EDGES : 2;
-  CORE_RESET_EDGES : 1;
-  CLK_RESET_EDGES : 1;
+  CORE_RESET_EDGES : 3;
+  CLK_RESET_EDGES : 3;
+
+  -- Least clk edges from a fall of ring_rst_n to the ring_clk edge that
+  -- samples it, and from a fall of rst_n to the second ring_clk edge after it.
+  -- The 5 ns input budget of ring_rst_n and the 10 ns ring_clk period leave
+  -- at least four and nine.
+  RING_RESET_LEAD : 1;
+  CORE_RESET_LEAD : 3;
 
 type
   tag_t : 0..TAGS-1;
@@ -24,6 +39,14 @@ type
   request_state_t : enum { unused, waiting, completed, refused, abandoned };
   slot_t : enum { slot_empty, slot_other, slot_request };
   reset_kind_t : enum { ring_alone, core_alone };
+
+  -- Flops that a crossing reset synchronizer resets or steers
+  core_flop_t : enum { core_req_meta, core_req_sync, core_read_wait, core_ack_toggle };
+  ring_flop_t : enum { ring_req_toggle, ring_ack_meta, ring_ack_sync, ring_pending, ring_waiting, ring_answer };
+
+  -- How the core carries out a held request: finish at the same edge (status
+  -- operations and writes), or at the next edge (descriptor reads)
+  core_action_t : enum { action_finish, action_read };
 
 var
   -- reset inputs
@@ -37,11 +60,12 @@ var
   -- ring half
   ring_core_meta : boolean;
   ring_core_sync : boolean;
+  ring_arriving : boolean;
+  ring_reached : array [ring_flop_t] of boolean;
   req_toggle : boolean;
   req_tag : tag_t;
   ack_meta : boolean;
   ack_sync : boolean;
-  ack_seen : boolean;
   pending : boolean;
   response_valid : boolean;
   response_tag : tag_t;
@@ -54,9 +78,10 @@ var
   -- core half
   core_meta : boolean;
   core_sync : boolean;
+  core_arriving : boolean;
+  core_reached : array [core_flop_t] of boolean;
   req_meta : boolean;
   req_sync : boolean;
-  req_seen : boolean;
   busy : boolean;
   core_tag : tag_t;
   ack_toggle : boolean;
@@ -101,18 +126,37 @@ begin
     return 1;
   elsif req_meta != req_sync then
     return 2;
-  elsif req_sync != req_seen then
-    return 3;
   elsif busy then
     return 4;
+  elsif req_sync != ack_toggle then
+    return 3;
   elsif ack_toggle != ack_meta then
     return 5;
   elsif ack_meta != ack_sync then
     return 6;
-  elsif ack_sync != ack_seen then
-    return 7;
   end;
-  return 0;
+  return 7;
+end;
+
+-- The ring's copy of rst_n as one flop of the ring half sees it
+function ring_core_live(flop : ring_flop_t) : boolean;
+begin
+  if SCHEME = 2 then
+    return true;
+  end;
+  if ring_arriving then
+    return !ring_reached[flop];
+  end;
+  return ring_core_sync;
+end;
+
+-- The core half's reset as one of its flops sees it
+function core_reset_seen(flop : core_flop_t) : boolean;
+begin
+  if core_arriving then
+    return core_reached[flop];
+  end;
+  return !core_sync;
 end;
 
 procedure note_reset(kind : reset_kind_t);
@@ -158,7 +202,31 @@ begin
   req_toggle := false;
   ack_meta := false;
   ack_sync := false;
-  ack_seen := false;
+end;
+
+-- Assert a synchronizer at once, as the earlier design did
+procedure assert_core_sync();
+begin
+  if core_sync then
+    core_arriving := true;
+    for flop : core_flop_t do
+      core_reached[flop] := false;
+    end;
+  end;
+  core_meta := false;
+  core_sync := false;
+end;
+
+procedure assert_ring_sync();
+begin
+  if ring_core_sync then
+    ring_arriving := true;
+    for flop : ring_flop_t do
+      ring_reached[flop] := false;
+    end;
+  end;
+  ring_core_meta := false;
+  ring_core_sync := false;
 end;
 
 startstate "power-up"
@@ -172,6 +240,8 @@ begin
 
   ring_core_meta := false;
   ring_core_sync := false;
+  ring_arriving := false;
+  undefine ring_reached;
   reset_ring_crossing();
   undefine req_tag;
   pending := false;
@@ -185,9 +255,10 @@ begin
 
   core_meta := false;
   core_sync := false;
+  core_arriving := false;
+  undefine core_reached;
   req_meta := false;
   req_sync := false;
-  req_seen := false;
   busy := false;
   undefine core_tag;
   ack_toggle := false;
@@ -215,12 +286,12 @@ begin
   core_low_edges := 0;
   core_low_clk_edges := 0;
 
-  -- assert the synchronizers at once
-  core_meta := false;
-  core_sync := false;
-  if SCHEME != 2 then
-    ring_core_meta := false;
-    ring_core_sync := false;
+  -- assert the synchronizers at once in the earlier design
+  if !CORE_SYNC_AT_EDGE then
+    assert_core_sync();
+  end;
+  if !RING_SYNC_AT_EDGE & SCHEME != 2 then
+    assert_ring_sync();
   end;
 end;
 
@@ -247,13 +318,13 @@ begin
   ring_rst_n := false;
   ring_low_edges := 0;
   ring_low_clk_edges := 0;
-  if SCHEME != 2 then
-    core_meta := false;
-    core_sync := false;
+
+  -- assert the synchronizers at once in the earlier design
+  if !CORE_SYNC_AT_EDGE & SCHEME != 2 then
+    assert_core_sync();
   end;
-  if SCHEME = 1 then
-    ring_core_meta := false;
-    ring_core_sync := false;
+  if !RING_SYNC_AT_EDGE & SCHEME = 1 then
+    assert_ring_sync();
   end;
 end;
 
@@ -279,19 +350,57 @@ begin
   quiet := true;
 end;
 
+-- Arrival of an assertion at once, one flop at a time before the next edge
+
+ruleset flop : core_flop_t do
+rule "core reset reaches a flop"
+  core_arriving & !core_reached[flop]
+==>
+begin
+  core_reached[flop] := true;
+end;
+end;
+
+ruleset flop : ring_flop_t do
+rule "ring copy of rst_n reaches a flop"
+  ring_arriving & !ring_reached[flop]
+==>
+begin
+  ring_reached[flop] := true;
+end;
+end;
+
 -- Ring clock edge, with the packet that arrives in this slot
 
 ruleset slot : slot_t; known : boolean do
 rule "ring_clk edge"
-  (slot = slot_request -> next_tag < TAGS & ring_rst_n)
+  (!ring_rst_n & ring_low_edges = 0 -> ring_low_clk_edges >= RING_RESET_LEAD)
+  & (!rst_n & core_low_edges > 0 -> core_low_clk_edges >= CORE_RESET_LEAD)
+  & (slot = slot_request -> next_tag < TAGS & ring_rst_n)
   & (slot != slot_request -> known)
 ==>
 var
-  core_in_reset : boolean;
+  live_toggle : boolean;
+  live_ack_meta : boolean;
+  live_ack_sync : boolean;
+  live_pending : boolean;
+  live_waiting : boolean;
+  live_answer : boolean;
+  acknowledged : boolean;
+  station_busy : boolean;
   sync_input : boolean;
   t : tag_t;
 begin
-  core_in_reset := !ring_core_sync;
+  -- see the core reset, each flop on its own while an assertion at once arrives
+  live_toggle := ring_core_live(ring_req_toggle);
+  live_ack_meta := ring_core_live(ring_ack_meta);
+  live_ack_sync := ring_core_live(ring_ack_sync);
+  live_pending := ring_core_live(ring_pending);
+  live_waiting := ring_core_live(ring_waiting);
+  live_answer := ring_core_live(ring_answer);
+  ring_arriving := false;
+  undefine ring_reached;
+  acknowledged := ack_sync = req_toggle;
 
   -- count reset length
   if !rst_n & core_low_edges < CORE_RESET_EDGES then
@@ -319,7 +428,6 @@ begin
     undefine answer_tag;
     undefine answer_status;
     if SCHEME != 1 then
-      reset_ring_crossing();
       pending := false;
       response_valid := false;
       undefine response_tag;
@@ -348,27 +456,22 @@ begin
     undefine answer_tag;
     undefine answer_status;
   end;
+  station_busy := pending | response_valid;
 
-  if SCHEME != 2 & core_in_reset then
-    -- reset the crossing while the core is in reset
-    reset_ring_crossing();
-    if SCHEME = 0 & pending then
+  -- end the request in progress
+  if SCHEME = 1 & !live_waiting then
+    -- drop the response with the crossing
+    response_valid := false;
+    undefine response_tag;
+    undefine response_status;
+  elsif ring_rst_n & pending then
+    if SCHEME = 0 & !live_waiting then
+      -- answer it with status 2 while the core is in reset
       response_valid := true;
       response_tag := req_tag;
       response_status := 2;
-    end;
-    pending := false;
-    if SCHEME = 1 then
-      response_valid := false;
-      undefine response_tag;
-      undefine response_status;
-    end;
-  elsif ring_rst_n then
-    -- take a response
-    if ack_sync != ack_seen then
-      if !pending then
-        error "response toggle with no request pending";
-      end;
+    elsif acknowledged then
+      -- take the response
       if isundefined(done_tag) then
         error "response toggle with no response data";
       end;
@@ -378,11 +481,27 @@ begin
       response_valid := true;
       response_tag := done_tag;
       response_status := 0;
-      pending := false;
-      ack_seen := ack_sync;
     end;
+  elsif ring_rst_n & !acknowledged & (SCHEME = 2 | ring_core_sync) then
+    error "response toggle with no request pending";
+  end;
+  if !live_pending | (ring_rst_n & acknowledged) then
+    pending := false;
+  end;
+
+  -- reset the crossing with the station or while the core is in reset
+  if !live_ack_sync | (SCHEME != 1 & !ring_rst_n) then
+    ack_sync := false;
+  else
     ack_sync := ack_meta;
+  end;
+  if !live_ack_meta | (SCHEME != 1 & !ring_rst_n) then
+    ack_meta := false;
+  else
     ack_meta := ack_toggle;
+  end;
+  if !live_toggle | (SCHEME != 1 & !ring_rst_n) then
+    req_toggle := false;
   end;
 
   if ring_rst_n then
@@ -393,15 +512,18 @@ begin
       t := next_tag;
       next_tag := next_tag + 1;
       request_state[t] := waiting;
-      if SCHEME != 2 & core_in_reset then
+      if !live_answer then
         answer(t, 2);
-      elsif pending | response_valid then
+      elsif station_busy then
         answer(t, 1);
       elsif !known then
         answer(t, 3);
-      else
+      end;
+      if live_toggle & !station_busy & known then
         req_tag := t;
         req_toggle := !req_toggle;
+      end;
+      if live_pending & !station_busy & known then
         pending := true;
       end;
     end;
@@ -411,15 +533,30 @@ end;
 
 -- Core clock edge
 
+ruleset action : core_action_t do
 rule "clk edge"
-  true
+  -- choose a read only where a request is taken
+  action = action_finish | (req_sync != ack_toggle & !busy)
 ==>
 var
-  in_reset : boolean;
+  reset_req_meta : boolean;
+  reset_req_sync : boolean;
+  reset_read_wait : boolean;
+  reset_ack_toggle : boolean;
+  active : boolean;
+  finish : boolean;
   combined : boolean;
   t : tag_t;
 begin
-  in_reset := !core_sync;
+  -- see the reset, each flop on its own while an assertion at once arrives
+  reset_req_meta := core_reset_seen(core_req_meta);
+  reset_req_sync := core_reset_seen(core_req_sync);
+  reset_read_wait := core_reset_seen(core_read_wait);
+  reset_ack_toggle := core_reset_seen(core_ack_toggle);
+  core_arriving := false;
+  undefine core_reached;
+  active := req_sync != ack_toggle;
+  finish := false;
 
   -- count reset length
   if !rst_n & core_low_clk_edges < CLK_RESET_EDGES then
@@ -436,43 +573,57 @@ begin
   core_sync := core_meta;
   core_meta := combined;
 
-  if in_reset then
-    req_meta := false;
-    req_sync := false;
-    req_seen := false;
+  -- Carry out the held request while the toggles differ, in reset too, because
+  -- the table request and the error clear follow the toggles alone
+  if busy then
+    if !active then
+      error "request toggle while the core is busy";
+    end;
+    finish := true;
+  elsif active then
+    if isundefined(req_tag) then
+      error "request toggle with no request data";
+    end;
+    t := req_tag;
+    if carried_out[t] then
+      error "request carried out twice";
+    end;
+    if request_state[t] != waiting & request_state[t] != abandoned then
+      error "request carried out after its response";
+    end;
+    carried_out[t] := true;
+    core_tag := t;
+    finish := action = action_finish;
+  end;
+
+  -- load the response, toggle the acknowledge
+  if finish then
+    done_tag := core_tag;
+  end;
+  if reset_ack_toggle then
+    ack_toggle := false;
+  elsif finish then
+    ack_toggle := !ack_toggle;
+  end;
+  if !reset_read_wait & !busy & active & action = action_read then
+    busy := true;
+  else
     busy := false;
     undefine core_tag;
-    ack_toggle := false;
+  end;
+
+  -- step the request synchronizer
+  if reset_req_sync then
+    req_sync := false;
   else
-    if busy then
-      -- finish the access and toggle the response
-      if req_sync != req_seen then
-        error "request toggle while the core is busy";
-      end;
-      done_tag := core_tag;
-      ack_toggle := !ack_toggle;
-      busy := false;
-      undefine core_tag;
-    elsif req_sync != req_seen then
-      -- take the held request and carry it out
-      if isundefined(req_tag) then
-        error "request toggle with no request data";
-      end;
-      t := req_tag;
-      if carried_out[t] then
-        error "request carried out twice";
-      end;
-      if request_state[t] != waiting & request_state[t] != abandoned then
-        error "request carried out after its response";
-      end;
-      carried_out[t] := true;
-      core_tag := t;
-      busy := true;
-      req_seen := req_sync;
-    end;
     req_sync := req_meta;
+  end;
+  if reset_req_meta then
+    req_meta := false;
+  else
     req_meta := req_toggle;
   end;
+end;
 end;
 
 -- A reset case that a cover asks for
@@ -506,7 +657,7 @@ invariant "one request in progress"
 invariant "every waiting request is held by the station"
   forall t : tag_t do
     request_state[t] = waiting
-    -> (pending & req_tag = t)
+    -> (pending & !isundefined(req_tag) & req_tag = t)
        | (response_valid & response_tag = t)
        | (answer_valid & answer_tag = t)
   end;

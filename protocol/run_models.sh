@@ -90,7 +90,20 @@ run_case ring_own_reset ring_crossing \
   "request toggle while the core is busy|request carried out twice|response toggle with no request pending|response data of another request|stale response" \
   's/^  SCHEME : 0;/  SCHEME : 2;/'
 run_case ring_short_core_reset ring_crossing "request carried out (twice|after its response)" \
-  's/^  CORE_RESET_EDGES : 1;/  CORE_RESET_EDGES : 0;/'
+  's/^  CORE_RESET_EDGES : 3;/  CORE_RESET_EDGES : 2;/'
+
+# Check the earlier assertion at once of each crossing reset synchronizer
+run_case ring_core_half_reset_at_once ring_crossing "request carried out (twice|after its response)" \
+  's/^  CORE_SYNC_AT_EDGE : true;/  CORE_SYNC_AT_EDGE : false;/'
+run_case ring_station_reset_at_once ring_crossing \
+  "every waiting request is held by the station|one request in progress|second response for one request|request carried out (twice|after its response)|response toggle with no request pending|response data of another request|status 0 for a request that was not carried out" \
+  's/^  RING_SYNC_AT_EDGE : true;/  RING_SYNC_AT_EDGE : false;/'
+
+# Check that the model needs its clock ratio assumptions
+run_case ring_reset_sampled_at_once ring_crossing "request carried out (twice|after its response)" \
+  's/^  RING_RESET_LEAD : 1;/  RING_RESET_LEAD : 0;/'
+run_case ring_fast_ring_clock ring_crossing "request carried out (twice|after its response)" \
+  's/^  CORE_RESET_LEAD : 3;/  CORE_RESET_LEAD : 2;/'
 
 # Check the fetch pipeline with three rows, and deadlock with two
 run_case fetch_rewrite fetch_rewrite pass "$no_liveness"
