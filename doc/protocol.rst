@@ -280,10 +280,11 @@ progress line) in the last column.
        station sees the core running again.
      - No response during the reset apart from status 2 for requests sent
        in it. The read gets exactly one response with status 0.
-     - reset_core, "core reset alone after *n* completed accesses" and
-       "requests while the core is in reset". The read is sent as
-       ``rst_n`` rises, not aimed at the first cycle in which the station
-       sees the core running.
+     - reset_core, "core reset alone after *n* completed accesses",
+       "requests while the core is in reset" and "requests at the first
+       three ring edges after rst_n rises". The last sends a status read at
+       each of the first three edges after ``rst_n`` rises, and expects
+       status 2 in its own slot at the first two and status 0 at the third.
    * - Pull ``rst_n`` low at many phases of ``clk`` and ``ring_clk``, and
        ``ring_rst_n`` low for two edges, during ring traffic.
      - The outputs of both crossing reset synchronizers change only at an

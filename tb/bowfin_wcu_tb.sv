@@ -1637,6 +1637,47 @@ module bowfin_wcu_tb;
       end
       check_descriptor(1);
 
+      // The station sees the core reset until the second ring edge after rst_n rises, so a
+      // request sampled there gets status 2 in its own slot and one at the third edge is served
+      $display("reset_core: requests at the first three ring edges after rst_n rises");
+      for (int late = 0; late < 3; late++) begin
+        for (int k = 0; k < 8; k += 3) begin
+          @(posedge ring_clk);
+          #2.0;
+          rst_n = 1'b0;
+          flush_core_stimulus();
+          ring_clocks(2);
+          #2.0;
+          count_before = u_ring_checker.response_count;
+          fork
+            begin
+              ring_clocks(late);
+              if (late > 0) #2.0;
+              ring_access(OpReadStatus, 0, 0, status, read_data);
+            end
+            begin
+              @(posedge ring_clk);
+              #(2.0 + 1.0 * k);
+              rst_n = 1'b1;
+            end
+          join
+          ring_clocks(8);
+          if (late < 2 && (status != 2'd2 || !u_ring_checker.response_immediate)) begin
+            error($sformatf("request at ring edge %0d after rst_n rose (%0.1f ns) answered with status %0d, in its own slot %b",
+                            late + 1, 8.0 - 1.0 * k, status, u_ring_checker.response_immediate));
+          end
+          if (late == 2 && status != 2'd0) begin
+            error($sformatf("request at the third ring edge after rst_n rose answered with status %0d", status));
+          end
+          if (u_ring_checker.response_count != count_before + 1) begin
+            error($sformatf("%0d responses to a request at ring edge %0d after rst_n rose",
+                            u_ring_checker.response_count - count_before, late + 1));
+          end
+          wait_core_ready();
+        end
+      end
+      check_descriptor(1);
+
       $display("reset_core: rst_n at several phases with every valid high");
       illegal_percent = 3;
       for (int p = 0; p < 5; p++) begin

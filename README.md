@@ -78,11 +78,18 @@ come from the record Fourth routed top unless a row says otherwise.
 | Fetch latency | <= 8 cycles | 7 | bench run workload |
 | Coverage and mutants | 90% lines and branches | 100% lines and branches at both levels; mutants checks PASS at both levels | sign-off runs |
 
-One mutant of the reset synchronizer's test bypass survives because it shows
-only with an rst_n pulse shorter than the specified minimum. Every row start
-holds fetches for four cycles, so back-to-back one-beat rows can hold a fetch
-for as long as they last (design review DR-21), and this stays open after
-freeze.
+On the current RTL, whose crossing reset synchronizers assert at a clock
+edge (see Status), the top's mutants check passes with 30 of 30 and 19 of 20
+control mutants caught. The survivor holds the test bypass of the core
+half's crossing reset synchronizer on, so that the core half is reset and
+released at once. The interface leaves free whether a request in progress at
+a reset is carried out, so no port shows it. The top level's assertion that
+the crossing resets change only at an edge of `clk` does, but mutant runs
+leave assertions out.
+
+Every row start holds fetches for four cycles, so back-to-back one-beat rows
+can hold a fetch for as long as they last (design review DR-21), and this
+stays open after freeze.
 
 Known weaknesses:
 
