@@ -6,7 +6,8 @@ Concrete cases were worked through it step by step and its budgets were
 recomputed, and each finding below is shown by its failing case. DR-15 to
 DR-19 were found in a second reading of the plan against the requirements,
 and DR-20 in a directed run of the mask staging and DR-21 in a reading of
-the fetch path, after the RTL was written.
+the fetch path, after the RTL was written. The last failing case of DR-5
+came from the routed top's timing.
 
 A testbench run is named as ``make bench`` runs it, and a step by the
 progress line that the run prints when the step starts, without the run's
@@ -75,18 +76,27 @@ is named as in Protocol models.
    * - DR-5
      - A ring reset alone returns the request toggle to 0, and the core
        runs the last request again. A core reset alone after an odd number
-       of requests fakes a response.
+       of requests fakes a response. In the routed top, the crossing's reset
+       synchronizers, asserted at once, reached the synchronized request
+       toggle 331 ps and the acknowledge toggle 400 ps after the assertion
+       at SS, so a ``clk`` edge between the two reset one toggle a cycle
+       before the other and the core ran the held request again.
      - serious
      - Both halves of the crossing are reset together from both resets, as
        refined by DR-18 and DR-19. A ring access while the core is in reset
-       gets status 2.
-     - model cases ``ring_crossing`` and ``ring_own_reset``, run
-       reset_ring, steps "ring reset alone after *n* completed accesses" and
-       "ring reset at each ring cycle of a crossing", and run reset_core,
-       steps "core reset alone after *n* completed accesses", "core reset at
-       each cycle of a ring crossing", "requests while the core is in
-       reset" and "request at the first ring edge after rst_n falls", and
-       run ring, step "accesses with clk slower than ring_clk"
+       gets status 2. Both crossing reset synchronizers assert at an edge of
+       their own clock, as they release, so all the flops of one half see
+       the reset at the same edge.
+     - model cases ``ring_crossing``, ``ring_own_reset``,
+       ``ring_core_half_reset_at_once`` and ``ring_station_reset_at_once``,
+       run reset_ring, steps "ring reset alone after *n* completed accesses"
+       and "ring reset at each ring cycle of a crossing", and run
+       reset_core, steps "core reset alone after *n* completed accesses",
+       "core reset at each cycle of a ring crossing", "requests while the
+       core is in reset" and "requests at the first three ring edges after
+       rst_n falls", run ring, step "accesses with clk slower than
+       ring_clk", and the top level's assertion that the crossing resets
+       change only at an edge of their clock
    * - DR-6
      - ``rst_n`` falls just after an edge with ``wt_valid`` and
        ``wt_ready`` high. The ready flop stays high to the next edge, where

@@ -52,6 +52,16 @@ passed). Commit 28cbf52 changes the top's clock tree stage after trials on
 that placement (port registers within the skew limit at the stage's
 estimate); it has not been routed.
 
+After RTL freeze, the crossing's two reset synchronizers (`u_ring_reset`
+and `u_crossing_reset`) were changed to assert at an edge of their clock as
+well as release there, for the last failing case of design review DR-5. On
+this RTL the testbench, sign-off's design, bench, coverage and mutants
+checks and the protocol models pass, and the top synthesizes to 37,175
+cells with both synchronizers as plain flops. Every routed database above
+still holds the RTL of commit 8e5731f, so sign-off's rtl check fails on it
+and its crossings check has not seen the new synchronizers. The top must be
+built again. The slice instantiates neither synchronizer.
+
 `signoff/pending` lists every open or failing sign-off item with its figure,
 and the own checks' misses under keys without a colon. The figures below
 come from the record Fourth routed top unless a row says otherwise.
@@ -93,19 +103,22 @@ stays open after freeze.
 
 Known weaknesses:
 
-- The crossing's two reset synchronizers (`u_ring_reset` and
-  `u_crossing_reset`) assert their outputs at once, while the flops that
-  they reset do so synchronously. In the routed top at SS, the asserting edge
-  reaches `req_seen` 331 ps and `ring_ack_toggle` 400 ps after the
-  assertion, so a `clk` edge between the two resets one toggle a cycle
-  before the other. The core then sees one cycle of a pending request and can
-  carry out the held request again (a held error clear then clears error bits
-  that arrived since, as in design review DR-5). On the ring side, a core
-  reset while a request is pending can split the pending flag from the
-  waiting flag. Zero-delay simulation and the ring crossing model cannot show
-  this. The fix, assertion at a clock edge for these two synchronizers, is not
-  in this RTL, because the ring crossing model must first be brought in line
-  with the new reset order.
+- Every routed top so far has the crossing's two reset synchronizers
+  (`u_ring_reset` and `u_crossing_reset`) asserting their outputs at once,
+  while the flops that they reset do so synchronously. In the routed top at
+  SS, the asserting edge reaches `req_seen` 331 ps and `ring_ack_toggle`
+  400 ps after the assertion, so a `clk` edge between the two resets one
+  toggle a cycle before the other. The core then sees one cycle of a pending
+  request and can carry out the held request again (a held error clear then
+  clears error bits that arrived since, as in design review DR-5). On the
+  ring side, a core reset while a request is pending can split the pending
+  flag from the request toggle or from the waiting flag. The current RTL
+  asserts both at a clock edge. The ring crossing model shows the fault with
+  assertion at once (cases `ring_core_half_reset_at_once` and
+  `ring_station_reset_at_once`) and none with assertion at an edge.
+  Zero-delay simulation cannot show the fault, so the testbench instead
+  asserts that both synchronizer outputs change only at an edge of their
+  clock.
 - The global-route hold figure moves by up to 70 ps from one global route to
   the next as the clock nets are routed anew, and the delay cells added at
   global route follow it: with a margin of 20 ps, FF hold still read
