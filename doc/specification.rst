@@ -329,9 +329,9 @@ the same way, at the mean register arrival itself. A clock gate that would drive
 256 registers is copied by region, so that every gated branch stays short.
 
 Datapath flops have no reset. Control flops reset synchronously from their
-domain's reset, and the reset synchronizers are the only flops with an
-asynchronous reset. No ASAP7 scan flop has one, so every other flop can be
-scanned.
+domain's reset, and the two flops of the core reset synchronizer are the only
+ones with an asynchronous reset. No ASAP7 scan flop has one, so every other
+flop can be scanned.
 
 .. list-table::
    :header-rows: 1
