@@ -695,9 +695,11 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_u
 
 # Legalize, then repair what legalization took back
 move_off_slices cts
+move_delay_cells_to_loads cts
 detailed_placement
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_utilization [expr {100 * $max_utilization}]
+move_delay_cells_to_loads cts
 detailed_placement
 optimize_mirroring
 check_placement -verbose

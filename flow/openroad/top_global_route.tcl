@@ -40,6 +40,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_re
 unset_dont_use $weak_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_utilization [expr {100 * $max_utilization}]
 move_off_slices route
+move_delay_cells_to_loads route
 detailed_placement
 check_placement -verbose
 global_route -congestion_iterations $route_congestion_iterations -allow_congestion \

@@ -154,3 +154,35 @@ proc move_off_slices {stage} {
   }
   puts "$stage: $moved cells moved off the slices"
 }
+
+# Move each delay cell that drives a signal to the middle of its loads
+# Hold repair left 963 of its 5,208 delay cells 10 to 30 um from their loads in the sixth routed top's global
+# route, and these weak cells then drove that wire with slews up to 160 ps at SS. Beside their loads they drive
+# almost no wire, and the stronger driver ahead of them takes the distance.
+proc move_delay_cells_to_loads {stage} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match HB* [[$inst getMaster] getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    foreach load [$net getITerms] {
+      if {[$load getInst] eq $inst} continue
+      lassign [$load getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+      incr loads
+    }
+    if {!$loads} continue
+    set x [expr {$sum_x / $loads}]
+    set y [expr {$sum_y / $loads}]
+    lassign [$inst getLocation] old_x old_y
+    if {abs($x - $old_x) + abs($y - $old_y) < 2 * [$block getDbUnitsPerMicron]} continue
+    $inst setLocation $x $y
+    incr moved
+  }
+  puts "$stage: $moved delay cells moved to their loads"
+}

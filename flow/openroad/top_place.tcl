@@ -14,10 +14,12 @@ corner_slacks "place: before repair"
 # Buffer the ports
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
-# Make the core data inputs' buffers delay cells
+# Delay the core data inputs at their registers
 # An input's minimum delay counts from the clock at a reference register, which shares no path with the port
-# register's clock, so every input misses hold at both corners by 40 to 130 ps after the tree. A delay cell as
-# the input buffer takes up about a third of that, and hold repair adds the rest beside it.
+# register's clock, so every input misses hold at both corners by 40 to 130 ps after the tree. A delay cell takes
+# up about a third of that, and hold repair adds the rest beside it. The delay cell stands beside the input's
+# loads: as the input buffer itself it drove 10 to 30 um of wire to the port register, with up to 180 ps of slew
+# at SS in the sixth routed top's global route.
 set delay_master [$db findMaster $input_delay_cell]
 set delay_inputs 0
 foreach bterm [$block getBTerms] {
@@ -25,13 +27,28 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || !([string match wt_* $name] || [string match mask_* $name]
       || [string match fetch_req_* $name])} continue
   foreach iterm [[$bterm getNet] getITerms] {
-    if {[string match input* [[$iterm getInst] getName]]} {
-      [$iterm getInst] swapMaster $delay_master
-      incr delay_inputs
+    set buffer [$iterm getInst]
+    if {![string match input* [$buffer getName]]} continue
+    set net [[$buffer findITerm Y] getNet]
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    foreach load [$net getITerms] {
+      if {[$load getInst] eq $buffer} continue
+      lassign [$load getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+      incr loads
     }
+    if {!$loads} continue
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell [$delay_master getName] -net [$net getName] \
+      -location [list [expr {double($sum_x) / $loads / $dbu}] [expr {double($sum_y) / $loads / $dbu}]] \
+      -buffer_name input_delay_$delay_inputs -net_name input_delay_net_$delay_inputs
+    incr delay_inputs
   }
 }
-puts "place: $delay_inputs input buffers made [$delay_master getName]"
+puts "place: $delay_inputs input delay cells [$delay_master getName] beside their loads"
 
 # Give the ready outputs and the slices their own copy of the core reset
 # Each ready output is gated by the synchronized reset, whose net reaches every register. Buffered as one tree,
