@@ -152,7 +152,7 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 
 # Continue in a session of its own
-# In a trial on the clock tree of commit 28cbf52, OpenSTA stopped on a segmentation fault (in sta::Path::vertex) at
-# the first path search after the second upsizing round; a third round had once stopped it on an assertion. The
-# sized database is written here, and top_global_route_hold.tcl routes it again in a fresh session for the hold step.
+# The split came from a segmentation fault (in sta::Path::vertex) at the hold step's path search, which was later
+# traced to the hold procs reading slack while they held path objects (mended in hold_cells.tcl). The sized
+# database is written here, and top_global_route_hold.tcl routes it again in a fresh session for the hold step.
 write_db $build/5_1_global_route_sized.odb
