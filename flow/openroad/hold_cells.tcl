@@ -1,23 +1,23 @@
 # Delay cells at hold misses
 
-# List the endpoints whose hold slack is under the margin, worst first
-# The endpoints are read one by one. Path objects from find_timing_paths were freed by the next slack query, which
-# stopped the global-route session on a segmentation fault in sta::Path::vertex, and their -slack_max had been
-# given in seconds where the command takes ps, so only endpoints under zero were listed.
-proc hold_endpoints {margin} {
+# List the endpoints whose hold slack is under the limit, worst first
+# The endpoints are read one by one: path objects from find_timing_paths were freed by the next slack query, which
+# stopped the global-route session on a segmentation fault in sta::Path::vertex.
+proc hold_endpoints {limit} {
   set listed {}
   foreach pin [sta::endpoints] {
     set hold [get_property $pin slack_min]
-    if {$hold < $margin} {
+    if {$hold < $limit} {
       lappend listed [list $hold $pin]
     }
   }
   return [lmap entry [lsort -real -index 0 $listed] {lindex $entry 1}]
 }
 
-# Each endpoint under the margin gets up to max_cells delay cells in series beside its pin, as long as its setup
-# slack stays above the setup margin. An output port is delayed beside the cell that drives it. The new cells and
-# nets are named PREFIX_N and PREFIX_net_N. Returns the number of cells and the endpoints left under zero.
+# Each endpoint under zero gets up to max_cells delay cells in series beside its pin, until its hold slack reaches
+# the margin or its setup slack would fall under the setup margin. An output port is delayed beside the cell that
+# drives it. The new cells and nets are named PREFIX_N and PREFIX_net_N. Returns the number of cells and the
+# endpoints left under zero.
 proc add_hold_cells {margin cell_name max_cells prefix} {
   global setup_margin
   set block [ord::get_db_block]
@@ -25,7 +25,7 @@ proc add_hold_cells {margin cell_name max_cells prefix} {
   set master [lindex [get_lib_cells $cell_name] 0]
   set inserted 0
   set left {}
-  set pins [hold_endpoints $margin]
+  set pins [hold_endpoints 0]
   foreach pin $pins {
     set pin_name [get_full_name $pin]
     if {[$pin is_top_level_port]} {
@@ -74,10 +74,10 @@ proc legalize_new {placed} {
   }
 }
 
-# List the hold misses under the margin as {pin hold setup}, in ps, on the parasitics loaded now
-proc hold_misses {margin} {
+# List the hold misses as {pin hold setup}, in ps, on the parasitics loaded now
+proc hold_misses {} {
   set misses {}
-  foreach pin [hold_endpoints $margin] {
+  foreach pin [hold_endpoints 0] {
     lappend misses [list [get_full_name $pin] [get_property $pin slack_min] [get_property $pin slack_max]]
   }
   return $misses

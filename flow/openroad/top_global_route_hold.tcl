@@ -23,16 +23,18 @@ corner_slacks "route: sized, routed again"
 # each new net at once, so the misses are listed here and mended on placement estimates by what each lacks here.
 # The margin leaves room for the difference to extraction: in the third routed top, FF hold read -9.3 ps here
 # after the delay cells of a margin of 8 ps and -20.3 ps on the extracted routed top (-19.1 ps at sign-off, 55
-# endpoints), so the margin covers that difference of 11 ps and the 8 ps that were asked for.
+# endpoints), so the margin covers that difference of 11 ps and the 8 ps that were asked for. Only the endpoints
+# under zero take cells: in the sixth routed top's global route, 14,916 endpoints were under 20 ps, 1,316 under
+# 8 ps and 243 under zero.
 set route_hold_margin 20
-set misses [hold_misses $route_hold_margin]
+set misses [hold_misses]
 set placed {}
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] 1
 }
 estimate_parasitics -placement
 lassign [add_hold_cells_by_need $misses $route_hold_margin HB1xp67_ASAP7_75t_L 4 route_hold] inserted short
-puts "route: $inserted delay cells at [llength $misses] hold endpoints under $route_hold_margin ps,\
+puts "route: $inserted delay cells at [llength $misses] hold endpoints under zero, lifted to $route_hold_margin ps,\
   [llength $short] short of their need"
 if {$inserted} {
   legalize_new $placed
