@@ -51,6 +51,10 @@ the specification name the record that gives them.
      - 356e757 (top from its clock tree; placement of 23298e6); trials to 28cbf52
      - slice whole sign-off run; top power grid to detailed routing (stopped after iteration 13 of 24); clock stage and global-route trials
      - slice SIGNOFF PASS; top global route without overflow (SS setup -51.5 ps), detailed routing unfinished, no top sign-off; new clock stage keeps every port register inside the skew limit at its estimate
+   * - `Sixth routed top <2026-12-25-sixth-routed-top.rst>`_
+     - 9ee1208 (top from scan insertion); trials to d19d671, be4b4dd
+     - slice whole sign-off run; top scan insertion to detailed routing (8 threads, killed by the OOM killer in iteration 12), detailed routing again on 6 threads; delay cell trial to global route
+     - slice SIGNOFF PASS; top global route without overflow (SS setup -19.2 ps, FF hold -2.3 ps), port registers inside the skew limit at the clock stage; detailed routing on 6 threads in progress when this record was written
 
 Runs
 ----
@@ -222,5 +226,23 @@ logs at the stage reached. Overflow is the global router's final total.
      - -91.5 ps (flow)
      - -2.7 ps (flow)
      - 20
+     - not run
+     - not measured
+   * - Sixth routed top
+     - ``bowfin_wcu``
+     - global route; detailed routing in progress
+     - -19.2 ps (flow, global route)
+     - -137.1 ps (flow)
+     - -2.3 ps (flow)
+     - 0
+     - not run
+     - not measured
+   * - Sixth routed top, delay cell trial
+     - ``bowfin_wcu``
+     - global route before the hold step (scratch folder, commit d19d671)
+     - -14.5 ps (flow)
+     - -75.2 ps (flow)
+     - -13.7 ps (flow, before the hold step)
+     - 0
      - not run
      - not measured

@@ -46,11 +46,21 @@ top 348.84 x 204.39 um, 71,299.4 um²).
 
 A fifth top (record Fifth routed top, flow of commit 356e757) was routed
 globally without overflow and went into detailed routing; its sign-off
-runs did not finish in that session, so the figures below stay those of the
-fourth. The slice's whole run in it gave `SIGNOFF PASS wcu_slice` again (27
-passed). Commit 28cbf52 changes the top's clock tree stage after trials on
-that placement (port registers within the skew limit at the stage's
-estimate); it has not been routed.
+runs did not finish in that session. The sixth top (record Sixth routed
+top, flow of commit 9ee1208 with the clock tree stage of commit 28cbf52)
+kept every port register inside the skew limit at the clock stage's
+estimate and was routed globally without overflow, with SS setup -19.2 ps
+and FF hold -2.3 ps at global route. Its detailed routing on 8 threads was
+killed by the OOM killer in its twelfth iteration (46.7 GiB), and it was
+running again on 6 threads when this status was written, so the figures
+below stay those of the fourth. The slice's whole runs in both gave
+`SIGNOFF PASS wcu_slice` again (27 passed).
+
+Commits 18ba283, d19d671 and be4b4dd change the top flow after the sixth
+top's global route: the hold steps read their endpoints without the path
+objects that stopped OpenSTA, and every delay cell stands beside its loads.
+A trial of the latter reached global route (record Sixth routed top); none
+of them has been routed.
 
 After RTL freeze, the crossing's two reset synchronizers (`u_ring_reset`
 and `u_crossing_reset`) were changed to assert at an edge of their clock as
@@ -128,22 +138,35 @@ Known weaknesses:
   midway between each register's early and late arrival; every group read
   about 45 ps late, and the stage balanced against the wrong figure (port
   skew 145.0 ps in the record Fourth routed top). With the midway figure,
-  the gate tree clustered at 25 um and compact gate copies, a trial on the
-  fifth top's placement left no port register over the limit at the stage's
-  estimate (worst +24.6 ps); no routed top has this tree yet.
+  the gate tree clustered at 25 um and compact gate copies, the sixth top
+  left no port register over the limit at the stage's estimate (worst
+  +28.6 ps); its sign-off figure is not yet measured.
 - The own skew check's slice groups hold the top's registers on each slice's
   pins as well as the slice's own, so their spread (105.7 to 201.0 ps in the
   record Fourth routed top) follows the top's tree, not the slice's.
-- Hold repair stacks up to three HB4 delay cells on some ingress inputs (465
-  ps on wt_data[703] in the fifth top), which then miss setup when the clock
-  moves (-51.5 ps at the fifth top's global route).
-- Repeaters that design repair inserts in the spine beside slice 0 for ingress bits
-  bound for the channel below it need the spine's edge columns to reach the
-  channel, since M6 is blocked over the slice; those columns ran out (31
-  global-route overflows at slice 0's east edge in the record Fourth routed
-  top, whose three remaining nets are the two LVS shorts' nets). The fifth
-  top's global route ended without overflow; its detailed routing is not
-  recorded to its end.
+- The delay cells are weak drivers. As the core data inputs' buffers they
+  drove 10 to 30 um of wire to the port registers (slews up to 180 ps at SS
+  at the sixth top's global route, 189 of its 438 slow pins), hold repair
+  left 963 of its 5,208 delay cells as far from their loads, and stacked
+  HB4 cells on an input missed setup when the clock moved (-51.5 ps on
+  wt_data[703] at the fifth top's global route). Commit d19d671 places
+  every delay cell beside its loads; in its trial the drivers of slow pins
+  that no size could mend fell from 2,380 to 211 at global route. It has
+  not been routed.
+- Design repair placed repeaters over the slices, and legalization took them
+  into the 8 um column channels beside the slices, whose edge columns ran
+  out of vertical room (31 global-route overflows at slice 0's east edge in
+  the record Fourth routed top, whose three remaining nets are the two LVS
+  shorts' nets). Commit 9ee1208 moves them to the channels above and below
+  the slices before legalization, and the sixth top's global routes had no
+  overflow; its detailed routing is not yet recorded to its end.
+- The global-route hold step takes delay cells only at endpoints under zero
+  and lifts them to its margin of 20 ps. Until commit 18ba283 that was by
+  accident (the procedure passed its margin through a unit conversion that
+  the command repeats), and the step's message said "under 20 ps". On the
+  sixth top's sized global route 14,916 endpoints are under 20 ps and 1,316
+  under 8 ps, so the step leaves thin hold slack that extraction can turn
+  negative.
 - The top has no post-route ECO in the chain to the GDS. Repair on routed
   parasitics (`make eco-top`) reroutes each new buffer's nets globally and
   does not finish. The hold ECO (`make hold-top`) mends every hold miss in
@@ -152,9 +175,11 @@ Known weaknesses:
   enable pin without an access point) halfway through its first iteration,
   and that run was then killed when the machine ran out of memory (29 GB in
   it) while a sign-off compile ran beside it, before the retry ran.
-- Detailed routing of the top takes 2.5 to 3 hours and up to 42 GB, so one
-  routed top fits in a working session with its sign-off only when nothing
-  else runs.
+- Detailed routing of the top takes 2.5 to 3 hours on 8 threads, and more
+  on 6. On 8 threads the sixth top's grew past 46.7 GiB in its twelfth
+  iteration and was killed by the OOM killer, with a 4-thread analysis
+  session beside it; the fourth top's had peaked at 42 GB. One routed top
+  fits in a working session with its sign-off only when nothing else runs.
 
 ## Using the repository
 
