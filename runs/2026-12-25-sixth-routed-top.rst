@@ -5,9 +5,9 @@ Sixth routed top
 Fifth routed top. The slice's stages were up to date and its whole sign-off
 run ran again. The top ran again from scan insertion, since the procedures
 that its stages share changed, and its flow is that of commit 9ee1208 on the
-RTL of commit 8e5731f. Slice on 6 threads, top on 8 up to global routing.
+RTL of commit 8e5731f. Slice on 6 threads, top on 8.
 
-The run was started three times:
+The run was started four times:
 
 1. On commit 6b1f7b4 (the clock tree of commit 28cbf52 and the split global
    route). Its global route ended with 20 overflows at slice 0's east edge,
@@ -17,9 +17,13 @@ The run was started three times:
    overflow. Detailed routing on 8 threads fell to 77 violations by iteration
    11 and was then killed by the kernel's OOM killer in iteration 12, at
    46.7 GiB resident, while a 4-thread analysis session ran beside it.
-3. Detailed routing again from the same global route, with
-   ``TOP_THREADS=6`` on make's command line, so that it and every later top
-   stage ran on 6 threads.
+3. Detailed routing again from the same global route, alone on the machine,
+   with ``TOP_THREADS=6`` on make's command line. It gave the same violation
+   counts as the run on 8 threads and was killed the same way in iteration
+   12, at 46.7 GiB resident.
+4. Detailed routing on 8 threads once more, on commit bdf3d13 (branch
+   ``sixth-route``, commit 9ee1208 with only the top's detailed routing
+   stopped after iteration 11), then the final stage and the sign-off run.
 
 Changes and their causes
 ------------------------
@@ -67,6 +71,35 @@ estimate. The global-route stage's worst setup path runs from
 110 um west, through eight BUFx2 repeaters (about 210 ps). Its slow pins
 are led by the HB4 input delay cells (189 of 438 at SS over 90 ps, up to
 180 ps) and the hold repair's delay cells (138).
+
+Detailed routing
+----------------
+
+Violations after each iteration, the same on 8 and on 6 threads (the count
+after iteration 1 is kept only from the run on 6 threads):
+
+.. code-block:: text
+
+   22895 6868 5731 816 395 272 166 134 124 100 77 77
+
+Iterations 0 to 3 took 22, 27, 14 and 10 minutes on 8 threads (36, 53, 18
+and 12 on 6), the later ones about 2 minutes each, at 26 to 29 GB. The
+router's own report after iteration 10:
+
+.. code-block:: text
+
+   Viol/Layer          M2     M3
+   Metal Spacing        0     23
+   Recheck              2      1
+   Short                0     51
+
+In iteration 12, the first on the router's stubborn tiles, the process grew
+from 28 to 44 GiB in six minutes (one sample a minute on 6 threads) and the
+OOM killer stopped it at 46.7 GiB, both times. The fourth routed top's
+detailed routing had passed its first stubborn iteration (its 13th, 29
+violations before it) at 23 GB. The router writes its violation report only
+at its end, so these 77 were not located; commit bdf3d13 ends the stage
+after iteration 11, which writes them.
 
 Hold listing
 ------------
