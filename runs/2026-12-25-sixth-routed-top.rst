@@ -23,7 +23,11 @@ The run was started four times:
    12, at 46.7 GiB resident.
 4. Detailed routing on 8 threads once more, on commit bdf3d13 (branch
    ``sixth-route``, commit 9ee1208 with only the top's detailed routing
-   stopped after iteration 11), then the final stage and the sign-off run.
+   stopped after iteration 11). It again left 77 violations after iteration
+   11 and was killed the same way before it wrote its violation report or
+   its database. The cap was reverted on main (commit 3a7aba0).
+
+No top of this run reached its final stage, GDS or sign-off.
 
 Changes and their causes
 ------------------------
@@ -93,13 +97,19 @@ router's own report after iteration 10:
    Recheck              2      1
    Short                0     51
 
-In iteration 12, the first on the router's stubborn tiles, the process grew
-from 28 to 44 GiB in six minutes (one sample a minute on 6 threads) and the
-OOM killer stopped it at 46.7 GiB, both times. The fourth routed top's
-detailed routing had passed its first stubborn iteration (its 13th, 29
-violations before it) at 23 GB. The router writes its violation report only
-at its end, so these 77 were not located; commit bdf3d13 ends the stage
-after iteration 11, which writes them.
+After iteration 11 the process grew from 28 GB to 43 GB in five minutes
+(one sample a minute) and the OOM killer stopped it at 49.0 GB resident
+(46.7 GiB), in all three runs. With iterations up to 24 the next would have been the first on the
+router's stubborn tiles, but the run capped after iteration 11 grew the
+same way (27.9 GB at 02:05, 43.4 GB at 02:10), so the growth follows
+iteration 11 and not a stubborn-tile iteration. The fourth routed top's
+detailed routing had passed the same point (29 violations) at 23 GB. The
+router writes its violation report only at its end, so the 77 were not
+located. Memory samples of the capped run:
+
+.. code-block:: text
+
+   02:05 27.9 GB   02:06 29.0   02:07 30.5   02:08 33.4   02:09 39.3   02:10 43.4   02:11 killed
 
 Hold listing
 ------------

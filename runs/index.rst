@@ -53,8 +53,8 @@ the specification name the record that gives them.
      - slice SIGNOFF PASS; top global route without overflow (SS setup -51.5 ps), detailed routing unfinished, no top sign-off; new clock stage keeps every port register inside the skew limit at its estimate
    * - `Sixth routed top <2026-12-25-sixth-routed-top.rst>`_
      - 9ee1208 (top from scan insertion), bdf3d13 (detailed routing capped); trials to d19d671, be4b4dd
-     - slice whole sign-off run; top scan insertion to detailed routing, killed by the OOM killer in iteration 12 on 8 and on 6 threads; detailed routing again to iteration 11; delay cell trial to global route
-     - slice SIGNOFF PASS; top global route without overflow (SS setup -19.2 ps, FF hold -2.3 ps), port registers inside the skew limit at the clock stage, 77 router violations after iteration 11; capped detailed routing in progress when this record was written
+     - slice whole sign-off runs; top scan insertion to detailed routing three times (8 threads, 6 threads, capped at 11 iterations), each killed by the OOM killer after iteration 11; delay cell trial to global route
+     - slice SIGNOFF PASS; top global route without overflow (SS setup -19.2 ps, FF hold -2.3 ps), port registers inside the skew limit at the clock stage, 77 router violations after iteration 11; no top GDS or sign-off
 
 Runs
 ----
@@ -230,7 +230,7 @@ logs at the stage reached. Overflow is the global router's final total.
      - not measured
    * - Sixth routed top
      - ``bowfin_wcu``
-     - detailed routing to iteration 11 (77 violations), killed in iteration 12
+     - detailed routing to iteration 11 (77 violations), then killed by the OOM killer
      - -19.2 ps (flow, global route)
      - -137.1 ps (flow)
      - -2.3 ps (flow)

@@ -51,10 +51,10 @@ top, flow of commit 9ee1208 with the clock tree stage of commit 28cbf52)
 kept every port register inside the skew limit at the clock stage's
 estimate and was routed globally without overflow, with SS setup -19.2 ps
 and FF hold -2.3 ps at global route. Its detailed routing reached 77
-violations by its eleventh iteration and was killed by the OOM killer in its
-twelfth (46.7 GiB), on 8 threads and again alone on 6. Commit bdf3d13 ends
-the stage after iteration 11, and that run was going on when this status
-was written, so the figures below stay those of the fourth. The slice's whole runs in both gave
+violations by its eleventh iteration and was then killed by the OOM killer
+at 46.7 GiB, three times (on 8 threads, alone on 6, and capped after
+iteration 11), so it has no GDS or sign-off run, and the figures below stay
+those of the fourth. The slice's whole runs in both gave
 `SIGNOFF PASS wcu_slice` again (27 passed).
 
 Commits 18ba283, d19d671 and be4b4dd change the top flow after the sixth
@@ -176,14 +176,15 @@ Known weaknesses:
   enable pin without an access point) halfway through its first iteration,
   and that run was then killed when the machine ran out of memory (29 GB in
   it) while a sign-off compile ran beside it, before the retry ran.
-- The router's first iteration on stubborn tiles (the twelfth) grew from 28
-  to 46.7 GiB in six minutes on the sixth top and was killed by the OOM
-  killer, on 8 threads and alone on 6, with 77 violations left (51 of them M3
-  shorts, not located). The top's detailed routing therefore stops after
-  iteration 11 (commit bdf3d13), and its remaining violations go to the
-  sign-off's routing check. Detailed routing of the top takes about 1.5
-  hours to that point on 8 threads, 2 on 6, and one routed top fits in a
-  working session with its sign-off only when nothing else runs.
+- The sixth top's detailed routing grew from 28 GB to 49 GB (46.7 GiB) in
+  six minutes after its eleventh iteration and was killed by the OOM killer,
+  on 8 threads, alone on 6, and with the iterations capped at 11, with 77
+  violations left (51 of them M3 shorts, not located, since the router
+  writes its report only at its end). The cause is not known. The fourth
+  top's routing passed the same point at 23 GB. Detailed routing of the top
+  takes about 1.5 hours to that point on 8 threads, 2 on 6, and one routed
+  top fits in a working session with its sign-off only when nothing else
+  runs.
 
 ## Using the repository
 
