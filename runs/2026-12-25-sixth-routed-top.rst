@@ -15,12 +15,12 @@ The run was started four times:
    was stopped in detailed routing to take in commit 9ee1208.
 2. On commit 9ee1208, from scan insertion. The global route ended without
    overflow. Detailed routing on 8 threads fell to 77 violations by iteration
-   11 and was then killed by the kernel's OOM killer in iteration 12, at
-   46.7 GiB resident, while a 4-thread analysis session ran beside it.
+   11 and was then killed by the kernel's OOM killer, at 46.7 GiB resident,
+   while a 4-thread analysis session ran beside it.
 3. Detailed routing again from the same global route, alone on the machine,
    with ``TOP_THREADS=6`` on make's command line. It gave the same violation
-   counts as the run on 8 threads and was killed the same way in iteration
-   12, at 46.7 GiB resident.
+   counts as the run on 8 threads and was killed the same way after
+   iteration 11, at 46.7 GiB resident.
 4. Detailed routing on 8 threads once more, on commit bdf3d13 (branch
    ``sixth-route``, commit 9ee1208 with only the top's detailed routing
    stopped after iteration 11). It again left 77 violations after iteration
@@ -99,8 +99,8 @@ router's own report after iteration 10:
 
 After iteration 11 the process grew from 28 GB to 43 GB in five minutes
 (one sample a minute) and the OOM killer stopped it at 49.0 GB resident
-(46.7 GiB), in all three runs. With iterations up to 24 the next would have been the first on the
-router's stubborn tiles, but the run capped after iteration 11 grew the
+(46.7 GiB), in all three runs. With iterations up to 24 the next would
+have been the first on the router's stubborn tiles, but the run capped after iteration 11 grew the
 same way (27.9 GB at 02:05, 43.4 GB at 02:10), so the growth follows
 iteration 11 and not a stubborn-tile iteration. The fourth routed top's
 detailed routing had passed the same point (29 violations) at 23 GB. The
