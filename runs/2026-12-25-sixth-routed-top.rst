@@ -102,7 +102,7 @@ After iteration 11 the process grew from 28 GB to 43 GB in five minutes
 (46.7 GiB), in all three runs. With iterations up to 24 the next would
 have been the first on the router's stubborn tiles, but the run capped after iteration 11 grew the
 same way (27.9 GB at 02:05, 43.4 GB at 02:10), so the growth follows
-iteration 11 and not a stubborn-tile iteration. The fourth routed top's
+iteration 11 and not a stubborn-tile iteration. The second routed top's
 detailed routing had passed the same point (29 violations) at 23 GB. The
 router writes its violation report only at its end, so the 77 were not
 located. Memory samples of the capped run:

@@ -180,8 +180,8 @@ Known weaknesses:
   six minutes after its eleventh iteration and was killed by the OOM killer,
   on 8 threads, alone on 6, and with the iterations capped at 11, with 77
   violations left (51 of them M3 shorts, not located, since the router
-  writes its report only at its end). The cause is not known. The fourth
-  top's routing passed the same point at 23 GB. Detailed routing of the top
+  writes its report only at its end). The cause is not known. The second
+  routed top's routing passed the same point at 23 GB. Detailed routing of the top
   takes about 1.5 hours to that point on 8 threads, 2 on 6, and one routed
   top fits in a working session with its sign-off only when nothing else
   runs.
