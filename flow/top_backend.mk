@@ -45,7 +45,7 @@ global-place-top: scan-top
 	  grep '^scan:\|^place:' $(TOP)/3_1_global_place.log)
 
 place-top: global-place-top
-	$(call stage,place-top,$(TOP)/3_place.key,$(TOP_LOAD) flow/openroad/top_place.tcl flow/openroad/top_test_timing.tcl \
+	$(call stage,place-top,$(TOP)/3_place.key,$(TOP_LOAD) flow/openroad/top_place.tcl flow/openroad/check_constraints.tcl flow/openroad/top_test_timing.tcl \
 	  $(TOP)/3_1_global_place.odb,\
 	  $(TOP)/3_place.odb,$(TOP_OPENROAD) -log $(TOP)/3_place.log flow/openroad/top_place.tcl >/dev/null && \
 	  ! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(TOP)/3_place.log && grep '^place:' $(TOP)/3_place.log)
@@ -65,7 +65,7 @@ global-route-top: cts-top
 	  grep -h '^route:' $(TOP)/5_1_global_route.log $(TOP)/5_1_global_route_hold.log)
 
 route-top: global-route-top
-	$(call stage,route-top,$(TOP)/5_route.key,$(TOP_LOAD) flow/openroad/top_route.tcl $(TOP)/5_1_global_route.odb,$(TOP)/5_route.odb,\
+	$(call stage,route-top,$(TOP)/5_route.key,$(TOP_LOAD) flow/openroad/top_route.tcl flow/openroad/route_violations.tcl $(TOP)/5_1_global_route.odb,$(TOP)/5_route.odb,\
 	  $(TOP_OPENROAD) -log $(TOP)/5_route.log flow/openroad/top_route.tcl >/dev/null && grep '^route:' $(TOP)/5_route.log)
 
 # Slew, setup and hold ECO on extracted parasitics

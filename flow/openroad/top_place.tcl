@@ -206,10 +206,8 @@ estimate_parasitics -placement
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 set reports $build/reports
 file mkdir $reports
-check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $reports/3_place_check_setup.rpt
-if {[file size $reports/3_place_check_setup.rpt] > 0} {
-  error "place: check_setup found problems, see $reports/3_place_check_setup.rpt"
-}
+source flow/openroad/check_constraints.tcl
+check_constraints place $reports/3_place_check_setup.rpt
 
 # Report
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} \

@@ -5,12 +5,50 @@ source flow/openroad/top_load.tcl
 set reports $build/reports
 file mkdir $reports
 
+source flow/openroad/route_violations.tcl
+
 # Route in detail
-# The iterations stop at 24 so that a design which does not converge still reaches its GDS and sign-off, with
-# the violations that remain reported.
+# The iterations stop after the tenth. In the sixth routed top the router's first iteration on stubborn tiles
+# (the twelfth) grew from 28 to 47 GiB within six minutes and was killed by the OOM killer, on 8 and on 6 threads
+# alike, after iterations 10 and 11 had both left 77 violations. The nets of the violations that remain then
+# lose their wires and are routed once more in a second run of the router, which routes only nets without
+# wires and the places around them.
+set top_route_iterations 10
 set_routing_layers -signal $route_layer_bottom-$route_layer_top -clock $clock_layer_bottom-$clock_layer_top
-detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter [expr {min($route_iterations, 24)}] -verbose 1
+detailed_route -output_drc $reports/5_route_drc_first.rpt -droute_end_iter $top_route_iterations -verbose 1
 set violations [detailed_route_num_drvs]
+puts "route: $violations violations after the first detailed routing"
+if {$violations > 0 && ![file exists $reports/5_route_drc_first.rpt]} {
+  error "route: the router counted $violations violations and wrote no report"
+}
+file delete -force $reports/5_route_drc.rpt
+if {[file exists $reports/5_route_drc_first.rpt]} {
+  file copy -force $reports/5_route_drc_first.rpt $reports/5_route_drc.rpt
+}
+write_db $build/5_route_first.odb
+
+if {$violations > 0} {
+  lassign [violation_nets $reports/5_route_drc_first.rpt] listed nets
+  if {$listed != $violations} {
+    error "route: the report lists $listed violations, the router counted $violations"
+  }
+  set unrouted 0
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "route: violation net $name is not in the database"
+    }
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr unrouted
+    }
+  }
+  puts "route: $unrouted nets of the violations routed again"
+  detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter $top_route_iterations -verbose 1
+  set violations [detailed_route_num_drvs]
+}
 puts "route: $violations violations after detailed routing"
 
 write_db $build/5_route.odb

@@ -132,6 +132,15 @@ expect_fail ir_record 'ir sum: FAIL \(VSS\)' \
 expect_fail ir_shape 'record without a plain value' \
   python3 scripts/checks/ir_sum.py tests/checks/ir_slice.json tests/checks/ir_top_shape.json
 
+# A router violation report with a source that is neither a net nor an obstruction
+expect_fail route_violations "unread violation source 'blockage:net9021'" \
+  tclsh tests/checks/route_violations.tcl tests/checks/route_drc_unread.rpt
+
+# The placed top without the path delay bound on rst_n
+expect_fail constraints 'unconstrained endpoint u_ring_reset.meta' \
+  env CHECK_DATABASE="$top_placed" CHECK_REPORT="$work/constraints_check.rpt" SLICE_LIB_SS=build/wcu_slice/wcu_slice_slow.lib \
+  SLICE_LIB_FF=build/wcu_slice/wcu_slice_fast.lib openroad -no_splash -exit -threads 2 tests/checks/constraints_unbounded.tcl
+
 if [ ${#missed[@]} -gt 0 ]; then
   echo "checks selftest: FAIL (${missed[*]})"
   exit 1
