@@ -46,7 +46,9 @@ latest() {
 }
 top_placed=$(latest build/bowfin_wcu/3_place.odb build/bowfin_wcu/3_1_global_place.odb)
 slice_routed=$(latest build/wcu_slice/final.odb build/wcu_slice/5_route.odb)
-echo "selftest: bases $top_placed, $slice_routed"
+# The placed top's timing reads the slice's placement view, or its routed slow view where only that was built
+export VIEW_SLICE_LIBERTY=${VIEW_SLICE_LIBERTY:-$(latest build/wcu_slice/3_place_ss.lib build/wcu_slice/wcu_slice_slow.lib)}
+echo "selftest: bases $top_placed, $slice_routed, $VIEW_SLICE_LIBERTY"
 
 # Break the slice's chain: one flop in the middle takes its scan input from scan_in
 openroad -no_splash -exit -threads 2 <(echo 'read_db build/wcu_slice/3_place.odb'; echo "write_verilog $work/wcu_slice.v") \
