@@ -100,9 +100,13 @@ router's own report after iteration 10:
 After iteration 11 the process grew from 28 GB to 43 GB in five minutes
 (one sample a minute) and the OOM killer stopped it at 49.0 GB resident
 (46.7 GiB), in all three runs. With iterations up to 24 the next would
-have been the first on the router's stubborn tiles, but the run capped after iteration 11 grew the
-same way (27.9 GB at 02:05, 43.4 GB at 02:10), so the growth follows
-iteration 11 and not a stubborn-tile iteration. The second routed top's
+have been the first on the router's stubborn tiles. The run capped with
+``-droute_end_iter 12`` grew the same way (27.9 GB at 02:05, 43.4 GB at
+02:10), which was first read as growth after the last iteration. A later
+test on the routed slice showed that the router runs the iteration that
+``-droute_end_iter`` names as well (with 1 it ran iterations 0 and 1), so
+the capped run also entered iteration 12, the first on stubborn tiles
+(record Seventh routed top). The second routed top's
 detailed routing had passed the same point (29 violations) at 23 GB. The
 router writes its violation report only at its end, so the 77 were not
 located. Memory samples of the capped run:

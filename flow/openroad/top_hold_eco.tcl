@@ -70,8 +70,8 @@ set_routing_layers -signal $route_layer_bottom-$route_layer_top -clock $clock_la
 global_route -end_incremental -congestion_report_file $reports/5_hold_congestion.rpt
 # A pin without an access point (DRT-1231) stopped an earlier run of this stage on a scan enable pin of a net that
 # the ECO had not touched. The net named in that error loses its wires too, and the routing runs again, up to
-# hold_eco_route_attempts times; any other error stops the stage. The iterations stop after the tenth, as in the
-# top's detailed routing stage, ahead of the stubborn-tile iteration that ran the sixth routed top out of memory.
+# hold_eco_route_attempts times; any other error stops the stage. The iterations stop after iteration 10, as in
+# the top's detailed routing stage, ahead of the stubborn-tile iteration that ran the sixth routed top out of memory.
 set top_route_iterations 10
 set hold_eco_route_attempts 4
 for {set attempt 1} {1} {incr attempt} {

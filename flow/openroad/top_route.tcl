@@ -8,9 +8,11 @@ file mkdir $reports
 source flow/openroad/route_violations.tcl
 
 # Route in detail
-# The iterations stop after the tenth. In the sixth routed top the router's first iteration on stubborn tiles
-# (the twelfth) grew from 28 to 47 GiB within six minutes and was killed by the OOM killer, on 8 and on 6 threads
-# alike, after iterations 10 and 11 had both left 77 violations. The nets of the violations that remain then
+# The router counts its iterations from 0 and runs the one that -droute_end_iter names as well (a test on the
+# routed slice with -droute_end_iter 1 ran iterations 0 and 1), so the iterations here stop after iteration 10, its
+# first on guides tiles. In the sixth routed top, iteration 12, the router's first on stubborn tiles, grew from 28
+# to 47 GiB within six minutes and was killed by the OOM killer, on 8 and on 6 threads alike and with
+# -droute_end_iter 12, after iterations 10 and 11 had both left 77 violations. The nets of the violations that remain then
 # lose their wires and are routed once more in a second run of the router, which routes only nets without
 # wires and the places around them.
 set top_route_iterations 10
