@@ -65,8 +65,13 @@ global-route-top: cts-top
 	  grep -h '^route:' $(TOP)/5_1_global_route.log $(TOP)/5_1_global_route_hold.log)
 
 route-top: global-route-top
-	$(call stage,route-top,$(TOP)/5_route.key,$(TOP_LOAD) flow/openroad/top_route.tcl flow/openroad/route_violations.tcl $(TOP)/5_1_global_route.odb,$(TOP)/5_route.odb,\
-	  $(TOP_OPENROAD) -log $(TOP)/5_route.log flow/openroad/top_route.tcl >/dev/null && grep '^route:' $(TOP)/5_route.log)
+	$(call stage,route-top,$(TOP)/5_route.key,$(TOP_LOAD) flow/openroad/top_route.tcl flow/openroad/top_route_again.tcl \
+	  flow/openroad/route_violations.tcl $(TOP)/5_1_global_route.odb,$(TOP)/5_route.odb,\
+	  $(TOP_OPENROAD) -log $(TOP)/5_route.log flow/openroad/top_route.tcl >/dev/null && grep '^route:' $(TOP)/5_route.log && \
+	  { $(TOP_OPENROAD) -log $(TOP)/5_route_again.log flow/openroad/top_route_again.tcl >/dev/null || \
+	    { echo "route-top: the second routing run stopped (see $(TOP)/5_route_again.log); the first run's database stands"; \
+	      cp $(TOP)/5_route_first.odb $(TOP)/5_route.odb && cp $(TOP)/reports/5_route_drc_first.rpt $(TOP)/reports/5_route_drc.rpt; }; } && \
+	  { grep '^route:' $(TOP)/5_route_again.log || true; })
 
 # Slew, setup and hold ECO on extracted parasitics
 # Not in the chain to the GDS: at the top, repair on routed parasitics reroutes each new buffer's nets globally
