@@ -176,15 +176,18 @@ Known weaknesses:
   enable pin without an access point) halfway through its first iteration,
   and that run was then killed when the machine ran out of memory (29 GB in
   it) while a sign-off compile ran beside it, before the retry ran.
-- The sixth top's detailed routing grew from 28 GB to 49 GB (46.7 GiB) in
-  six minutes after its eleventh iteration and was killed by the OOM killer,
-  on 8 threads, alone on 6, and with the iterations capped at 11, with 77
-  violations left (51 of them M3 shorts, not located, since the router
-  writes its report only at its end). The cause is not known. The second
-  routed top's routing passed the same point at 23 GB. Detailed routing of the top
-  takes about 1.5 hours to that point on 8 threads, 2 on 6, and one routed
-  top fits in a working session with its sign-off only when nothing else
-  runs.
+- The detailed router turns to two iterations on guides tiles and then to
+  stubborn tiles once its violations stop falling, and on this top its
+  first iteration on stubborn tiles outgrew the machine's 47 GiB each time:
+  iteration 12 of the sixth routed top (three runs, 77 violations left) and
+  iteration 8 of the seventh (46 violations left, from 28 to 42 GB in four
+  minutes, stopped by hand). The top's routing stage therefore stops after
+  iteration 5 and routes the nets of the remaining violations again in a
+  second session (record Seventh routed top). The router's stubborn-tile
+  iterations, which might clear the last violations, are out of reach here.
+  Detailed routing of the top takes about 1.5 hours on 8 threads, and one
+  routed top fits in a working session with its sign-off only when nothing
+  else heavy runs.
 
 ## Using the repository
 
@@ -207,7 +210,7 @@ Make `build/` a link to a scratch folder first, for example
 | `make place-slice` | synthesis, floorplan, power grid, scan and placement of `wcu_slice` |
 | `make synth-top timing-top floorplan-top` | synthesis, timing and floorplan of the top |
 | `make views-slice` | clock tree, routing, GDS, netlist, SPEF, abstract and timing views of the slice |
-| `make cts-top`, `make route-top`, `make final-top` | power grid, scan, placement, clock tree, routing and GDS of the top, on 8 threads (`TOP_THREADS`; the slice's stages run on 6, `THREADS`); detailed routing takes about two hours and 30 GB |
+| `make cts-top`, `make route-top`, `make final-top` | power grid, scan, placement, clock tree, routing and GDS of the top, on 8 threads (`TOP_THREADS`; the slice's stages run on 6, `THREADS`); detailed routing (iterations 0 to 5, then a second session on the nets of the remaining violations) takes about two hours and 30 GB |
 | `make hold-top` | the top's hold ECO on the routed database: delay cells at each hold miss, with only their nets routed again (outside the chain to the GDS, see Known weaknesses) |
 | `make eco-top` | the top's repair-based post-route ECO, outside the chain to the GDS |
 | `make -j2 signoff` | rebuilds both levels to GDS, runs `signoff` whole on each (the slice's run beside the top's build, into `build/signoff/wcu_slice`; the top's into `build/signoff/top-whole`; both recorded in `runs/signoff.csv`) and the project's own checks (about four hours, outside CI) |
