@@ -11,7 +11,7 @@ file mkdir $reports
 # routed slice with -droute_end_iter 1 ran iterations 0 and 1). When the violations stop falling, it turns to two
 # iterations on guides tiles and then to stubborn tiles, and on this top an iteration on stubborn tiles outgrew the
 # machine's memory twice: in the sixth routed top (iteration 12, from 28 to 47 GiB within six minutes, on 8 and on
-# 6 threads alike) and in the seventh (iteration 8, from 28 to 42 GB within four minutes, after 53, 46, 46 and 46
+# 6 threads alike) and in the seventh (iteration 8, from 28 to 42 GB within four minutes, after 81, 53, 46 and 46
 # violations in iterations 4 to 7). The iterations therefore stop after iteration 5, ahead of both.
 set top_route_iterations 5
 set_routing_layers -signal $route_layer_bottom-$route_layer_top -clock $clock_layer_bottom-$clock_layer_top
