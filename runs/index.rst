@@ -55,6 +55,10 @@ the specification name the record that gives them.
      - 9ee1208 (top from scan insertion), bdf3d13 (detailed routing capped); trials to d19d671, be4b4dd
      - slice whole sign-off runs; top scan insertion to detailed routing three times (8 threads, 6 threads, capped at 11 iterations), each killed by the OOM killer after iteration 11; delay cell trial to global route
      - slice SIGNOFF PASS; top global route without overflow (SS setup -19.2 ps, FF hold -2.3 ps), port registers inside the skew limit at the clock stage, 77 router violations after iteration 11; no top GDS or sign-off
+   * - `Seventh routed top <2026-12-26-seventh-routed-top.rst>`_
+     - e4fc7e6 (top from synthesis to global route, RTL of 02f863e), bf5e82e (detailed routing to sign-off)
+     - slice whole sign-off run; top from synthesis to GDS, whole sign-off run, flat timing and own checks
+     - slice SIGNOFF PASS; top SIGNOFF OPEN with 24 passed (setup -12.1 ps, hold -6.3 ps, port skew 50.4 ps at 1 register, 629 slew pins, 53 router violations and 18 supply shorts after a cap at iteration 5); clock slew, crossings and rtl pass
 
 Runs
 ----
@@ -246,3 +250,21 @@ logs at the stage reached. Overflow is the global router's final total.
      - 0
      - not run
      - not measured
+   * - Seventh routed top
+     - ``wcu_slice``
+     - GDS with ECO, sign-off (up to date, same figures as Slice strap pitch)
+     - +13.3 ps
+     - 0
+     - +8.5 ps
+     - 0
+     - 0
+     - die 11,026 um², cells 3,512 um²
+   * - Seventh routed top
+     - ``bowfin_wcu``
+     - GDS, sign-off
+     - -12.1 ps
+     - -21.9 ps (sign-off)
+     - -6.3 ps
+     - 0
+     - 53 router violations, 18 supply shorts; DRC passes
+     - die 71,299 um², cells 10,407 um²

@@ -19,7 +19,7 @@ pins in orange along the south edge, which faces the top's spine.
 
 ![Routed bowfin_wcu](runs/pictures/bowfin_wcu_final.png)
 
-The routed top (348.84 x 204.39 um, record Fourth routed top): the four slices and the SRAMs in blue
+The routed top (348.84 x 204.39 um, record Seventh routed top): the four slices and the SRAMs in blue
 (the two staging SRAMs back to back in the north column, the descriptor SRAM
 under the spine), flops and clock gates in red, other cells in green, with
 the spine logic between the slices and the port bands along the north and
@@ -27,74 +27,61 @@ south edges.
 
 ## Status
 
-The design is not signed off. The slice is: `make -j2 signoff` from an empty
-build folder rebuilt it to the same views, and its whole run gives
-`SIGNOFF PASS wcu_slice` with 27 passed (record Third routed top, slice flow
-of commit f18df3f; the same verdict again in the record Fourth routed top).
-The top's latest whole run is that of the record Fourth routed top (top flow
-of commit 6d8b34b, sign-off files of commit 51dbc20, RTL of commit 8e5731f):
-`SIGNOFF FAIL bowfin_wcu`, 18 passed. Its structure, equiv, rtl, ir and drc
-checks failed only on pending rows that those checks no longer needed
-(removed since), and crossings on the scan inputs into the slices, which the
-configuration of commit ac014ea lists (sign-off's crossings check alone on
-that database then passes). Open: slack (setup -29.9 ps, hold -23.9 ps),
-clocks (port skew 145.0 ps, clock slew 132.3 ps), electrical (835 slew pins),
-routing (17 router violations, 7 supply shorts) and lvs (the same two
-supply shorts). RTL freeze is declared on the RTL of commit 8e5731f, with the
-die outlines in the specification (slice 148.50 x 74.25 um, 11,026.1 um²;
-top 348.84 x 204.39 um, 71,299.4 um²).
+The design is not signed off. The slice is: its whole run gives
+`SIGNOFF PASS wcu_slice` with 27 passed (record Slice strap pitch, slice
+flow of commit f18df3f; the same verdict again in the records Third to
+Seventh routed top, the last from `make -j2 signoff` in the release clone).
+The top's latest whole run is that of the record Seventh routed top (top
+flow of commit e4fc7e6 to global route and of commit bf5e82e from detailed
+routing, RTL of main at commit 02f863e, signoff 1.6d):
+`SIGNOFF OPEN bowfin_wcu`, 24 passed, every open item with its row in
+`signoff/pending`. Open: slack (setup -12.1 ps at SS at 4 endpoints, hold
+-6.3 ps at FF at 20 endpoints), clocks (port skew 50.4 ps against 47.2 ps,
+one register), electrical (629 slew pins at SS), routing (53 router
+violations, 18 shorts to the supplies on M3) and lvs (two of those shorts).
+Clock slew, crossings, rtl, equiv, gatesim, mutants, drc and IR pass. RTL
+freeze is declared on the RTL of commit 8e5731f, with the die outlines in
+the specification (slice 148.50 x 74.25 um, 11,026.1 um²; top 348.84 x
+204.39 um, 71,299.4 um²); the one change after it (the crossing reset
+synchronizers, below) is in this run.
 
-A fifth top (record Fifth routed top, flow of commit 356e757) was routed
-globally without overflow and went into detailed routing; its sign-off
-runs did not finish in that session. The sixth top (record Sixth routed
-top, flow of commit 9ee1208 with the clock tree stage of commit 28cbf52)
-kept every port register inside the skew limit at the clock stage's
-estimate and was routed globally without overflow, with SS setup -19.2 ps
-and FF hold -2.3 ps at global route. Its detailed routing reached 77
-violations by its eleventh iteration and was then killed by the OOM killer
-at 46.7 GiB, three times (on 8 threads, alone on 6, and capped after
-iteration 11), so it has no GDS or sign-off run, and the figures below stay
-those of the fourth. The slice's whole runs in both gave
-`SIGNOFF PASS wcu_slice` again (27 passed).
-
-Commits 18ba283, d19d671 and be4b4dd change the top flow after the sixth
-top's global route: the hold steps read their endpoints without the path
-objects that stopped OpenSTA, and every delay cell stands beside its loads.
-A trial of the latter reached global route (record Sixth routed top); none
-of them has been routed.
+The top's detailed routing stops after iteration 5: the router turns to
+stubborn tiles once its violations stop falling, and that iteration
+outgrew the machine's memory in the sixth and seventh routed tops. A second
+session routes the nets of the remaining violations again; in the seventh
+top it stopped on DRT-1231 (a pin without an access point), and the first
+session's database went on to the GDS. Commit f86cec7 retries such a pin's
+net, as the hold ECO does, and has not been run.
 
 After RTL freeze, the crossing's two reset synchronizers (`u_ring_reset`
 and `u_crossing_reset`) were changed to assert at an edge of their clock as
 well as release there, for the last failing case of design review DR-5. On
-this RTL the testbench, sign-off's design, bench, coverage and mutants
-checks and the protocol models pass, and the top synthesizes to 37,175
-cells with both synchronizers as plain flops. Every routed database above
-still holds the RTL of commit 8e5731f, so sign-off's rtl check fails on it
-and its crossings check has not seen the new synchronizers. The top must be
-built again. The slice instantiates neither synchronizer.
+this RTL the testbench, the protocol models and sign-off's design, bench,
+coverage, mutants, rtl and crossings checks pass (the last two in the
+record Seventh routed top).
 
 `signoff/pending` lists every open or failing sign-off item with its figure,
 and the own checks' misses under keys without a colon. The figures below
-come from the record Fourth routed top unless a row says otherwise.
+come from the record Seventh routed top unless a row says otherwise.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Setup at SS, OCV 5%, 4% aging, 943 ps | slack >= 0 | slice +13.3 ps; top -29.9 ps in func (32 endpoints, u_ingress.port_first into u_shadow.buffer_count), shift +174.3 ps; the scan inputs' setup in func is a false path with its proof | sign-off runs |
-| Hold at FF, 3% capture clock derate | slack >= 0 | slice +8.5 ps; top -23.9 ps in func and shift (153 endpoints, u_ingress.port_fresh into the descriptor SRAM's ce_in), +0.2 ps at SS, output hold +11.3 ps at FF | sign-off runs |
-| Setup and hold at TT | slack >= 0 | slice +121.0 / +17.7 ps; top +181.0 / -5.7 ps (4 endpoints, mask FIFO scan inputs) | sign-off runs |
-| Flat timing across the hierarchy | slack >= 0 | SS func -29.9 / -5.5 ps, SS shift +60.3 / -36.4 ps, FF func +203.6 / -23.9 ps, FF shift +250.9 / -40.2 ps (setup / hold; fail) | own flat timing |
-| Clock slew | <= 60 ps | slice 42.7 ps at TT; top 132.3 ps at TT (17 pins, fail; 163.1 ps at 108 pins in the record Third routed top) | sign-off runs |
-| Clock insertion and skew | skew at port registers within budget | slice port skew 23.3 ps at SS, mean register arrival 227.6 ps; top port skew 145.0 ps at SS against 47.2 ps (471 registers late behind the clock repeaters, fail), mean 477.5 ps; own skew check: port registers spread 244.2 ps at SS in the flat session (fail) | sign-off runs; own skew check |
-| Static IR drop | 0.7% slice, 1.8% top, 2.5% added | slice 0.239% VDD, 0.253% VSS; top 1.714% VDD at u_slice0, 1.435% VSS at the descriptor SRAM; added 1.953% VDD, 1.688% VSS | sign-off runs; own IR sum |
-| Routing | M1-M6 slice, M1-M7 top, no violation | slice 0 violations; top 17 router violations and 31 global-route overflows at slice 0's east edge, 7 supply shorts at sign-off (fail); slice DRC and LVS pass; top DRC passes, LVS traced with the two supply shorts as its only miss | flow logs; sign-off runs |
-| Clock trunks | M5-M6 slice, M6-M7 top | slice 88.7% of trunk wire on M5-M6, 22 nets with M3/M4 pieces (open); top 90.4% on M6-M7, 137 of 413 nets with lower pieces (open) | own clock layer check |
-| SLVT share | <= 35% of cells | slice 0.5% of 22,929; top 5.2% of 63,279 | own SLVT check |
+| Setup at SS, OCV 5%, 4% aging, 943 ps | slack >= 0 | slice +13.3 ps; top -12.1 ps in func (4 endpoints, check_line[2] into u_shadow.buffer_count[2]), shift +119.2 ps; the scan inputs' setup in func is a false path with its proof | sign-off runs |
+| Hold at FF, 3% capture clock derate | slack >= 0 | slice +8.5 ps; top -6.3 ps in func and shift (20 endpoints, g_port[3].u_port.cmd_weights[123] into beat_data[123]), +11.3 ps at SS, output hold +35.7 ps at FF | sign-off runs |
+| Setup and hold at TT | slack >= 0 | slice +121.0 / +17.7 ps; top +197.3 / +2.9 ps | sign-off runs |
+| Flat timing across the hierarchy | slack >= 0 | SS func -12.1 / +11.3 ps, SS shift +93.6 / +11.3 ps, FF func +212.4 / -6.3 ps, FF shift +271.8 / -6.3 ps (setup / hold; fail) | own flat timing |
+| Clock slew | <= 60 ps | slice 42.7 ps at TT; top 37.3 ps at TT (132.3 ps in the record Fourth routed top) | sign-off runs |
+| Clock insertion and skew | skew at port registers within budget | slice port skew 23.3 ps at SS, mean register arrival 227.6 ps; top port skew 50.4 ps at SS against 47.2 ps (1 of 3,421 port registers, u_core_reset.stage, fail), 39.2 ps at TT, 34.1 ps at FF, mean 512.8 ps at SS; own skew check: top port registers 472.2 to 563.3 ps at SS, worst 47.2 ps from the mean (fail by 0.2 ps), slice groups 31.7 to 74.7 ps (pass) | sign-off runs; own skew check |
+| Static IR drop | 0.7% slice, 1.8% top, 2.5% added | slice 0.239% VDD, 0.253% VSS; top 1.714% VDD at u_slice0, 1.439% VSS at the descriptor SRAM; added 1.952% VDD, 1.692% VSS | sign-off runs; own IR sum |
+| Routing | M1-M6 slice, M1-M7 top, no violation | slice 0 violations; top 0 global-route overflows, 53 router violations after iteration 5 (26 M3 spacing, 21 M3 shorts to VDD and VSS), 18 supply shorts at sign-off (fail); slice DRC and LVS pass; top DRC passes, LVS traced with two supply shorts as its only miss | flow logs; sign-off runs |
+| Clock trunks | M5-M6 slice, M6-M7 top | slice 88.7% of trunk wire on M5-M6, 22 nets with M3/M4 pieces (open); top 86.9% on M6-M7, 135 of 538 nets with lower pieces (open) | own clock layer check |
+| SLVT share | <= 35% of cells | slice 0.5% of 22,929; top 5.8% of 62,693 | own SLVT check |
 | Slice utilization on a 2:1 outline | 56% | 55.29% at placement on 148.50 x 74.25 um (open, one row too tall) | own utilization check |
 | Top plain channels | <= 10 um | widest plain channel 1.10 um | own channel check |
 | Scan chains | every chain shifts on the routed netlist | slice 4,657 of 4,657 flops in one chain; top 32,147 of 32,147 flops in 6 chains, with the slices' chains threaded | own scan shift simulation |
 | Cells, slice | planned 26,000 | 14,888 at synthesis, 22,929 placed and routed | slice sign-off run |
-| Cells, top without slices | planned 17,000 (locked 34,000) | 37,141 at synthesis, 49,331 placed, 63,279 instances in the routed top at sign-off | flow logs, sign-off run |
-| Power | | slice 21.9 mW on the workload at TT; top 128.6 mW at TT | sign-off runs |
+| Cells, top without slices | planned 17,000 (locked 34,000) | 37,175 at synthesis (35,566 without buffers and ties), 51,472 placed, 62,693 cells in the routed top | flow logs, sign-off run, own SLVT check |
+| Power | | slice 21.9 mW on the workload at TT; top 129.2 mW at TT | sign-off runs |
 | Throughput | >= 1000 beats per kcycle | 1000 | bench run workload |
 | Fetch latency | <= 8 cycles | 7 | bench run workload |
 | Coverage and mutants | 90% lines and branches | 100% lines and branches at both levels; mutants checks PASS at both levels | sign-off runs |
@@ -114,7 +101,7 @@ stays open after freeze.
 
 Known weaknesses:
 
-- Every routed top so far has the crossing's two reset synchronizers
+- The routed tops up to the sixth have the crossing's two reset synchronizers
   (`u_ring_reset` and `u_crossing_reset`) asserting their outputs at once,
   while the flops that they reset do so synchronously. In the routed top at
   SS, the asserting edge reaches `req_seen` 331 ps and `ring_ack_toggle`
@@ -124,7 +111,7 @@ Known weaknesses:
   clears error bits that arrived since, as in design review DR-5). On the
   ring side, a core reset while a request is pending can split the pending
   flag from the request toggle or from the waiting flag. The current RTL
-  asserts both at a clock edge. The ring crossing model shows the fault with
+  asserts both at a clock edge, and the seventh routed top holds it. The ring crossing model shows the fault with
   assertion at once (cases `ring_core_half_reset_at_once` and
   `ring_station_reset_at_once`) and none with assertion at an edge.
   Zero-delay simulation cannot show the fault, so the testbench instead
@@ -141,10 +128,18 @@ Known weaknesses:
   skew 145.0 ps in the record Fourth routed top). With the midway figure,
   the gate tree clustered at 25 um and compact gate copies, the sixth top
   left no port register over the limit at the stage's estimate (worst
-  +28.6 ps); its sign-off figure is not yet measured.
+  +28.6 ps). At sign-off the seventh top's port skew is 50.4 ps at SS
+  against 47.2 ps, one register over (`u_core_reset.stage`, 563.3 ps
+  against a mean of 512.8 ps), and passes at TT and FF.
 - The own skew check's slice groups hold the top's registers on each slice's
   pins as well as the slice's own, so their spread (105.7 to 201.0 ps in the
-  record Fourth routed top) follows the top's tree, not the slice's.
+  record Fourth routed top, 31.7 to 74.7 ps in the seventh) follows the
+  top's tree, not the slice's.
+- The port registers are held near the mean arrival of all port registers
+  by delay buffers on their leaves, while internal registers are not. The
+  seventh top's worst setup path (`check_line[2]` into
+  `u_shadow.buffer_count[2]`, -12.1 ps) launches from a port register whose
+  clock arrived 131 ps after its capture register's at global route.
 - The delay cells are weak drivers. As the core data inputs' buffers they
   drove 10 to 30 um of wire to the port registers (slews up to 180 ps at SS
   at the sixth top's global route, 189 of its 438 slow pins), hold repair
@@ -152,15 +147,17 @@ Known weaknesses:
   HB4 cells on an input missed setup when the clock moved (-51.5 ps on
   wt_data[703] at the fifth top's global route). Commit d19d671 places
   every delay cell beside its loads; in its trial the drivers of slow pins
-  that no size could mend fell from 2,380 to 211 at global route. It has
-  not been routed.
+  that no size could mend fell from 2,380 to 211 at global route. In the
+  seventh routed top, 141 such drivers were left at global route and 629
+  pins are over the slew limit at sign-off at SS (835 in the fourth).
 - Design repair placed repeaters over the slices, and legalization took them
   into the 8 um column channels beside the slices, whose edge columns ran
   out of vertical room (31 global-route overflows at slice 0's east edge in
   the record Fourth routed top, whose three remaining nets are the two LVS
   shorts' nets). Commit 9ee1208 moves them to the channels above and below
-  the slices before legalization, and the sixth top's global routes had no
-  overflow; its detailed routing is not yet recorded to its end.
+  the slices before legalization, and the global routes of the sixth and
+  seventh tops had no overflow. The seventh top's remaining router
+  violations (53) are M3 wires against supply shapes spread over the die.
 - The global-route hold step takes delay cells only at endpoints under zero
   and lifts them to its margin of 20 ps. Until commit 18ba283 that was by
   accident (the procedure passed its margin through a unit conversion that
