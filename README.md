@@ -86,6 +86,21 @@ come from the record Seventh routed top unless a row says otherwise.
 | Fetch latency | <= 8 cycles | 7 | bench run workload |
 | Coverage and mutants | 90% lines and branches | 100% lines and branches at both levels; mutants checks PASS at both levels | sign-off runs |
 
+Worst setup / hold slack by mode and corner, from the whole sign-off runs
+of the record Seventh routed top (both run in the release clone on commit
+bf5e82e; the slice's databases come from its flow of commit f18df3f, the
+top's from the flow named in Status) and the own flat timing of the same
+databases:
+
+| Level | Mode | SS | TT | FF |
+|---|---|---|---|---|
+| `wcu_slice` | func | +13.3 / +28.9 ps | +121.0 / +17.7 ps | +158.5 / +8.5 ps |
+| `wcu_slice` | shift | +3641.4 / +28.9 ps | +3744.0 / +17.7 ps | +3781.5 / +8.5 ps |
+| `bowfin_wcu` | func | -12.1 / +11.3 ps | +197.3 / +2.9 ps | +259.7 / -6.3 ps |
+| `bowfin_wcu` | shift | +119.2 / +11.3 ps | +385.2 / +2.9 ps | +514.6 / -6.3 ps |
+| flat | func | -12.1 / +11.3 ps | not run | +212.4 / -6.3 ps |
+| flat | shift | +93.6 / +11.3 ps | not run | +271.8 / -6.3 ps |
+
 On the current RTL, whose crossing reset synchronizers assert at a clock
 edge (see Status), the top's mutants check passes with 30 of 30 and 19 of 20
 control mutants caught. The survivor holds the test bypass of the core
