@@ -75,11 +75,15 @@ global_route -end_incremental -congestion_report_file $reports/5_hold_congestion
 set top_route_iterations 10
 set hold_eco_route_attempts 4
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $reports/5_hold_drc.rpt -droute_end_iter $top_route_iterations -verbose 1} \
-    message]} {
+  # The error's result names only its code, so the router's messages are read for the pin.
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports/5_hold_drc.rpt -droute_end_iter $top_route_iterations \
+    -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
     break
   }
-  if {$attempt >= $hold_eco_route_attempts || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+  if {$attempt >= $hold_eco_route_attempts || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
     error "eco: detailed routing stopped: $message"
   }
   set slash [string last / $pin_name]

@@ -36,10 +36,14 @@ if {$violations > 0} {
   # loses its wires too, and the routing runs again, up to route_again_attempts times; any other error stops it.
   set route_again_attempts 3
   for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter 3 -verbose 1} message]} {
+    # The error's result names only its code, so the router's messages are read for the pin.
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter 3 -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
       break
     }
-    if {$attempt >= $route_again_attempts || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    if {$attempt >= $route_again_attempts || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
       error "route: detailed routing stopped: $message"
     }
     set slash [string last / $pin_name]
