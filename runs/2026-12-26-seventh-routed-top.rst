@@ -111,7 +111,25 @@ database and report stood, and make said so:
    route: 38 nets of the 53 violations routed again
 
 Commit f86cec7 lets the second session take the wires off such a pin's net
-and run again, as the hold ECO does; it has not been run.
+and run again, as the hold ECO does. Run on this record's first routing
+database in a scratch folder (8 threads), that retry never matched: the
+error's result holds only ``DRT-1231``, not the pin, and the hold ECO's
+retry had the same fault. With commit a6d7972, which reads the pin from the
+router's messages, the second attempt took the wires off ``net15212`` and
+stopped at the same point of its first iteration on another scan enable
+pin (``g_port[0].u_port.cmd_weights[67]``); the run was stopped there, so
+the second session has not yet given a violation count:
+
+.. code-block:: text
+
+   route: 38 nets of the 53 violations routed again
+   [ERROR DRT-1231] Pin u_scoreboard.tag\[150\]\[0\]$_DFFE_PP_/SE does not have access point
+   route: attempt 1 stopped on u_scoreboard.tag\[150\]\[0\]$_DFFE_PP_/SE without an access point; net15212 routed again
+   [ERROR DRT-1231] Pin g_port\[0\].u_port.cmd_weights\[67\]$_DFF_P_/SE does not have access point
+
+A second router call on the routed top thus meets scan enable pins without
+an access point one after another, each about ten minutes into its first
+iteration, so a retry for each pin does not look like a way through.
 
 Final stage
 -----------
@@ -189,6 +207,5 @@ slew pins at SS 835 to 629; router violations 17 to 53 and supply shorts 7
 to 18 (the cap after iteration 5); cells 63,279 to 62,693; wire 702,809 to
 650,075 um; power 128.6 to 129.2 mW; sign-off items passed 18 to 24.
 
-Not done in this run: the second routing session with its DRT-1231 retry
-(commit f86cec7), and any post-route ECO for the 4 setup and 20 hold
-endpoints.
+Not done in this run: a second routing session to its end (see Detailed
+routing), and any post-route ECO for the 4 setup and 20 hold endpoints.

@@ -50,8 +50,10 @@ stubborn tiles once its violations stop falling, and that iteration
 outgrew the machine's memory in the sixth and seventh routed tops. A second
 session routes the nets of the remaining violations again; in the seventh
 top it stopped on DRT-1231 (a pin without an access point), and the first
-session's database went on to the GDS. Commit f86cec7 retries such a pin's
-net, as the hold ECO does, and has not been run.
+session's database went on to the GDS. A retry that takes the wires off
+such a pin's net (commits f86cec7 and a6d7972) met a second scan enable pin
+without an access point at the same point in a scratch run, so the
+violations after the first session stand.
 
 After RTL freeze, the crossing's two reset synchronizers (`u_ring_reset`
 and `u_crossing_reset`) were changed to assert at an edge of their clock as
@@ -180,7 +182,11 @@ Known weaknesses:
   sixth top's sized global route 14,916 endpoints are under 20 ps and 1,316
   under 8 ps, so the step leaves thin hold slack that extraction can turn
   negative.
-- The top has no post-route ECO in the chain to the GDS. Repair on routed
+- A second detailed_route call on the routed top stops on DRT-1231 at scan
+  enable pins without an access point, a different one at each attempt
+  (record Seventh routed top), and until commit a6d7972 the hold ECO's and
+  the second routing session's retries never matched the error at all. The
+  top has no post-route ECO in the chain to the GDS. Repair on routed
   parasitics (`make eco-top`) reroutes each new buffer's nets globally and
   does not finish. The hold ECO (`make hold-top`) mends every hold miss in
   timing with delay cells (328 cells at 202 endpoints on the fourth top), but
