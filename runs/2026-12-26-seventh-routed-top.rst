@@ -197,6 +197,15 @@ check's slice groups now spread 31.7 to 74.7 ps (105.7 to 201.0 ps in the
 record Fourth routed top), and only the top's port registers at SS in func
 miss, by 0.2 ps.
 
+Own checks' self-test
+---------------------
+
+``make checks-selftest`` in the release clone on this run's placed top and
+routed slice, with the slice's routed slow view for the placed top's timing
+(commit 9275395 makes that the fallback): 16 of 16 cases failed on their
+planted faults, the new ``route_violations`` and ``constraints`` among them.
+The message of commit 9275395 gives the count as 21; it is 16.
+
 Against the record Fourth routed top
 ------------------------------------
 
