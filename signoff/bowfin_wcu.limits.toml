@@ -81,3 +81,8 @@ min = 1000
 [[goal]]
 figure = "bench_fetch_latency_cycles"
 max = 8
+
+# die outline of the frozen floorplan: two slices, the staging SRAM column, the spine and the port bands
+[[goal]]
+figure = "die_area_um2"
+max = 71300

@@ -24,3 +24,8 @@ clock_slew_ps = 60
 
 [routing]
 top_layer = "M6"
+
+# die outline for 56% utilization on a 2:1 rectangle (273 rows, 147.42 x 73.71 um)
+[[goal]]
+figure = "die_area_um2"
+max = 10870
