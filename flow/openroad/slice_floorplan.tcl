@@ -48,8 +48,13 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 
 # Snap the die to whole rows and keep it 2:1
-# The core sits two rows inside the die, so the outer rails and their vias stay within it.
+# The core sits two rows inside the die, so the outer rails and their vias stay within it. Where the settings give
+# the row count measured from a placed slice (die_rows), it overrides the estimate.
 set rows [expr {int(ceil(($height + 2 * $core_margin) / $row_height))}]
+if {[info exists die_rows]} {
+  puts [format "floorplan: %d rows from the placed area, against %d from the synthesized estimate" $die_rows $rows]
+  set rows $die_rows
+}
 set die_height [expr {$rows * $row_height}]
 set die_width [expr {$aspect_ratio * $die_height}]
 set width [expr {floor(($die_width - 2 * $core_margin) / $site_width) * $site_width}]

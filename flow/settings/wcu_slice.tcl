@@ -7,6 +7,9 @@ set clock_period_ps 943
 # Floorplan
 set target_utilization 0.56
 set aspect_ratio 2.0
+# Outline from the placed area: the estimate gave 275 rows, where the placed slice measured 55.29% (seventh
+# routed top). Each row moves it by 0.41 points, so 273 rows (147.42 x 73.71 um) give about 56.1%.
+set die_rows 273
 set core_margin 0.54
 set repair_growth 0.05
 set macro_halo 3.0
