@@ -86,7 +86,7 @@ eco-top: route-top
 # Not in the chain to the GDS yet: its detailed routing stopped in the second iteration on DRT-1231 (no access
 # point for a scan enable pin of a net that the ECO did not touch).
 hold-top: route-top
-	$(call stage,hold-top,$(TOP)/5_hold.key,$(TOP_LOAD) flow/openroad/top_hold_eco.tcl flow/openroad/hold_cells.tcl flow/openroad/top_names.tcl \
+	$(call stage,hold-top,$(TOP)/5_hold.key,$(TOP_LOAD) flow/openroad/top_hold_eco.tcl flow/openroad/hold_cells.tcl flow/openroad/route_violations.tcl flow/openroad/top_names.tcl \
 	  flow/openroad/extract.tcl flow/openroad/top_extract.tcl $(TOP)/5_route.odb,$(TOP)/5_hold.odb,\
 	  $(TOP_OPENROAD) -log $(TOP)/5_extract.log flow/openroad/top_extract.tcl >/dev/null && \
 	  $(TOP_OPENROAD) -log $(TOP)/5_hold.log flow/openroad/top_hold_eco.tcl >/dev/null && \

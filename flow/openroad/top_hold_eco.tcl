@@ -4,6 +4,7 @@ set clock_tree_built 1
 source flow/openroad/top_load.tcl
 source flow/openroad/rc.tcl
 source flow/openroad/hold_cells.tcl
+source flow/openroad/route_violations.tcl
 set_propagated_clock [all_clocks]
 set reports $build/reports
 file mkdir $reports
@@ -68,40 +69,10 @@ puts "eco: $touched nets to route again"
 # Route the changes
 set_routing_layers -signal $route_layer_bottom-$route_layer_top -clock $clock_layer_bottom-$clock_layer_top
 global_route -end_incremental -congestion_report_file $reports/5_hold_congestion.rpt
-# A pin without an access point (DRT-1231) stopped an earlier run of this stage on a scan enable pin of a net that
-# the ECO had not touched. The net named in that error loses its wires too, and the routing runs again, up to
-# hold_eco_route_attempts times; any other error stops the stage. The iterations stop after iteration 10, as in
-# the top's detailed routing stage, ahead of the stubborn-tile iteration that ran the sixth routed top out of memory.
+# The iterations stop after iteration 10, ahead of the stubborn-tile iteration that ran the sixth routed top out
+# of memory.
 set top_route_iterations 10
-set hold_eco_route_attempts 4
-for {set attempt 1} {1} {incr attempt} {
-  # The error's result names only its code, so the router's messages are read for the pin.
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $reports/5_hold_drc.rpt -droute_end_iter $top_route_iterations \
-    -verbose 1} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {$attempt >= $hold_eco_route_attempts || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
-    error "eco: detailed routing stopped: $message"
-  }
-  set slash [string last / $pin_name]
-  set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $inst_name]]
-  }
-  if {$inst eq "NULL"} {
-    error "eco: detailed routing stopped on $pin_name, whose instance is not in the database"
-  }
-  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  puts "eco: attempt $attempt stopped on $pin_name without an access point; [$net getName] routed again"
-}
+route_with_retry eco 4 [list -output_drc $reports/5_hold_drc.rpt -droute_end_iter $top_route_iterations -verbose 1]
 puts "eco: [detailed_route_num_drvs] violations after detailed routing"
 global_connect
 

@@ -32,9 +32,12 @@ add_pdn_stripe -grid core -layer M9 -width $strap_mesh_width -spacing $strap_mes
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M7 M8}
 
-# Space the V6 cuts to the deck's 45 nm
-# pdngen's default arrays in the rail-to-strap stacks put the V6 cuts 34 nm apart (V6.S.1-2-3 in the routed top).
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch $strap_cut_pitch
+# Join the rails to the M7 straps by narrow stacks
+# At the strap's full width each stack put 0.5 um landing pads across 14 M3 tracks at every rail under every strap,
+# and the seventh routed top kept 47 M3 spacing and short markers between signal wires and those pads. Two cuts a
+# layer leave about four M3 tracks to a pad. The cuts stand strap_cut_pitch apart, since pdngen's default arrays
+# put the V6 cuts 34 nm apart against the deck's 45 nm (V6.S.1-2-3).
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch $strap_cut_pitch -max_columns $strap_stack_columns
 
 # Space the V8 cuts to the deck's 57 nm
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114

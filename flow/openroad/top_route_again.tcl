@@ -31,37 +31,7 @@ if {$violations > 0} {
   }
   puts "route: $unrouted nets of the $violations violations routed again"
   set_routing_layers -signal $route_layer_bottom-$route_layer_top -clock $clock_layer_bottom-$clock_layer_top
-  # In the seventh routed top this run stopped in its first iteration on DRT-1231, a scan enable pin without an
-  # access point on a net that it had not touched, as the hold ECO's routing once did. The net named in that error
-  # loses its wires too, and the routing runs again, up to route_again_attempts times; any other error stops it.
-  set route_again_attempts 3
-  for {set attempt 1} {1} {incr attempt} {
-    # The error's result names only its code, so the router's messages are read for the pin.
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter 3 -verbose 1} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    if {$attempt >= $route_again_attempts || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
-      error "route: detailed routing stopped: $message"
-    }
-    set slash [string last / $pin_name]
-    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      error "route: detailed routing stopped on $pin_name, whose instance is not in the database"
-    }
-    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    puts "route: attempt $attempt stopped on $pin_name without an access point; [$net getName] routed again"
-  }
+  route_with_retry route 3 [list -output_drc $reports/5_route_drc.rpt -droute_end_iter 3 -verbose 1]
   set violations [detailed_route_num_drvs]
 }
 puts "route: $violations violations after detailed routing"

@@ -36,6 +36,7 @@ set strap_mesh_spacing 1.0
 set strap_mesh_pitch 5.4
 set strap_m8_offset 3.0
 set strap_cut_pitch 0.078
+set strap_stack_columns 2
 set strap_m9_offset 3.0
 # SRAM straps, in the SRAMs' own grid: M5 across their M4 rails, M6 under the M7 straps
 set sram_m5_width 0.12
