@@ -237,9 +237,12 @@ is named as in Protocol models.
        line. Back-to-back one-beat rows can hold a fetch for as long as
        they last.
      - minor
-     - None. Rows of the stated workload are 32 beats long, so a fetch
-       waits at most four cycles in 32. The interface states the stall.
-     - not covered yet (no run bounds fetch latency under one-beat rows)
+     - A fetch that has waited five cycles on row starts alone holds
+       ingress with a registered ``wt_ready`` until it passes, so a request
+       whose line is not under rewrite waits at most 10 cycles. One row
+       start still stalls a fetch for four cycles and never raises the hold.
+       An assertion in the fetch path checks the bound in every run.
+     - run fetch wait under one-beat rows
 
 Two findings were not taken.
 

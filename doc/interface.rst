@@ -261,6 +261,25 @@ request passes its check in cycle *m*, and its response is sampled at edge
 Otherwise the request waits and is checked again in the next cycle. A request
 taken at edge *n* is uncontended when it passes in cycle *n*.
 
+Row starts alone can hold a request only for a bounded time, because a
+request that keeps waiting on them holds back ingress. A cycle *m* counts as
+a start wait of the oldest request when it waits in that cycle although its
+line is not under rewrite by any row whose first beat was taken at or before
+edge *m* − 4. Start waits are counted from the cycle in which the request
+becomes the oldest one held, and the count is kept while the request waits on
+a rewrite. For every start wait *m* from the fifth on, ``wt_ready`` is low
+between edges *m* + 2 and *m* + 3, so no beat is taken at edge *m* + 3. The
+hold therefore ends when the request passes, and also when such an earlier
+row puts its line under rewrite, because that row must be able to finish
+before the request can pass.
+
+A request whose line is not under rewrite waits at most 10 cycles. In the
+worst case a row starts at every edge, a request taken at edge *n* with none
+ahead of it has its fifth start wait in cycle *n* + 4, ingress takes its last
+first beat at edge *n* + 6, and the request passes in cycle *n* + 10. Its
+response is then sampled at edge *n* + 17. A request held behind another is
+counted from the cycle after the one ahead of it passes.
+
 ``fetch_req_ready`` comes from a flop that is set before the check, so it
 does not fall when a request starts to wait. It falls after an edge that
 takes a second request while the first still waits, and it rises after edge
@@ -320,6 +339,9 @@ two cycles.
 A ring access to the descriptor table that meets a row's first beat holds
 ingress for one cycle, so that the access is served.
 
+A fetch that keeps waiting on row starts holds ingress as given in section
+Fetch.
+
 At an edge that takes a beat, ``wt_ready`` is high only if the beat's mask
 word is taken at that edge or was taken before, so an accepted beat never
 waits for its mask.
@@ -356,8 +378,10 @@ the open buffer in every cycle would hold back a read that is two or more
 words behind. Ingress therefore catches up first. After an edge at which
 ingress has two or more accepted words of the open buffer still to read
 ahead, and room in its register for one, ``mask_ready`` is low for the next
-cycle. The port then waits until ingress reads the word on the port from the
-register. The decision is registered, so at the ports the rule reads as
+cycle. The port then waits until ingress reads the word on the port from
+the register. While a waiting fetch holds ingress (section Fetch), and for
+two cycles after, the catch-up is skipped unless a beat already taken still
+lacks its word. The decision is registered, so at the ports the rule reads as
 follows. With the buffer in turn open, ``mask_ready`` is low in the cycle
 before edge n only if the open buffer held at least one word that no beat
 had taken after edge n-2, and only if a beat was taken at one of the edges

@@ -409,9 +409,11 @@ Design rules from the pipeline model
    fewer than the write buffer's 8 entries. The current row's pad and flush
    commands go ahead of the next beat in the issue slot.
 8. A waiting fetch also waits for rows taken after it that cover its line,
-   and for every later row start, because ingress is not held for it. Its
-   latency is then bounded only by the ingress traffic, and the fetch latency
-   limit applies to uncontended fetches only.
+   and for every later row start. The model leaves ingress free to offer a
+   beat or none at every edge, so its checks cover any rule that withholds
+   beats. The RTL uses this to bound the wait: a fetch that keeps waiting on
+   row starts holds ingress (Bowfin-WCU interface, section Fetch). The fetch
+   latency limit applies to uncontended fetches only.
 
 Faulty forms
 ~~~~~~~~~~~~

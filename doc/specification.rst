@@ -498,7 +498,29 @@ RTL freeze
 
 The RTL is frozen at the RTL of commit 8e5731f. After freeze, an RTL change
 needs a reason from a report, a review or a failing test, and its commit
-states that reason. The outlines below are those of the frozen floorplans.
+states that reason. These changes were made after freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Change
+     - Reason
+   * - The crossing reset synchronizers assert their outputs at a clock
+       edge instead of at once.
+     - Design review DR-5. In the routed top the asynchronous assertion
+       reached the two halves of the ring handshake in different cycles, and
+       the core could carry out a held request again.
+   * - A fetch that has waited five cycles on row starts alone holds
+       ingress (``wt_ready`` low) until it passes, and the mask port's
+       catch-up is skipped while ingress is held.
+     - Design review DR-21. Every row start stalls every fetch for four
+       cycles, so back-to-back rows of one to four beats could hold a fetch
+       for as long as they lasted. A request whose line is not under rewrite
+       now waits at most 10 cycles. The uncontended latency stays at 7
+       cycles, and ingress without fetches keeps its rate.
+
+The outlines below are those of the frozen floorplans.
 
 .. list-table::
    :header-rows: 1

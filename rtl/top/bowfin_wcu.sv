@@ -90,6 +90,7 @@ module bowfin_wcu (
 
   logic                fetch_go;
   logic [7:0]          fetch_line;
+  logic                start_hold;
   logic                sched_valid;
   logic [1:0]          sched_op;
   logic [7:0]          sched_line;
@@ -165,6 +166,7 @@ module bowfin_wcu (
     .beat_take    (beat_take),
     .words_ready  (words_ready),
     .ring_waiting (ring_table_req),
+    .start_hold   (start_hold),
     .row_start    (row_start),
     .row_index    (row_index),
     .head_valid   (head_valid),
@@ -184,6 +186,7 @@ module bowfin_wcu (
     .mask_last   (mask_last),
     .mask_ready  (mask_ready),
     .beat_take   (beat_take),
+    .start_hold  (start_hold),
     .words_ready (words_ready),
     .word_pop    (head_pop),
     .word_valid  (word_valid),
@@ -310,6 +313,7 @@ module bowfin_wcu (
     .start_pending   (start_pending),
     .fetch_go        (fetch_go),
     .fetch_line      (fetch_line),
+    .start_hold      (start_hold),
     .return_valid    (return_valid),
     .return_data     ({return_data[3], return_data[2], return_data[1], return_data[0]}),
     .fetch_rsp_valid (fetch_rsp_valid),

@@ -12,6 +12,7 @@ module wcu_fetch (
   input  logic          start_pending,
   output logic          fetch_go,
   output logic [7:0]    fetch_line,
+  output logic          start_hold,
   input  logic [3:0]    return_valid,
   input  logic [1151:0] return_data,
   output logic          fetch_rsp_valid,
@@ -22,6 +23,8 @@ module wcu_fetch (
   logic       take;
   logic [1:0] held;
   logic [7:0] newer_line;
+  logic       start_wait;
+  logic [2:0] wait_count;
   logic       output_clk;
 
   // Ready flop, forced low at the port in reset. The internal transfer uses
@@ -33,6 +36,31 @@ module wcu_fetch (
   // second request can be held behind the one that waits.
   assign fetch_line = check_line;
   assign fetch_go   = (held != 2'd0) && !line_busy && !start_pending;
+
+  // Count the cycles that the oldest request has waited on row starts alone
+  assign start_wait = (held != 2'd0) && !line_busy && start_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_count <= 3'd0;
+    end else if (fetch_go) begin
+      wait_count <= 3'd0;
+    end else if (start_wait && (wait_count != 3'd4)) begin
+      wait_count <= wait_count + 3'd1;
+    end
+  end
+
+  // Hold new beats at the ingress from the fifth such cycle on. One row start
+  // holds a fetch for four cycles at most, so only starts closer than five
+  // cycles apart pay. The hold drops once the request passes or its line is
+  // under rewrite, since a held row would then never finish.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_hold <= 1'b0;
+    end else begin
+      start_hold <= start_wait && (wait_count == 3'd4);
+    end
+  end
 
   // Keep the oldest line in its own flop, so the busy select starts from a flop
   always_ff @(posedge clk) begin
@@ -86,6 +114,24 @@ module wcu_fetch (
   always_ff @(posedge clk) begin
     if (reset_applied && rst_n) begin
       assert (held <= 2'd2);
+    end
+  end
+
+  // Check that the oldest request passes within ten cycles of waiting while
+  // its line is not under rewrite
+  int free_wait = 0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || fetch_go || line_busy) begin
+      free_wait <= 0;
+    end else if (held != 2'd0) begin
+      free_wait <= free_wait + 1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_applied && rst_n) begin
+      assert (free_wait <= 10);
     end
   end
 `endif

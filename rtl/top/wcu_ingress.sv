@@ -12,6 +12,7 @@ module wcu_ingress (
   output logic          beat_take,
   input  logic          words_ready,
   input  logic          ring_waiting,
+  input  logic          start_hold,
   output logic          row_start,
   output logic [5:0]    row_index,
   output logic          head_valid,
@@ -150,7 +151,7 @@ module wcu_ingress (
     if (!rst_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= room && words_ready && !(ring_waiting && row_start);
+      ready_q <= room && words_ready && !(ring_waiting && row_start) && !start_hold;
     end
   end
 

@@ -9,6 +9,7 @@ module wcu_mask_stage (
   input  logic         mask_last,
   output logic         mask_ready,
   input  logic         beat_take,
+  input  logic         start_hold,
   output logic         words_ready,
   input  logic         word_pop,
   output logic         word_valid,
@@ -44,6 +45,8 @@ module wcu_mask_stage (
   logic [1:0]   take_lead;
   logic [7:0]   open_gap;
   logic         catch_up;
+  logic [1:0]   hold_after;
+  logic         hold_window;
 
   logic [9:0]   untaken;
   logic         untaken_some;
@@ -164,7 +167,21 @@ module wcu_mask_stage (
   // word behind and reads the word on the port from the history register.
   assign take_lead = write_seg - take_seg;
   assign open_gap  = write_count - read_addr;
-  assign catch_up  = (read_seg == write_seg) && (open_gap > 8'd1) && space;
+  assign catch_up  = (read_seg == write_seg) && (open_gap > 8'd1) && space && (read_lead[2] || !hold_window);
+
+  // Skip the catch-up while a waiting fetch holds ingress and for two cycles
+  // after, unless a taken beat still lacks its word. Beats taken before the
+  // hold keep draining and freeing room, and a catch-up then would hold the
+  // mask port with no beat taken for more than six edges.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_after <= 2'd0;
+    end else begin
+      hold_after <= {hold_after[0], start_hold};
+    end
+  end
+
+  assign hold_window = start_hold || (hold_after != 2'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
