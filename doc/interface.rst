@@ -379,10 +379,12 @@ words behind. Ingress therefore catches up first. After an edge at which
 ingress has two or more accepted words of the open buffer still to read
 ahead, and room in its register for one, ``mask_ready`` is low for the next
 cycle. The port then waits until ingress reads the word on the port from
-the register. While a waiting fetch holds ingress (section Fetch), and for
-two cycles after, the catch-up is skipped unless a beat already taken still
-lacks its word. The decision is registered, so at the ports the rule reads as
-follows. With the buffer in turn open, ``mask_ready`` is low in the cycle
+the register. The catch-up is made only in the five cycles after an edge
+that takes a beat, so the port never waits for ingress while no beats are
+taken, for example while a waiting fetch holds ingress (section Fetch). The
+first beat after a pause needs no word read ahead, and the catch-up that
+follows its edge reads that beat's word. The decision is registered, so at
+the ports the rule reads as follows. With the buffer in turn open, ``mask_ready`` is low in the cycle
 before edge n only if the open buffer held at least one word that no beat
 had taken after edge n-2, and only if a beat was taken at one of the edges
 n-6 to n-1. A beat can take a word before it is read ahead, so one untaken

@@ -513,7 +513,7 @@ states that reason. These changes were made after freeze.
        the core could carry out a held request again.
    * - A fetch that has waited five cycles on row starts alone holds
        ingress (``wt_ready`` low) until it passes, and the mask port's
-       catch-up is skipped while ingress is held.
+       catch-up is made only in the five cycles after a taken beat.
      - Design review DR-21. Every row start stalls every fetch for four
        cycles, so back-to-back rows of one to four beats could hold a fetch
        for as long as they lasted. A request whose line is not under rewrite

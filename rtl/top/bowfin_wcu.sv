@@ -186,7 +186,6 @@ module bowfin_wcu (
     .mask_last   (mask_last),
     .mask_ready  (mask_ready),
     .beat_take   (beat_take),
-    .start_hold  (start_hold),
     .words_ready (words_ready),
     .word_pop    (head_pop),
     .word_valid  (word_valid),

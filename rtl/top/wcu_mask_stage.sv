@@ -9,7 +9,6 @@ module wcu_mask_stage (
   input  logic         mask_last,
   output logic         mask_ready,
   input  logic         beat_take,
-  input  logic         start_hold,
   output logic         words_ready,
   input  logic         word_pop,
   output logic         word_valid,
@@ -45,8 +44,8 @@ module wcu_mask_stage (
   logic [1:0]   take_lead;
   logic [7:0]   open_gap;
   logic         catch_up;
-  logic [1:0]   hold_after;
-  logic         hold_window;
+  logic [2:0]   beat_age;
+  logic         beat_recent;
 
   logic [9:0]   untaken;
   logic         untaken_some;
@@ -167,21 +166,23 @@ module wcu_mask_stage (
   // word behind and reads the word on the port from the history register.
   assign take_lead = write_seg - take_seg;
   assign open_gap  = write_count - read_addr;
-  assign catch_up  = (read_seg == write_seg) && (open_gap > 8'd1) && space && (read_lead[2] || !hold_window);
+  assign catch_up  = (read_seg == write_seg) && (open_gap > 8'd1) && space && beat_recent;
 
-  // Skip the catch-up while a waiting fetch holds ingress and for two cycles
-  // after, unless a taken beat still lacks its word. Beats taken before the
-  // hold keep draining and freeing room, and a catch-up then would hold the
-  // mask port with no beat taken for more than six edges.
+  // Catch up only within five edges of a taken beat, so that the port waits
+  // only while beats are taken. A beat taken before its word is read ahead
+  // starts the catch-up in the next cycle, and the first beat after a pause
+  // needs no word read ahead, so no read is left waiting.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hold_after <= 2'd0;
-    end else begin
-      hold_after <= {hold_after[0], start_hold};
+      beat_age <= 3'd5;
+    end else if (beat_take) begin
+      beat_age <= 3'd0;
+    end else if (beat_age != 3'd5) begin
+      beat_age <= beat_age + 3'd1;
     end
   end
 
-  assign hold_window = start_hold || (hold_after != 2'd0);
+  assign beat_recent = (beat_age != 3'd5);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -377,12 +378,14 @@ module wcu_mask_stage (
     end
   end
 
-  // Check that the port writes only the buffer in turn and never one that is still read
+  // Check that the port writes only the buffer in turn and never one that is
+  // still read, and that a beat lacking its word never outlasts the catch-up
   always_ff @(posedge clk) begin
     if (reset_applied && rst_n) begin
       assert (!port_same || (port_seg == read_seg));
       assert (read_lead >= -3'sd1);
       assert (!(tail_valid && skip_write));
+      assert (!read_lead[2] || beat_recent);
     end
   end
 `endif
