@@ -489,6 +489,13 @@ once. A request that arrives at the first or second edge after ``rst_n``
 falls may be taken and then ended with status 2. No other response is sent
 for it.
 
+The core half of the crossing goes on carrying out a request for two edges of
+``clk`` after ``rst_n`` falls. A descriptor write that is taken at an edge of
+``ring_clk`` more than one ``clk`` period before ``rst_n`` falls is therefore
+written to the table, whatever the status of its response, and the
+descriptor keeps the written value through the reset. A write taken later may
+or may not be written.
+
 The minimum length of ``rst_n`` low is 30 ns, three periods of ``ring_clk``.
 That lets the ring half of the crossing be reset before the core half is
 released, two edges of ``clk`` after ``rst_n`` rises. The minimum length of

@@ -285,6 +285,13 @@ progress line) in the last column.
        three ring edges after rst_n rises". The last sends a status read at
        each of the first three edges after ``rst_n`` rises, and expects
        status 2 in its own slot at the first two and status 0 at the third.
+   * - Send a descriptor write and pull ``rst_n`` low for 30 ns from 0.03
+       to 0.18 ns more than one ``clk`` period after the ``ring_clk`` edge
+       that takes it. Then read the descriptor.
+     - Exactly one response, with status 2, or status 0 if the core finished
+       the write first. The read returns the written value.
+     - reset_core, "descriptor write taken one clk period before rst_n
+       falls"
    * - Pull ``rst_n`` low at many phases of ``clk`` and ``ring_clk``, and
        ``ring_rst_n`` low for two edges, during ring traffic.
      - The outputs of both crossing reset synchronizers change only at an

@@ -1776,6 +1776,39 @@ module bowfin_wcu_tb;
       queue_row(1, 4, MaskExact, -1);
       quiesce(0);
       check_status("after test_mode");
+
+      // The core half of the crossing runs on for two clk edges after rst_n falls, so a write
+      // taken just over one clk period before the fall must still reach the table. The margin
+      // over one period is kept small, because a core half that saw the reset at once would
+      // then drop the write.
+      $display("reset_core: descriptor write taken one clk period before rst_n falls");
+      write_descriptor(62, 0, 0, 0);
+      for (int trial = 0; trial < 16; trial++) begin
+        logic [27:0] value;
+        value = {4'(trial), 12'(1 + $urandom_range(4094)), 12'($urandom)};
+        quiesce(0);
+        while (ring_lock || ring_queue.size() != 0) @(posedge ring_clk);
+        @(posedge ring_clk);
+        #2.0;
+        count_before = u_ring_checker.response_count;
+        push_ring(1, ring_request(0, OpWriteDescriptor, 62, {4'b0, value}));
+        ring_clocks(2);
+        #(clk_period_ns + 0.03 + 0.05 * (trial % 4));
+        rst_n = 1'b0;
+        flush_core_stimulus();
+        #30.0;
+        rst_n = 1'b1;
+        ring_clocks(20);
+        wait_core_ready();
+        if (u_ring_checker.response_count != count_before + 1) begin
+          error($sformatf("%0d responses to a descriptor write taken one clk period before rst_n fell",
+                          u_ring_checker.response_count - count_before));
+        end else if (u_ring_checker.response_status != 2'd0 && u_ring_checker.response_status != 2'd2) begin
+          error($sformatf("descriptor write cut by a core reset answered with status %0d", u_ring_checker.response_status));
+        end
+        u_checker.set_descriptor(62, value, 1);
+        check_descriptor(62);
+      end
     endtask
 
     static task random_traffic(input int rows);
