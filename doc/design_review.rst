@@ -239,7 +239,12 @@ is named as in Protocol models.
      - minor
      - None. Rows of the stated workload are 32 beats long, so a fetch
        waits at most four cycles in 32. The interface states the stall.
-     - not covered yet (no run bounds fetch latency under one-beat rows)
+     - run hazard, step "fetch wait under one-beat rows, bound *n* cycles"
+       (``fetch_wait_cycles``, the worst wait of a fetch of a line that no
+       row covers, against the testbench parameter ``FETCH_WAIT_BOUND``).
+       With the stall as built, 480 back-to-back one-beat rows hold the
+       first fetch for 484 cycles, so the step fails against the bound of
+       8 cycles.
 
 Two findings were not taken.
 

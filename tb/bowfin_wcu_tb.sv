@@ -2,7 +2,9 @@
 
 `timescale 1ns/1ps
 
-module bowfin_wcu_tb;
+module bowfin_wcu_tb #(
+  parameter int FETCH_WAIT_BOUND = 8
+);
 
   typedef struct {
     logic [2047:0] data;
@@ -1129,6 +1131,58 @@ module bowfin_wcu_tb;
         wait_fetches_idle();
       end
       check_status("hazard end");
+      fetch_wait_one_beat_rows();
+    endtask
+
+    // Offer fetches of lines that no row covers while one-beat rows start in nearly every
+    // cycle, so every wait comes from row starts alone. A request taken at edge n that passes
+    // in cycle m has its response at edge m + 7, so its wait is the latency less 7.
+    static task fetch_wait_one_beat_rows();
+      int  masks_before;
+      int  beats_before;
+      int  offered;
+      int  worst;
+      longint start_edge;
+      $display("hazard: fetch wait under one-beat rows, bound %0d cycles", FETCH_WAIT_BOUND);
+      for (int i = 0; i < 8; i++) write_descriptor(40 + i, 16 * (160 + i), 16, 0);
+      quiesce(0);
+
+      // Stage a lead of mask words first, so the rows then go back to back
+      wt_hold = 1;
+      masks_before = u_checker.masks_taken;
+      for (int row = 0; row < 480; row++) queue_row(40 + row % 8, 1, MaskExact, -1);
+      while (u_checker.masks_taken < masks_before + 240) @(posedge clk);
+      u_checker.reset_latency();
+      beats_before = u_checker.beats_taken;
+      wt_hold = 0;
+      while (u_checker.beats_taken == beats_before) @(posedge clk);
+      start_edge = u_checker.edge_count;
+
+      // Keep one fetch offered for as long as rows arrive
+      offered = 0;
+      while (beat_queue.size() != 0) begin
+        if (fetch_queue.size() == 0) begin
+          fetch_queue.push_back(20 + offered % 8);
+          offered++;
+        end
+        @(posedge clk);
+      end
+      wait_ingress_idle();
+      $display("hazard: 480 one-beat rows taken in %0d cycles, %0d fetches offered", u_checker.edge_count - start_edge, offered);
+      wait_fetches_idle();
+
+      worst = u_checker.latency_max - 7;
+      $display("hazard: %0d fetches measured, worst fetch wait %0d cycles (latency %0d to %0d)",
+               u_checker.latency_count, worst, u_checker.latency_min, u_checker.latency_max);
+      $display("FIGURE fetch_wait_cycles %0d", worst);
+      if (u_checker.latency_count == 0) begin
+        error("no fetch measured under one-beat rows");
+      end else if (worst > FETCH_WAIT_BOUND) begin
+        error($sformatf("fetch of a line not under rewrite waited %0d cycles under one-beat rows, more than %0d",
+                        worst, FETCH_WAIT_BOUND));
+      end
+      quiesce(0);
+      fetch_all_lines();
     endtask
 
     static task run_credit();
