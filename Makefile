@@ -31,8 +31,8 @@ model:
 
 # Run sign-off's function checks on both levels
 design-check:
-	signoff run signoff/bowfin_wcu.toml --only lock,design,bench --out build/signoff/ci_top
-	signoff run signoff/wcu_slice.toml --only lock,design,bench --out build/signoff/ci_slice
+	signoff run signoff/bowfin_wcu.toml --only lock,design,bench,coverage --out build/signoff/ci_top
+	signoff run signoff/wcu_slice.toml --only lock,design,bench,coverage --out build/signoff/ci_slice
 
 # Run the mutants on both levels
 mutants:

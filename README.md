@@ -221,7 +221,7 @@ Make `build/` a link to a scratch folder first, for example
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, model self-test, sign-off's design and bench checks and mutants, the slice flow through placement, the early sign-off runs of both levels and the floorplan check |
+| `make ci` | the test command: lock, model self-test, sign-off's design, bench and coverage checks and mutants, the slice flow through placement, the early sign-off runs of both levels and the floorplan check |
 | `make bench` | builds the testbench in Verilator and runs every bench run |
 | `make xcheck` | the four-state simulation in Icarus |
 | `make model` | the Murphi models of the ring crossing and of fetches against rewrites (outside CI) |
