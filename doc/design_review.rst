@@ -242,7 +242,11 @@ is named as in Protocol models.
        whose line is not under rewrite waits at most 10 cycles. One row
        start still stalls a fetch for four cycles and never raises the hold.
        An assertion in the fetch path checks the bound in every run.
-     - run fetch wait under one-beat rows
+     - run hazard, step "fetch wait under one-beat rows, bound *n* cycles"
+       (``fetch_wait_cycles``, the worst wait of a fetch of a line that no
+       row covers, against the testbench parameter ``FETCH_WAIT_BOUND``).
+       With the stall of the frozen RTL, 480 back-to-back one-beat rows held
+       the first fetch for 484 cycles, so the step failed there.
 
 Two findings were not taken.
 
