@@ -14,6 +14,20 @@ proc hold_endpoints {limit} {
   return [lmap entry [lsort -real -index 0 $listed] {lindex $entry 1}]
 }
 
+# The location of an endpoint's pin, in database units
+# A delay cell goes beside the pin: at a staging SRAM's origin, 83 um from its enable pin, a trial top's hold
+# step put an HB1xp67 that then drove the wire to the pin in 195 ps and missed setup by 14.1 ps at global route.
+proc pin_location {inst pin} {
+  set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+  if {$iterm ne "NULL"} {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      return [list $x $y]
+    }
+  }
+  return [$inst getLocation]
+}
+
 # Each endpoint under zero gets up to max_cells delay cells in series beside its pin, until its hold slack reaches
 # the margin or its setup slack would fall under the setup margin. An output port is delayed beside the cell that
 # drives it. The new cells and nets are named PREFIX_N and PREFIX_net_N. Returns the number of cells and the
@@ -39,7 +53,11 @@ proc add_hold_cells {margin cell_name max_cells prefix} {
     } else {
       set inst [sta::sta_to_db_inst [$pin instance]]
     }
-    lassign [$inst getLocation] x y
+    if {[$pin is_top_level_port]} {
+      lassign [$inst getLocation] x y
+    } else {
+      lassign [pin_location $inst $pin] x y
+    }
     set count 0
     while {$count < $max_cells} {
       set hold [get_property $pin slack_min]
@@ -111,7 +129,11 @@ proc add_hold_cells_by_need {misses margin cell_name max_cells prefix} {
     } else {
       set inst [sta::sta_to_db_inst [$pin instance]]
     }
-    lassign [$inst getLocation] x y
+    if {$port} {
+      lassign [$inst getLocation] x y
+    } else {
+      lassign [pin_location $inst $pin] x y
+    }
     set need [expr {$margin - $hold}]
     set room [expr {$setup - $setup_margin}]
     set hold0 [get_property $pin slack_min]

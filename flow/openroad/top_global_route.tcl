@@ -26,12 +26,75 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -
   -digits 1 > $reports/5_global_route_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/5_global_route_hold.rpt
 
+# Delay the clocks of the registers at the ends of the slowest paths
+# The fetch check line fans out to the whole busy table, and its paths into the shadow buffer's counters missed
+# setup at SS at global route (seventh routed top -12.1 ps, a trial top -9.1 ps), each captured on a register
+# tree leaf 83 to 131 ps before the launching port register's. At placement the same pair read 35 ps apart, so
+# the registers are chosen on global-route parasitics. Each endpoint register under useful_skew_slack that is not
+# clocked after the mean takes a BUFx4 (about 30 ps) ahead of its clock pin, where the paths that it launches keep
+# useful_skew_delay more setup slack than the limit and its data inputs as much more hold slack. Port registers
+# keep their clocks for the port budgets and the port skew limit.
+set useful_skew_slack 10.0
+set useful_skew_delay 30.0
+set port_set {}
+foreach name [port_registers] {
+  dict set port_set $name 1
+}
+set mean [mean_clock_arrival clk ss]
+set skew_groups {}
+foreach pin [sta::endpoints] {
+  if {[$pin is_top_level_port] || [get_property $pin slack_max] >= $useful_skew_slack} continue
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set name [$inst getName]
+  set clock_pin [$inst findITerm CLK]
+  if {[[$inst getMaster] isBlock] || $clock_pin eq "NULL" || [dict exists $port_set $name] || \
+    [string match ICG* [[$inst getMaster] getName]] || [clock_latency $name/CLK] > $mean} continue
+  set room 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "CLK"} continue
+    set sta_pin [get_pins -quiet $name/[[$iterm getMTerm] getName]]
+    if {$sta_pin eq ""} continue
+    if {[$iterm isOutputSignal]} {
+      set slack [get_property $sta_pin slack_max]
+      if {$slack ne "INF" && $slack < $useful_skew_slack + $useful_skew_delay} {
+        set room 0
+      }
+    } else {
+      set slack [get_property $sta_pin slack_min]
+      if {$slack ne "INF" && $slack < $hold_margin + $useful_skew_delay} {
+        set room 0
+      }
+    }
+  }
+  if {$room} {
+    dict lappend skew_groups [[$clock_pin getNet] getName] $name
+  }
+}
+
 # Repair slew, setup and hold on placement parasitics, then legalize and route again
 # On global-route parasitics every repeater that slew repair inserts reroutes its nets globally, which took about
 # 11 s a buffer here (320 buffers in an hour under global_route -start_incremental, and the same without it).
 # Repair therefore runs on placement estimates as in the clock tree stage, the cells are legalized once, and the
 # design is routed globally again; the reports above and below give the global-route figures.
 estimate_parasitics -placement
+set skewed 0
+dict for {net_name names} $skew_groups {
+  set sum_x 0
+  set sum_y 0
+  foreach name $names {
+    lassign [[$block findInst $name] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $names]
+  insert_buffer -buffer_cell [lindex [get_lib_cells BUFx4_ASAP7_75t_L] 0] \
+    -load_pins [get_pins [lmap name $names {string cat $name /CLK}]] \
+    -location [list [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / $count / $dbu}]] \
+    -buffer_name useful_skew_$skewed -net_name useful_skew_net_$skewed
+  puts "route: [join $names {, }] on $net_name delayed for setup"
+  incr skewed
+}
+puts "route: $skewed clock buffers for useful skew"
 set weak_cells [get_lib_cells {*xp*_ASAP7_75t_* *x1p*_ASAP7_75t_*}]
 set_dont_use $weak_cells
 repair_design -slew_margin $slew_margin -max_utilization [expr {100 * $max_utilization}]
