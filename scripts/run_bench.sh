@@ -6,7 +6,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 build=${BENCH_BUILD:-build/bench}
 
-# Runs, as design.json lists them, and hold_gap beyond its limit of twelve
+# Runs, as design.json lists them
 runs=(
   "+test=workload"
   "+test=random +seed=1"
@@ -20,7 +20,6 @@ runs=(
   "+test=reset_min +seed=3"
   "+test=cases"
   "+test=stress +seed=4"
-  "+test=hold_gap"
 )
 period_ns=0.943
 

@@ -1132,6 +1132,7 @@ module bowfin_wcu_tb #(
       end
       check_status("hazard end");
       fetch_wait_one_beat_rows();
+      mask_ready_after_hold();
     endtask
 
     // Offer fetches of lines that no row covers while one-beat rows start in nearly every
@@ -1183,6 +1184,55 @@ module bowfin_wcu_tb #(
       end
       quiesce(0);
       fetch_all_lines();
+    endtask
+
+    // One-beat rows back to back while fetches wait raise the start hold. The beats then run
+    // out at, during or after the hold while the mask port still writes a word every cycle, or
+    // a padded last row keeps wt_ready low, so the staging catch-up may come with no beat taken.
+    static task mask_ready_after_hold();
+      int    gaps [6];
+      string spans [3];
+      int    last_desc;
+      int    errors_before;
+      beat_t beat;
+      gaps = '{0, 1, 2, 4, 8, 20};
+      spans = '{"one line", "three lines", "ten lines"};
+      for (int i = 0; i < 8; i++) write_descriptor(i, 16 * (64 + i), 16, 0);
+      write_descriptor(8, 16 * 80, 48, 0);
+      write_descriptor(9, 16 * 90, 160, 0);
+      for (int kind = 0; kind < 3; kind++) begin
+        for (int rows = 1; rows <= 14; rows++) begin
+          foreach (gaps[g]) begin
+            $display("hazard: %0d one-beat rows, the last over %s, fetches waiting, then wt_valid low for %0d cycles",
+                     rows, spans[kind], gaps[g]);
+            errors_before = u_checker.mask_ready_errors;
+
+            // Queue the rows, their fetches and 24 mask words ahead of the later beats
+            for (int i = 0; i < 16; i++) fetch_queue.push_back(200 + i);
+            for (int r = 0; r < rows; r++) begin
+              last_desc = (r == rows - 1 && kind > 0) ? 7 + kind : r % 8;
+              queue_row(last_desc, 1, MaskExact, -1);
+            end
+            for (int i = 0; i < 24; i++) push_mask(make_mask(MaskExact, -1, 0));
+
+            // Offer the later beats after the gap
+            wait_ingress_idle();
+            clocks(gaps[g]);
+            for (int i = 0; i < 24; i++) begin
+              beat.data = random_beat_data();
+              beat.desc = 6'(i % 8);
+              beat.last = 1;
+              beat_queue.push_back(beat);
+            end
+            quiesce(0);
+            if (u_checker.mask_ready_errors != errors_before) begin
+              $display("hazard: mask_ready low against the staging rule in %0d cycles", u_checker.mask_ready_errors - errors_before);
+            end
+          end
+        end
+      end
+      fetch_all_lines();
+      check_status("hazard mask_ready after the hold");
     endtask
 
     static task run_credit();
@@ -1922,55 +1972,6 @@ module bowfin_wcu_tb #(
       end
     endtask
 
-    // One-beat rows back to back while fetches wait raise the start hold. The beats then run
-    // out at, during or after the hold while the mask port still writes a word every cycle, or
-    // a padded last row keeps wt_ready low, so the staging catch-up may come with no beat taken.
-    static task run_hold_gap();
-      int    gaps [6];
-      string spans [3];
-      int    last_desc;
-      int    errors_before;
-      beat_t beat;
-      gaps = '{0, 1, 2, 4, 8, 20};
-      spans = '{"one line", "three lines", "ten lines"};
-      for (int i = 0; i < 8; i++) write_descriptor(i, 16 * (64 + i), 16, 0);
-      write_descriptor(8, 16 * 80, 48, 0);
-      write_descriptor(9, 16 * 90, 160, 0);
-      for (int kind = 0; kind < 3; kind++) begin
-        for (int rows = 1; rows <= 14; rows++) begin
-          foreach (gaps[g]) begin
-            $display("hold_gap: %0d one-beat rows, the last over %s, fetches waiting, then wt_valid low for %0d cycles",
-                     rows, spans[kind], gaps[g]);
-            errors_before = u_checker.mask_ready_errors;
-
-            // Queue the rows, their fetches and 24 mask words ahead of the later beats
-            for (int i = 0; i < 16; i++) fetch_queue.push_back(200 + i);
-            for (int r = 0; r < rows; r++) begin
-              last_desc = (r == rows - 1 && kind > 0) ? 7 + kind : r % 8;
-              queue_row(last_desc, 1, MaskExact, -1);
-            end
-            for (int i = 0; i < 24; i++) push_mask(make_mask(MaskExact, -1, 0));
-
-            // Offer the later beats after the gap
-            wait_ingress_idle();
-            clocks(gaps[g]);
-            for (int i = 0; i < 24; i++) begin
-              beat.data = random_beat_data();
-              beat.desc = 6'(i % 8);
-              beat.last = 1;
-              beat_queue.push_back(beat);
-            end
-            quiesce(0);
-            if (u_checker.mask_ready_errors != errors_before) begin
-              $display("hold_gap: mask_ready low against the staging rule in %0d cycles", u_checker.mask_ready_errors - errors_before);
-            end
-          end
-        end
-      end
-      fetch_all_lines();
-      check_status("hold_gap");
-    endtask
-
     // Directed cases written by the reference model
     static task run_cases();
       logic [2239:0] record;
@@ -2093,7 +2094,6 @@ module bowfin_wcu_tb #(
       "reset_min":  TestSteps::run_reset_min();
       "cases":      TestSteps::run_cases();
       "stress":     TestSteps::run_stress();
-      "hold_gap":   TestSteps::run_hold_gap();
       default:      TestSteps::error($sformatf("unknown test %s", test_name));
     endcase
     TestSteps::clocks(20);
