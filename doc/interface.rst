@@ -266,19 +266,32 @@ request that keeps waiting on them holds back ingress. A cycle *m* counts as
 a start wait of the oldest request when it waits in that cycle although its
 line is not under rewrite by any row whose first beat was taken at or before
 edge *m* − 4. Start waits are counted from the cycle in which the request
-becomes the oldest one held, and the count is kept while the request waits on
-a rewrite. For every start wait *m* from the fifth on, ``wt_ready`` is low
-between edges *m* + 2 and *m* + 3, so no beat is taken at edge *m* + 3. The
-hold therefore ends when the request passes, and also when such an earlier
-row puts its line under rewrite, because that row must be able to finish
-before the request can pass.
+becomes the oldest one held. The count is not cleared while the request waits
+on a rewrite, so start waits before and after a rewrite add up.
+
+The hold takes two register stages. A start wait from the fifth on raises the
+hold in the next cycle, and ``wt_ready`` is low in the cycle after that. For
+every start wait *m* from the fifth on, and for no other cycle, the hold
+keeps ``wt_ready`` low between edges *m* + 2 and *m* + 3, so no beat is taken
+at edge *m* + 3. The hold therefore ends when the request passes, and also
+when a row taken earlier puts its line under rewrite, because that row must be
+able to finish before the request can pass.
 
 A request whose line is not under rewrite waits at most 10 cycles. In the
 worst case a row starts at every edge, a request taken at edge *n* with none
 ahead of it has its fifth start wait in cycle *n* + 4, ingress takes its last
 first beat at edge *n* + 6, and the request passes in cycle *n* + 10. Its
 response is then sampled at edge *n* + 17. A request held behind another is
-counted from the cycle after the one ahead of it passes.
+counted from the cycle after the one ahead of it passes. The bound rests on
+the second condition above holding exactly whatever else holds ingress (the
+write credit, a ring access or the hold itself). A row whose first beat is
+taken at edge *s* must hold requests in cycles *s* to *s* + 3 and in no other
+cycle.
+
+A request whose line keeps coming under rewrite has no bound. It waits for
+every row that covers its line, also for rows whose first beat is taken after
+the request, and no start wait is counted while its line is under rewrite.
+Such a wait ends only when the rows that cover the line stop.
 
 ``fetch_req_ready`` comes from a flop that is set before the check, so it
 does not fall when a request starts to wait. It falls after an edge that
@@ -390,9 +403,10 @@ had taken after edge n-2, and only if a beat was taken at one of the edges
 n-6 to n-1. A beat can take a word before it is read ahead, so one untaken
 word is the least that an observer can count.
 
-While beats are offered and no fetch or merge holds the banks, ingress runs
-at one beat a cycle whatever the lead of the mask stream, after at most
-three cycles of catching up.
+While beats are offered, no fetch or merge holds the banks and no waiting
+fetch holds ingress (section Fetch), ingress runs at one beat a cycle
+whatever the lead of the mask stream, after at most three cycles of catching
+up.
 
 Register ring
 -------------

@@ -419,8 +419,12 @@ Design rules from the pipeline model
    and for every later row start. The model leaves ingress free to offer a
    beat or none at every edge, so its checks cover any rule that withholds
    beats. The RTL uses this to bound the wait: a fetch that keeps waiting on
-   row starts holds ingress (Bowfin-WCU interface, section Fetch). The fetch
-   latency limit applies to uncontended fetches only.
+   row starts holds ingress (Bowfin-WCU interface, section Fetch). The
+   deadlock property only shows that from every state some order of beats
+   lets every row and fetch finish. The model has no hold, so it does not
+   show that the hold cannot deadlock the unit. That is argued in the
+   interface (section Fetch) and is not model-checked. The fetch latency
+   limit applies to uncontended fetches only.
 
 Faulty forms
 ~~~~~~~~~~~~

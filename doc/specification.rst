@@ -512,12 +512,14 @@ states that reason. These changes were made after freeze.
        reached the two halves of the ring handshake in different cycles, and
        the core could carry out a held request again.
    * - A fetch that has waited five cycles on row starts alone holds
-       ingress (``wt_ready`` low) until it passes, and the mask port's
-       catch-up is made only in the five cycles after a taken beat.
+       ingress (``wt_ready`` low two cycles after each such wait) until it
+       passes or its line comes under rewrite, and the mask port's catch-up
+       is made only in the five cycles after a taken beat.
      - Design review DR-21. Every row start stalls every fetch for four
        cycles, so back-to-back rows of one to four beats could hold a fetch
        for as long as they lasted. A request whose line is not under rewrite
-       now waits at most 10 cycles. The uncontended latency stays at 7
+       now waits at most 10 cycles. A request whose line keeps coming under
+       rewrite still has no bound. The uncontended latency stays at 7
        cycles, and ingress without fetches keeps its rate.
 
 The outlines below are those of the frozen floorplans.
