@@ -7,7 +7,9 @@ recomputed, and each finding below is shown by its failing case. DR-15 to
 DR-19 were found in a second reading of the plan against the requirements,
 and DR-20 in a directed run of the mask staging and DR-21 in a reading of
 the fetch path, after the RTL was written. The last failing case of DR-5
-came from the routed top's timing.
+came from the routed top's timing. The RTL change for DR-21, made after
+freeze, was reviewed on its own (section Review of the fetch-wait change
+after freeze).
 
 A testbench run is named as ``make bench`` runs it, and a step by the
 progress line that the run prints when the step starts, without the run's
@@ -238,15 +240,22 @@ is named as in Protocol models.
        they last.
      - minor
      - A fetch that has waited five cycles on row starts alone holds
-       ingress with a registered ``wt_ready`` until it passes, so a request
-       whose line is not under rewrite waits at most 10 cycles. One row
-       start still stalls a fetch for four cycles and never raises the hold.
-       An assertion in the fetch path checks the bound in every run.
+       ingress with a registered ``wt_ready`` until it passes or its line
+       comes under rewrite, so a request whose line is not under rewrite
+       waits at most 10 cycles. A request whose line keeps coming under
+       rewrite still has no bound. One row start still stalls a fetch for
+       four cycles and never raises the hold. The mask staging catch-up is
+       made only within five cycles of a taken beat, so the hold cannot
+       keep ``mask_ready`` low. An assertion in the fetch path checks the
+       bound in every run.
      - run hazard, step "fetch wait under one-beat rows, bound *n* cycles"
        (``fetch_wait_cycles``, the worst wait of a fetch of a line that no
        row covers, against the testbench parameter ``FETCH_WAIT_BOUND``).
        With the stall of the frozen RTL, 480 back-to-back one-beat rows held
-       the first fetch for 484 cycles, so the step failed there.
+       the first fetch for 484 cycles, so the step failed there. Run hazard,
+       step "*n* one-beat rows, the last over one line, fetches waiting,
+       then wt_valid low for *n* cycles" and its forms over three and ten
+       lines, for ``mask_ready`` after the hold.
 
 Two findings were not taken.
 
@@ -268,3 +277,106 @@ Two findings were not taken.
        so the 56% slice utilization is measured by the project's own check.
        The die outline that it gives joins the limits at RTL freeze.
      - floorplan check in CI (``make floorplan-check``), item utilization
+
+Review of the fetch-wait change after freeze
+--------------------------------------------
+
+The RTL change for DR-21 (commit a2f8e20) had an independent review of the
+change, given the specification and the change only. It was reviewed once,
+and the verdict was to accept the change with the findings below. The first
+finding was a fault of the RTL and was fixed by commit 9269a16. The
+documents were corrected for findings 3, 6, 7, 8 and 9, and findings 2, 4
+and 5 stay partly or wholly open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 30 26
+
+   * - No.
+     - Finding
+     - Severity
+     - Disposition
+     - Covered by
+   * - 1
+     - The mask staging skipped its catch-up during the hold and for two
+       cycles after it, a window tied to the hold and not to the last taken
+       beat. When ingress takes no beat after the hold, ``mask_ready`` can
+       be low more than six edges after the last beat.
+     - major
+     - Fixed by commit 9269a16. The catch-up is made only within five
+       cycles of a taken beat, and the hold no longer enters the mask
+       staging.
+     - run hazard, step "*n* one-beat rows, the last over one line,
+       fetches waiting, then wt_valid low for *n* cycles" and its forms
+       over three and ten lines (252 cases). With the mask staging of
+       commit a2f8e20, 11 cases fail (``mask_ready`` low at edge 182135,
+       last beat at edge 182126). All pass since commit 9269a16.
+   * - 2
+     - The change came without test evidence or cover points (the hold
+       rising, a catch-up skipped, a hold raised by a count kept across a
+       rewrite). Runs with partial-line one-beat rows and with ``wt_valid``
+       falling after a hold were suggested.
+     - minor
+     - Partly fixed. Run hazard measures the fetch wait against the bound
+       and drops ``wt_valid`` for 0 to 20 cycles after a hold. No cover
+       point was added, so it is not known whether any run raises the hold
+       with rows that start or end inside a line, and no step is written
+       for it.
+     - run hazard, steps "fetch wait under one-beat rows, bound *n* cycles"
+       (10 cycles measured) and that of finding 1. The cover points and
+       partial-line rows under the hold are not covered yet.
+   * - 3
+     - The interface says that ingress runs at one beat a cycle while beats
+       are offered and no fetch or merge holds the banks, but a waiting
+       fetch can now hold ingress.
+     - minor
+     - Bowfin-WCU interface, section Mask staging, lists the hold as an
+       exception.
+     - none (text)
+   * - 4
+     - No timing results were given for the change.
+     - minor
+     - Open. No routed top of this RTL is recorded yet, and its run record
+       will give the timing.
+     - not covered yet
+   * - 5
+     - The RTL comment on the hold says that only starts closer than five
+       cycles apart pay, which is wrong because the count is kept across a
+       rewrite.
+     - note
+     - Open. The comment stays until the next change of the fetch path,
+       because the RTL is frozen. Bowfin-WCU interface, section Fetch,
+       gives the rule.
+     - none (text)
+   * - 6
+     - A fetch whose line keeps being covered by later rows still has no
+       bound.
+     - note
+     - Stated in Bowfin-WCU interface, section Fetch, in the DR-21 row
+       above and in the specification's section RTL freeze.
+     - none (text)
+   * - 7
+     - The protocol models' safety checks cover any rule that withholds
+       beats, but their deadlock property shows only that progress is
+       possible. That the hold cannot deadlock is argued, not model-checked.
+     - note
+     - Stated in Protocol models, design rule 8 of the pipeline model.
+     - not model-checked
+   * - 8
+     - The documents say that the hold lasts until the fetch passes, but
+       leave out that it also ends when the line comes under rewrite, and
+       the delays of the hold (raised in the cycle after the fifth start
+       wait, ``wt_ready`` low in the cycle after that).
+     - note
+     - Bowfin-WCU interface, section Fetch, gives both ends and both
+       register stages. The specification's section RTL freeze and the
+       DR-21 row follow.
+     - run hazard, step "fetch wait under one-beat rows, bound *n* cycles"
+   * - 9
+     - The bound holds only if a row start holds requests in exactly the
+       four cycles that follow the edge taking its first beat, whatever
+       stalls ingress.
+     - note
+     - Bowfin-WCU interface, section Fetch, states this beside the bound.
+     - the assertion of the bound in the fetch path in every run. The
+       assumption has no assertion of its own.
