@@ -42,8 +42,8 @@ violations, 18 shorts to the supplies on M3) and lvs (two of those shorts).
 Clock slew, crossings, rtl, equiv, gatesim, mutants, drc and IR pass. RTL
 freeze is declared on the RTL of commit 8e5731f, with the die outlines in
 the specification (slice 148.50 x 74.25 um, 11,026.1 um²; top 348.84 x
-204.39 um, 71,299.4 um²); the one change after it (the crossing reset
-synchronizers, below) is in this run.
+204.39 um, 71,299.4 um²). Of the two RTL changes after it (below), the
+crossing reset change is in this run and the fetch-wait bound is not.
 
 The top's detailed routing stops after iteration 5: the router turns to
 stubborn tiles once its violations stop falling, and that iteration
@@ -55,12 +55,15 @@ such a pin's net (commits f86cec7 and a6d7972) met a second scan enable pin
 without an access point at the same point in a scratch run, so the
 violations after the first session stand.
 
-After RTL freeze, the crossing's two reset synchronizers (`u_ring_reset`
-and `u_crossing_reset`) were changed to assert at an edge of their clock as
-well as release there, for the last failing case of design review DR-5. On
-this RTL the testbench, the protocol models and sign-off's design, bench,
-coverage, mutants, rtl and crossings checks pass (the last two in the
-record Seventh routed top).
+The RTL was changed twice after freeze. For design review DR-5 the
+crossing's two reset synchronizers (`u_ring_reset` and `u_crossing_reset`)
+assert at an edge of their clock as well as release there, and for DR-21 a
+fetch that keeps waiting on row starts holds ingress, so a fetch whose line
+is not under rewrite waits at most 10 cycles (commits a2f8e20 and 9269a16).
+On the RTL with the first change the testbench, the protocol models and
+sign-off's design, bench, coverage, mutants, rtl and crossings checks pass
+(the last two in the record Seventh routed top). On the RTL with both, the
+testbench and sign-off's design and bench checks pass at both levels.
 
 `signoff/pending` lists every open or failing sign-off item with its figure,
 and the own checks' misses under keys without a colon. The figures below
@@ -112,9 +115,8 @@ a reset is carried out, so no port shows it. The top level's assertion that
 the crossing resets change only at an edge of `clk` does, but mutant runs
 leave assertions out.
 
-Every row start holds fetches for four cycles, so back-to-back one-beat rows
-can hold a fetch for as long as they last (design review DR-21), and this
-stays open after freeze.
+Every row start still holds fetches for four cycles, and a fetch whose line
+keeps coming under rewrite by later rows has no bound (design review DR-21).
 
 Known weaknesses:
 
