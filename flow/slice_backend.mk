@@ -19,7 +19,7 @@ route-slice: cts-slice
 
 # Slew, setup and hold ECO on extracted parasitics
 eco-slice: route-slice
-	$(call stage,eco-slice,$(SLICE)/5_eco.key,$(OPENROAD_COMMON) $(SLICE_CORNERS) flow/openroad/slice_eco.tcl flow/openroad/eco.tcl \
+	$(call stage,eco-slice,$(SLICE)/5_eco.key,$(OPENROAD_COMMON) $(SLICE_CORNERS) flow/openroad/slice_eco.tcl flow/openroad/eco.tcl flow/openroad/route_violations.tcl \
 	  flow/openroad/extract.tcl flow/openroad/route_extract.tcl $(SLICE)/5_route.odb,$(SLICE)/5_eco.odb,\
 	  DESIGN=wcu_slice $(OPENROAD) -log $(SLICE)/5_extract.log flow/openroad/route_extract.tcl >/dev/null && \
 	  $(OPENROAD) -log $(SLICE)/5_eco.log flow/openroad/slice_eco.tcl >/dev/null && grep '^eco:' $(SLICE)/5_eco.log)

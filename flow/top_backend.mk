@@ -77,7 +77,7 @@ route-top: global-route-top
 # Not in the chain to the GDS: at the top, repair on routed parasitics reroutes each new buffer's nets globally
 # (about 11 s a buffer at global route), so a hold repair of some hundred endpoints would take hours.
 eco-top: route-top
-	$(call stage,eco-top,$(TOP)/5_eco.key,$(TOP_LOAD) flow/openroad/top_eco.tcl flow/openroad/eco.tcl flow/openroad/extract.tcl \
+	$(call stage,eco-top,$(TOP)/5_eco.key,$(TOP_LOAD) flow/openroad/top_eco.tcl flow/openroad/eco.tcl flow/openroad/route_violations.tcl flow/openroad/extract.tcl \
 	  flow/openroad/route_extract.tcl $(TOP)/5_route.odb,$(TOP)/5_eco.odb,\
 	  DESIGN=bowfin_wcu $(TOP_OPENROAD) -log $(TOP)/5_extract.log flow/openroad/route_extract.tcl >/dev/null && \
 	  $(TOP_OPENROAD) -log $(TOP)/5_eco.log flow/openroad/top_eco.tcl >/dev/null && grep '^eco:' $(TOP)/5_eco.log)

@@ -123,7 +123,7 @@ puts "eco: $touched nets to reroute"
 # Route the changes
 set_routing_layers -signal $route_layer_bottom-$route_layer_top -clock $clock_layer_bottom-$clock_layer_top
 global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
-detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 1
+route_with_retry eco 4 [list -output_drc $reports/5_eco_drc.rpt -verbose 1]
 set violations 0
 if {[file exists $reports/5_eco_drc.rpt]} {
   set report [open $reports/5_eco_drc.rpt]

@@ -18,4 +18,5 @@ set eco_utilization $max_utilization_cts
 set eco_setup_margin $setup_margin_cts
 set eco_fill $fill_cells
 set eco_stop_on_violations 1
+source flow/openroad/route_violations.tcl
 source flow/openroad/eco.tcl

@@ -14,4 +14,5 @@ set eco_utilization $max_utilization
 set eco_setup_margin $setup_margin
 set eco_fill {}
 set eco_stop_on_violations 0
+source flow/openroad/route_violations.tcl
 source flow/openroad/eco.tcl

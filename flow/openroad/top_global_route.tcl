@@ -30,17 +30,17 @@ report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -
 # The fetch check line fans out to the whole busy table, and its paths into the shadow buffer's counters missed
 # setup at SS at global route (seventh routed top -12.1 ps, a trial top -9.1 ps), each captured on a register
 # tree leaf 83 to 131 ps before the launching port register's. At placement the same pair read 35 ps apart, so
-# the registers are chosen on global-route parasitics. Each endpoint register under useful_skew_slack that is not
-# clocked after the mean takes a BUFx4 (about 30 ps) ahead of its clock pin, where the paths that it launches keep
-# useful_skew_delay more setup slack than the limit and its data inputs as much more hold slack. Port registers
-# keep their clocks for the port budgets and the port skew limit.
+# the registers are chosen on global-route parasitics. Each endpoint register under useful_skew_slack takes a
+# BUFx4 (about 30 ps) ahead of its clock pin, where the paths that it launches keep useful_skew_delay more setup
+# slack than the limit and its data input as much more hold slack. The scan input's hold is left to hold repair,
+# whose delay cells there stay off the function's paths. Port registers keep their clocks for the port budgets
+# and the port skew limit.
 set useful_skew_slack 10.0
 set useful_skew_delay 30.0
 set port_set {}
 foreach name [port_registers] {
   dict set port_set $name 1
 }
-set mean [mean_clock_arrival clk ss]
 set skew_groups {}
 foreach pin [sta::endpoints] {
   if {[$pin is_top_level_port] || [get_property $pin slack_max] >= $useful_skew_slack} continue
@@ -48,10 +48,11 @@ foreach pin [sta::endpoints] {
   set name [$inst getName]
   set clock_pin [$inst findITerm CLK]
   if {[[$inst getMaster] isBlock] || $clock_pin eq "NULL" || [dict exists $port_set $name] || \
-    [string match ICG* [[$inst getMaster] getName]] || [clock_latency $name/CLK] > $mean} continue
+    [string match ICG* [[$inst getMaster] getName]]} continue
   set room 1
   foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "CLK"} continue
+    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL" || \
+      [[$iterm getMTerm] getName] in {CLK SE SI}} continue
     set sta_pin [get_pins -quiet $name/[[$iterm getMTerm] getName]]
     if {$sta_pin eq ""} continue
     if {[$iterm isOutputSignal]} {
@@ -87,8 +88,15 @@ dict for {net_name names} $skew_groups {
     incr sum_y $y
   }
   set count [llength $names]
-  insert_buffer -buffer_cell [lindex [get_lib_cells BUFx4_ASAP7_75t_L] 0] \
-    -load_pins [get_pins [lmap name $names {string cat $name /CLK}]] \
+  # A list of names in one get_pins matched nothing here, and insert_buffer then gave no error
+  set clock_pins {}
+  foreach name $names {
+    lappend clock_pins {*}[get_pins $name/CLK]
+  }
+  if {[llength $clock_pins] != $count} {
+    error "route: [llength $clock_pins] clock pins found for the $count registers on $net_name"
+  }
+  insert_buffer -buffer_cell [lindex [get_lib_cells BUFx4_ASAP7_75t_L] 0] -load_pins $clock_pins \
     -location [list [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / $count / $dbu}]] \
     -buffer_name useful_skew_$skewed -net_name useful_skew_net_$skewed
   puts "route: [join $names {, }] on $net_name delayed for setup"
