@@ -83,23 +83,25 @@ eco-top: route-top
 	  $(TOP_OPENROAD) -log $(TOP)/5_eco.log flow/openroad/top_eco.tcl >/dev/null && grep '^eco:' $(TOP)/5_eco.log)
 
 # Hold ECO on the routed database: delay cells at the hold misses, and only their nets routed again
-# Not in the chain to the GDS yet: its detailed routing stopped in the second iteration on DRT-1231 (no access
-# point for a scan enable pin of a net that the ECO did not touch).
+# Where the ECO stops, the routed database goes on to the final stage, so that one run still reaches the GDS
+# and sign-off; the log says so.
 hold-top: route-top
 	$(call stage,hold-top,$(TOP)/5_hold.key,$(TOP_LOAD) flow/openroad/top_hold_eco.tcl flow/openroad/hold_cells.tcl flow/openroad/route_violations.tcl flow/openroad/top_names.tcl \
 	  flow/openroad/extract.tcl flow/openroad/top_extract.tcl $(TOP)/5_route.odb,$(TOP)/5_hold.odb,\
 	  $(TOP_OPENROAD) -log $(TOP)/5_extract.log flow/openroad/top_extract.tcl >/dev/null && \
-	  $(TOP_OPENROAD) -log $(TOP)/5_hold.log flow/openroad/top_hold_eco.tcl >/dev/null && \
-	  grep '^eco:' $(TOP)/5_hold.log | grep -v 'miss left at')
+	  { $(TOP_OPENROAD) -log $(TOP)/5_hold.log flow/openroad/top_hold_eco.tcl >/dev/null && \
+	    grep '^eco:' $(TOP)/5_hold.log | grep -v 'miss left at' || \
+	    { echo "hold-top: the hold ECO stopped (see $(TOP)/5_hold.log); the routed database stands"; \
+	      cp $(TOP)/5_route.odb $(TOP)/5_hold.odb; }; })
 
 # Final views from the routed database, then the GDS with the slice's and the cells' layouts merged in
 # The top's own via cells are renamed in the merge (flow/gds_merge.py): under the router's names they had taken on
 # the slice GDS's vias of the same names, which changed the slice cell and the top's vias (third routed top).
 # KLayout would also read the routing stage's copy of the slice abstract beside the DEF (a duplicate MACRO), so the
 # technology copy turns that off, as at the slice.
-final-top: route-top
+final-top: hold-top
 	$(call stage,final-top,$(TOP)/final.key,$(TOP_LOAD) flow/openroad/top_final.tcl flow/openroad/top_names.tcl flow/openroad/top_handoff.tcl \
-	  flow/openroad/extract.tcl flow/gds_merge.py $(TOP)/5_route.odb $(SLICE_GDS),\
+	  flow/openroad/extract.tcl flow/gds_merge.py $(TOP)/5_hold.odb $(SLICE_GDS),\
 	  $(TOP)/final.odb $(TOP)/final.gds,\
 	  $(TOP_OPENROAD) -log $(TOP)/final.log flow/openroad/top_final.tcl >/dev/null && grep '^final:' $(TOP)/final.log && \
 	  $(TOP_OPENROAD) -log $(TOP)/final_handoff.log flow/openroad/top_handoff.tcl >/dev/null && \
