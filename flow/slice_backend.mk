@@ -18,11 +18,15 @@ route-slice: cts-slice
 	  $(OPENROAD) -log $(SLICE)/5_route.log flow/openroad/slice_route.tcl >/dev/null && grep '^route:' $(SLICE)/5_route.log)
 
 # Slew, setup and hold ECO on extracted parasitics
+# Where the ECO stops, the routed database goes on, so that one run still reaches the views and sign-off; the log
+# says so.
 eco-slice: route-slice
 	$(call stage,eco-slice,$(SLICE)/5_eco.key,$(OPENROAD_COMMON) $(SLICE_CORNERS) flow/openroad/slice_eco.tcl flow/openroad/eco.tcl flow/openroad/route_violations.tcl \
 	  flow/openroad/extract.tcl flow/openroad/route_extract.tcl $(SLICE)/5_route.odb,$(SLICE)/5_eco.odb,\
 	  DESIGN=wcu_slice $(OPENROAD) -log $(SLICE)/5_extract.log flow/openroad/route_extract.tcl >/dev/null && \
-	  $(OPENROAD) -log $(SLICE)/5_eco.log flow/openroad/slice_eco.tcl >/dev/null && grep '^eco:' $(SLICE)/5_eco.log)
+	  { $(OPENROAD) -log $(SLICE)/5_eco.log flow/openroad/slice_eco.tcl >/dev/null && grep '^eco:' $(SLICE)/5_eco.log || \
+	    { echo "eco-slice: the ECO stopped (see $(SLICE)/5_eco.log); the routed database stands"; \
+	      cp $(SLICE)/5_route.odb $(SLICE)/5_eco.odb; }; })
 
 # Final database, DEF, netlist, SPEF and GDS
 # The fakeram macros ship no GDS, so their cells stay empty in the stream as in a stock block. KLayout would

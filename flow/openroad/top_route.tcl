@@ -15,6 +15,25 @@ file mkdir $reports
 # violations in iterations 4 to 7). The iterations therefore stop after iteration 5, ahead of both.
 set top_route_iterations 5
 set_routing_layers -signal $route_layer_bottom-$route_layer_top -clock $clock_layer_bottom-$clock_layer_top
+
+# Check pin access first
+# Later router sessions on the routed top stopped on scan enable pins without an access point (DRT-1231), so the
+# connected pins of the standard cells that get none are counted and named before routing starts.
+pin_access
+set no_access {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+    if {![llength [$iterm getPrefAccessPoints]]} {
+      lappend no_access [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+}
+puts "route: [llength $no_access] connected standard cell pins without an access point"
+foreach pin_name [lrange $no_access 0 19] {
+  puts "route: no access point at $pin_name"
+}
 detailed_route -output_drc $reports/5_route_drc_first.rpt -droute_end_iter $top_route_iterations -verbose 1
 set violations [detailed_route_num_drvs]
 puts "route: $violations violations after the first detailed routing"
