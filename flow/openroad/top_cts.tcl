@@ -580,6 +580,43 @@ puts "cts: $removed_delays delay buffers taken out above late clock gates and le
 puts "cts: $gate_delays clock buffers ahead of early clock gates and leaf buffers"
 port_register_spread "cts: tree" clk
 
+# Bring each late port register to an earlier tap
+# The core reset synchronizer's stage register, a port register of rst_n through its asynchronous reset, sat on a
+# leaf near the end of the register tree: 50.4 ps after the mean at SS in the seventh routed top against the 47.2 ps
+# limit, and 43.5 ps at placement in a trial top, while its leaf's group as a whole stayed within tolerance. Each
+# port register more than port_register_late ps after the port registers' mean takes its clock from the tap that
+# brings it nearest to that mean. The taps' estimate counts a buffer by the pin, which a register on the tap's net
+# does not have, so the target is raised by that buffer's delay.
+set port_register_late 25.0
+set late_registers {}
+foreach {name arrival} [port_register_arrivals clk] {
+  if {$arrival - $target > $port_register_late} {
+    lappend late_registers $name $arrival
+  }
+}
+set retapped 0
+if {[llength $late_registers]} {
+  set taps [clock_taps]
+  foreach {name arrival} $late_registers {
+    set iterm [[$block findInst $name] findITerm CLK]
+    lassign [pin_centre $iterm] x y
+    lassign [nearest_tap $taps $x $y [expr {$target + $slice_clock_buffer_ps}] $clock_tap_reach] net tap_arrival distance
+    if {$net eq [$iterm getNet] || $tap_arrival + $slice_clock_wire_ps * $distance >= $arrival} continue
+    $iterm disconnect
+    $iterm connect $net
+    incr retapped
+    puts [format "cts: %s %.1f ps late, clock from %s (%.1f ps, %.1f um away)" $name [expr {$arrival - $target}] \
+      [$net getName] $tap_arrival $distance]
+  }
+}
+if {$retapped} {
+  estimate_parasitics -placement
+  repair_clock_nets
+  estimate_parasitics -placement
+}
+puts "cts: $retapped late port registers moved to earlier taps"
+port_register_spread "cts: retapped" clk
+
 source flow/openroad/top_slice_clock.tcl
 
 # Hang each SRAM clock pin on a tap at the registers' mean arrival

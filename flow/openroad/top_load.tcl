@@ -53,7 +53,8 @@ proc clock_latency {pin_name} {
   return [sta::time_sta_ui [dict get $times clk ss]]
 }
 
-# The port registers: the registers whose data input or output is on a port's net, through its buffers
+# The port registers: the registers whose data input, output or asynchronous reset or set is on a port's net,
+# through its buffers
 proc port_registers {} {
   set registers {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -72,7 +73,7 @@ proc port_registers {} {
             } elseif {[$bterm getIoType] eq "OUTPUT" && $pin eq "Y"} {
               lappend next [[$iterm getInst] findITerm A]
             }
-          } elseif {$pin in {D Q QN}} {
+          } elseif {$pin in {D Q QN RESETN SETN}} {
             dict set registers [[$iterm getInst] getName] 1
           }
         }
