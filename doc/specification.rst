@@ -522,7 +522,9 @@ states that reason. These changes were made after freeze.
        rewrite still has no bound. The uncontended latency stays at 7
        cycles, and ingress without fetches keeps its rate.
 
-The outlines below are those of the frozen floorplans.
+The outlines below are those of the floorplans after freeze. The die area
+goals of the limits (at most 10,870 um² for the slice and 71,300 um² for the
+top) hold them.
 
 .. list-table::
    :header-rows: 1
@@ -532,22 +534,26 @@ The outlines below are those of the frozen floorplans.
      - Height
      - Area
    * - ``wcu_slice``
-     - 148.50 um
-     - 74.25 um
-     - 11,026.1 um²
+     - 147.42 um
+     - 73.71 um
+     - 10,866.3 um²
    * - ``bowfin_wcu``
-     - 348.84 um
+     - 346.68 um
      - 204.39 um
-     - 71,299.4 um²
+     - 70,858.4 um²
 
-The slice outline is the 2:1 rectangle sized from the first synthesis for
-56% utilization. The placed slice measures 55.31%, one row taller than the
-nearest 2:1 outline, and this miss stays open. The top outline follows from
-the slice, from the staging SRAMs' height and from the spine, band and channel
-widths in the floorplan settings. It was first 196.29 um tall with a 5.4 um
-north port band; the band grew to 13.5 um, and the die by 8.10 um, when the
-clock tree stage showed that the ingress inputs' hold delay cells did not fit
-in the thinner band (run record Spread slice pins).
+The slice outline is the 2:1 rectangle of 273 rows. The outline frozen first
+(148.50 x 74.25 um, 275 rows) was sized from the first synthesis and gave
+55.29% at placement, short of the 56% target, because the synthesized area
+plus a growth factor underestimated the placed cells. The outline is now sized
+from the placed area: one row moves utilization by about 0.41 points, so 273
+rows give 56.13% (run record Closure runs). The top outline follows from the
+slice, from the staging SRAMs' height and from the spine, band and channel
+widths in the floorplan settings, and the narrower slices made it 2.16 um
+narrower than the frozen 348.84 um. The top was first 196.29 um tall with a
+5.4 um north port band; the band grew to 13.5 um, and the die by 8.10 um, when
+the clock tree stage showed that the ingress inputs' hold delay cells did not
+fit in the thinner band (run record Spread slice pins).
 
 The slice outline follows from the specification's 56% utilization on a 2:1
 rectangle. Utilization counts the standard cells and the macros against the
@@ -560,8 +566,10 @@ slice's core area *A*, so
     width    = sqrt(2 × A)
     height   = sqrt(A / 2)
 
-The standard-cell area *A_cells* is the figure of the first synthesis of
-``wcu_slice``, and the run records give it with the outline that it sets.
+The standard-cell area *A_cells* is the placed cell area, taps and port
+buffers included, measured on a placed slice. The synthesized area plus a
+growth factor for scan, taps and repair gave one row more than the placed
+area does.
 The outline must also hold the macro row, 75.24 um of macros along the long
 edge and 42 um deep, with its channels.
 
