@@ -8,6 +8,7 @@ export TMPDIR ?= /tmp
 all: ci
 
 include flow/flow.mk
+include flow/handoff.mk
 
 # Check the project against the locked limits
 lock:
@@ -65,6 +66,9 @@ signoff-slice: views-slice
 	mkdir -p build/signoff
 	status=0; signoff run signoff/wcu_slice.toml -j 6 --record --out build/signoff/wcu_slice || status=1; \
 	echo $$status > build/signoff/wcu_slice.status
+
+# Build the hand-off views of both levels from the final databases, and read each back
+handoff: handoff-check
 
 ci: lock model-selftest design-check mutants early floorplan-check
 	@echo "CI checks done"
