@@ -5,52 +5,112 @@ Bowfin-WCU is handed to chip integration as the hardened top level
 ``bowfin_wcu``, which contains four placed copies of the hardened slice
 ``wcu_slice``. The die carries eight units, one beside each matrix-engine
 cluster. The units are identical, because the hop count of a ring request
-selects the unit, so you place the same views eight times.
+selects the unit, so you place the same views eight times and chain their
+ring ports.
+
+The design is not signed off. The slice passes sign-off, and the top's
+latest whole run (record Seventh routed top) leaves the items under Open
+items below. Its views are made from that best routed database, so every
+figure here names the run that it comes from, and you must take the views
+of the release that you receive, not the figures below, as binding.
+
+Figures that rest on the SRAMs' Liberty are estimates, because those views
+are typical only and the SRAM layouts are abstracts. That covers every power
+and IR-drop figure and every timing path through an SRAM.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels under ``build/handoff/``
-from the routed databases.
+``make handoff`` writes the views of both levels into
+``build/handoff/wcu_slice`` and ``build/handoff/bowfin_wcu`` from the final
+databases that ``make signoff`` leaves. It never rebuilds those databases.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - ``wcu_slice``
-     - ``bowfin_wcu``
-   * - GDS
-     - layout
-     - layout, with the four slices merged in
-   * - LEF
-     - abstract, signal pins on M5, supply pins on M6
-     - abstract, signal pins on M6 and M7, supply pins on M9
-   * - Liberty
-     - timing models at SS, FF and typical
-     - timing models at SS, FF and typical
-   * - Netlist
-     - final Verilog netlist, scan chain stitched
-     - final Verilog netlist, scan chains stitched, slices as instances
-   * - SPEF
-     - extracted parasitics
-     - extracted parasitics of the top's own nets
-   * - SDC
-     - ``func`` and ``shift``
-     - ``func`` and ``shift``
+   * - File
+     - Content
+   * - ``LEVEL.gds``
+     - the final layout; the top's has the slices and the kit's cells merged
+       in, and the fakeram macros stay empty cells as in a stock block
+   * - ``LEVEL.lef``
+     - abstract: signal pins, ``VDD`` and ``VSS`` pins, and obstructions on
+       every layer that the level uses
+   * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - late timing views at SS, TT and FF
+   * - ``LEVEL_ss_early.lib``, ``LEVEL_tt_early.lib``, ``LEVEL_ff_early.lib``
+     - early timing views of the same corners
+   * - ``LEVEL.v``
+     - final netlist without taps, fillers and decaps
+   * - ``LEVEL_physical.v``
+     - final netlist with taps, fillers and decaps
+   * - ``LEVEL.spef``
+     - parasitics of the level's own nets, for every corner
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the level's constraints of each mode, without derates
+   * - ``grade/``
+     - the grade set-up of each corner (``ss.tcl``, ``tt.tcl``, ``ff.tcl``)
+       and a note on how to read it
+   * - ``clock_layers.rpt``
+     - the clock layer report
 
-Beside these, ``make handoff`` writes the grade set-up that the build
-generated from the installed SS and FF Liberty (derates, transition caps and
-the clock buffer list) and the clock layer report. The report gives the
-layers of every clock net and shows that every net above the leaf level runs
-on the trunk layers apart from pin access.
+The kit has one set of extraction rules, so one SPEF serves SS, TT and FF.
+The top's netlist and SPEF hold the slices as instances of ``wcu_slice``.
+For flat timing, read the slice's netlist too, and its SPEF once for each
+copy with ``read_spef -path u_sliceN``.
 
-The Liberty models are written from an SDC without a driving cell on the
-clock ports, so you add your own clock driver. The SRAMs are the kit's
-fakeram macros, whose Liberty is typical only and whose layouts are
-abstracts, so every timing and power figure on an SRAM is an estimate.
+Each timing view is written in an OpenROAD session of its own, with only its
+corner's libraries loaded, from the function mode's constraints without
+driving cells and with the routed parasitics. ``write_timing_model`` leaves
+every derate out of a view, so each view is then moved by what the grade's
+derates change in the level's own timing at that corner: a setup or hold
+arc by the change in slack at its input, a clock-to-output arc by the change
+in arrival at its output. One Liberty arc serves both setup and hold, so the
+late view takes the late arrivals and the early view the early ones.
+
+``make handoff`` then reads every view back. It compares the GDS with the
+final layout, reads the abstract with the six views and checks that their
+pins agree, links the physical netlist, and times the plain netlist with
+its SPEF and each mode's SDC, which must give a clean ``check_setup`` and an
+annotated net for every driver. Last, it times every data port of each
+level through its views and through the flat netlist with parasitics, at SS
+and FF, with the clock at the pin and no delay outside, and fails when the
+worst setup or hold slack of a port group differs by more than 5 ps. The
+resets and the test ports are left out of that comparison, since their
+function-mode exceptions are not part of it.
+
+Outline and placement
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline
+     - Source
+   * - ``wcu_slice``
+     - 147.42 × 73.71 um (273 rows, 10,866 um²)
+     - the slice outline after RTL freeze
+   * - ``bowfin_wcu``
+     - from the run that is released (348.84 × 204.39 um in the record
+       Seventh routed top)
+     - the top narrows by about 2 um with the new slice outline
+
+The staging SRAMs (84 um) set the height of the top's slice bands, not the
+slices. Inside the top the slices stand R0 (north-west), MY (north-east), MX
+(south-west) and R180 (south-east), every one with its pins facing the
+central spine.
+
+The abstract of ``bowfin_wcu`` obstructs M1 to M9 and the threshold-voltage
+layers over its whole outline, so you must route no wire across the unit and
+place no cell inside it. Place each copy with ``place_macro``, which keeps
+its pins on the routing tracks, a mirrored copy too.
 
 Pins
 ----
+
+Every signal pin stands on the outline's edge. The north and south pins take
+one M7 track each over the slices that they serve.
 
 .. list-table::
    :header-rows: 1
@@ -68,38 +128,110 @@ Pins
      - south, under the south slices
      - M7
    * - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
-     - west
+     - west, at the spine
      - M6
-   * - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,
+   * - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[0]``,
+       ``scan_in[2]``, ``scan_in[4]``, ``scan_in[5]`` and the same
        ``scan_out``
      - west, at the spine
+     - M6
+   * - ``scan_in[1]``, ``scan_in[3]``, ``scan_out[1]``, ``scan_out[3]``
+     - east, at the spine
      - M6
    * - ``VDD``, ``VSS``
      - straps across the whole unit
      - M9
 
-Every signal port is connected to a register next to its pin. A ready output
-passes one gate after its flop, which forces it low while ``rst_n`` is low.
+The ingress and return pins follow the slices' pin bundles, so that every
+bundle crosses the spine straight. Over the north slices, the west half
+carries slices 0 and 2 and the east half slices 1 and 3, weight by weight:
+the 16 bits of weight *w* of the first slice, then those of the second.
+The west half starts with weight 0 at its west end, and the east half with
+weight 0 at its east end, because the east slices are mirrored.
+``wt_valid``, ``wt_ready``, ``wt_last`` and ``wt_desc`` follow the west
+half. ``fetch_rsp_data`` runs the same way under the south slices, entry by
+entry of 288, and the fetch request pins stand under the column. Keep this
+order on your side of the edge, or your buses cross each other there. The
+LEF gives every pin's place.
 
-Clocks and resets
------------------
+Every signal port meets a register next to its pin. A ready output passes
+one gate after its flop, which forces it low while ``rst_n`` is low.
+
+Power
+-----
+
+The unit's supply pins are ``VDD`` and ``VSS`` on its M9 straps. The M8 and
+M9 mesh has straps 1.6 um wide in pairs 1 um apart, one pair in each 5.4 um,
+M9 running north to south. M7 straps (0.544 um, a pair every 10.8 um) join
+the mesh to the slices' M6 supply pins, to the SRAM grids and to the M1 and
+M2 rails of the top's rows. Inside a slice, M5 and M6 straps feed its rails
+and its SRAMs.
+
+The static IR-drop limit of 2.5% of the supply per rail is shared between
+the levels, since their drops add: 0.7% in the slice and 1.8% at the top,
+counted from the bumps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Slice (limit 0.7%)
+     - Top (limit 1.8%)
+     - Sum (limit 2.5%)
+   * - ``VDD``
+     - 0.239%
+     - 1.714%, at ``u_slice0``
+     - 1.952%
+   * - ``VSS``
+     - 0.253%
+     - 1.439%, at the descriptor SRAM
+     - 1.692%
+
+These are estimates from the whole sign-off runs and the own IR sum of the
+record Seventh routed top, at the workload's power at TT (129.2 mW for the
+unit, 21.9 mW for a slice, each SRAM counted at the power that its Liberty
+gives on the workload).
+
+The top's figure holds only for the bump pattern that the analysis assumes.
+Each rail has bumps 50 um apart in both directions, on a grid centred on the
+unit and moved by a quarter pitch (12.5 um), the ``VDD`` grid to the south
+west and the ``VSS`` grid to the north east, so that the two grids
+interleave. Each bump is a 16 um pad that feeds every strap of its rail
+under it at four points spread over the pad's height. On the outline of the
+record Seventh routed top that gives 28 bumps and 368 feed points a rail. Put your bumps over every unit in this
+pattern, or run the analysis again with your own bump map. The drop in your
+package and in your own grid above the bumps is outside this budget.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
    * - Port
-     - Period
-     - Relation
+     - Period in ``func``
+     - Period in ``shift``
+     - Mean register arrival at SS
    * - ``clk``
-     - 943 ps in use, 10 ns in scan shift
-     - core clock of the top and the slices
+     - 943 ps
+     - 10 ns
+     - 512.8 ps
    * - ``ring_clk``
      - 10 ns
-     - asynchronous to ``clk``, no phase relation needed
+     - 10 ns
+     - 84.6 ps
 
-The port budgets count from the mean clock arrival at the unit's port
-registers. The Liberty models give the insertion delay from each clock pin to
-those registers, and your clock tree must be balanced against it.
+The arrivals are those of the record Seventh routed top, from the pin to the
+unit's registers. ``ring_clk`` is asynchronous to ``clk`` and needs no phase
+relation. The unit's port budgets count from the mean register arrival, so
+your tree must deliver ``clk`` to the pin of every copy that much earlier
+than to the registers on your side of each port. The timing views carry the
+insertion delay inside their arcs, so you time a copy with the clock at its
+pin. Use the setup uncertainty of 30 ps and the hold uncertainty of 8 ps on
+both clocks.
+
+Resets
+------
 
 .. list-table::
    :header-rows: 1
@@ -116,11 +248,16 @@ those registers, and your clock tree must be balanced against it.
        a ring input
      - two edges of ``ring_clk``
 
-Both minimum lengths apply with ``clk`` and ``ring_clk`` running. What each
-reset clears, and what a reset of one domain alone does, is given in
-Bowfin-WCU interface, section Resets. A ring reset leaves the core
-running, and a ring access while the core is in reset is answered with
-status 2.
+Both minimum lengths apply with ``clk`` and ``ring_clk`` running. While
+``rst_n`` is low, and for at least two edges of ``clk`` after it rises, the
+ready outputs and ``fetch_rsp_valid`` are low and no transfer is taken. What
+each reset clears, and what a reset of one domain alone does, is given in
+Bowfin-WCU interface, section Resets. A ring reset leaves the core running,
+and a ring access while the core is in reset is answered with status 2.
+
+``rst_n`` has no budget at the pin. Inside the unit its paths are bounded to
+943 ps without clock latency, and ``ring_rst_n``'s paths into the core to
+5,943 ps.
 
 Register ring
 -------------
@@ -141,20 +278,63 @@ is answered with status 1 in its own slot, and must be sent again. A
 completed response leaves its station only in an empty slot, so the ring's
 source must leave empty slots between its packets.
 
-Power
------
+Port budgets
+------------
 
-The supply pins are ``VDD`` and ``VSS`` on the M9 straps of the top's mesh.
-The static IR-drop limit is 2.5% of the supply per rail, shared as 0.7% in
-the slice and 1.8% at the top. That analysis feeds the mesh at bumps 50 um
-apart for each rail, each bump spread over its 16 um pad on the M9 straps
-below it. Place the unit so that your bumps stand at that pitch over its M9
-straps, or repeat the analysis with your bump map. The drop in your own grid
-and bumps is outside this budget. The measured drop of each level is given
-in the run records.
+Every budget below is the delay outside the unit, counted from the mean
+register arrival of its clock. The minimum delay is 0 on every port. Every
+input is driven by a ``BUFx4_ASAP7_75t_L`` and every output drives 4 fF.
 
-The SRAM power budgets used in the analysis are given in Bowfin-WCU
-specification, section Power plan.
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func``
+     - ``shift``
+   * - ``wt_valid``, ``wt_data``, ``wt_desc``, ``wt_last``
+     - ``clk``
+     - input 330 ps
+     - input 330 ps
+   * - ``mask_valid``, ``mask_data``, ``mask_last``
+     - ``clk``
+     - input 380 ps
+     - input 380 ps
+   * - ``fetch_req_valid``, ``fetch_req_line``
+     - ``clk``
+     - input 380 ps
+     - input 380 ps
+   * - ``fetch_req_ready``, ``fetch_rsp_valid``, ``fetch_rsp_data``,
+       ``wt_ready``, ``mask_ready``
+     - ``clk``
+     - output 425 ps
+     - output 425 ps
+   * - ``ring_in_valid``, ``ring_in_data``, ``ring_rst_n``
+     - ``ring_clk``
+     - input 5 ns
+     - input 5 ns
+   * - ``ring_out_valid``, ``ring_out_data``
+     - ``ring_clk``
+     - output 5 ns
+     - output 5 ns
+   * - ``scan_in[0]`` to ``scan_in[4]``
+     - ``clk``
+     - input 566 ps, hold only
+     - input 6 ns
+   * - ``scan_out[0]`` to ``scan_out[4]``
+     - ``clk``
+     - output 566 ps
+     - output 6 ns
+   * - ``scan_in[5]``, ``scan_out[5]``
+     - ``ring_clk``
+     - input and output 6 ns, hold only on the input
+     - input and output 6 ns
+
+The scan ports on ``clk`` have 60% of the period outside. In ``func`` the
+setup of every ``scan_in`` path is a false path, because ``scan_en`` and
+``test_mode`` are held at 0 and no register reads them, while their hold is
+timed. ``test_mode`` and ``scan_en`` are static in each mode and are set by
+case analysis.
 
 Scan
 ----
@@ -163,78 +343,141 @@ Scan
    :header-rows: 1
 
    * - Chain
+     - Ports
      - Clock
      - Flops
    * - 0 to 3
+     - ``scan_in[s]`` to ``scan_out[s]``
      - ``clk``
-     - ``u_slice0`` to ``u_slice3``, one chain each
+     - 4,657 each, through ``u_slice0`` to ``u_slice3``
    * - 4
+     - ``scan_in[4]`` to ``scan_out[4]``
      - ``clk``
-     - the top's core flops
+     - 13,401, the top's core flops
    * - 5
+     - ``scan_in[5]`` to ``scan_out[5]``
      - ``ring_clk``
-     - the ring flops
+     - 118, the ring flops
 
-The flow reports the length of each chain, and the run records give them.
-The reset synchronizers and the first stages of the clock-domain crossings
-are not scanned.
+The lengths are those of the record Seventh routed top, whose scan shift
+simulation passed through all six chains. The reset synchronizers and the
+first stages of the clock-domain crossings are not scanned.
 
 In use, ``test_mode`` and ``scan_en`` must be held at 0. With ``test_mode``
-at 1 the reset synchronizers are bypassed and every clock gate is open.
-With ``scan_en`` at 1 every chain shifts one bit at each edge of its clock.
-Shift is timed at 10 ns on both clocks. Capture is not timed at speed, so
-apply capture pulses at the shift period.
+at 1 the reset synchronizers are bypassed and every clock gate is open. With
+``scan_en`` at 1 every chain shifts one bit at each edge of its clock. Shift
+is timed at 10 ns on both clocks. Capture is not timed at speed, so apply
+capture pulses at the shift period.
 
-Port budgets
-------------
+Timing views and derates
+------------------------
 
-Every budget counts from the mean clock arrival at the port registers.
+Read the late view of a corner for setup and the early view for hold, and
+source the corner's grade set-up after your constraints:
+
+.. code-block:: tcl
+
+   read_liberty -max bowfin_wcu_ss.lib
+   read_liberty -min bowfin_wcu_ss_early.lib
+   read_sdc chip.sdc
+   source grade/ss.tcl
+   set_timing_derate -early 1.0 -cell_delay [get_lib_cells */bowfin_wcu]
+   set_timing_derate -late 1.0 -cell_delay [get_lib_cells */bowfin_wcu]
+
+The views already carry the grade's derates, so the last two lines keep
+them from being applied twice.
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports
-     - Clock
-     - Mode
-     - Budget
-   * - ``wt_valid``, ``wt_data``, ``wt_desc``, ``wt_last``
-     - ``clk``
-     - ``func``
-     - input delay 330 ps
-   * - ``mask_valid``, ``mask_data``, ``mask_last``
-     - ``clk``
-     - ``func``
-     - input delay 380 ps
-   * - ``fetch_req_valid``, ``fetch_req_line``
-     - ``clk``
-     - ``func``
-     - input delay 380 ps
-   * - ``fetch_req_ready``, ``fetch_rsp_valid``, ``fetch_rsp_data``
-     - ``clk``
-     - ``func``
-     - output delay 425 ps
-   * - ``wt_ready``, ``mask_ready``
-     - ``clk``
-     - ``func``
-     - output delay 425 ps
-   * - ``ring_in_valid``, ``ring_in_data``, ``ring_rst_n``
-     - ``ring_clk``
-     - ``func``
-     - input delay 5 ns
-   * - ``ring_out_valid``, ``ring_out_data``
-     - ``ring_clk``
-     - ``func``
-     - output delay 5 ns
-   * - ``scan_in``
-     - chain's clock
-     - ``shift``
-     - input delay 5 ns
-   * - ``scan_out``
-     - chain's clock
-     - ``shift``
-     - output delay 5 ns
+   * - Corner
+     - Use
+     - Cells, early / late
+     - Nets, early / late
+     - SRAMs, early / late
+   * - SS, 0.63 V, 100 C
+     - setup and hold
+     - 0.95 / 1.092
+     - 0.95 / 1.05
+     - 0.90 / 1.144
+   * - TT
+     - typical
+     - 0.95 / 1.05
+     - 0.95 / 1.05
+     - 0.90 / 1.10
+   * - FF, 0.77 V, 0 C
+     - hold
+     - 0.95 / 1.05, clock cells late 1.0815
+     - 0.95 / 1.05
+     - 0.90 / 1.10
 
-``rst_n`` is asynchronous and has no budget at the port, and only its paths
-inside the unit are bounded. ``test_mode`` and ``scan_en``
-are static in each mode and are set by case analysis. Every input is driven
-by a ``BUFx4_ASAP7_75t_L`` and every output drives 4 fF.
+The SRAMs take twice the OCV because their views are typical only, and the
+late cell derate at SS adds 4% of aging. At FF the capture clock ages by 3%.
+The grade also caps transitions at 90 ps on data and 60 ps on clocks. Each
+file first sets the lists of its corner's cell and SRAM Liberty, and with
+``grade_lists_only`` set to 1 it stops after them, so that you can read the
+libraries with it.
+
+The views are written in the function mode with ``test_mode`` at 0, but
+with ``scan_en`` left free, so that they keep the scan enable's arcs. The
+top's views therefore have no setup arc on ``scan_in``, whose setup is a
+false path in that mode. Time the shift mode of the unit with its netlist,
+SPEF and ``bowfin_wcu_shift.sdc``.
+
+The SDC files serve timing of a level's own netlist with its SPEF. Their
+port delays count from the clock pin of the register nearest the mean
+arrival (``-reference_pin``), and they leave the derates to the grade set-up.
+OpenSTA passes no rising edge through an ICG cell whose ``SE`` is held at 1,
+so in ``shift`` the gated registers are untimed unless you hold each such
+gate's ``SE`` at 0 and disable its ``CLK`` to ``ENA`` check, as the
+read-back check of ``make handoff`` does.
+
+Open items
+----------
+
+Each open item of the latest runs stands in the sign-off pending list with
+its figure. Those of the top come from the record Seventh routed top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Top setup and hold
+     - setup -12.1 ps at SS in ``func`` (4 of 29,800 endpoints,
+       ``check_line[2]`` to ``u_shadow.buffer_count[2]``), hold -6.3 ps at
+       FF in ``func`` and ``shift`` (20 endpoints,
+       ``g_port[3].u_port.cmd_weights[123]`` to ``beat_data[123]``), TT
+       passes
+   * - Top slew
+     - over 90 ps at 629 pins at SS (136 at TT, 99 at FF), worst 157.8 ps at
+       ``_30569_/A``; clock slew passes at 37.3 ps
+   * - Top routing
+     - 53 router violations after iteration 5, where detailed routing stops;
+       sign-off counts 26 M3 spacing markers and 21 M3 shorts between signal
+       wires and ``VDD`` or ``VSS`` shapes, 18 shorts
+   * - Top LVS
+     - 2 shorts, ``VDD`` to ``_02117_``, ``_14422_`` and ``_18351_``, and
+       ``VSS`` to ``_19600_``, ``net14850`` and ``net14913``, the router's
+       supply shorts above
+   * - Top clocks
+     - port skew 50.4 ps at SS against 47.2 ps (1 of 3,421 port registers,
+       ``u_core_reset.stage`` at 563.3 ps against a mean of 512.8 ps); TT
+       and FF pass
+   * - Top clock layers
+     - 86.9% of the clock wire above the leaf level on M6 and M7, 135 of 538
+       trunk nets with pieces on lower layers beyond pin access
+   * - Flat timing
+     - SS ``func`` setup -12.1 ps, FF ``func`` and ``shift`` hold -6.3 ps
+   * - Skew at the port registers
+     - port registers at SS in ``func`` from 472.2 to 563.3 ps around a mean
+       of 516.1 ps, the worst 47.2 ps from it against 47 ps
+   * - Slice clock layers
+     - 88.7% of the clock wire above the leaf level on M5 and M6, 22 trunk
+       nets with M3 or M4 pieces (longest 17.5 um) beyond pin access
+   * - Slice utilization
+     - 55.29% at placement against 56% on the 2:1 outline of 148.50 ×
+       74.25 um; the 273-row outline above is the change made for it
+
+Each level's ``clock_layers.rpt`` in the hand-off is the report of the two
+clock layer items for the databases that you receive.
