@@ -79,7 +79,12 @@ def readback(args, level, environment):
                  if line.strip() and line not in expected]
         if setup:
             raise Failure("%s: check_setup reports %s" % (mode, setup[0]))
-        figures = re.search(r"^readback: (.*)$", text, re.M).group(1)
+        for line in re.findall(r"^readback: (.* is bounded only by .*)$", text, re.M):
+            print("handoff check: %s" % line)
+        figures = re.search(r"^readback: (\S+ \S+ at SS: .*)$", text, re.M)
+        if not figures:
+            raise Failure("%s: no slack figures in the read-back session" % mode)
+        figures = figures.group(1)
         print("handoff check: %s, every net annotated but %d clock tree dummy loads, check_setup clean"
               % (figures, len(drivers)))
 

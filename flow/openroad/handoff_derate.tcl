@@ -26,16 +26,26 @@ read_verilog $out/$level.v
 link_design $level
 read_spef $out/$level.spef
 
-# Time every port against its clock at the port, as the view does
-create_clock -name clk -period 943 [get_ports clk]
-set clocks clk
-if {[llength [get_ports -quiet ring_clk]]} {
-  create_clock -name ring_clk -period 10000 [get_ports ring_clk]
-  lappend clocks ring_clk
+# Read the view's constraints without their port delays
+# write_timing_model times every port from its clock pin with no delay outside, and so does this session, but
+# keeps the clocks, case analysis, loads and exceptions that the view was written with.
+set source [open $work/view_$corner.sdc]
+set constraints [open $work/derate_$corner.sdc w]
+while {[gets $source line] >= 0} {
+  if {![regexp {^set_(input|output)_delay } $line]} {
+    puts $constraints $line
+  }
 }
-set_propagated_clock [get_clocks $clocks]
-set_case_analysis 0 [get_ports test_mode]
-set_load 4 [all_outputs]
+close $source
+close $constraints
+read_sdc $work/derate_$corner.sdc
+unset_case_analysis [get_ports scan_en]
+
+# Drop the uncertainty, so that an output's slack gives its arrival
+set_clock_uncertainty -setup 0 [all_clocks]
+set_clock_uncertainty -hold 0 [all_clocks]
+set clocks [lmap clock [all_clocks] {get_full_name $clock}]
+
 proc port_clock {name} {
   if {[llength [get_clocks -quiet ring_clk]] && ([string match ring_* $name] || $name in {scan_in[5] scan_out[5]})} {
     return ring_clk
@@ -57,6 +67,9 @@ set arcs {}
 set handle [open $underated]
 while {[gets $handle line] >= 0} {
   if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+  } elseif {[regexp {^\s*timing\(\)} $line]} {
+    set related ""
+    set type ""
   } elseif {[regexp {related_pin\s*:\s*"([^"]+)"} $line -> related]} {
   } elseif {[regexp {timing_type\s*:\s*(\w+)} $line -> type]} {
   } elseif {[regexp {^\s*(rise_constraint|fall_constraint|cell_rise|cell_fall)\(} $line -> table]} {
@@ -66,6 +79,15 @@ while {[gets $handle line] >= 0} {
 close $handle
 puts "derate: $level $corner: [dict size $arcs] arc tables in $underated"
 
+# Count the starts of each output's arcs
+set starts {}
+dict for {arc unused} $arcs {
+  dict set related_of [lindex $arc 0] [lindex $arc 1] 1
+}
+dict for {pin relateds} $related_of {
+  dict set starts $pin [dict size $relateds]
+}
+
 # Measure an arc: a check's slack at the input, or the arrival at the output
 # With no delay outside and the clock at the port, an output's late arrival is the period less its setup slack,
 # and its early arrival is its hold slack.
@@ -74,10 +96,22 @@ proc measure {arc side} {
   set port [get_ports $pin]
   if {[regexp {^(setup|recovery|hold|removal)_} $type -> check]} {
     set value [get_property $port slack_[expr {$check in {setup recovery} ? "max" : "min"}]_$edge]
-  } elseif {[regexp {^(rising_edge|falling_edge|combinational)} $type]} {
+  } elseif {[regexp {^(rising_edge|falling_edge|combinational)} $type] && [dict get $::starts $pin] == 1} {
     set value [get_property $port slack_${side}_$edge]
     if {[string is double -strict $value] && $side eq "max"} {
       set value [expr {[get_property [get_clocks [port_clock $pin]] period] - $value}]
+    }
+  } elseif {[regexp {^(rising_edge|falling_edge|combinational)} $type]} {
+    # An output with arcs from a clock and from an input (a ready output that the reset forces low) takes each
+    # arc's arrival from its own start.
+    set from [expr {$type eq "combinational" ? [get_ports $related] : [get_clocks $related]}]
+    set value ""
+    foreach path [find_timing_paths -from $from -${edge}_to $port -path_delay $side -group_path_count 1 \
+      -endpoint_path_count 1] {
+      set arrival [get_property [lindex [get_property $path points] end] arrival]
+      if {$value eq "" || ($side eq "max" && $arrival > $value) || ($side eq "min" && $arrival < $value)} {
+        set value $arrival
+      }
     }
   } else {
     return ""
@@ -133,6 +167,9 @@ foreach {view suffix} {late "" early _early} {
   set largest 0.0
   while {[gets $source line] >= 0} {
     if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+      set related ""
+      set type ""
     } elseif {[regexp {related_pin\s*:\s*"([^"]+)"} $line -> related]} {
     } elseif {[regexp {timing_type\s*:\s*(\w+)} $line -> type]} {
     } elseif {[regexp {^\s*(rise_constraint|fall_constraint|cell_rise|cell_fall)\(} $line -> table]} {

@@ -5,10 +5,13 @@ set out $::env(HANDOFF_DIR)/$level
 set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count $::env(THREADS)
 
-# Read the cells' Liberty at SS, then the technology, the cells, the SRAMs and the abstract
+# Read the cells' and the slice's Liberty at SS, then the technology, the cells, the SRAMs and the abstract
 set grade_lists_only 1
 source $::env(GRADE_DIR)/ss.tcl
 unset grade_lists_only
+if {$level eq "bowfin_wcu"} {
+  lappend grade_macro_liberty $::env(HANDOFF_DIR)/wcu_slice/wcu_slice_ss.lib
+}
 foreach library [concat $grade_liberty $grade_macro_liberty] {
   read_liberty $library
 }

@@ -44,7 +44,35 @@ foreach gate $opened {
   puts $listing [get_full_name $gate]/SE
 }
 close $listing
-check_setup -verbose -no_clock -unconstrained_endpoints -loops -generated_clocks > $work/check_setup_$mode.rpt
+
+# Check the constraints
+# An endpoint whose only startpoint is an asynchronous input has no clocked arrival, so check_setup lists it as
+# unconstrained although the SDC bounds it by set_max_delay (the ring reset synchronizer's first stage, which
+# samples rst_n at a ring_clk edge). Such an endpoint is left out of the report when a path delay check reaches it.
+check_setup -verbose -no_clock -unconstrained_endpoints -loops -generated_clocks > $work/check_setup_${mode}_all.rpt
+set raw [open $work/check_setup_${mode}_all.rpt]
+set report [open $work/check_setup_$mode.rpt w]
+set listed 0
+while {[gets $raw line] >= 0} {
+  if {[regexp {^Warning: There (is|are) \d+ unconstrained endpoints?\.$} $line]} {
+    set listed 1
+    continue
+  } elseif {$listed && [regexp {^\s+(\S+)$} $line -> pin_name]} {
+    sta::redirect_string_begin
+    report_checks -to [get_pins $pin_name] -path_delay max -format full -digits 1
+    set checked [sta::redirect_string_end]
+    if {[regexp {\n\s*[-0-9.]+\s+[-0-9.]+\s+max_delay\n} $checked]} {
+      puts "readback: $pin_name is bounded only by a path delay from an asynchronous input"
+    } else {
+      puts $report "unconstrained endpoint $pin_name"
+    }
+    continue
+  }
+  set listed 0
+  puts $report $line
+}
+close $raw
+close $report
 puts [format "readback: %s %s at SS: %d clocks, %d clock gates held open by SE, setup %.1f ps, hold %.1f ps" $level $mode \
   [llength [all_clocks]] [llength $opened] \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
