@@ -77,7 +77,10 @@ level through its views and through the flat netlist with parasitics, at SS
 and FF, with the clock at the pin and no delay outside, and fails when the
 worst setup or hold slack of a port group differs by more than 5 ps. The
 resets and the test ports are left out of that comparison, since their
-function-mode exceptions are not part of it.
+function-mode exceptions are not part of it. On the databases of the record
+Seventh routed top every group of both levels agreed within 0.7 ps, while
+the slice's views as ``write_timing_model`` writes them missed by 18 to 38 ps
+at SS.
 
 Outline and placement
 ---------------------
@@ -420,9 +423,16 @@ libraries with it.
 
 The views are written in the function mode with ``test_mode`` at 0, but
 with ``scan_en`` left free, so that they keep the scan enable's arcs. The
-top's views therefore have no setup arc on ``scan_in``, whose setup is a
-false path in that mode. Time the shift mode of the unit with its netlist,
-SPEF and ``bowfin_wcu_shift.sdc``.
+top's views have no setup arc on ``scan_in``, whose setup is a false path in
+that mode. Time the shift mode of the unit on the netlists of both levels
+with their SPEF and ``bowfin_wcu_shift.sdc``, since the slice's views do not
+model ``test_mode`` at 1. Through them, ``make handoff`` on the databases of
+the record Seventh routed top read a shift hold of 6.9 ps at SS, against
+11.3 ps in that record's flat timing.
+
+The clock pins' clock tree path arcs are those that ``write_timing_model``
+gives, without derates. Balance your tree to the mean register arrivals
+under Clocks, not to those arcs.
 
 The SDC files serve timing of a level's own netlist with its SPEF. Their
 port delays count from the clock pin of the register nearest the mean
