@@ -1,8 +1,4 @@
 # Grade derates into a hand-off timing view
-# write_timing_model leaves every derate out of the view, also on instances and nets, so the view would time the
-# paths inside the block without OCV and aging. Each arc is moved here by what the grade's derates change in the
-# level's own timing: checks by the change in slack, clock-to-output and through arcs by the change in arrival.
-# The late view takes the late arrivals and the early view the early ones, since one Liberty arc serves both.
 
 set level $::env(HANDOFF_LEVEL)
 set corner $::env(HANDOFF_CORNER)
@@ -123,6 +119,10 @@ proc measure {arc side} {
 }
 
 # Measure with the grade's derates, then without
+# write_timing_model leaves every derate out of the view, also those on instances and nets, so the view would time
+# the paths inside the level without OCV and aging. Each arc is moved by what the derates change in the level's own
+# timing: a check by the change in slack, a clock-to-output or through arc by the change in arrival. The late view
+# takes the late arrivals and the early view the early ones, since one Liberty arc serves both.
 source $::env(GRADE_DIR)/$corner.tcl
 set derated {}
 dict for {arc unused} $arcs {

@@ -19,7 +19,7 @@ close $source
 close $view_sdc
 puts "handoff: $level $corner: $dropped driving cells left out of the view's constraints"
 
-# Read them with the corner's derates and the routed parasitics
+# Read them with the corner's grade set-up and the routed parasitics
 read_sdc $work/view_$corner.sdc
 source $::env(GRADE_DIR)/$corner.tcl
 read_spef $build/final.spef
