@@ -15,7 +15,7 @@ HANDOFF_SLICE_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE)/wcu_
 HANDOFF_TOP_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/bowfin_wcu_$(corner).lib $(HANDOFF_TOP)/bowfin_wcu_$(corner)_early.lib)
 
 .PHONY: handoff-files-slice handoff-layout-slice handoff-sdc-slice handoff-views-slice handoff-files-top \
-  handoff-layout-top handoff-sdc-top handoff-views-top handoff-check
+  handoff-layout-top handoff-sdc-top handoff-views-top handoff-slice handoff-top handoff-check
 
 # Copy a level's GDS, parasitics and grade set-up, and write its clock layer report
 # The kit has one set of extraction rules, so one SPEF serves every corner. The clock layer report is delivered
