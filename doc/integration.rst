@@ -31,8 +31,8 @@ databases that ``make signoff`` leaves. It never rebuilds those databases.
    * - File
      - Content
    * - ``LEVEL.gds``
-     - the final layout; the top's has the slices and the kit's cells merged
-       in, and the fakeram macros stay empty cells as in a stock block
+     - the final layout, the top's with the slices and the kit's cells merged
+       in (the fakeram macros stay empty cells, as in a stock block)
    * - ``LEVEL.lef``
      - abstract: signal pins, ``VDD`` and ``VSS`` pins, and obstructions on
        every layer that the level uses
@@ -461,19 +461,19 @@ its figure. Those of the top come from the record Seventh routed top.
        passes
    * - Top slew
      - over 90 ps at 629 pins at SS (136 at TT, 99 at FF), worst 157.8 ps at
-       ``_30569_/A``; clock slew passes at 37.3 ps
+       ``_30569_/A``, while clock slew passes at 37.3 ps
    * - Top routing
-     - 53 router violations after iteration 5, where detailed routing stops;
-       sign-off counts 26 M3 spacing markers and 21 M3 shorts between signal
-       wires and ``VDD`` or ``VSS`` shapes, 18 shorts
+     - 53 router violations after iteration 5, where detailed routing stops.
+       Sign-off counts 26 M3 spacing markers and 21 M3 shorts, each between a
+       signal wire and a ``VDD`` or ``VSS`` shape, and 18 shorts in all.
    * - Top LVS
      - 2 shorts, ``VDD`` to ``_02117_``, ``_14422_`` and ``_18351_``, and
        ``VSS`` to ``_19600_``, ``net14850`` and ``net14913``, the router's
        supply shorts above
    * - Top clocks
      - port skew 50.4 ps at SS against 47.2 ps (1 of 3,421 port registers,
-       ``u_core_reset.stage`` at 563.3 ps against a mean of 512.8 ps); TT
-       and FF pass
+       ``u_core_reset.stage`` at 563.3 ps against a mean of 512.8 ps), while
+       TT and FF pass
    * - Top clock layers
      - 86.9% of the clock wire above the leaf level on M6 and M7, 135 of 538
        trunk nets with pieces on lower layers beyond pin access
@@ -487,7 +487,7 @@ its figure. Those of the top come from the record Seventh routed top.
        nets with M3 or M4 pieces (longest 17.5 um) beyond pin access
    * - Slice utilization
      - 55.29% at placement against 56% on the 2:1 outline of 148.50 ×
-       74.25 um; the 273-row outline above is the change made for it
+       74.25 um, which the 273-row outline above is meant to close
 
 Each level's ``clock_layers.rpt`` in the hand-off is the report of the two
 clock layer items for the databases that you receive.
