@@ -8,9 +8,9 @@ cluster. The units are identical, because the hop count of a ring request
 selects the unit, so you place the same views eight times and chain their
 ring ports.
 
-The design is not signed off. The slice passes sign-off, and the top's
-latest whole run (record Seventh routed top) leaves the items under Open
-items below. Its views are made from that best routed database, so every
+The design is not signed off. The slice passed its whole sign-off run on
+its earlier outline of 148.50 × 74.25 um, and the top's latest whole run
+(record Seventh routed top) leaves the items under Open items below. Its views are made from that best routed database, so every
 figure here names the run that it comes from, and you must take the views
 of the release that you receive, not the figures below, as binding.
 
@@ -127,8 +127,12 @@ one M7 track each over the slices that they serve.
    * - ``mask_*``
      - north, over the central column
      - M7
-   * - ``fetch_*``
+   * - ``fetch_rsp_data``
      - south, under the south slices
+     - M7
+   * - ``fetch_req_valid``, ``fetch_req_ready``, ``fetch_req_line``,
+       ``fetch_rsp_valid``
+     - south, under the central column
      - M7
    * - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
      - west, at the spine
