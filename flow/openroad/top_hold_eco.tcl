@@ -12,6 +12,41 @@ file mkdir $reports
 # Clean the names as the extraction session did
 source flow/openroad/top_names.tcl
 
+# Take the useful-skew buffers off the registers on port paths
+# Global route delays the clocks of registers at the ends of the slowest paths, but leaves out only the port
+# registers that the flow counts, those on a port's net through buffers. Sign-off's port skew counts every register
+# on a path from or to a port, such as the fetch check line behind its input multiplexer, which arrived 27 ps after
+# the mean in a trial top before any delay. Each such register goes back on the net ahead of its buffer, and both
+# nets are routed again with the hold cells' nets.
+set unskewed {}
+set inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
+foreach inst [$block getInsts] {
+  if {![string match useful_skew_* [$inst getName]]} continue
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  set on_port_path 0
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    set name [[$iterm getInst] getName]
+    if {[llength [find_timing_paths -from $inputs -to [get_pins $name/D] -unconstrained]] || \
+      [llength [find_timing_paths -from [get_pins $name/CLK] -to $outputs -unconstrained]]} {
+      set on_port_path 1
+    }
+  }
+  if {!$on_port_path} continue
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  puts "eco: [$inst getName] taken off registers on a port path, which return to [$input_net getName]"
+  lappend unskewed [$input_net getName]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+puts "eco: [llength $unskewed] useful-skew buffers taken off registers on port paths"
+
 # Time with the routed parasitics
 # Repair on routed parasitics reroutes every new buffer's nets globally and never finished here, so the hold
 # misses get delay cells placed by hand, and only their nets are routed again.
@@ -47,7 +82,7 @@ check_placement -verbose
 set touched 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
-  set fresh [string match hold_eco_net_* [$net getName]]
+  set fresh [expr {[string match hold_eco_net_* [$net getName]] || [$net getName] in $unskewed}]
   if {!$fresh} {
     foreach iterm [$net getITerms] {
       if {[string match hold_eco_* [[$iterm getInst] getName]]} {
