@@ -104,10 +104,13 @@ puts "eco: $touched nets to route again"
 # Route the changes
 set_routing_layers -signal $route_layer_bottom-$route_layer_top -clock $clock_layer_bottom-$clock_layer_top
 global_route -end_incremental -congestion_report_file $reports/5_hold_congestion.rpt
-# The iterations stop after iteration 10, ahead of the stubborn-tile iteration that ran the sixth routed top out
-# of memory.
-set top_route_iterations 10
-route_with_retry eco 4 [list -output_drc $reports/5_hold_drc.rpt -droute_end_iter $top_route_iterations -verbose 1]
+# The router stops after iteration 1. Every router session that starts from a routed database stopped in its
+# iteration 2 on DRT-1231, a scan enable pin without an access point, even with nothing changed (the routed slice
+# routed again, with and without fill and with the stored access points); its first two iterations ran through.
+# Such a session also reports about 96 spacing markers against the rails on the unchanged slice, which sign-off's
+# own router check did not find there, so sign-off judges the result.
+set hold_eco_iterations 1
+route_with_retry eco 2 [list -output_drc $reports/5_hold_drc.rpt -droute_end_iter $hold_eco_iterations -verbose 1]
 puts "eco: [detailed_route_num_drvs] violations after detailed routing"
 global_connect
 

@@ -231,11 +231,12 @@ Make `build/` a link to a scratch folder first, for example
 | `make synth-top timing-top floorplan-top` | synthesis, timing and floorplan of the top |
 | `make views-slice` | clock tree, routing, GDS, netlist, SPEF, abstract and timing views of the slice |
 | `make cts-top`, `make route-top`, `make final-top` | power grid, scan, placement, clock tree, routing and GDS of the top, on 8 threads (`TOP_THREADS`; the slice's stages run on 6, `THREADS`); detailed routing (iterations 0 to 5, then a second session on the nets of the remaining violations) takes about two hours and 30 GB |
-| `make hold-top` | the top's hold ECO on the routed database: delay cells at each hold miss, with only their nets routed again (outside the chain to the GDS, see Known weaknesses) |
+| `make hold-top` | the top's hold ECO on the routed database: useful-skew buffers off registers on port paths, delay cells at each hold miss, with only their nets routed again; the final stage reads its database, or the routed one where it stops |
 | `make eco-top` | the top's repair-based post-route ECO, outside the chain to the GDS |
 | `make -j2 signoff` | rebuilds both levels to GDS, runs `signoff` whole on each (the slice's run beside the top's build, into `build/signoff/wcu_slice`; the top's into `build/signoff/top-whole`; both recorded in `runs/signoff.csv`) and the project's own checks (about four hours, outside CI) |
 | `make own-checks-slice own-checks-top` | scan shift, SLVT share, utilization, channels, clock layers, flat timing, skew and added IR drop |
 | `make checks-selftest` | runs every own check on a bad input, which it must fail |
+| `make handoff` | after `make signoff`: GDS, abstract LEF, Liberty views at SS, TT and FF (late and early), netlists with and without physical cells, SPEF and SDC by mode for both levels, the grade set-up and the clock layer reports, each read back once, with the top's views compared with its flat netlist (see the integration notes) |
 | `make picture-slice` | the layout picture of the placed slice |
 
 Every stage saves its database under `build/` and is run again only when the
