@@ -16,17 +16,18 @@ bowfin_wcu,synth_cells,37168
 bowfin_wcu,timed_endpoints,62025
 bowfin_wcu,wire_length_um,650075
 wcu_slice,bench_beats_per_kcycle,1000
-wcu_slice,bench_cycles,9244
+wcu_slice,bench_cycles,9255
 wcu_slice,bench_fetch_latency_cycles,7
-wcu_slice,cell_area_um2,3511.61
-wcu_slice,core_area_um2,10786.7
-wcu_slice,die_area_um2,11026.1
+wcu_slice,bench_fetch_wait_cycles,10
+wcu_slice,cell_area_um2,3505.95
+wcu_slice,core_area_um2,10628.7
+wcu_slice,die_area_um2,10866.3
 wcu_slice,excepted_endpoints,0
 wcu_slice,exceptions,4
-wcu_slice,hold_slack_ns,0.008508
+wcu_slice,hold_slack_ns,0.004958
 wcu_slice,period_ns,0.943
-wcu_slice,power_mw,21.9341
-wcu_slice,setup_slack_ns,0.013348
+wcu_slice,power_mw,21.9055
+wcu_slice,setup_slack_ns,0.005287
 wcu_slice,synth_cells,14888
 wcu_slice,timed_endpoints,19914
-wcu_slice,wire_length_um,133635
+wcu_slice,wire_length_um,135008
