@@ -33,8 +33,9 @@ report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -
 # the registers are chosen on global-route parasitics. Each endpoint register under useful_skew_slack takes a
 # BUFx4 (about 30 ps) ahead of its clock pin, where the paths that it launches keep useful_skew_delay more setup
 # slack than the limit and its data input as much more hold slack. The scan input's hold is left to hold repair,
-# whose delay cells there stay off the function's paths. Port registers keep their clocks for the port budgets
-# and the port skew limit.
+# whose delay cells there stay off the function's paths. Registers on any path from or to a port keep their clocks
+# for the port budgets and the port skew limit: in the first closure run this step delayed the fetch check line,
+# which sits behind its input multiplexer and so outside the flow's own list of port registers.
 set useful_skew_slack 10.0
 set useful_skew_delay 30.0
 set port_set {}
@@ -49,6 +50,9 @@ foreach pin [sta::endpoints] {
   set clock_pin [$inst findITerm CLK]
   if {[[$inst getMaster] isBlock] || $clock_pin eq "NULL" || [dict exists $port_set $name] || \
     [string match ICG* [[$inst getMaster] getName]]} continue
+  # Sign-off's port skew counts every register on a path from or to a port, also behind logic
+  if {[llength [find_timing_paths -from [all_inputs -no_clocks] -to [get_pins $name/D] -unconstrained]] || \
+    [llength [find_timing_paths -from [get_pins $name/CLK] -to [all_outputs] -unconstrained]]} continue
   set room 1
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL" || \
