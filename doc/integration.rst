@@ -8,9 +8,10 @@ cluster. The units are identical, because the hop count of a ring request
 selects the unit, so you place the same views eight times and chain their
 ring ports.
 
-The design is not signed off. The slice passed its whole sign-off run on
-its earlier outline of 148.50 × 74.25 um, and the top's latest whole run
-(record Seventh routed top) leaves the items under Open items below. Its views are made from that best routed database, so every
+The design is not signed off. The slice passes its whole sign-off run on
+its outline of 147.42 × 73.71 um (record Closure runs), and the top's
+latest whole run (record Closure runs) leaves the items under Open items
+below. Its views are made from that best routed database, so every
 figure here names the run that it comes from, and you must take the views
 of the release that you receive, not the figures below, as binding.
 
@@ -487,11 +488,9 @@ its figure. Those of the top come from the record Seventh routed top.
      - port registers at SS in ``func`` from 472.2 to 563.3 ps around a mean
        of 516.1 ps, the worst 47.2 ps from it against 47 ps
    * - Slice clock layers
-     - 88.7% of the clock wire above the leaf level on M5 and M6, 22 trunk
-       nets with M3 or M4 pieces (longest 17.5 um) beyond pin access
-   * - Slice utilization
-     - 55.29% at placement against 56% on the 2:1 outline of 148.50 ×
-       74.25 um, which the 273-row outline above is meant to close
+     - 93.7% of the clock wire above the leaf level on M5 and M6, 21 of 86
+       trunk nets with M2 to M4 pieces (longest 22.8 um) beyond pin access,
+       placed there by the global router's guides
 
 Each level's ``clock_layers.rpt`` in the hand-off is the report of the two
 clock layer items for the databases that you receive.
