@@ -451,42 +451,36 @@ Open items
 ----------
 
 Each open item of the latest runs stands in the sign-off pending list with
-its figure. Those of the top come from the record Seventh routed top.
+its figure. Those of the top come from the record Closure runs.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
-   * - Top setup and hold
-     - setup -12.1 ps at SS in ``func`` (4 of 29,800 endpoints,
-       ``check_line[2]`` to ``u_shadow.buffer_count[2]``), hold -6.3 ps at
-       FF in ``func`` and ``shift`` (20 endpoints,
-       ``g_port[3].u_port.cmd_weights[123]`` to ``beat_data[123]``), TT
-       passes
+   * - Top hold
+     - -4.4 ps at FF in ``func`` and ``shift`` (16 of 29,797 endpoints),
+       mostly scan shift connections such as ``u_ingress.port_data[487]``
+       to ``port_data[498]``; setup passes at every corner (+13.6 ps at SS)
    * - Top slew
-     - over 90 ps at 629 pins at SS (136 at TT, 99 at FF), worst 157.8 ps at
-       ``_30569_/A``, while clock slew passes at 37.3 ps
-   * - Top routing
-     - 53 router violations after iteration 5, where detailed routing stops.
-       Sign-off counts 26 M3 spacing markers and 21 M3 shorts, each between a
-       signal wire and a ``VDD`` or ``VSS`` shape, and 18 shorts in all.
-   * - Top LVS
-     - 2 shorts, ``VDD`` to ``_02117_``, ``_14422_`` and ``_18351_``, and
-       ``VSS`` to ``_19600_``, ``net14850`` and ``net14913``, the router's
-       supply shorts above
-   * - Top clocks
-     - port skew 50.4 ps at SS against 47.2 ps (1 of 3,421 port registers,
-       ``u_core_reset.stage`` at 563.3 ps against a mean of 512.8 ps), while
-       TT and FF pass
+     - over 90 ps at 622 pins at SS (132 at TT, 91 at FF), worst 146.8 ps at
+       ``wire10663/A``, on nets that cross a north slice; clock slew passes at
+       49.9 ps
+   * - Top routing and LVS
+     - 3 M3 shorts between signal wires and supply landing pads under the M7
+       strap pairs, which LVS counts as 2 shorts
+   * - Top IR drop
+     - 1.955% on ``VDD`` at the descriptor SRAM's supply pin against the
+       top's share of 1.8%; the sum with the slice's drop is 2.170% against
+       2.5%
+   * - Top DRC
+     - 2 M4.S.2 markers at (99.16, 175.21) and (99.12, 175.21) um in the
+       windows that the deck ran on
    * - Top clock layers
-     - 86.9% of the clock wire above the leaf level on M6 and M7, 135 of 538
+     - 89.9% of the clock wire above the leaf level on M6 and M7, 124 of 329
        trunk nets with pieces on lower layers beyond pin access
    * - Flat timing
-     - SS ``func`` setup -12.1 ps, FF ``func`` and ``shift`` hold -6.3 ps
-   * - Skew at the port registers
-     - port registers at SS in ``func`` from 472.2 to 563.3 ps around a mean
-       of 516.1 ps, the worst 47.2 ps from it against 47 ps
+     - hold -4.4 ps at FF in ``func`` and -9.3 ps in ``shift``; setup passes
    * - Slice clock layers
      - 93.7% of the clock wire above the leaf level on M5 and M6, 21 of 86
        trunk nets with M2 to M4 pieces (longest 22.8 um) beyond pin access,

@@ -59,6 +59,14 @@ the specification name the record that gives them.
      - e4fc7e6 (top from synthesis to global route, RTL of 02f863e), bf5e82e (detailed routing to sign-off)
      - slice whole sign-off run; top from synthesis to GDS, whole sign-off run, flat timing and own checks
      - slice SIGNOFF PASS; top SIGNOFF OPEN with 24 passed (setup -12.1 ps, hold -6.3 ps, port skew 50.4 ps at 1 register, 629 slew pins, 53 router violations and 18 supply shorts after a cap at iteration 5); clock slew, crossings and rtl pass
+   * - `Closure trials <2026-12-26-closure-trials.rst>`_
+     - b42f1c9 (trial top, earlier slice views and RTL), 2e947ff (step trials)
+     - trial top from synthesis to detailed routing iteration 1; useful-skew, hold cell, reset register and router trials on its and the slice's databases
+     - two-cut rail stacks: 15,168 and 1,881 violations after iterations 0 and 1 (19,728 and 4,154 before); DRT-1231 reproduced on the unchanged routed slice
+   * - `Closure runs <2026-12-26-closure-runs.rst>`_
+     - RTL 1d73048; slice flow 2e947ff; top flow 2e947ff to global route, 95dc95f after, final stage 958ac67
+     - both levels from a clean build folder to GDS, whole sign-off runs, own checks, hold ECO tried
+     - slice SIGNOFF PASS (28) on the 273-row outline; top 22 passed, setup and port skew pass, open hold -4.4 ps, 622 slew pins, 3 supply shorts; failed IR 1.955% and 2 DRC markers
 
 Runs
 ----
@@ -268,3 +276,39 @@ logs at the stage reached. Overflow is the global router's final total.
      - 0
      - 53 router violations, 18 supply shorts; DRC passes
      - die 71,299 um², cells 10,407 um²
+   * - Closure trials
+     - ``bowfin_wcu``
+     - detailed routing to iteration 1 (trial top, scratch folder)
+     - -14.1 ps (flow, global route)
+     - -53.4 ps (flow)
+     - -3.6 ps (flow)
+     - 0
+     - 1,881 router violations after iteration 1
+     - not measured
+   * - Closure runs
+     - ``wcu_slice``
+     - GDS without ECO (the ECO stopped on DRT-1231), sign-off
+     - +5.3 ps
+     - 0
+     - +5.0 ps
+     - 0
+     - 0
+     - die 10,866 um², cells 3,506 um²
+   * - Closure runs
+     - ``bowfin_wcu``
+     - GDS, sign-off
+     - +13.6 ps
+     - 0
+     - -4.4 ps
+     - 0
+     - 3 router violations (M3 supply shorts); DRC 2 M4.S.2 markers
+     - die 70,858 um², cells 10,407 um²
+   * - Closure runs, hold ECO
+     - ``bowfin_wcu``
+     - hold ECO and final stage (left out of the chain)
+     - +4.9 ps (flow)
+     - 0 (flow)
+     - -12.3 ps (flow)
+     - 0
+     - 902 router markers in the ECO session
+     - not measured
