@@ -96,9 +96,8 @@ Outline and placement
      - 147.42 × 73.71 um (273 rows, 10,866 um²)
      - the slice outline after RTL freeze
    * - ``bowfin_wcu``
-     - from the run that is released (348.84 × 204.39 um in the record
-       Seventh routed top)
-     - the top narrows by about 2 um with the new slice outline
+     - 346.68 × 204.39 um (70,857.9 um², record Closure runs)
+     - 2.16 um narrower than the frozen top, with the new slice outline
 
 The staging SRAMs (84 um) set the height of the top's slice bands, not the
 slices. Inside the top the slices stand R0 (north-west), MY (north-east), MX
