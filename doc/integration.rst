@@ -476,7 +476,7 @@ its figure. Those of the top come from the record Closure runs.
      - 2 M4.S.2 markers at (99.16, 175.21) and (99.12, 175.21) um in the
        windows that the deck ran on
    * - Top clock layers
-     - 89.9% of the clock wire above the leaf level on M6 and M7, 124 of 329
+     - 85.9% of the clock wire above the leaf level on M6 and M7, 146 of 577
        trunk nets with pieces on lower layers beyond pin access
    * - Flat timing
      - hold -4.4 ps at FF in ``func`` and -9.3 ps in ``shift``; setup passes

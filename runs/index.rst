@@ -67,6 +67,10 @@ the specification name the record that gives them.
      - RTL 1d73048; slice flow 2e947ff; top flow 2e947ff to global route, 95dc95f after, final stage 958ac67
      - both levels from a clean build folder to GDS, whole sign-off runs, own checks, hold ECO tried
      - slice SIGNOFF PASS (28) on the 273-row outline; top 22 passed, setup and port skew pass, open hold -4.4 ps, 622 slew pins, 3 supply shorts; failed IR 1.955% and 2 DRC markers
+   * - `Release 1.0 <2026-12-26-release-1.0.rst>`_
+     - the closure runs' databases, hand-off scripts of 17e7e22
+     - ``make handoff`` on the final databases of both levels, every view read back
+     - handoff check PASS, every port group of both levels within 0.7 ps of the netlist with parasitics; not signed off
 
 Runs
 ----

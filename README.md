@@ -50,6 +50,11 @@ commit 1d73048.
 Every open or failing item has its row, with its figure and cause, in
 `signoff/pending` (own checks under keys without a colon).
 
+Release 1.0 (record Release 1.0) hands over the views of these databases
+from `make handoff`, which read every view back and found the top's and the
+slice's timing views within 0.7 ps of their netlists with parasitics. It is
+not signed off; `doc/integration.rst` gives its open items.
+
 | Target | Specification | Measured (record Closure runs) | Where |
 |---|---|---|---|
 | Setup at SS, OCV 5%, 4% aging, 943 ps | slack >= 0 | slice +5.3 ps; top +13.6 ps in func, +45.3 ps in shift | sign-off runs |
@@ -60,7 +65,7 @@ Every open or failing item has its row, with its figure and cause, in
 | Port skew | within 5% of the period (47.2 ps) | slice 18.6 ps; top 42.0 ps; own skew check worst port register 45.1 ps from its group's mean (pass) | sign-off runs; own skew check |
 | Static IR drop | 0.7% slice, 1.8% top, 2.5% added | slice 0.215% VDD, 0.264% VSS; top 1.955% VDD at the descriptor SRAM (fail), 1.457% VSS; added 2.170% VDD, 1.721% VSS (pass) | sign-off runs; own IR sum |
 | Routing, DRC, LVS | no violation | slice 0 violations, DRC and LVS pass; top 0 global-route overflows, 3 M3 supply shorts after detailed routing (53 in the seventh routed top), DRC 2 M4.S.2 markers in the windows that the deck ran on, LVS 2 supply shorts | flow logs; sign-off runs |
-| Clock trunks | M5-M6 slice, M6-M7 top | slice 93.7% of trunk wire on M5-M6, 21 of 86 nets with lower pieces (fail); top 89.9% on M6-M7, 124 of 329 nets with lower pieces (fail) | own clock layer check |
+| Clock trunks | M5-M6 slice, M6-M7 top | slice 93.7% of trunk wire on M5-M6, 21 of 86 nets with lower pieces (fail); top 85.9% on M6-M7, 146 of 577 nets with lower pieces (fail) | own clock layer check |
 | Die outline | slice <= 10,870 um², top <= 71,300 um² | 10,866.3 um², 70,857.9 um² | sign-off goals |
 | Slice utilization on a 2:1 outline | 56% | 56.13% at placement | own utilization check |
 | SLVT share | <= 35% of cells | slice 0.5% of 22,845; top 5.5% of 70,512 | own SLVT check |
