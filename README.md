@@ -63,7 +63,7 @@ not signed off; `doc/integration.rst` gives its open items.
 | Flat timing across the hierarchy | slack >= 0 | SS func +5.3 / +12.6 ps, SS shift +45.3 / +7.8 ps, FF func +238.5 / -4.4 ps, FF shift +250.3 / -9.3 ps (setup / hold; fail) | own flat timing |
 | Clock slew | <= 60 ps | slice 55.7 ps; top 49.9 ps | sign-off runs |
 | Port skew | within 5% of the period (47.2 ps) | slice 18.6 ps; top 42.0 ps; own skew check worst port register 45.1 ps from its group's mean (pass) | sign-off runs; own skew check |
-| Static IR drop | 0.7% slice, 1.8% top, 2.5% added | slice 0.215% VDD, 0.264% VSS; top 1.955% VDD at the descriptor SRAM (fail), 1.457% VSS; added 2.170% VDD, 1.721% VSS (pass) | sign-off runs; own IR sum |
+| Static IR drop | 0.7% slice, 1.8% top, 2.5% added | slice 0.215% VDD, 0.264% VSS; top 1.955% VDD at the descriptor SRAM (fail), 1.457% VSS; added 2.170% VDD, 1.721% VSS (pass); estimates, since the SRAM currents come from typical-only views | sign-off runs; own IR sum |
 | Routing, DRC, LVS | no violation | slice 0 violations, DRC and LVS pass; top 0 global-route overflows, 3 M3 supply shorts after detailed routing (53 in the seventh routed top), DRC 2 M4.S.2 markers in the windows that the deck ran on, LVS 2 supply shorts | flow logs; sign-off runs |
 | Clock trunks | M5-M6 slice, M6-M7 top | slice 93.7% of trunk wire on M5-M6, 21 of 86 nets with lower pieces (fail); top 85.9% on M6-M7, 146 of 577 nets with lower pieces (fail) | own clock layer check |
 | Die outline | slice <= 10,870 um², top <= 71,300 um² | 10,866.3 um², 70,857.9 um² | sign-off goals |
