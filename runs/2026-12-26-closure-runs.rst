@@ -5,8 +5,8 @@ Both levels were built again from synthesis in ``/work/main/build``: the
 slice on its new 273-row outline with ``make views-slice`` and its whole
 sign-off run, and the top with ``make final-top`` on the RTL with both
 changes after freeze (fetch-wait bound included, commit 1d73048 and later
-documentation) and on flow commits from 2e947ff (floorplan to global
-route) to 95dc95f (hold ECO). The trials behind the flow changes are in the
+documentation), on the flow of commit fda6e66 from synthesis through
+detailed routing and of commit 95dc95f for the hold ECO. The trials behind the flow changes are in the
 record Closure trials.
 
 Slice

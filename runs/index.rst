@@ -64,7 +64,7 @@ the specification name the record that gives them.
      - trial top from synthesis to detailed routing iteration 1; useful-skew, hold cell, reset register and router trials on its and the slice's databases
      - two-cut rail stacks: 15,168 and 1,881 violations after iterations 0 and 1 (19,728 and 4,154 before); DRT-1231 reproduced on the unchanged routed slice
    * - `Closure runs <2026-12-26-closure-runs.rst>`_
-     - RTL 1d73048; slice flow 2e947ff; top flow 2e947ff to global route, 95dc95f after, final stage 958ac67
+     - RTL 1d73048; slice flow 2e947ff; top flow fda6e66 through detailed routing, hold ECO 95dc95f, final stage 958ac67
      - both levels from a clean build folder to GDS, whole sign-off runs, own checks, hold ECO tried
      - slice SIGNOFF PASS (28) on the 273-row outline; top 22 passed, setup and port skew pass, open hold -4.4 ps, 622 slew pins, 3 supply shorts; failed IR 1.955% and 2 DRC markers
    * - `Release 1.0 <2026-12-26-release-1.0.rst>`_

@@ -26,10 +26,10 @@ The design is not signed off. Only `SIGNOFF PASS` from the installed
 (version 1.6d here) to judge its results.
 
 The figures below come from the record Closure runs, built from a clean
-build folder on main: the slice with the flow of commit 2e947ff, the top to
-global route with the flow of commit 2e947ff and from detailed routing on
-with that of commit 95dc95f (its final stage on commit 958ac67), RTL of
-commit 1d73048.
+build folder on main: the slice with the flow of commit 2e947ff, the top
+with the flow of commit fda6e66 from synthesis through detailed routing,
+its hold ECO on commit 95dc95f and its final stage on commit 958ac67, RTL
+of commit 1d73048.
 
 - `wcu_slice`: `SIGNOFF PASS wcu_slice`, 28 passed, on the 273-row outline
   of 147.42 x 73.71 um (10,866.3 um², goal at most 10,870 um²), placed at
