@@ -207,8 +207,13 @@ of the seventh routed top:
    SIGNOFF FAIL bowfin_wcu (not signed off): 22 passed; failed: ir, drc, clocks; open: routing, lvs, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
 The clocks check failed only on its stale pending row: port skew now
-passes at 42.0 ps. The IR and DRC misses are new and had no row; both now
-have one, with the figures above.
+passes at 42.0 ps. The IR and DRC misses are new and had no row. With the
+pending rows of commit bcfd733, a second whole run of the same databases
+(``build/signoff/top-whole2``) gave the same items and:
+
+.. code-block:: text
+
+   SIGNOFF OPEN bowfin_wcu (not signed off): 23 passed; open: routing, ir, drc, lvs, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
 .. list-table::
    :header-rows: 1

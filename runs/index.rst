@@ -66,7 +66,7 @@ the specification name the record that gives them.
    * - `Closure runs <2026-12-26-closure-runs.rst>`_
      - RTL 1d73048; slice flow 2e947ff; top flow fda6e66 through detailed routing, hold ECO 95dc95f, final stage 958ac67
      - both levels from a clean build folder to GDS, whole sign-off runs, own checks, hold ECO tried
-     - slice SIGNOFF PASS (28) on the 273-row outline; top 22 passed, setup and port skew pass, open hold -4.4 ps, 622 slew pins, 3 supply shorts; failed IR 1.955% and 2 DRC markers
+     - slice SIGNOFF PASS (28) on the 273-row outline; top SIGNOFF OPEN with 23 passed (second run, with the new rows): setup and port skew pass; open hold -4.4 ps, 622 slew pins, 3 supply shorts, IR 1.955%, 2 DRC markers
    * - `Release 1.0 <2026-12-26-release-1.0.rst>`_
      - the closure runs' databases, hand-off scripts of 17e7e22
      - ``make handoff`` on the final databases of both levels, every view read back

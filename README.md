@@ -34,15 +34,17 @@ of commit 1d73048.
 - `wcu_slice`: `SIGNOFF PASS wcu_slice`, 28 passed, on the 273-row outline
   of 147.42 x 73.71 um (10,866.3 um², goal at most 10,870 um²), placed at
   56.13%.
-- `bowfin_wcu`: 22 passed, among them slack at every setup corner, clocks
+- `bowfin_wcu`: 23 passed, among them slack at every setup corner, clocks
   (port skew 42.0 ps against 47.2 ps), crossings, rtl, equiv, gatesim,
   mutants, coverage, levels and the die area goal (70,857.9 um², at most
   71,300). Open: slack (hold -4.4 ps at FF at 16 endpoints, mostly scan
   shift connections), electrical (622 slew pins at SS), routing (3 M3
-  shorts to supply pads) and lvs (those shorts). Failed: ir (VDD 1.955% at
-  the descriptor SRAM against 1.8%) and drc (two M4.S.2 markers), which were
-  found in this run and have had their pending rows since commit bcfd733;
-  the run gave `SIGNOFF FAIL bowfin_wcu` with the pending list of its time.
+  shorts to supply pads), lvs (those shorts), ir (VDD 1.955% at the
+  descriptor SRAM against 1.8%) and drc (two M4.S.2 markers). The first
+  whole run gave `SIGNOFF FAIL bowfin_wcu` with the pending list of its
+  start, on which the IR and DRC misses, new in this run, had no row and
+  port skew still had one; with the rows of commit bcfd733 the second whole
+  run of the same databases gives `SIGNOFF OPEN bowfin_wcu`, 23 passed.
 - Own checks: scan shift, SLVT share, slice utilization, channels, the skew
   check and the IR sum pass; flat timing (hold -9.3 ps at FF in shift) and
   the clock layer checks of both levels fail.
