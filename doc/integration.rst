@@ -78,10 +78,10 @@ level through its views and through the flat netlist with parasitics, at SS
 and FF, with the clock at the pin and no delay outside, and fails when the
 worst setup or hold slack of a port group differs by more than 5 ps. The
 resets and the test ports are left out of that comparison, since their
-function-mode exceptions are not part of it. On the databases of the record
-Seventh routed top every group of both levels agreed within 0.7 ps, while
-the slice's views as ``write_timing_model`` writes them missed by 18 to 38 ps
-at SS.
+function-mode exceptions are not part of it. On the databases of the records
+Seventh routed top and Closure runs every group of both levels agreed
+within 0.7 ps (record Release 1.0), while the slice's views as
+``write_timing_model`` writes them missed by 18 to 38 ps at SS on the first.
 
 Outline and placement
 ---------------------
@@ -186,18 +186,18 @@ counted from the bumps.
      - Top (limit 1.8%)
      - Sum (limit 2.5%)
    * - ``VDD``
-     - 0.239%
-     - 1.714%, at ``u_slice0``
-     - 1.952%
+     - 0.215%
+     - 1.955%, at the descriptor SRAM (over the limit)
+     - 2.170%
    * - ``VSS``
-     - 0.253%
-     - 1.439%, at the descriptor SRAM
-     - 1.692%
+     - 0.264%
+     - 1.457%
+     - 1.721%
 
 These are estimates from the whole sign-off runs and the own IR sum of the
-record Seventh routed top, at the workload's power at TT (129.2 mW for the
-unit, 21.9 mW for a slice, each SRAM counted at the power that its Liberty
-gives on the workload).
+record Closure runs, at the workload's power at TT (129.1 mW for the unit,
+21.9 mW for a slice, each SRAM counted at the power that its Liberty gives
+on the workload).
 
 The top's figure holds only for the bump pattern that the analysis assumes.
 Each rail has bumps 50 um apart in both directions, on a grid centred on the
