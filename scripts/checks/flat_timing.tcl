@@ -74,6 +74,17 @@ foreach gate [get_cells -quiet -filter "ref_name =~ ICG*" -hierarchical *] {
 if {[llength $opened]} {
   set_case_analysis 0 $enables
   set_disable_timing -from CLK -to ENA $opened
+
+  # Read the constraints again on the opened gates
+  # The port budgets count from the mean clock arrival of the registers that the SDC finds. Read with the gates
+  # still closed, the shift mode's mean left out every register behind a gate (the ingress port registers among
+  # them) and came 80 ps early, so the inputs' hold budgets there missed by up to 9.3 ps where sign-off's shift
+  # mode, which times those registers, had none.
+  read_sdc flow/constraints/bowfin_wcu.sdc
+  if {$mode eq "func"} {
+    read_sdc flow/constraints/bowfin_wcu_func.sdc
+  }
+  set_propagated_clock [all_clocks]
 }
 set listing [open $out/opened_gates.txt w]
 foreach enable $enables {
