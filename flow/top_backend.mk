@@ -83,10 +83,9 @@ eco-top: route-top
 	  $(TOP_OPENROAD) -log $(TOP)/5_eco.log flow/openroad/top_eco.tcl >/dev/null && grep '^eco:' $(TOP)/5_eco.log)
 
 # Hold ECO on the routed database: delay cells at the hold misses, and only their nets routed again
-# Not in the chain to the GDS: its router session, the first on the routed top to run through, reported 902
-# markers (mostly M1 and M2 spacing to the rails, of the kind that sign-off's router check did not find on the
-# slice) and rerouted the nets around them, and hold at the final stage fell from -5.7 to -12.3 ps at FF and
-# from +12.6 to -16.9 ps at SS (closure runs). Where the ECO stops, the routed database stands.
+# Its router session drops the clock tree's non-default rules first: with them, it reported 902 markers (890 on
+# clock nets, mostly spacing to the rails) and rerouted clock wires around them, and hold at the final stage fell
+# from -5.7 to -12.3 ps at FF (closure runs). Where the ECO stops, the routed database stands.
 hold-top: route-top
 	$(call stage,hold-top,$(TOP)/5_hold.key,$(TOP_LOAD) flow/openroad/top_hold_eco.tcl flow/openroad/hold_cells.tcl flow/openroad/route_violations.tcl flow/openroad/top_names.tcl \
 	  flow/openroad/extract.tcl flow/openroad/top_extract.tcl $(TOP)/5_route.odb,$(TOP)/5_hold.odb,\
@@ -101,9 +100,9 @@ hold-top: route-top
 # the slice GDS's vias of the same names, which changed the slice cell and the top's vias (third routed top).
 # KLayout would also read the routing stage's copy of the slice abstract beside the DEF (a duplicate MACRO), so the
 # technology copy turns that off, as at the slice.
-final-top: route-top
+final-top: hold-top
 	$(call stage,final-top,$(TOP)/final.key,$(TOP_LOAD) flow/openroad/top_final.tcl flow/openroad/top_names.tcl flow/openroad/top_handoff.tcl \
-	  flow/openroad/extract.tcl flow/gds_merge.py $(TOP)/5_route.odb $(SLICE_GDS),\
+	  flow/openroad/extract.tcl flow/gds_merge.py $(TOP)/5_hold.odb $(SLICE_GDS),\
 	  $(TOP)/final.odb $(TOP)/final.gds,\
 	  $(TOP_OPENROAD) -log $(TOP)/final.log flow/openroad/top_final.tcl >/dev/null && grep '^final:' $(TOP)/final.log && \
 	  $(TOP_OPENROAD) -log $(TOP)/final_handoff.log flow/openroad/top_handoff.tcl >/dev/null && \

@@ -1,5 +1,5 @@
 # Top fill and final views
-set database build/bowfin_wcu/5_route.odb
+set database build/bowfin_wcu/5_hold.odb
 set clock_tree_built 1
 source flow/openroad/top_load.tcl
 source flow/openroad/rc.tcl
