@@ -58,7 +58,7 @@ cts-top: place-top
 # Global routing with repair on its parasitics, then detailed routing
 global-route-top: cts-top
 	$(call stage,global-route-top,$(TOP)/5_1_global_route.key,$(TOP_LOAD) flow/openroad/top_global_route.tcl \
-	  flow/openroad/top_global_route_hold.tcl flow/openroad/top_route_layers.tcl \
+	  flow/openroad/top_global_route_hold.tcl flow/openroad/top_route_layers.tcl flow/openroad/top_sizing.tcl \
 	  flow/openroad/hold_cells.tcl flow/openroad/top_test_timing.tcl $(TOP)/4_cts.odb,\
 	  $(TOP)/5_1_global_route.odb,$(TOP_OPENROAD) -log $(TOP)/5_1_global_route.log flow/openroad/top_global_route.tcl >/dev/null && \
 	  $(TOP_OPENROAD) -log $(TOP)/5_1_global_route_hold.log flow/openroad/top_global_route_hold.tcl >/dev/null && \
@@ -87,7 +87,7 @@ eco-top: route-top
 # clock nets, mostly spacing to the rails) and rerouted clock wires around them, and hold at the final stage fell
 # from -5.7 to -12.3 ps at FF (closure runs). Where the ECO stops, the routed database stands.
 hold-top: route-top
-	$(call stage,hold-top,$(TOP)/5_hold.key,$(TOP_LOAD) flow/openroad/top_hold_eco.tcl flow/openroad/hold_cells.tcl flow/openroad/route_violations.tcl flow/openroad/top_names.tcl \
+	$(call stage,hold-top,$(TOP)/5_hold.key,$(TOP_LOAD) flow/openroad/top_hold_eco.tcl flow/openroad/hold_cells.tcl flow/openroad/route_violations.tcl flow/openroad/top_names.tcl flow/openroad/top_sizing.tcl \
 	  flow/openroad/extract.tcl flow/openroad/top_extract.tcl $(TOP)/5_route.odb,$(TOP)/5_hold.odb,\
 	  $(TOP_OPENROAD) -log $(TOP)/5_extract.log flow/openroad/top_extract.tcl >/dev/null && \
 	  { $(TOP_OPENROAD) -log $(TOP)/5_hold.log flow/openroad/top_hold_eco.tcl >/dev/null && \

@@ -137,7 +137,19 @@ place_macro -macro_name [lindex $staging 0] -location [list $column_x $staging_y
 place_macro -macro_name [lindex $staging 1] -location [list [expr {$column_x + $staging_width}] $staging_y] -orientation MY
 
 # Place the descriptor SRAM under the spine in the south column, pins west to the scoreboard logic
-set descriptor_x [expr {$die_width / 2 - $descriptor_width / 2}]
+# Its middle stands halfway between two VDD M7 straps, nearest to the die's centre, so that both straps cross it.
+# Centred on the die of the closure runs, only the strap at 175.47 um crossed it, and its supply pins dropped
+# 1.955% on VDD at sign-off against 1.8% (6.4 mV more than the cells beside it).
+set vdd_strap_first [expr {$strap_m7_offset + $strap_m7_width + $strap_m7_spacing}]
+set strap_step [expr {round(($die_width / 2 - $vdd_strap_first) / $strap_m7_pitch - 0.5)}]
+set descriptor_mid [expr {$vdd_strap_first + ($strap_step + 0.5) * $strap_m7_pitch}]
+set descriptor_x [expr {round(1000 * ($descriptor_mid - $descriptor_width / 2)) / 1000.0}]
+if {$descriptor_x > $vdd_strap_first + $strap_step * $strap_m7_pitch - $strap_m7_width / 2 || \
+  $descriptor_x + $descriptor_width < $vdd_strap_first + ($strap_step + 1) * $strap_m7_pitch + $strap_m7_width / 2} {
+  error "floorplan: the descriptor SRAM at $descriptor_x um does not span two VDD straps"
+}
+puts [format "floorplan: descriptor SRAM at %.3f um, under the VDD straps at %.3f and %.3f um" $descriptor_x \
+  [expr {$vdd_strap_first + $strap_step * $strap_m7_pitch}] [expr {$vdd_strap_first + ($strap_step + 1) * $strap_m7_pitch}]]
 set descriptor_y [expr {$spine_low - $staging_halo - $descriptor_height}]
 place_macro -macro_name $descriptor -location [list $descriptor_x $descriptor_y] -orientation R0
 foreach name [concat $staging $descriptor] {

@@ -118,6 +118,47 @@ move_off_slices route
 move_delay_cells_to_loads route
 detailed_placement
 check_placement -verbose
+
+# Keep the repeaters that repair put on clock nets on the trunk layers
+# repair_design buffers a long clock net like any other and gives the new net the signal type, so the global router
+# took it for a signal and routed it on M2 to M5 (in the slice, net6694 behind wire6695 had 7.2 um on M4). Every net
+# from a clock port through buffers, inverters and clock gates gets the clock type back before the next route.
+proc mark_clock_nets {ports} {
+  set block [ord::get_db_block]
+  set pending {}
+  foreach port $ports {
+    lappend pending [[$block findBTerm $port] getNet]
+  }
+  set seen {}
+  set marked 0
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    if {[$net getSigType] ne "CLOCK"} {
+      $net setSigType CLOCK
+      incr marked
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock]} continue
+      if {[regexp {^(BUF|INV|HB)} [$master getName]] || \
+        ([string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK")} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return [list [dict size $seen] $marked]
+}
+lassign [mark_clock_nets {clk ring_clk}] clock_net_count clock_nets_marked
+puts "route: $clock_nets_marked of $clock_net_count clock nets given the clock type back after repair"
+
 global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
   -congestion_report_file $reports/5_global_route_repair.rpt -verbose
 estimate_parasitics -global_routing
@@ -133,86 +174,19 @@ corner_slacks "route: after repair"
 # new routes bring new slow pins. A third round stopped OpenSTA on an assertion (a graph edge out of range) in the
 # top built on the signed-off slice, so there are two.
 set route_slew_limit 62
-set strong_sizes {BUF BUFx12f INV INVx8}
-proc upsize_slow_drivers {limit} {
-  global strong_sizes grade_max_transition_data
-  set db [ord::get_db]
-  set block [ord::get_db_block]
-  set_max_transition $limit [current_design]
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set slew_report [sta::redirect_string_end]
-  set_max_transition $grade_max_transition_data [current_design]
-  set upsized {}
-  set kept 0
-  foreach line [split $slew_report \n] {
-    if {![regexp {^\s*(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> load_name pin_name]} continue
-    set load [$block findInst [string map {[ \\[ ] \\]} $load_name]]
-    if {$load eq "NULL"} {
-      set load [$block findInst $load_name]
-    }
-    if {$load eq "NULL"} continue
-    set iterm [$load findITerm $pin_name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    set driver [[$iterm getNet] getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set inst [$driver getInst]
-    if {[dict exists $upsized [$inst getName]]} continue
-    # The clock network stays as the tree stage built it
-    set output [get_pins -quiet [$inst getName]/[[$driver getMTerm] getName]]
-    if {[string match clkbuf* [$inst getName]] || ($output ne "" && [llength [get_property $output clocks]])} {
-      incr kept
-      continue
-    }
-    if {[regexp {^(BUF|INV)x([0-9]*)(?:p[0-9]+)?[a-z]*_ASAP7_75t_(\S+)$} [[$inst getMaster] getName] -> kind size flavour]} {
-      if {$size eq ""} {
-        set size 0
-      }
-      set strong [dict get $strong_sizes $kind]
-      regexp {x([0-9]+)} $strong -> strong_size
-      if {$size >= $strong_size} continue
-      set master [$db findMaster ${strong}_ASAP7_75t_$flavour]
-    } else {
-      set master [strongest_variant [$inst getMaster]]
-    }
-    if {$master eq "NULL"} {
-      incr kept
-      continue
-    }
-    $inst swapMaster $master
-    dict set upsized [$inst getName] 1
-  }
-  return [list [dict size $upsized] $kept]
+source flow/openroad/top_sizing.tcl
+set crossing_m7_um 30.0
+lassign [upsize_crossing_drivers $crossing_m7_um] crossings upsized
+puts "route: $crossings nets with $crossing_m7_um um of M7 or more, $upsized of their drivers upsized"
+if {$upsized} {
+  detailed_placement
+  check_placement -verbose
+  global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
+    -congestion_report_file $reports/5_global_route_crossings.rpt -verbose
+  estimate_parasitics -global_routing
+  corner_slacks "route: after upsizing the crossing drivers"
 }
 
-# The strongest size of a logic cell or register of the same function and threshold flavour, or NULL
-# In the fourth routed top 835 pins missed the slew limit at SS, led by registers' and gates' outputs (ingress port
-# registers' QN at 134 to 147 ps) that the buffer sizing above left alone (3,878 such drivers at its second round).
-# A delay cell (HB) has one drive, and the clock gates stay as the tree built them.
-proc strongest_variant {master} {
-  global variants
-  if {![info exists variants]} {
-    set variants {}
-    foreach lib [[ord::get_db] getLibs] {
-      foreach candidate [$lib getMasters] {
-        if {[regexp {^([A-Z0-9]+)x([0-9]*)(p[0-9]+)?[a-z]*_ASAP7_75t_(\S+)$} [$candidate getName] -> family whole part flavour]} {
-          set size [expr {($whole eq "" ? 0 : $whole) + ($part eq "" ? 0.0 : double("0.[string range $part 1 end]"))}]
-          dict lappend variants $family,$flavour [list $size $candidate]
-        }
-      }
-    }
-  }
-  if {![regexp {^([A-Z0-9]+)x([0-9]*)(p[0-9]+)?[a-z]*_ASAP7_75t_(\S+)$} [$master getName] -> family whole part flavour] || \
-    [string match HB* $family] || [string match ICG* $family] || ![dict exists $variants $family,$flavour]} {
-    return NULL
-  }
-  set size [expr {($whole eq "" ? 0 : $whole) + ($part eq "" ? 0.0 : double("0.[string range $part 1 end]"))}]
-  set best [lindex [lsort -real -index 0 [dict get $variants $family,$flavour]] end]
-  if {[lindex $best 0] <= $size} {
-    return NULL
-  }
-  return [lindex $best 1]
-}
 for {set round 1} {$round <= 2} {incr round} {
   lassign [upsize_slow_drivers $route_slew_limit] upsized kept
   puts "route: round $round: $upsized drivers upsized for slew over $route_slew_limit ps,\
