@@ -64,6 +64,98 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Repair slew on the routed parasitics
+# The sizing at global route works from estimates, and sign-off read 622 pins over the slew limit at SS in the
+# closure runs: mostly nets across a slice driven by a BUFx3 or BUFx4f, and some 78 um runs on M3 in the channels
+# beside the slices behind a BUFx12f already. First each buffer or inverter that drives a pin over eco_slew_limit
+# takes the strong size of its kind; then each two-pin net whose load still reads over the limit behind a strong
+# driver gets a repeater halfway along its longest routed segment (such as an M3 run in a channel beside a slice),
+# where that point lies outside the slices and SRAMs and the path keeps eco_repeater_setup of setup slack.
+# Resized and new cells are legalized with the rest held in place, and their nets are routed again below.
+source flow/openroad/top_sizing.tcl
+set eco_slew_limit 85
+set eco_repeater_setup 30
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+lassign [upsize_slow_drivers $eco_slew_limit] upsized kept
+puts "eco: $upsized drivers of pins over $eco_slew_limit ps upsized, $kept other drivers of slow pins left"
+set repeaters 0
+set_max_transition $eco_slew_limit [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set_max_transition $grade_max_transition_data [current_design]
+set repeated {}
+set path_itr [odb::new_dbWirePathItr]
+set wire_path [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+puts "eco: [regexp -all -line {\(VIOLATED\)} $slew_report] pins over $eco_slew_limit ps after upsizing"
+foreach line [split $slew_report \n] {
+  if {![regexp {^\s*(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> load_name pin_name]} continue
+  set load [$block findInst [string map {[ \\[ ] \\]} $load_name]]
+  if {$load eq "NULL"} {
+    set load [$block findInst $load_name]
+  }
+  if {$load eq "NULL"} continue
+  set iterm [$load findITerm $pin_name]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [dict exists $repeated [$net getName]] || [llength [$net getITerms]] != 2 || \
+    [llength [$net getBTerms]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set driver_master [[$driver getInst] getMaster]
+  if {![regexp {^BUFx[0-9]+[a-z]*_ASAP7_75t_(\S+)$} [$driver_master getName] -> flavour]} continue
+  set load_pin [get_pins -quiet [$load getName]/$pin_name]
+  if {$load_pin eq "" || [get_property $load_pin slack_max] < $eco_repeater_setup} continue
+  # Halfway along the net's longest routed segment, which must lie outside the slices and SRAMs
+  set longest 0
+  $path_itr begin [$net getWire]
+  while {[$path_itr getNextPath $wire_path]} {
+    while {[$path_itr getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} continue
+      set length [expr {max([$shape getDX], [$shape getDY])}]
+      if {$length > $longest} {
+        set longest $length
+        set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+        set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+      }
+    }
+  }
+  if {!$longest} continue
+  set clear 1
+  foreach box $macro_boxes {
+    if {$x >= [lindex $box 0] && $x <= [lindex $box 2] && $y >= [lindex $box 1] && $y <= [lindex $box 3]} {
+      set clear 0
+      break
+    }
+  }
+  if {!$clear} continue
+  insert_buffer -buffer_cell [lindex [get_lib_cells BUFx12f_ASAP7_75t_$flavour] 0] -load_pins [list $load_pin] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name slew_eco_$repeaters -net_name slew_eco_net_$repeaters
+  dict set repeated [$net getName] 1
+  incr repeaters
+}
+puts "eco: $repeaters repeaters halfway on two-pin nets still over $eco_slew_limit ps"
+set resized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    dict set resized $name 1
+  }
+}
+corner_slacks "eco: after slew repair"
+
 # Delay each hold miss at its register
 # The margin covers the 4 to 6 ps by which flat timing reads hold inside a block worse than the block alone.
 set hold_eco_margin 6
@@ -74,7 +166,10 @@ foreach pin_name $left {
 }
 corner_slacks "eco: after insertion"
 
-# Legalize only the new cells
+# Legalize only the new and resized cells
+foreach name [dict keys $resized] {
+  dict unset placed $name
+}
 legalize_new $placed
 check_placement -verbose
 
@@ -82,10 +177,12 @@ check_placement -verbose
 set touched 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
-  set fresh [expr {[string match hold_eco_net_* [$net getName]] || [$net getName] in $unskewed}]
+  set fresh [expr {[string match hold_eco_net_* [$net getName]] || [string match slew_eco_net_* [$net getName]] || \
+    [$net getName] in $unskewed}]
   if {!$fresh} {
     foreach iterm [$net getITerms] {
-      if {[string match hold_eco_* [[$iterm getInst] getName]]} {
+      set name [[$iterm getInst] getName]
+      if {[string match hold_eco_* $name] || [string match slew_eco_* $name] || [dict exists $resized $name]} {
         set fresh 1
         break
       }
@@ -100,6 +197,29 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $touched nets to route again"
+
+# Route again the nets that detailed routing left in violation
+# The routing stage of the closure runs kept 3 M3 shorts between signal wires and supply pads, which sign-off
+# counted under routing and LVS. Their signal nets lose their wires here and are routed with the changes.
+set drc_nets 0
+if {[file exists $reports/5_route_drc.rpt]} {
+  lassign [violation_nets $reports/5_route_drc.rpt] drc_count drc_names
+  foreach name $drc_names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "eco: net $name of the routing stage's violation report is not in the database"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr drc_nets
+    }
+  }
+  puts "eco: $drc_count violations left by detailed routing, $drc_nets of their nets to route again"
+}
 
 # Route the changes
 set_routing_layers -signal $route_layer_bottom-$route_layer_top -clock $clock_layer_bottom-$clock_layer_top
