@@ -85,13 +85,17 @@ eco-top: route-top
 # Hold ECO on the routed database: delay cells at the hold misses, and only their nets routed again
 # Its router session drops the clock tree's non-default rules first: with them, it reported 902 markers (890 on
 # clock nets, mostly spacing to the rails) and rerouted clock wires around them, and hold at the final stage fell
-# from -5.7 to -12.3 ps at FF (closure runs). Where the ECO stops, the routed database stands.
+# from -5.7 to -12.3 ps at FF (closure runs). Where the ECO stops before it has written its database (the marker
+# 5_hold.written follows the database), the routed database stands.
 hold-top: route-top
 	$(call stage,hold-top,$(TOP)/5_hold.key,$(TOP_LOAD) flow/openroad/top_hold_eco.tcl flow/openroad/hold_cells.tcl flow/openroad/route_violations.tcl flow/openroad/top_names.tcl flow/openroad/top_sizing.tcl \
 	  flow/openroad/extract.tcl flow/openroad/top_extract.tcl $(TOP)/5_route.odb,$(TOP)/5_hold.odb,\
 	  $(TOP_OPENROAD) -log $(TOP)/5_extract.log flow/openroad/top_extract.tcl >/dev/null && \
+	  rm -f $(TOP)/5_hold.written && \
 	  { $(TOP_OPENROAD) -log $(TOP)/5_hold.log flow/openroad/top_hold_eco.tcl >/dev/null && \
 	    grep '^eco:' $(TOP)/5_hold.log | grep -v 'miss left at' || \
+	    { [ -f $(TOP)/5_hold.written ] && \
+	      echo "hold-top: the ECO session failed after writing its database ($$(cat $(TOP)/5_hold.written)), which stands"; } || \
 	    { echo "hold-top: the hold ECO stopped (see $(TOP)/5_hold.log); the routed database stands"; \
 	      cp $(TOP)/5_route.odb $(TOP)/5_hold.odb; }; })
 

@@ -240,9 +240,21 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: non-default rules dropped from $rules_dropped nets"
+
+# Connect the new cells' supply pins before routing
+global_connect
 set hold_eco_iterations 8
 route_with_retry eco 2 [list -output_drc $reports/5_hold_drc.rpt -droute_end_iter $hold_eco_iterations -verbose 1]
-puts "eco: [detailed_route_num_drvs] violations after detailed routing"
-global_connect
+set eco_violations [detailed_route_num_drvs]
+puts "eco: $eco_violations violations after detailed routing"
 
+# Write the database, then a marker beside it
+# The first run of this stage on the closure runs' database ended its router session with no violation and then
+# ended without a message and without its database, the last lines of its log unwritten; a router session of the
+# same kind on the slice, with the same steps after it, ended normally. The marker, written after the database,
+# lets the make stage keep a database that was written in full if the process fails later.
 write_db $build/5_hold.odb
+set marker [open $build/5_hold.written w]
+puts $marker "$eco_violations violations after detailed routing"
+close $marker
+puts "eco: database written"
