@@ -65,13 +65,15 @@ global-route-top: cts-top
 	  grep -h '^route:' $(TOP)/5_1_global_route.log $(TOP)/5_1_global_route_hold.log)
 
 route-top: global-route-top
-	$(call stage,route-top,$(TOP)/5_route.key,$(TOP_LOAD) flow/openroad/top_route.tcl flow/openroad/top_route_again.tcl \
-	  flow/openroad/route_violations.tcl $(TOP)/5_1_global_route.odb,$(TOP)/5_route.odb,\
+	$(call stage,route-top,$(TOP)/5_route.key,$(TOP_LOAD) flow/openroad/top_route.tcl $(TOP)/5_1_global_route.odb,$(TOP)/5_route.odb,\
 	  $(TOP_OPENROAD) -log $(TOP)/5_route.log flow/openroad/top_route.tcl >/dev/null && grep '^route:' $(TOP)/5_route.log && \
-	  { $(TOP_OPENROAD) -log $(TOP)/5_route_again.log flow/openroad/top_route_again.tcl >/dev/null || \
-	    { echo "route-top: the second routing run stopped (see $(TOP)/5_route_again.log); the first run's database stands"; \
-	      cp $(TOP)/5_route_first.odb $(TOP)/5_route.odb && cp $(TOP)/reports/5_route_drc_first.rpt $(TOP)/reports/5_route_drc.rpt; }; } && \
-	  { grep '^route:' $(TOP)/5_route_again.log || true; })
+	  cp $(TOP)/5_route_first.odb $(TOP)/5_route.odb && \
+	  { [ ! -f $(TOP)/reports/5_route_drc_first.rpt ] || cp $(TOP)/reports/5_route_drc_first.rpt $(TOP)/reports/5_route_drc.rpt; })
+
+# The second router session on the nets of the remaining violations (flow/openroad/top_route_again.tcl) is left out:
+# it keeps the clock tree's non-default rules, which such a session applies to the drawn clock wires (record
+# Post-route ECO runs), and in run B it held 26.7 GB for 21 minutes without a result before it was stopped. The
+# post-route ECO (hold-top) routes those nets again with the rules dropped.
 
 # Slew, setup and hold ECO on extracted parasitics
 # Not in the chain to the GDS: at the top, repair on routed parasitics reroutes each new buffer's nets globally
@@ -95,7 +97,7 @@ hold-top: route-top
 	  { $(TOP_OPENROAD) -log $(TOP)/5_hold.log flow/openroad/top_hold_eco.tcl >/dev/null && \
 	    grep '^eco:' $(TOP)/5_hold.log | grep -v 'miss left at' || \
 	    { [ -f $(TOP)/5_hold.written ] && \
-	      echo "hold-top: the ECO session failed after writing its database ($$(cat $(TOP)/5_hold.written)), which stands"; } || \
+	      echo "hold-top: the ECO session failed after writing its database ($$(cat $(TOP)/5_hold.written)); that database stands"; } || \
 	    { echo "hold-top: the hold ECO stopped (see $(TOP)/5_hold.log); the routed database stands"; \
 	      cp $(TOP)/5_route.odb $(TOP)/5_hold.odb; }; })
 
