@@ -479,7 +479,9 @@ the whole insertion delay. Each core data input is buffered by a delay cell
 (HB4xp67), and hold repair adds the rest. A column between the east and
 west slices holds the staging SRAMs near the mask pins in the north band, and
 the scoreboard, the descriptor SRAM and the fetch request logic near the
-fetch pins in the south band. The ring station sits at the west end of the
+fetch pins in the south band. The descriptor SRAM's middle stands halfway
+between the two VDD M7 straps nearest to the die's centre, so that both
+cross it. The ring station sits at the west end of the
 spine, beside its pins. The scan ports of the east slices' chains
 (``scan_in[1]``, ``scan_in[3]``, ``scan_out[1]`` and ``scan_out[3]``) stand at
 the east end of the spine, because the scan ports have 60% of the period

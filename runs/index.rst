@@ -71,6 +71,10 @@ the specification name the record that gives them.
      - the closure runs' databases, hand-off scripts of 17e7e22
      - ``make handoff`` on the final databases of both levels, every view read back
      - handoff check PASS, every port group of both levels within 0.7 ps of the netlist with parasitics; not signed off
+   * - `Post-route ECO runs <2026-12-26-eco-runs.rst>`_
+     - top flow b06e628 through detailed routing, ac44b96 for the post-route ECO and final stage; pending rows c1f9976; slice and RTL of the closure runs
+     - causes traced (router markers, flat budget, slew, IR, DRC, clock layers); run A (hold ECO on the closure database); run B (top again from the floorplan, post-route ECO, whole sign-off runs, own checks); slice trial on a branch
+     - run A ended without its database; run B top SIGNOFF OPEN with 27 passed: hold +0.9 ps, routing, LVS and IR (1.76%) pass; open 31 slew pins and 2 M4.S.2 markers inside the slice; own flat timing (-5.9 ps), skew (48.2 ps) and clock layers fail
 
 Runs
 ----
@@ -316,3 +320,21 @@ logs at the stage reached. Overflow is the global router's final total.
      - 0
      - 902 router markers in the ECO session
      - not measured
+   * - Post-route ECO runs, run A
+     - ``bowfin_wcu``
+     - hold ECO on the closure database with the rules dropped
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 0 router violations in the ECO session; the process ended without its database
+     - not measured
+   * - Post-route ECO runs, run B
+     - ``bowfin_wcu``
+     - floorplan to GDS with the post-route ECO, sign-off
+     - +19.9 ps
+     - 0
+     - +0.9 ps
+     - 0
+     - 0 router violations after the ECO (4 before); DRC 2 M4.S.2 markers inside the slice
+     - die 70,858 um², cells 10,742 um²

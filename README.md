@@ -11,13 +11,14 @@ row descriptors and the error status. It is built for ASAP7 at 1.06 GHz
 four copies of one hardened slice (`wcu_slice`) and a top level
 (`bowfin_wcu`) with 23 SRAM macros in all.
 
-![Routed bowfin_wcu](runs/pictures/bowfin_wcu_final.png)
+![Routed bowfin_wcu](runs/pictures/bowfin_wcu_eco.png)
 
-The routed top (346.68 x 204.39 um, record Closure runs): the four slices and
-the SRAMs in blue (the two staging SRAMs back to back in the north column,
-the descriptor SRAM under the spine), flops and clock gates in red, other
-cells in green, with the spine logic between the slices and the port bands
-along the north and south edges. The slice's picture is in `runs/pictures/`.
+The routed top (346.68 x 204.39 um, run B of the record Post-route ECO
+runs): the four slices and the SRAMs in blue (the two staging SRAMs back to
+back in the north column, the descriptor SRAM under the spine), flops and
+clock gates in red, other cells in green, with the spine logic between the
+slices and the port bands along the north and south edges. The slice's
+picture is in `runs/pictures/`.
 
 ## Status
 
@@ -25,56 +26,54 @@ The design is not signed off. Only `SIGNOFF PASS` from the installed
 `signoff` command counts as signed off, and the project needs that command
 (version 1.6d here) to judge its results.
 
-The figures below come from the record Closure runs, built from a clean
-build folder on main: the slice with the flow of commit 2e947ff, the top
-with the flow of commit fda6e66 from synthesis through detailed routing,
-its hold ECO on commit 95dc95f and its final stage on commit 958ac67, RTL
-of commit 1d73048.
+The slice's figures come from the record Closure runs (flow of commit
+2e947ff, RTL of commit 1d73048). The top's come from run B of the record
+Post-route ECO runs: the top built again from the floorplan on the same
+slice and RTL, on flow commit b06e628 through detailed routing and commit
+ac44b96 for the post-route ECO and the final stage, judged with the pending
+rows of commit c1f9976.
 
 - `wcu_slice`: `SIGNOFF PASS wcu_slice`, 28 passed, on the 273-row outline
   of 147.42 x 73.71 um (10,866.3 um², goal at most 10,870 um²), placed at
   56.13%.
-- `bowfin_wcu`: 23 passed, among them slack at every setup corner, clocks
-  (port skew 42.0 ps against 47.2 ps), crossings, rtl, equiv, gatesim,
-  mutants, coverage, levels and the die area goal (70,857.9 um², at most
-  71,300). Open: slack (hold -4.4 ps at FF at 16 endpoints, mostly scan
-  shift connections), electrical (622 slew pins at SS), routing (3 M3
-  shorts to supply pads), lvs (those shorts), ir (VDD 1.955% at the
-  descriptor SRAM against 1.8%) and drc (two M4.S.2 markers). The first
-  whole run gave `SIGNOFF FAIL bowfin_wcu` with the pending list of its
-  start, on which the IR and DRC misses, new in this run, had no row and
-  port skew still had one; with the rows of commit bcfd733 the second whole
-  run of the same databases gives `SIGNOFF OPEN bowfin_wcu`, 23 passed.
-- Own checks: scan shift, SLVT share, slice utilization, channels, the skew
-  check and the IR sum pass; flat timing (hold -9.3 ps at FF in shift) and
-  the clock layer checks of both levels fail.
+- `bowfin_wcu`: `SIGNOFF OPEN bowfin_wcu`, 27 passed, among them slack at
+  every corner and mode (setup +19.9 ps at SS, hold +0.9 ps at FF), routing,
+  LVS, IR (VDD 1.76% against 1.8%), clocks (port skew 45.7 ps against
+  47.2 ps), crossings, rtl, equiv, gatesim, mutants, coverage, levels and
+  the die area goal (70,857.9 um², at most 71,300). Open: electrical (31
+  slew pins at SS, worst 147.7 ps, against 622 in the closure runs) and drc
+  (two M4.S.2 markers inside the north-west slice's own layout).
+- Own checks: scan shift, SLVT share, slice utilization, channels and the
+  IR sum pass; flat timing (hold -5.9 ps at FF on slice-to-top return
+  paths), the own skew check (one port register 48.2 ps from its group's
+  mean against 47.2 ps) and the clock layer checks of both levels fail.
 
 Every open or failing item has its row, with its figure and cause, in
 `signoff/pending` (own checks under keys without a colon).
 
-Release 1.0 (record Release 1.0) hands over the views of these databases
-from `make handoff`, which read every view back and found the top's and the
-slice's timing views within 0.7 ps of their netlists with parasitics. It is
-not signed off; `doc/integration.rst` gives its open items.
+Release 1.0 (record Release 1.0) hands over the views of the closure runs'
+databases from `make handoff`. It is not signed off, and run B's views have
+not been handed over; `doc/integration.rst` gives the open items of
+release 1.0.
 
-| Target | Specification | Measured (record Closure runs) | Where |
+| Target | Specification | Measured (slice: record Closure runs; top: run B of the record Post-route ECO runs) | Where |
 |---|---|---|---|
-| Setup at SS, OCV 5%, 4% aging, 943 ps | slack >= 0 | slice +5.3 ps; top +13.6 ps in func, +45.3 ps in shift | sign-off runs |
-| Hold at FF, 3% capture clock derate | slack >= 0 | slice +5.0 ps; top -4.4 ps in func and shift (16 endpoints, fail), +12.6 ps at SS | sign-off runs |
-| Setup and hold at TT | slack >= 0 | slice +128.5 / +15.8 ps; top +171.4 / +6.3 ps | sign-off runs |
-| Flat timing across the hierarchy | slack >= 0 | SS func +5.3 / +12.6 ps, SS shift +45.3 / +7.8 ps, FF func +238.5 / -4.4 ps, FF shift +250.3 / -9.3 ps (setup / hold; fail) | own flat timing |
-| Clock slew | <= 60 ps | slice 55.7 ps; top 49.9 ps | sign-off runs |
-| Port skew | within 5% of the period (47.2 ps) | slice 18.6 ps; top 42.0 ps; own skew check worst port register 45.1 ps from its group's mean (pass) | sign-off runs; own skew check |
-| Static IR drop | 0.7% slice, 1.8% top, 2.5% added | slice 0.215% VDD, 0.264% VSS; top 1.955% VDD at the descriptor SRAM (fail), 1.457% VSS; added 2.170% VDD, 1.721% VSS (pass); estimates, since the SRAM currents come from typical-only views | sign-off runs; own IR sum |
-| Routing, DRC, LVS | no violation | slice 0 violations, DRC and LVS pass; top 0 global-route overflows, 3 M3 supply shorts after detailed routing (53 in the seventh routed top), DRC 2 M4.S.2 markers in the windows that the deck ran on, LVS 2 supply shorts | flow logs; sign-off runs |
-| Clock trunks | M5-M6 slice, M6-M7 top | slice 93.7% of trunk wire on M5-M6, 21 of 86 nets with lower pieces (fail); top 85.9% on M6-M7, 146 of 577 nets with lower pieces (fail) | own clock layer check |
+| Setup at SS, OCV 5%, 4% aging, 943 ps | slack >= 0 | slice +5.3 ps; top +19.9 ps in func, +65.8 ps in shift | sign-off runs |
+| Hold at FF, 3% capture clock derate | slack >= 0 | slice +5.0 ps; top +0.9 ps in func and shift (-4.4 ps in the closure runs), +8.4 ps at SS | sign-off runs |
+| Setup and hold at TT | slack >= 0 | slice +128.5 / +15.8 ps; top +167.0 / +5.1 ps | sign-off runs |
+| Flat timing across the hierarchy | slack >= 0 | SS func +5.3 / +8.4 ps, SS shift +65.8 / +8.4 ps, FF func +234.3 / -5.9 ps, FF shift +266.7 / -5.9 ps (setup / hold; fail on slice-to-top return paths) | own flat timing |
+| Clock slew | <= 60 ps | slice 55.7 ps; top 53.3 ps | sign-off runs |
+| Port skew | within 5% of the period (47.2 ps) | slice 18.6 ps; top 45.7 ps; own skew check worst port register 48.2 ps from its group's mean (fail) | sign-off runs; own skew check |
+| Static IR drop | 0.7% slice, 1.8% top, 2.5% added | slice 0.215% VDD, 0.264% VSS; top 1.76% VDD (1.955% in the closure runs), 1.58% VSS; added 1.979% VDD, 1.847% VSS (pass); estimates, since the SRAM currents come from typical-only views | sign-off runs; own IR sum |
+| Routing, DRC, LVS | no violation | slice 0 violations, DRC and LVS pass; top 0 violations after the post-route ECO (4 after the first detailed routing), routing and LVS pass, DRC 2 M4.S.2 markers inside the north-west slice's layout in the windows that the deck ran on | flow logs; sign-off runs |
+| Clock trunks | M5-M6 slice, M6-M7 top | slice 93.7% of trunk wire on M5-M6, 21 of 86 nets with lower pieces (fail); top 86.2% on M6-M7, 144 of 497 nets with lower pieces (fail) | own clock layer check |
 | Die outline | slice <= 10,870 um², top <= 71,300 um² | 10,866.3 um², 70,857.9 um² | sign-off goals |
 | Slice utilization on a 2:1 outline | 56% | 56.13% at placement | own utilization check |
-| SLVT share | <= 35% of cells | slice 0.5% of 22,845; top 5.5% of 70,512 | own SLVT check |
+| SLVT share | <= 35% of cells | slice 0.5% of 22,845; top 5.0% of 62,169 | own SLVT check |
 | Top plain channels | <= 10 um | widest 1.10 um | own channel check |
 | Scan chains | every chain shifts on the routed netlist | slice 4,657 of 4,657 flops; top 32,154 of 32,154 flops in 6 chains | own scan shift simulation |
-| Cells | slice 26,000, top 17,000 planned (locked 34,000) | slice 14,888 at synthesis, 22,845 routed; top 37,247 at synthesis (35,629 without buffers and ties), 62,728 placed | sign-off runs |
-| Power at TT on the workload | | slice 21.9 mW; top 129.1 mW (SRAM figures are estimates from typical-only views) | sign-off runs |
+| Cells | slice 26,000, top 17,000 planned (locked 34,000) | slice 14,888 at synthesis, 22,845 routed; top 37,247 at synthesis (35,629 without buffers and ties), 62,169 placed | sign-off runs |
+| Power at TT on the workload | | slice 21.9 mW; top 129.6 mW (SRAM figures are estimates from typical-only views) | sign-off runs |
 | Throughput | >= 1000 beats per kcycle | 1000 | bench run workload |
 | Fetch latency, fetch wait | <= 8 cycles; wait bound 10 cycles | 7; worst wait 10 under back-to-back one-beat rows | bench runs workload and hazard |
 | Coverage and mutants | 90% lines and branches | 100% at both levels; top mutants 30 of 30 and 20 of 20 control | sign-off runs |
@@ -92,47 +91,58 @@ after a hold, which a new testbench step confirmed and commit 9269a16 fixed
 
 Known weaknesses:
 
-- Every router session that starts from a routed database stops on
-  DRT-1231, a scan enable pin without an access point, even with nothing
-  changed: the routed slice routed again stopped in its iteration 2 with
-  and without fill, and with the access points stored in the database
-  (record Closure trials). Such a session also reports spacing markers
-  against the rails that sign-off's router check does not find (96 on the
-  unchanged slice) and reroutes nets around them. The slice's post-route
-  ECO therefore stops and the routed slice stands, and the top's hold ECO
-  (`make hold-top`), whose session ran through iterations 0 and 1, cost
-  18 ps of hold at FF elsewhere and is left out of the chain to the GDS.
-  The top's second routing session stops on the same error.
+- A router session that starts from a routed database applies the clock
+  tree's non-default rules (double spacing) to the wires that the first
+  session drew: 890 of the 902 markers of the closure runs' hold ECO named a
+  clock net, and the session rerouted clock wires around them. The routed
+  slice routed again with the rules dropped first reported no marker and did
+  not meet DRT-1231 (record Post-route ECO runs), so the top's post-route
+  ECO drops them before it routes. The slice's own post-route ECO
+  (`flow/openroad/eco.tcl`) does not drop them yet and still stops on
+  DRT-1231, so the routed slice stands.
+- The first run of the top's ECO with the rules dropped, on the closure
+  runs' database, ended its router session with no violation and then ended
+  without its database and without a message. The cause is not known; the
+  ECO now writes its database right after routing with a marker, and the
+  stage keeps a database written in full.
 - The top's detailed routing stops after iteration 5, ahead of the
   stubborn-tile iterations that outgrew the machine's memory in the sixth
-  and seventh routed tops. With two-cut rail-to-strap stacks it ended with 3
-  violations (53 before), all M3 shorts beside a stack's landing pad.
-- The nets from the north port band to the spine cross a north slice on M7
-  and detour on M2 and M4 to free M7 tracks, because the ingress pins take
-  every M7 track from the north edge down to their port registers. Their
-  wire resistance, not their drivers, sets the slew at their loads (622
-  pins over 90 ps at SS). A repair needs M7 room above the north band's
-  drivers or repeater sites at the slices' edges, which the floorplan does
-  not give.
-- The global router puts parts of some clock trunk nets on layers below the
-  clock layers it is given (45 um of one slice net on M4), in a fresh global
-  route as well, so both clock layer checks fail.
-- The descriptor SRAM's supply pin drops 13.7 mV on VDD against 6.4 mV at
-  the cells beside it, with one VDD M7 strap over the SRAM; the drop rose
-  from 1.714% to 1.955% with the narrower stacks and the narrower die, and
-  the share of each is not known.
-- The flow's own list of port registers followed a port's net through
-  buffers only, while sign-off counts every register on a path from or to
-  a port. The clock tree stage now counts asynchronous resets, and the
-  useful-skew step at global route asks the timer (commit 0a4a23f, after
-  the closure runs' global route).
+  and seventh routed tops. The post-route ECO routes again the nets of the
+  violations left.
+- Most slow pins at SS sat behind BUFx3 and BUFx4f drivers of nets that
+  cross a slice on about 77 um of M7: the extraction gives about 0.25 fF/um
+  there, against the 0.147 fF/um of the layer figure that global route
+  estimates with, so the drivers were sized for a third of their load. About
+  40 further nets run 78 um on M3 in the channels beside the slices, where
+  the wire's resistance sets the slew. Global route now sizes the crossing
+  drivers from their M7 length, and the post-route ECO repairs the rest on
+  the routed parasitics: run B kept 31 pins over 90 ps, all behind BUFx12f
+  drivers of crossings that detour 40 to 60 um on M6 and some 15 to 37 um
+  on M4 and M2 at the band edges, where the ECO's halfway point lies over a
+  slice and it places no repeater.
+- Flat timing reads hold 5.9 ps worse than sign-off's top on the return
+  paths from the slices' read registers into the top's return registers:
+  sign-off times the top through the slice's timing view (+0.9 ps at FF),
+  and the post-route ECO adds its delay cells on the same views; why the
+  flat figure differs on these paths has not been traced.
+- Trunk pieces below the clock layers come mostly from the detailed
+  router's short jogs near via stacks and from repeaters that repair put on
+  clock nets with the signal type; a global route of the slice's tree
+  database alone put 31 um of its trunk guides on M4 against 3,015 um on M5
+  and M6. The slice has not been built again since.
+- The slice's GDS holds a signal wire's line end 37 nm from a bank supply
+  via's M4 enclosure (the deck's M4.S.2 wants 40 nm), which the slice's
+  sign-off run did not cover, since sign-off runs the deck on a share of
+  the windows; the top's run found it inside the north-west slice. The
+  technology LEF's end-of-line rule did not keep the router from it, so
+  other such spots may exist in windows that no run has covered.
 - The top's slice views are written without the grade's derates (the
   hand-off views carry them): slice-port timing at the top through those
   views was 18 to 38 ps optimistic at SS in the hand-off comparison, which
   sign-off's timing of the top reads as well.
 - The global-route hold figure moves between global routes as the clock
   nets are routed anew, and hold at FF fell from 0.0 ps at global route to
-  -4.4 ps at sign-off.
+  -4.4 ps at sign-off in the closure runs.
 
 ## Using the repository
 
@@ -156,8 +166,8 @@ Make `build/` a link to a scratch folder first, for example
 | `make synth-top timing-top floorplan-top` | synthesis, timing and floorplan of the top |
 | `make views-slice` | clock tree, routing, GDS, netlist, SPEF, abstract and timing views of the slice |
 | `make cts-top`, `make route-top`, `make final-top` | power grid, scan, placement, clock tree, routing and GDS of the top, on 8 threads (`TOP_THREADS`; the slice's stages run on 6, `THREADS`); detailed routing (iterations 0 to 5, then a second session on the nets of the remaining violations) took about 50 minutes and 28 GB for its first session in the record Closure runs |
-| `make hold-top` | the top's hold ECO on the routed database: useful-skew buffers off registers on port paths, delay cells at each hold miss, with only their nets routed again (outside the chain to the GDS, see Known weaknesses) |
-| `make eco-top` | the top's repair-based post-route ECO, outside the chain to the GDS |
+| `make hold-top` | the top's post-route ECO on the routed database, in the chain to the GDS: useful-skew buffers off registers on port paths, strong drivers and halfway repeaters for slow pins, delay cells at each hold miss, the clock tree's non-default rules dropped, and only the changed nets and those of the routing stage's violations routed again |
+| `make eco-top` | an older repair-based post-route ECO of the top (`repair_design` and `repair_timing` under incremental global route), outside the chain to the GDS |
 | `make -j2 signoff` | rebuilds both levels to GDS, runs `signoff` whole on each (the slice's run beside the top's build, into `build/signoff/wcu_slice`; the top's into `build/signoff/top-whole`; both recorded in `runs/signoff.csv`) and the project's own checks (about four hours, outside CI) |
 | `make own-checks-slice own-checks-top` | scan shift, SLVT share, utilization, channels, clock layers, flat timing, skew and added IR drop |
 | `make checks-selftest` | runs every own check on a bad input, which it must fail |
