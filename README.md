@@ -165,7 +165,7 @@ Make `build/` a link to a scratch folder first, for example
 | `make place-slice` | synthesis, floorplan, power grid, scan and placement of `wcu_slice` |
 | `make synth-top timing-top floorplan-top` | synthesis, timing and floorplan of the top |
 | `make views-slice` | clock tree, routing, GDS, netlist, SPEF, abstract and timing views of the slice |
-| `make cts-top`, `make route-top`, `make final-top` | power grid, scan, placement, clock tree, routing and GDS of the top, on 8 threads (`TOP_THREADS`; the slice's stages run on 6, `THREADS`); detailed routing (iterations 0 to 5, then a second session on the nets of the remaining violations) took about 50 minutes and 28 GB for its first session in the record Closure runs |
+| `make cts-top`, `make route-top`, `make final-top` | power grid, scan, placement, clock tree, routing and GDS of the top, on 8 threads (`TOP_THREADS`; the slice's stages run on 6, `THREADS`); detailed routing (iterations 0 to 5; the post-route ECO of `hold-top` then routes the nets of the remaining violations again) took about 50 minutes and 28 GB in the record Closure runs and about 80 minutes beside other runs in run B of the record Post-route ECO runs; `final-top` runs `hold-top` first |
 | `make hold-top` | the top's post-route ECO on the routed database, in the chain to the GDS: useful-skew buffers off registers on port paths, strong drivers and halfway repeaters for slow pins, delay cells at each hold miss, the clock tree's non-default rules dropped, and only the changed nets and those of the routing stage's violations routed again |
 | `make eco-top` | an older repair-based post-route ECO of the top (`repair_design` and `repair_timing` under incremental global route), outside the chain to the GDS |
 | `make -j2 signoff` | rebuilds both levels to GDS, runs `signoff` whole on each (the slice's run beside the top's build, into `build/signoff/wcu_slice`; the top's into `build/signoff/top-whole`; both recorded in `runs/signoff.csv`) and the project's own checks (about four hours, outside CI) |
