@@ -90,7 +90,7 @@ eco-top: route-top
 # from -5.7 to -12.3 ps at FF (closure runs). Where the ECO stops before it has written its database (the marker
 # 5_hold.written follows the database), the routed database stands.
 hold-top: route-top
-	$(call stage,hold-top,$(TOP)/5_hold.key,$(TOP_LOAD) flow/openroad/top_hold_eco.tcl flow/openroad/hold_cells.tcl flow/openroad/route_violations.tcl flow/openroad/top_names.tcl flow/openroad/top_sizing.tcl \
+	$(call stage,hold-top,$(TOP)/5_hold.key,$(TOP_LOAD) flow/openroad/top_hold_eco.tcl flow/openroad/eco_repair.tcl flow/openroad/hold_cells.tcl flow/openroad/route_violations.tcl flow/openroad/top_names.tcl flow/openroad/top_sizing.tcl \
 	  flow/openroad/extract.tcl flow/openroad/top_extract.tcl $(TOP)/5_route.odb,$(TOP)/5_hold.odb,\
 	  $(TOP_OPENROAD) -log $(TOP)/5_extract.log flow/openroad/top_extract.tcl >/dev/null && \
 	  rm -f $(TOP)/5_hold.written && \

@@ -28,11 +28,11 @@ proc pin_location {inst pin} {
   return [$inst getLocation]
 }
 
-# Each endpoint under zero gets up to max_cells delay cells in series beside its pin, until its hold slack reaches
-# the margin or its setup slack would fall under the setup margin. An output port is delayed beside the cell that
-# drives it. The new cells and nets are named PREFIX_N and PREFIX_net_N. Returns the number of cells and the
-# endpoints left under zero.
-proc add_hold_cells {margin cell_name max_cells prefix} {
+# Each endpoint under zero, and each endpoint in the list of further pins, gets up to max_cells delay cells in
+# series beside its pin, until its hold slack reaches the margin or its setup slack would fall under the setup
+# margin. An output port is delayed beside the cell that drives it. The new cells and nets are named PREFIX_N and
+# PREFIX_net_N. Returns the number of cells, the number of endpoints and the endpoints left under zero.
+proc add_hold_cells {margin cell_name max_cells prefix {further {}}} {
   global setup_margin
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -40,6 +40,16 @@ proc add_hold_cells {margin cell_name max_cells prefix} {
   set inserted 0
   set left {}
   set pins [hold_endpoints 0]
+  set listed {}
+  foreach pin $pins {
+    dict set listed [get_full_name $pin] 1
+  }
+  foreach pin $further {
+    if {![dict exists $listed [get_full_name $pin]]} {
+      dict set listed [get_full_name $pin] 1
+      lappend pins $pin
+    }
+  }
   foreach pin $pins {
     set pin_name [get_full_name $pin]
     if {[$pin is_top_level_port]} {

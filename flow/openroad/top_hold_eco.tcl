@@ -5,6 +5,7 @@ source flow/openroad/top_load.tcl
 source flow/openroad/rc.tcl
 source flow/openroad/hold_cells.tcl
 source flow/openroad/route_violations.tcl
+source flow/openroad/eco_repair.tcl
 set_propagated_clock [all_clocks]
 set reports $build/reports
 file mkdir $reports
@@ -69,8 +70,8 @@ global_route -start_incremental
 # closure runs: mostly nets across a slice driven by a BUFx3 or BUFx4f, and some 78 um runs on M3 in the channels
 # beside the slices behind a BUFx12f already. First each buffer or inverter that drives a pin over eco_slew_limit
 # takes the strong size of its kind; then each two-pin net whose load still reads over the limit behind a strong
-# driver gets a repeater halfway along its longest routed segment (such as an M3 run in a channel beside a slice),
-# where that point lies outside the slices and SRAMs and the path keeps eco_repeater_setup of setup slack.
+# driver gets a repeater at the point of its routed wire nearest halfway that lies outside the slices and SRAMs
+# (route_point_outside), where the path keeps eco_repeater_setup of setup slack.
 # Resized and new cells are legalized with the rest held in place, and their nets are routed again below.
 source flow/openroad/top_sizing.tcl
 set eco_slew_limit 85
@@ -88,9 +89,6 @@ report_check_types -max_slew -violators
 set slew_report [sta::redirect_string_end]
 set_max_transition $grade_max_transition_data [current_design]
 set repeated {}
-set path_itr [odb::new_dbWirePathItr]
-set wire_path [odb::new_dbWirePath]
-set path_shape [odb::new_dbWirePathShape]
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -116,30 +114,10 @@ foreach line [split $slew_report \n] {
   if {![regexp {^BUFx[0-9]+[a-z]*_ASAP7_75t_(\S+)$} [$driver_master getName] -> flavour]} continue
   set load_pin [get_pins -quiet [$load getName]/$pin_name]
   if {$load_pin eq "" || [get_property $load_pin slack_max] < $eco_repeater_setup} continue
-  # Halfway along the net's longest routed segment, which must lie outside the slices and SRAMs
-  set longest 0
-  $path_itr begin [$net getWire]
-  while {[$path_itr getNextPath $wire_path]} {
-    while {[$path_itr getNextShape $path_shape]} {
-      set shape [odb::dbWirePathShape_shape_get $path_shape]
-      if {[$shape isVia]} continue
-      set length [expr {max([$shape getDX], [$shape getDY])}]
-      if {$length > $longest} {
-        set longest $length
-        set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
-        set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
-      }
-    }
-  }
-  if {!$longest} continue
-  set clear 1
-  foreach box $macro_boxes {
-    if {$x >= [lindex $box 0] && $x <= [lindex $box 2] && $y >= [lindex $box 1] && $y <= [lindex $box 3]} {
-      set clear 0
-      break
-    }
-  }
-  if {!$clear} continue
+  # The point of the routed wire nearest halfway, outside the slices and SRAMs
+  set point [route_point_outside $net $macro_boxes]
+  if {![llength $point]} continue
+  lassign $point x y
   insert_buffer -buffer_cell [lindex [get_lib_cells BUFx12f_ASAP7_75t_$flavour] 0] -load_pins [list $load_pin] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name slew_eco_$repeaters -net_name slew_eco_net_$repeaters
@@ -156,11 +134,25 @@ foreach inst [$block getInsts] {
 }
 corner_slacks "eco: after slew repair"
 
+# Delay the clocks of port-path registers that arrive early
+# The flat skew check groups the clk registers on paths from and to the top's ports and allows each 5% of the period
+# from their mean at SS; those within eco_skew_margin of that window get a clock buffer on their clock pin.
+set eco_skew_margin 5
+set clock_delayed [delay_early_registers clk $eco_skew_margin BUFx2_ASAP7_75t_L clock_delay]
+corner_slacks "eco: after clock delays"
+
 # Delay each hold miss at its register
-# The margin covers the 4 to 6 ps by which flat timing reads hold inside a block worse than the block alone.
+# The margin covers the 4 to 6 ps by which flat timing reads hold inside a block worse than the block alone. The
+# endpoints of the slices' return paths, which flat timing read 6.8 ps worse than the top through the slice's timing
+# view, take delay cells up to a margin of their own, from any slack under it.
 set hold_eco_margin 6
 lassign [add_hold_cells $hold_eco_margin HB1xp67_ASAP7_75t_L 4 hold_eco] inserted endpoints left
 puts "eco: $inserted delay cells at $endpoints endpoints, [llength $left] left under zero"
+set hold_return_margin 9
+set returns [slice_return_endpoints $hold_return_margin]
+lassign [add_hold_cells $hold_return_margin HB1xp67_ASAP7_75t_L 4 hold_return $returns] inserted endpoints left
+puts "eco: $inserted delay cells at $endpoints endpoints, [llength $returns] of them on slice return paths under\
+  $hold_return_margin ps, [llength $left] left under zero"
 foreach pin_name $left {
   puts "eco: hold miss left at $pin_name"
 }
@@ -178,11 +170,13 @@ set touched 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set fresh [expr {[string match hold_eco_net_* [$net getName]] || [string match slew_eco_net_* [$net getName]] || \
+    [string match hold_return_net_* [$net getName]] || [string match clock_delay_net_* [$net getName]] || \
     [$net getName] in $unskewed}]
   if {!$fresh} {
     foreach iterm [$net getITerms] {
       set name [[$iterm getInst] getName]
-      if {[string match hold_eco_* $name] || [string match slew_eco_* $name] || [dict exists $resized $name]} {
+      if {[string match hold_eco_* $name] || [string match slew_eco_* $name] || [string match hold_return_* $name] || \
+        [string match clock_delay_* $name] || [dict exists $resized $name]} {
         set fresh 1
         break
       }

@@ -1,0 +1,167 @@
+# Post-route ECO repairs: repeater sites along routed wires, slice return paths and early port registers
+
+# The point on a routed two-pin net nearest halfway along its wire that lies outside every box, in database units
+# The routed shapes are taken in the order of the wire's paths, each from one end to the other, and sampled every
+# step_um; a point inside one of the boxes (the slices and SRAMs with their halos) is never chosen. Returns {} when
+# the net has no wire or no sample lies outside the boxes.
+# In run B of the post-route ECO runs, 31 pins kept their slew at SS because the longest segment of their nets, where
+# the halfway repeater stood, was the M7 run across a slice; their detours at the band edges lay outside it.
+proc route_point_outside {net boxes {step_um 1.0}} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set step [expr {max(1, round($step_um * $dbu))}]
+  set path_itr [odb::new_dbWirePathItr]
+  set wire_path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  set samples {}
+  set total 0
+  $path_itr begin $wire
+  while {[$path_itr getNextPath $wire_path]} {
+    while {[$path_itr getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} continue
+      set dx [$shape getDX]
+      set dy [$shape getDY]
+      set length [expr {max($dx, $dy)}]
+      set count [expr {max(1, $length / $step)}]
+      for {set i 0} {$i <= $count} {incr i} {
+        set fraction [expr {double($i) / $count}]
+        if {$dx >= $dy} {
+          set x [expr {round([$shape xMin] + $fraction * $dx)}]
+          set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        } else {
+          set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+          set y [expr {round([$shape yMin] + $fraction * $dy)}]
+        }
+        lappend samples [list [expr {$total + $fraction * $length}] $x $y]
+      }
+      set total [expr {$total + $length}]
+    }
+  }
+  set best {}
+  set best_distance {}
+  foreach sample $samples {
+    lassign $sample along x y
+    set clear 1
+    foreach box $boxes {
+      if {$x >= [lindex $box 0] && $x <= [lindex $box 2] && $y >= [lindex $box 1] && $y <= [lindex $box 3]} {
+        set clear 0
+        break
+      }
+    }
+    if {!$clear} continue
+    set distance [expr {abs($along - $total / 2.0)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best_distance $distance
+      set best [list $x $y]
+    }
+  }
+  return $best
+}
+
+# The endpoints on paths from a slice's outputs whose hold slack is under the margin
+# Flat timing of run B read the slice-to-top return paths 6.8 ps worse at FF than the top on the slice's timing view
+# (hold -5.9 ps flat on u_slice2/rd_data[51] to g_port[2].u_port.return_data[51], +0.9 ps through the view), much
+# as hold inside a block reads 4 to 6 ps worse flat than alone. These endpoints take delay cells up to the margin,
+# and not only those under zero.
+proc slice_return_endpoints {margin} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "wcu_slice"} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq ""} continue
+      foreach endpoint [get_fanout -flat -from $pin -endpoints_only] {
+        if {[get_property $endpoint direction] ne "input" || [$endpoint is_top_level_port]} continue
+        if {[get_property $endpoint slack_min] < $margin} {
+          dict set found [get_full_name $endpoint] $endpoint
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# The clock pins of the registers on paths from the top's inputs or to its outputs, as the flat skew check groups
+# them: every register that a port's data reaches or that reaches a port, not only those on a port's own net
+proc port_path_clock_pins {clock} {
+  set untimed {clk ring_clk rst_n test_mode scan_en scan_in* scan_out*}
+  set inputs {}
+  set outputs {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set skip 0
+    foreach pattern $untimed {
+      if {[string match $pattern $name]} {
+        set skip 1
+      }
+    }
+    if {$skip} continue
+    if {[get_property $port direction] eq "input"} {
+      lappend inputs $port
+    } else {
+      lappend outputs $port
+    }
+  }
+  set cells {}
+  foreach point [concat [get_fanout -flat -from $inputs -endpoints_only] [get_fanin -flat -to $outputs -startpoints_only]] {
+    if {[$point is_top_level_port]} continue
+    dict set cells [get_full_name [$point instance]] [$point instance]
+  }
+  set pins {}
+  foreach cell [dict values $cells] {
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
+    foreach pin [get_pins -quiet -of_objects $cell -filter "is_clock == 1"] {
+      if {[lsearch -exact [lmap c [get_property $pin clocks] {get_full_name $c}] $clock] >= 0} {
+        lappend pins [get_full_name $pin]
+      }
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# Delay the clock of each port-path register that arrives more than the window less the margin before the group's
+# mean at SS, by a clock buffer beside its clock pin
+# In run B the flat skew check read u_ingress.port_fresh 48.2 ps before the mean of the clk port registers at SS in
+# func, against the window of 5% of the period (47.2 ps); six registers lay within 5 ps of the window. A buffer of the
+# clock tree's smallest size on the register's own clock pin makes it later by about its delay; the clock stays a
+# leaf net. Returns the names of the buffered registers.
+proc delay_early_registers {clock margin buffer prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set window [expr {0.05 * [get_property [get_clocks $clock] period]}]
+  set latencies {}
+  set sum 0.0
+  foreach pin_name [port_path_clock_pins $clock] {
+    set latency [clock_latency $pin_name]
+    dict set latencies $pin_name $latency
+    set sum [expr {$sum + $latency}]
+  }
+  if {![dict size $latencies]} {
+    error "eco: no port-path register of $clock"
+  }
+  set mean [expr {$sum / [dict size $latencies]}]
+  set delayed {}
+  dict for {pin_name latency} $latencies {
+    if {$latency >= $mean - ($window - $margin)} continue
+    set pin [get_pins $pin_name]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    lassign [pin_location $inst $pin] x y
+    set index [llength $delayed]
+    insert_buffer -buffer_cell [lindex [get_lib_cells $buffer] 0] -load_pins [list $pin] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
+    [$block findNet ${prefix}_net_$index] setSigType CLOCK
+    puts [format "eco: %s %.1f ps before the mean of %.1f ps, now %.1f ps" $pin_name [expr {$mean - $latency}] \
+      $mean [expr {$mean - [clock_latency $pin_name]}]]
+    lappend delayed [$inst getName]
+  }
+  puts [format "eco: %d port-path registers of %s, mean %.1f ps at SS, %d delayed" [dict size $latencies] $clock \
+    $mean [llength $delayed]]
+  return $delayed
+}
