@@ -62,26 +62,69 @@ proc route_point_outside {net boxes {step_um 1.0}} {
   return $best
 }
 
+# The pins where the data cones of some nets end, walked in the database through the combinational cells
+# Forward, from the nets to the inputs of registers, clock gates, slices and SRAMs; backward, to the outputs of such
+# cells that drive the nets. A cell with a CLK pin is a register or a clock gate. get_fanin on the top's outputs ended
+# the ECO session on a segmentation fault in sta::Sta::findFaninPins, so the cones are not asked of the timer.
+proc cone_ends {nets direction} {
+  set ends {}
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen [$net getId]] || [$net getSigType] in {CLOCK POWER GROUND}} continue
+    dict set seen [$net getId] 1
+    foreach iterm [$net getITerms] {
+      if {$direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master findMTerm CLK] ne "NULL"} {
+        lappend ends $iterm
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {($direction eq "forward" ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
+          lappend nets [$other getNet]
+        }
+      }
+    }
+  }
+  return $ends
+}
+
+# The timer's pin of a database pin
+proc sta_pin {iterm} {
+  set name [[$iterm getInst] getName]
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]/[[$iterm getMTerm] getName]]
+  if {$pin eq ""} {
+    set pin [get_pins -quiet $name/[[$iterm getMTerm] getName]]
+  }
+  return $pin
+}
+
 # The endpoints on paths from a slice's outputs whose hold slack is under the margin
 # Flat timing of run B read the slice-to-top return paths 6.8 ps worse at FF than the top on the slice's timing view
 # (hold -5.9 ps flat on u_slice2/rd_data[51] to g_port[2].u_port.return_data[51], +0.9 ps through the view), much
 # as hold inside a block reads 4 to 6 ps worse flat than alone. These endpoints take delay cells up to the margin,
 # and not only those under zero.
 proc slice_return_endpoints {margin} {
-  set block [ord::get_db_block]
-  set found {}
-  foreach inst [$block getInsts] {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne "wcu_slice"} continue
     foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-      set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
-      if {$pin eq ""} continue
-      foreach endpoint [get_fanout -flat -from $pin -endpoints_only] {
-        if {[get_property $endpoint direction] ne "input" || [$endpoint is_top_level_port]} continue
-        if {[get_property $endpoint slack_min] < $margin} {
-          dict set found [get_full_name $endpoint] $endpoint
-        }
+      if {[$iterm isOutputSignal]} {
+        lappend nets [$iterm getNet]
       }
+    }
+  }
+  set found {}
+  foreach iterm [cone_ends $nets forward] {
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    set pin [sta_pin $iterm]
+    if {$pin eq "" || [get_property $pin is_clock]} continue
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack] && $slack < $margin} {
+      dict set found [get_full_name $pin] $pin
     }
   }
   return [dict values $found]
@@ -93,33 +136,28 @@ proc port_path_clock_pins {clock} {
   set untimed {clk ring_clk rst_n test_mode scan_en scan_in* scan_out*}
   set inputs {}
   set outputs {}
-  foreach port [get_ports *] {
-    set name [get_full_name $port]
+  foreach bterm [[ord::get_db_block] getBTerms] {
     set skip 0
     foreach pattern $untimed {
-      if {[string match $pattern $name]} {
+      if {[string match $pattern [$bterm getName]]} {
         set skip 1
       }
     }
     if {$skip} continue
-    if {[get_property $port direction] eq "input"} {
-      lappend inputs $port
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend inputs [$bterm getNet]
     } else {
-      lappend outputs $port
+      lappend outputs [$bterm getNet]
     }
   }
-  set cells {}
-  foreach point [concat [get_fanout -flat -from $inputs -endpoints_only] [get_fanin -flat -to $outputs -startpoints_only]] {
-    if {[$point is_top_level_port]} continue
-    dict set cells [get_full_name [$point instance]] [$point instance]
-  }
   set pins {}
-  foreach cell [dict values $cells] {
-    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
-    foreach pin [get_pins -quiet -of_objects $cell -filter "is_clock == 1"] {
-      if {[lsearch -exact [lmap c [get_property $pin clocks] {get_full_name $c}] $clock] >= 0} {
-        lappend pins [get_full_name $pin]
-      }
+  foreach iterm [concat [cone_ends $inputs forward] [cone_ends $outputs backward]] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+    set pin [sta_pin [[$iterm getInst] findITerm CLK]]
+    if {$pin eq ""} continue
+    if {[lsearch -exact [lmap c [get_property $pin clocks] {get_full_name $c}] $clock] >= 0} {
+      lappend pins [get_full_name $pin]
     }
   }
   return [lsort -unique $pins]
