@@ -173,6 +173,7 @@ proc delay_early_registers {clock margin buffer prefix} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set window [expr {0.05 * [get_property [get_clocks $clock] period]}]
+  sta::worst_slack_cmd max
   set latencies {}
   set sum 0.0
   foreach pin_name [port_path_clock_pins $clock] {
@@ -191,10 +192,13 @@ proc delay_early_registers {clock margin buffer prefix} {
     set inst [sta::sta_to_db_inst [$pin instance]]
     lassign [pin_location $inst $pin] x y
     set index [llength $delayed]
-    insert_buffer -buffer_cell [lindex [get_lib_cells $buffer] 0] -load_pins [list $pin] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
-    [$block findNet ${prefix}_net_$index] setSigType CLOCK
+    # insert_buffer appends numbers to the names that it is given, so the new net is found from the buffer
+    set buffer_inst [sta::sta_to_db_inst [insert_buffer -buffer_cell [lindex [get_lib_cells $buffer] 0] \
+      -load_pins [list $pin] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index]]
+    [[$buffer_inst findITerm Y] getNet] setSigType CLOCK
+    # The arrivals are read from the timer's paths, so the timing is brought up to date first
+    sta::worst_slack_cmd max
     puts [format "eco: %s %.1f ps before the mean of %.1f ps, now %.1f ps" $pin_name [expr {$mean - $latency}] \
       $mean [expr {$mean - [clock_latency $pin_name]}]]
     lappend delayed [$inst getName]
