@@ -62,6 +62,81 @@ proc route_point_outside {net boxes {step_um 1.0}} {
   return $best
 }
 
+# Repeater sites on both sides of a routed net's longest segment over a slice or SRAM, in database units
+# Returns {driver_side load_side} when the net's longest segment whose middle lies inside one of the boxes is at
+# least min_um long and has points outside the boxes beyond both ends of the part inside, where the repeaters stand
+# one step outside; {} otherwise. In run C of the post-route ECO runs, the halfway repeater of a net from the north
+# port band to the spine stood at one edge of the slice that the net crosses on 76 um of M7, and the other side's
+# detour and the crossing stayed on one driver (22 pins over the limit at the final stage's SS report).
+proc crossing_points {net boxes min_um {step_um 1.0}} {
+  set wire [$net getWire]
+  set driver [$net getFirstOutput]
+  if {$wire eq "NULL" || $driver eq "NULL"} {
+    return {}
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set step [expr {max(1, round($step_um * $dbu))}]
+  set path_itr [odb::new_dbWirePathItr]
+  set wire_path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  set longest {}
+  set longest_length 0
+  $path_itr begin $wire
+  while {[$path_itr getNextPath $wire_path]} {
+    while {[$path_itr getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} continue
+      set length [expr {max([$shape getDX], [$shape getDY])}]
+      if {$length <= $longest_length} continue
+      set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+      set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+      if {![inside_boxes $x $y $boxes]} continue
+      set longest [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      set longest_length $length
+    }
+  }
+  if {$longest_length < $min_um * $dbu} {
+    return {}
+  }
+  # Walk the segment from its low end: the last outside point before the part inside and the first one after it
+  lassign $longest x1 y1 x2 y2
+  set vertical [expr {$y2 - $y1 > $x2 - $x1}]
+  set low {}
+  set high {}
+  set entered 0
+  for {set at 0} {$at <= $longest_length} {incr at $step} {
+    if {$vertical} {
+      set point [list [expr {($x1 + $x2) / 2}] [expr {$y1 + $at}]]
+    } else {
+      set point [list [expr {$x1 + $at}] [expr {($y1 + $y2) / 2}]]
+    }
+    if {[inside_boxes {*}$point $boxes]} {
+      set entered 1
+    } elseif {!$entered} {
+      set low $point
+    } elseif {$high eq ""} {
+      set high $point
+    }
+  }
+  if {$low eq "" || $high eq ""} {
+    return {}
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set low_distance [expr {abs([lindex $low 0] - $driver_x) + abs([lindex $low 1] - $driver_y)}]
+  set high_distance [expr {abs([lindex $high 0] - $driver_x) + abs([lindex $high 1] - $driver_y)}]
+  return [expr {$low_distance <= $high_distance ? [list $low $high] : [list $high $low]}]
+}
+
+# Whether a point lies inside one of the boxes {x1 y1 x2 y2}
+proc inside_boxes {x y boxes} {
+  foreach box $boxes {
+    if {$x >= [lindex $box 0] && $x <= [lindex $box 2] && $y >= [lindex $box 1] && $y <= [lindex $box 3]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # The pins where the data cones of some nets end, walked in the database through the combinational cells
 # Forward, from the nets to the inputs of registers, clock gates, slices and SRAMs; backward, to the outputs of such
 # cells that drive the nets. A cell with a CLK pin is a register or a clock gate. get_fanin on the top's outputs ended

@@ -70,12 +70,15 @@ global_route -start_incremental
 # closure runs: mostly nets across a slice driven by a BUFx3 or BUFx4f, and some 78 um runs on M3 in the channels
 # beside the slices behind a BUFx12f already. First each buffer or inverter that drives a pin over eco_slew_limit
 # takes the strong size of its kind; then each two-pin net whose load still reads over the limit behind a strong
-# driver gets a repeater at the point of its routed wire nearest halfway that lies outside the slices and SRAMs
-# (route_point_outside), where the path keeps eco_repeater_setup of setup slack.
+# driver gets repeaters, where the path keeps eco_repeater_setup of setup slack: one on each side of its longest
+# segment over a slice or SRAM where that is eco_crossing_um or longer (crossing_points), else one at the point of
+# its routed wire nearest halfway that lies outside the slices and SRAMs (route_point_outside).
 # Resized and new cells are legalized with the rest held in place, and their nets are routed again below.
 source flow/openroad/top_sizing.tcl
 set eco_slew_limit 85
 set eco_repeater_setup 30
+set eco_crossing_um 30
+set crossing_pairs 0
 set masters_before {}
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
@@ -114,17 +117,34 @@ foreach line [split $slew_report \n] {
   if {![regexp {^BUFx[0-9]+[a-z]*_ASAP7_75t_(\S+)$} [$driver_master getName] -> flavour]} continue
   set load_pin [get_pins -quiet [$load getName]/$pin_name]
   if {$load_pin eq "" || [get_property $load_pin slack_max] < $eco_repeater_setup} continue
-  # The point of the routed wire nearest halfway, outside the slices and SRAMs
-  set point [route_point_outside $net $macro_boxes]
-  if {![llength $point]} continue
-  lassign $point x y
-  insert_buffer -buffer_cell [lindex [get_lib_cells BUFx12f_ASAP7_75t_$flavour] 0] -load_pins [list $load_pin] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name slew_eco_$repeaters -net_name slew_eco_net_$repeaters
+  # A net that crosses a slice or SRAM on a long segment gets a repeater on each side of it; any other net gets
+  # one at the point of its routed wire nearest halfway, outside the slices and SRAMs
+  set cell [lindex [get_lib_cells BUFx12f_ASAP7_75t_$flavour] 0]
+  set sites [crossing_points $net $macro_boxes $eco_crossing_um]
+  if {[llength $sites] == 2} {
+    lassign [lindex $sites 1] x y
+    set load_side [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -load_pins [list $load_pin] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name slew_eco_$repeaters -net_name slew_eco_net_$repeaters]]
+    incr repeaters
+    lassign [lindex $sites 0] x y
+    insert_buffer -buffer_cell $cell -load_pins [list [get_pins [$load_side getName]/A]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name slew_eco_$repeaters -net_name slew_eco_net_$repeaters
+    incr crossing_pairs
+  } else {
+    set point [route_point_outside $net $macro_boxes]
+    if {![llength $point]} continue
+    lassign $point x y
+    insert_buffer -buffer_cell $cell -load_pins [list $load_pin] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name slew_eco_$repeaters -net_name slew_eco_net_$repeaters
+  }
   dict set repeated [$net getName] 1
   incr repeaters
 }
-puts "eco: $repeaters repeaters halfway on two-pin nets still over $eco_slew_limit ps"
+puts "eco: $repeaters repeaters on two-pin nets still over $eco_slew_limit ps, $crossing_pairs pairs of them on both sides\
+  of a slice or SRAM crossing"
 set resized {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
