@@ -165,8 +165,12 @@ corner_slacks "eco: after clock delays"
 # The margin covers the 4 to 6 ps by which flat timing reads hold inside a block worse than the block alone. The
 # endpoints of the slices' return paths, which flat timing read 6.8 ps worse than the top through the slice's timing
 # view, take delay cells up to a margin of their own, from any slack under it.
+# Endpoints within hold_eco_floor of zero take them too: the routing of the changed nets moved hold by up to 3 ps
+# (run C of the post-route ECO runs: 0.0 ps here, -1 ps at sign-off on a top path left at +0.0).
 set hold_eco_margin 6
-lassign [add_hold_cells $hold_eco_margin HB1xp67_ASAP7_75t_L 4 hold_eco] inserted endpoints left
+set hold_eco_floor 3
+lassign [add_hold_cells $hold_eco_margin HB1xp67_ASAP7_75t_L 4 hold_eco [hold_endpoints $hold_eco_floor]] \
+  inserted endpoints left
 puts "eco: $inserted delay cells at $endpoints endpoints, [llength $left] left under zero"
 set hold_return_margin 9
 set returns [slice_return_endpoints $hold_return_margin]
