@@ -37,16 +37,7 @@ add_pdn_connect -grid core -layers {M7 M8}
 # and the seventh routed top kept 47 M3 spacing and short markers between signal wires and those pads. Two cuts a
 # layer leave about four M3 tracks to a pad. The cuts stand strap_cut_pitch apart, since pdngen's default arrays
 # put the V6 cuts 34 nm apart against the deck's 45 nm (V6.S.1-2-3).
-#
-# The stacks' landing pads on M3 to M6 stand on the routing tracks (-ongrid). Centred on the rail instead, each
-# 54 nm high M6 pad lay between two tracks, and at the layer's wide-metal spacing of 72 nm it closed four M6
-# tracks at every strap: with VDD pads at one rail and VSS pads at the next, every M6 track of a 270 nm row was
-# closed at one of the two straps' columns. The routed tops then ran horizontal wire on M2 to M4 (run B of the
-# post-route ECO runs: 28,517 um on M6 against 182,646 um on M3), and 144 clock trunk nets dropped under each
-# pad to M4 and back (0.3 um jogs), which the clock layer report counts off the trunk layers. On the tracks, a pad
-# closes three tracks, and the track between a VDD and a VSS rail runs free past every strap.
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch $strap_cut_pitch -max_columns $strap_stack_columns \
-  -ongrid {M3 M4 M5 M6}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch $strap_cut_pitch -max_columns $strap_stack_columns
 
 # Space the V8 cuts to the deck's 57 nm
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
