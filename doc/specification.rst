@@ -581,7 +581,8 @@ Power plan
 The slice has M1 and M2 rails under the cell rows and M5 and M6 straps, with
 its supply pins on M6. The M5 straps also reach the SRAM supply pins on M4.
 At the top, M7 straps join the slices' M6 pins and the top's own rows to a
-mesh on M8 and M9. The IR analysis feeds the mesh at bumps 50 um apart for
+mesh on M8 and M9. The slice's supply vias keep 40 nm from any signal
+wire's line end on M4. The IR analysis feeds the mesh at bumps 50 um apart for
 each rail, each bump as feed points spread over its 16 um pad on the M9
 straps below it. The points are spread because one point at each bump
 centre was estimated to exceed the top's share.

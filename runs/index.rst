@@ -75,6 +75,10 @@ the specification name the record that gives them.
      - top flow b06e628 through detailed routing, ac44b96 for the post-route ECO and final stage; pending rows c1f9976; slice and RTL of the closure runs
      - causes traced (router markers, flat budget, slew, IR, DRC, clock layers); run A (hold ECO on the closure database); run B (top again from the floorplan, post-route ECO, whole sign-off runs, own checks); slice trial on a branch
      - run A ended without its database; run B top SIGNOFF OPEN with 27 passed: hold +0.9 ps, routing, LVS and IR (1.76%) pass; open 31 slew pins and 2 M4.S.2 markers inside the slice; own flat timing (-5.9 ps), skew (48.2 ps) and clock layers fail
+   * - `Second ECO runs <2026-12-26-second-eco-runs.rst>`_
+     - slice final stage d00c8d5; run C ECO aa6aa6d; run D top 1324dab with ECO 4e002f0; run E ECO and final stage 303b2be
+     - causes traced (slice M4 line ends at supply vias, edge-channel slew, return-path hold, early port registers, clock jogs under the rails' stack pads); slice S (final stage, sign-off); run C and run E (run B's routed top through the new post-route ECO); run D (top from the floorplan with the stack pads on the tracks); whole sign-off runs and own checks of each
+     - slice S SIGNOFF PASS (28 passed); run E top SIGNOFF OPEN with 28 passed, open only 10 slew pins; DRC, slack (hold +3.3 ps), clocks pass; own flat timing and skew pass, clock layers fail at both levels; run D failed DRC on V4 spacing at the on-track stacks
 
 Runs
 ----
@@ -338,3 +342,30 @@ logs at the stage reached. Overflow is the global router's final total.
      - 0
      - 0 router violations after the ECO (4 before); DRC 2 M4.S.2 markers inside the slice
      - die 70,858 um², cells 10,742 um²
+   * - Second ECO runs, slice S
+     - ``wcu_slice``
+     - final stage again (supply vias near M4 line ends out), views, sign-off
+     - +5.3 ps
+     - 0
+     - +5.0 ps
+     - 0
+     - 0 violations; DRC and LVS pass
+     - die 10,866 um²
+   * - Second ECO runs, run D
+     - ``bowfin_wcu``
+     - floorplan (stack pads on the tracks) to GDS with the post-route ECO, sign-off
+     - +19.6 ps
+     - 0
+     - +3.2 ps
+     - 0
+     - 0 router violations after the ECO (7 before); DRC 3,812 V4.S.1-2-3 markers at the rails' stacks
+     - die 70,858 um²
+   * - Second ECO runs, run E
+     - ``bowfin_wcu``
+     - run B's routed top through the post-route ECO to GDS, sign-off
+     - +19.1 ps
+     - 0
+     - +3.3 ps
+     - 0
+     - 0 router violations after the ECO (4 before); DRC passes
+     - die 70,858 um², cells 10,770 um²

@@ -11,10 +11,9 @@ row descriptors and the error status. It is built for ASAP7 at 1.06 GHz
 four copies of one hardened slice (`wcu_slice`) and a top level
 (`bowfin_wcu`) with 23 SRAM macros in all.
 
-![Routed bowfin_wcu](runs/pictures/bowfin_wcu_eco.png)
+![Routed bowfin_wcu](runs/pictures/bowfin_wcu_second_eco.png)
 
-The routed top (346.68 x 204.39 um, run B of the record Post-route ECO
-runs): the four slices and the SRAMs in blue (the two staging SRAMs back to
+The routed top (346.68 x 204.39 um, run E of the record Second ECO runs): the four slices and the SRAMs in blue (the two staging SRAMs back to
 back in the north column, the descriptor SRAM under the spine), flops and
 clock gates in red, other cells in green, with the spine logic between the
 slices and the port bands along the north and south edges. The slice's
@@ -27,52 +26,57 @@ The design is not signed off. Only `SIGNOFF PASS` from the installed
 (version 1.6d here) to judge its results.
 
 The slice's figures come from the record Closure runs (flow of commit
-2e947ff, RTL of commit 1d73048). The top's come from run B of the record
-Post-route ECO runs: the top built again from the floorplan on the same
-slice and RTL, on flow commit b06e628 through detailed routing and commit
-ac44b96 for the post-route ECO and the final stage, judged with the pending
-rows of commit c1f9976.
+2e947ff, RTL of commit 1d73048), and its GDS from slice S of the record
+Second ECO runs (final stage of commit d00c8d5, which takes out nine supply
+vias; same figures, views equal byte for byte). The top's come from run E
+of the record Second ECO runs: run B's routed top (record Post-route ECO
+runs, flow commit b06e628 through detailed routing) through the post-route
+ECO and the final stage of commit 303b2be, judged with the pending rows of
+the commit that adds that record.
 
 - `wcu_slice`: `SIGNOFF PASS wcu_slice`, 28 passed, on the 273-row outline
   of 147.42 x 73.71 um (10,866.3 um², goal at most 10,870 um²), placed at
   56.13%.
-- `bowfin_wcu`: `SIGNOFF OPEN bowfin_wcu`, 27 passed, among them slack at
-  every corner and mode (setup +19.9 ps at SS, hold +0.9 ps at FF), routing,
-  LVS, IR (VDD 1.76% against 1.8%), clocks (port skew 45.7 ps against
-  47.2 ps), crossings, rtl, equiv, gatesim, mutants, coverage, levels and
-  the die area goal (70,857.9 um², at most 71,300). Open: electrical (31
-  slew pins at SS, worst 147.7 ps, against 622 in the closure runs) and drc
-  (two M4.S.2 markers inside the north-west slice's own layout).
-- Own checks: scan shift, SLVT share, slice utilization, channels and the
-  IR sum pass; flat timing (hold -5.9 ps at FF on slice-to-top return
-  paths), the own skew check (one port register 48.2 ps from its group's
-  mean against 47.2 ps) and the clock layer checks of both levels fail.
+- `bowfin_wcu`: `SIGNOFF OPEN bowfin_wcu`, 28 passed, among them slack at
+  every corner and mode (setup +19.1 ps at SS, hold +3.3 ps at FF), DRC,
+  routing, LVS, IR (VDD 1.76% against 1.8%), clocks (port skew 45.9 ps
+  against 47.2 ps), crossings, rtl, equiv, gatesim, mutants, coverage,
+  levels and the die area goal (70,857.9 um², at most 71,300). Open:
+  electrical, 10 slew pins at SS (worst 122.8 ps; 31 in run B, 622 in the
+  closure runs), seven of them on nets that run 77 to 80 um on M3 or M5 in
+  the channel between the east slices and the die edge.
+- Own checks: scan shift, SLVT share, slice utilization, channels, flat
+  timing (worst setup +5.3 ps, hold +2.8 ps), the own skew check (44.8 ps
+  against 47.2 ps) and the IR sum pass; the clock layer checks of both
+  levels fail (top 144 of 497 trunk nets, slice 21 of 86, with pieces below
+  the trunk layers).
 
 Every open or failing item has its row, with its figure and cause, in
 `signoff/pending` (own checks under keys without a colon).
 
 Release 1.0 (record Release 1.0) hands over the views of the closure runs'
-databases from `make handoff`. It is not signed off, and run B's views have
-not been handed over; `doc/integration.rst` gives the open items of
+databases from `make handoff`. It is not signed off, and the views of runs
+B and E have not been handed over; `doc/integration.rst` gives the open items of
 release 1.0.
 
-| Target | Specification | Measured (slice: record Closure runs; top: run B of the record Post-route ECO runs) | Where |
+| Target | Specification | Measured (slice: record Closure runs; top: run E of the record Second ECO runs) | Where |
 |---|---|---|---|
-| Setup at SS, OCV 5%, 4% aging, 943 ps | slack >= 0 | slice +5.3 ps; top +19.9 ps in func, +65.8 ps in shift | sign-off runs |
-| Hold at FF, 3% capture clock derate | slack >= 0 | slice +5.0 ps; top +0.9 ps in func and shift (-4.4 ps in the closure runs), +8.4 ps at SS | sign-off runs |
-| Setup and hold at TT | slack >= 0 | slice +128.5 / +15.8 ps; top +167.0 / +5.1 ps | sign-off runs |
-| Flat timing across the hierarchy | slack >= 0 | SS func +5.3 / +8.4 ps, SS shift +65.8 / +8.4 ps, FF func +234.3 / -5.9 ps, FF shift +266.7 / -5.9 ps (setup / hold; fail on slice-to-top return paths) | own flat timing |
+| Setup at SS, OCV 5%, 4% aging, 943 ps | slack >= 0 | slice +5.3 ps; top +19.1 ps in func, +60.2 ps in shift | sign-off runs |
+| Hold at FF, 3% capture clock derate | slack >= 0 | slice +5.0 ps; top +3.3 ps in func and shift (+0.9 ps in run B), +15.7 ps at SS | sign-off runs |
+| Setup and hold at TT | slack >= 0 | slice +128.5 / +15.8 ps; top +162.2 / +11.1 ps | sign-off runs |
+| Flat timing across the hierarchy | slack >= 0 | SS func +5.3 / +15.7 ps, SS shift +60.2 / +15.7 ps, FF func +230.0 / +2.8 ps, FF shift +262.6 / +2.8 ps (setup / hold; -5.9 ps hold in run B) | own flat timing |
 | Clock slew | <= 60 ps | slice 55.7 ps; top 53.3 ps | sign-off runs |
-| Port skew | within 5% of the period (47.2 ps) | slice 18.6 ps; top 45.7 ps; own skew check worst port register 48.2 ps from its group's mean (fail) | sign-off runs; own skew check |
+| Data slew | <= 90 ps | slice pass; top 10 pins over at SS, worst 122.8 ps (fail; 31 in run B) | sign-off runs |
+| Port skew | within 5% of the period (47.2 ps) | slice 18.6 ps; top 45.9 ps; own skew check worst port register 44.8 ps from its group's mean (48.2 ps in run B) | sign-off runs; own skew check |
 | Static IR drop | 0.7% slice, 1.8% top, 2.5% added | slice 0.215% VDD, 0.264% VSS; top 1.76% VDD (1.955% in the closure runs), 1.58% VSS; added 1.979% VDD, 1.847% VSS (pass); estimates, since the SRAM currents come from typical-only views | sign-off runs; own IR sum |
-| Routing, DRC, LVS | no violation | slice 0 violations, DRC and LVS pass; top 0 violations after the post-route ECO (4 after the first detailed routing), routing and LVS pass, DRC 2 M4.S.2 markers inside the north-west slice's layout in the windows that the deck ran on | flow logs; sign-off runs |
+| Routing, DRC, LVS | no violation | slice 0 violations, DRC and LVS pass; top 0 violations after the post-route ECO (4 after the first detailed routing), routing, DRC and LVS pass in the windows that the deck ran on | flow logs; sign-off runs |
 | Clock trunks | M5-M6 slice, M6-M7 top | slice 93.7% of trunk wire on M5-M6, 21 of 86 nets with lower pieces (fail); top 86.2% on M6-M7, 144 of 497 nets with lower pieces (fail) | own clock layer check |
 | Die outline | slice <= 10,870 um², top <= 71,300 um² | 10,866.3 um², 70,857.9 um² | sign-off goals |
 | Slice utilization on a 2:1 outline | 56% | 56.13% at placement | own utilization check |
-| SLVT share | <= 35% of cells | slice 0.5% of 22,845; top 5.0% of 62,169 | own SLVT check |
+| SLVT share | <= 35% of cells | slice 0.5% of 22,845; top 5.0% of 62,480 | own SLVT check |
 | Top plain channels | <= 10 um | widest 1.10 um | own channel check |
 | Scan chains | every chain shifts on the routed netlist | slice 4,657 of 4,657 flops; top 32,154 of 32,154 flops in 6 chains | own scan shift simulation |
-| Cells | slice 26,000, top 17,000 planned (locked 34,000) | slice 14,888 at synthesis, 22,845 routed; top 37,247 at synthesis (35,629 without buffers and ties), 62,169 placed | sign-off runs |
+| Cells | slice 26,000, top 17,000 planned (locked 34,000) | slice 14,888 at synthesis, 22,845 routed; top 37,247 at synthesis (35,629 without buffers and ties), 62,480 placed | sign-off runs |
 | Power at TT on the workload | | slice 21.9 mW; top 129.6 mW (SRAM figures are estimates from typical-only views) | sign-off runs |
 | Throughput | >= 1000 beats per kcycle | 1000 | bench run workload |
 | Fetch latency, fetch wait | <= 8 cycles; wait bound 10 cycles | 7; worst wait 10 under back-to-back one-beat rows | bench runs workload and hazard |
@@ -109,40 +113,50 @@ Known weaknesses:
   stubborn-tile iterations that outgrew the machine's memory in the sixth
   and seventh routed tops. The post-route ECO routes again the nets of the
   violations left.
-- Most slow pins at SS sat behind BUFx3 and BUFx4f drivers of nets that
-  cross a slice on about 77 um of M7: the extraction gives about 0.25 fF/um
-  there, against the 0.147 fF/um of the layer figure that global route
-  estimates with, so the drivers were sized for a third of their load. About
-  40 further nets run 78 um on M3 in the channels beside the slices, where
-  the wire's resistance sets the slew. Global route now sizes the crossing
-  drivers from their M7 length, and the post-route ECO repairs the rest on
-  the routed parasitics: run B kept 31 pins over 90 ps, all behind BUFx12f
-  drivers of crossings that detour 40 to 60 um on M6 and some 15 to 37 um
-  on M4 and M2 at the band edges, where the ECO's halfway point lies over a
-  slice and it places no repeater.
-- Flat timing reads hold 5.9 ps worse than sign-off's top on the return
-  paths from the slices' read registers into the top's return registers:
-  sign-off times the top through the slice's timing view (+0.9 ps at FF),
-  and the post-route ECO adds its delay cells on the same views; why the
-  flat figure differs on these paths has not been traced.
-- Trunk pieces below the clock layers come mostly from the detailed
-  router's short jogs near via stacks and from repeaters that repair put on
-  clock nets with the signal type; a global route of the slice's tree
-  database alone put 31 um of its trunk guides on M4 against 3,015 um on M5
-  and M6. The slice has not been built again since.
-- The slice's GDS holds a signal wire's line end 37 nm from a bank supply
-  via's M4 enclosure (the deck's M4.S.2 wants 40 nm), which the slice's
-  sign-off run did not cover, since sign-off runs the deck on a share of
-  the windows; the top's run found it inside the north-west slice. The
-  technology LEF's end-of-line rule did not keep the router from it, so
-  other such spots may exist in windows that no run has covered.
+- The slow pins left at SS are on nets from the north port band to the
+  spine. The slowest run 77 to 83 um on M3 or M5 in the 1 um channels
+  between the outer slices and the die's east and west edges, where the
+  wire's resistance sets the slew (M3 36 ohm/um, M7 12.5) and no repeater
+  can stand; the ECO's repeater ends at the spine's edge and shortens
+  nothing. Others cross a slice on M7 after a detour of 37 to 49 um along a
+  band edge to their M7 column; the ECO now puts a repeater on each side of
+  such a crossing (record Second ECO runs). The channel nets need their
+  crossing moved onto M7 over the slice, or repeater sites, in the floorplan
+  and global route.
+- Flat timing reads the return paths from the slices' read registers 6.8 ps
+  worse at FF than sign-off's top through the slice's timing view. The
+  post-route ECO gives those endpoints a hold margin of 9 ps on the views;
+  why the two figures differ has not been traced.
+- Trunk pieces below the clock layers at the top are mostly 0.3 um jogs
+  down to M4 under the M6 pads (132 by 54 nm) of the via stacks that join
+  the rails to the M7 straps: at M6's wide-metal spacing of 72 nm each pad
+  closes the tracks beside it. Pads on the routing tracks (pdngen's
+  ``-ongrid``) cut the nets with such pieces only from 144 to 119 and broke
+  the deck's V4 spacing (record Second ECO runs); single-cut stacks, whose
+  M6 pads are 32 nm high, are not tried, since they double the stacks' cut
+  resistance against an IR figure of 1.76% on a limit of 1.8%. In the
+  slice, the pieces are M4 runs of up to 22.8 um on nets behind clock gates,
+  which the global router's own guides put there; a global route of the
+  slice's tree database alone put 31 um of its trunk guides on M4 against
+  3,015 um on M5 and M6. The slice has not been built again since.
+- The technology LEF's end-of-line rule on M4 lets the router end a wire
+  24 nm from a wider shape, where the deck wants 40 nm (M4.S.2), and
+  sign-off runs the deck on a share of the windows. The slice's final stage
+  takes out the supply vias within 40 nm of an M4 line end (nine, all at one
+  SRAM's pins); a line end that near another signal's wide shape would not
+  be found by that step, and only windows that a run covered are known to
+  be clean.
 - The top's slice views are written without the grade's derates (the
   hand-off views carry them): slice-port timing at the top through those
   views was 18 to 38 ps optimistic at SS in the hand-off comparison, which
   sign-off's timing of the top reads as well.
 - The global-route hold figure moves between global routes as the clock
   nets are routed anew, and hold at FF fell from 0.0 ps at global route to
-  -4.4 ps at sign-off in the closure runs.
+  -4.4 ps at sign-off in the closure runs. The post-route ECO lifts every
+  endpoint within 3 ps of zero to 6 ps, since routing its changed nets moved
+  hold by up to 3 ps.
+- The post-route ECO's hold cells are HB1xp67, which drive some SRAM
+  address pins at about 100 ps (run D of the record Second ECO runs).
 
 ## Using the repository
 
@@ -166,7 +180,7 @@ Make `build/` a link to a scratch folder first, for example
 | `make synth-top timing-top floorplan-top` | synthesis, timing and floorplan of the top |
 | `make views-slice` | clock tree, routing, GDS, netlist, SPEF, abstract and timing views of the slice |
 | `make cts-top`, `make route-top`, `make final-top` | power grid, scan, placement, clock tree, routing and GDS of the top, on 8 threads (`TOP_THREADS`; the slice's stages run on 6, `THREADS`); detailed routing (iterations 0 to 5; the post-route ECO of `hold-top` then routes the nets of the remaining violations again) took about 50 minutes and 28 GB in the record Closure runs and about 80 minutes beside other runs in run B of the record Post-route ECO runs; `final-top` runs `hold-top` first |
-| `make hold-top` | the top's post-route ECO on the routed database, in the chain to the GDS: useful-skew buffers off registers on port paths, strong drivers and halfway repeaters for slow pins, delay cells at each hold miss, the clock tree's non-default rules dropped, and only the changed nets and those of the routing stage's violations routed again |
+| `make hold-top` | the top's post-route ECO on the routed database, in the chain to the GDS: useful-skew buffers off registers on port paths, strong drivers for slow pins and repeaters on each side of a slice crossing or at the routed wire's point nearest halfway outside the macros, a clock buffer on each port-path register more than 42.2 ps early at SS, delay cells at each hold miss and within 3 ps of zero (to 6 ps) and on the slices' return paths (to 9 ps), the clock tree's non-default rules dropped, and only the changed nets and those of the routing stage's violations routed again; the slice's final stage takes out supply vias within 40 nm of an M4 line end |
 | `make eco-top` | an older repair-based post-route ECO of the top (`repair_design` and `repair_timing` under incremental global route), outside the chain to the GDS |
 | `make -j2 signoff` | rebuilds both levels to GDS, runs `signoff` whole on each (the slice's run beside the top's build, into `build/signoff/wcu_slice`; the top's into `build/signoff/top-whole`; both recorded in `runs/signoff.csv`) and the project's own checks (about four hours, outside CI) |
 | `make own-checks-slice own-checks-top` | scan shift, SLVT share, utilization, channels, clock layers, flat timing, skew and added IR drop |
