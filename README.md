@@ -31,8 +31,9 @@ Second ECO runs (final stage of commit d00c8d5, which takes out nine supply
 vias; same figures, views equal byte for byte). The top's come from run E
 of the record Second ECO runs: run B's routed top (record Post-route ECO
 runs, flow commit b06e628 through detailed routing) through the post-route
-ECO and the final stage of commit 303b2be, judged with the pending rows of
-the commit that adds that record.
+ECO and the final stage of commit 303b2be, judged with that commit's
+pending rows (the electrical row's text carries run E's figures since the
+commit that adds the record).
 
 - `wcu_slice`: `SIGNOFF PASS wcu_slice`, 28 passed, on the 273-row outline
   of 147.42 x 73.71 um (10,866.3 um², goal at most 10,870 um²), placed at
