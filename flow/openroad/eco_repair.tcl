@@ -1,5 +1,28 @@
 # Post-route ECO repairs: repeater sites along routed wires, slice return paths and early port registers
 
+# The routed wire segments of a net, vias left out, as {x1 y1 x2 y2} in database units in the order of the wire's
+# paths; {} for a net without a wire
+proc routed_segments {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set path_itr [odb::new_dbWirePathItr]
+  set wire_path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  set segments {}
+  $path_itr begin $wire
+  while {[$path_itr getNextPath $wire_path]} {
+    while {[$path_itr getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {![$shape isVia]} {
+        lappend segments [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $segments
+}
+
 # The point on a routed two-pin net nearest halfway along its wire that lies outside every box, in database units
 # The routed shapes are taken in the order of the wire's paths, each from one end to the other, and sampled every
 # step_um; a point inside one of the boxes (the slices and SRAMs with their halos) is never chosen. Returns {} when
@@ -7,39 +30,28 @@
 # In run B of the post-route ECO runs, 31 pins kept their slew at SS because the longest segment of their nets, where
 # the halfway repeater stood, was the M7 run across a slice; their detours at the band edges lay outside it.
 proc route_point_outside {net boxes {step_um 1.0}} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return {}
-  }
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set step [expr {max(1, round($step_um * $dbu))}]
-  set path_itr [odb::new_dbWirePathItr]
-  set wire_path [odb::new_dbWirePath]
-  set path_shape [odb::new_dbWirePathShape]
   set samples {}
   set total 0
-  $path_itr begin $wire
-  while {[$path_itr getNextPath $wire_path]} {
-    while {[$path_itr getNextShape $path_shape]} {
-      set shape [odb::dbWirePathShape_shape_get $path_shape]
-      if {[$shape isVia]} continue
-      set dx [$shape getDX]
-      set dy [$shape getDY]
-      set length [expr {max($dx, $dy)}]
-      set count [expr {max(1, $length / $step)}]
-      for {set i 0} {$i <= $count} {incr i} {
-        set fraction [expr {double($i) / $count}]
-        if {$dx >= $dy} {
-          set x [expr {round([$shape xMin] + $fraction * $dx)}]
-          set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
-        } else {
-          set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
-          set y [expr {round([$shape yMin] + $fraction * $dy)}]
-        }
-        lappend samples [list [expr {$total + $fraction * $length}] $x $y]
+  foreach segment [routed_segments $net] {
+    lassign $segment x1 y1 x2 y2
+    set dx [expr {$x2 - $x1}]
+    set dy [expr {$y2 - $y1}]
+    set length [expr {max($dx, $dy)}]
+    set count [expr {max(1, $length / $step)}]
+    for {set i 0} {$i <= $count} {incr i} {
+      set fraction [expr {double($i) / $count}]
+      if {$dx >= $dy} {
+        set x [expr {round($x1 + $fraction * $dx)}]
+        set y [expr {($y1 + $y2) / 2}]
+      } else {
+        set x [expr {($x1 + $x2) / 2}]
+        set y [expr {round($y1 + $fraction * $dy)}]
       }
-      set total [expr {$total + $length}]
+      lappend samples [list [expr {$total + $fraction * $length}] $x $y]
     }
+    set total [expr {$total + $length}]
   }
   set best {}
   set best_distance {}
@@ -69,31 +81,21 @@ proc route_point_outside {net boxes {step_um 1.0}} {
 # port band to the spine stood at one edge of the slice that the net crosses on 76 um of M7, and the other side's
 # detour and the crossing stayed on one driver (22 pins over the limit at the final stage's SS report).
 proc crossing_points {net boxes min_um {step_um 1.0}} {
-  set wire [$net getWire]
   set driver [$net getFirstOutput]
-  if {$wire eq "NULL" || $driver eq "NULL"} {
+  if {$driver eq "NULL"} {
     return {}
   }
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set step [expr {max(1, round($step_um * $dbu))}]
-  set path_itr [odb::new_dbWirePathItr]
-  set wire_path [odb::new_dbWirePath]
-  set path_shape [odb::new_dbWirePathShape]
   set longest {}
   set longest_length 0
-  $path_itr begin $wire
-  while {[$path_itr getNextPath $wire_path]} {
-    while {[$path_itr getNextShape $path_shape]} {
-      set shape [odb::dbWirePathShape_shape_get $path_shape]
-      if {[$shape isVia]} continue
-      set length [expr {max([$shape getDX], [$shape getDY])}]
-      if {$length <= $longest_length} continue
-      set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
-      set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
-      if {![inside_boxes $x $y $boxes]} continue
-      set longest [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      set longest_length $length
-    }
+  foreach segment [routed_segments $net] {
+    lassign $segment x1 y1 x2 y2
+    set length [expr {max($x2 - $x1, $y2 - $y1)}]
+    if {$length <= $longest_length} continue
+    if {![inside_boxes [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] $boxes]} continue
+    set longest $segment
+    set longest_length $length
   }
   if {$longest_length < $min_um * $dbu} {
     return {}
