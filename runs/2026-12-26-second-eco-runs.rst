@@ -398,3 +398,10 @@ Run E's views are not handed over; release 1.0 stands. Not run here: the
 hand-off flow on run E's databases, and a clean-checkout ``make signoff``
 (run E's top comes from run B's routed database in a second build folder,
 with the post-route ECO and later stages run by make on commit 303b2be).
+
+After run E, commit ed5785a moved the walk over a net's routed segments, which
+both repeater-site procedures had written out, into one procedure. A session
+on run B's routed database gave the same sites as before for run B's four
+slowest nets (``wire15848``, ``wire22338``, ``wire10352``, ``_30655_``). The
+post-route ECO's stage key changes with the file, so a rebuild runs that
+stage again; it has not been run whole with the new file.
