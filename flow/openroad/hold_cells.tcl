@@ -28,6 +28,17 @@ proc pin_location {inst pin} {
   return [$inst getLocation]
 }
 
+# The delay cell for an endpoint: a stronger one at a macro's pin
+# An HB1xp67 beside a staging SRAM's address pin drove it in 100.5 ps at SS after the post-route ECO (run E of the
+# second ECO runs), over the 90 ps slew limit; macro_hold_cell, where it is set, serves an SRAM's or a slice's pins.
+proc hold_cell_for {inst master} {
+  global macro_hold_cell
+  if {$inst ne "NULL" && [[$inst getMaster] isBlock] && [info exists macro_hold_cell]} {
+    return [lindex [get_lib_cells $macro_hold_cell] 0]
+  }
+  return $master
+}
+
 # Each endpoint under zero, and each endpoint in the list of further pins, gets up to max_cells delay cells in
 # series beside its pin, until its hold slack reaches the margin or its setup slack would fall under the setup
 # margin. An output port is delayed beside the cell that drives it. The new cells and nets are named PREFIX_N and
@@ -36,7 +47,7 @@ proc add_hold_cells {margin cell_name max_cells prefix {further {}}} {
   global setup_margin
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set master [lindex [get_lib_cells $cell_name] 0]
+  set default_master [lindex [get_lib_cells $cell_name] 0]
   set inserted 0
   set left {}
   set pins [hold_endpoints 0]
@@ -65,8 +76,10 @@ proc add_hold_cells {margin cell_name max_cells prefix {further {}}} {
     }
     if {[$pin is_top_level_port]} {
       lassign [$inst getLocation] x y
+      set master $default_master
     } else {
       lassign [pin_location $inst $pin] x y
+      set master [hold_cell_for $inst $default_master]
     }
     set count 0
     while {$count < $max_cells} {
@@ -119,7 +132,7 @@ proc add_hold_cells_by_need {misses margin cell_name max_cells prefix} {
   global setup_margin
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set master [lindex [get_lib_cells $cell_name] 0]
+  set default_master [lindex [get_lib_cells $cell_name] 0]
   set inserted 0
   set short {}
   foreach miss $misses {
@@ -141,8 +154,10 @@ proc add_hold_cells_by_need {misses margin cell_name max_cells prefix} {
     }
     if {$port} {
       lassign [$inst getLocation] x y
+      set master $default_master
     } else {
       lassign [pin_location $inst $pin] x y
+      set master [hold_cell_for $inst $default_master]
     }
     set need [expr {$margin - $hold}]
     set room [expr {$setup - $setup_margin}]

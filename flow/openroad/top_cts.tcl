@@ -237,6 +237,41 @@ proc pin_centre {object} {
   set box [$object getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+# The site of a clock repeater: part of the way from (x0, y0) to the sinks' centre (cx, cy), in database units
+# A site on a slice or SRAM moves to the far side of it, just past its halo on the way to the centre. The legalizer
+# had moved such a repeater back to the near edge, beside its driver, so that its own net crossed the slice: in run E
+# of the second ECO runs a BUFx24 in the spine drove a leaf buffer in the south port band over 85.6 um of M7 and read
+# 90.6 ps of slew at SS against 90 ps. From the far side, the repeater drives only the wire beyond the slice.
+proc repeater_site {x0 y0 cx cy part master} {
+  global macro_halo
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set halo [expr {round($macro_halo * $dbu)}]
+  set x [expr {int($x0 + $part * ($cx - $x0))}]
+  set y [expr {int($y0 + $part * ($cy - $y0))}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} continue
+    if {$cx > [$box xMin] && $cx < [$box xMax] && $cy > [$box yMin] && $cy < [$box yMax]} {
+      break
+    }
+    # The segment from the site to the centre leaves the box on the side that it reaches first
+    set dx [expr {double($cx - $x)}]
+    set dy [expr {double($cy - $y)}]
+    set tx [expr {$dx > 0 ? ([$box xMax] - $x) / $dx : ($dx < 0 ? ([$box xMin] - $x) / $dx : 1e9)}]
+    set ty [expr {$dy > 0 ? ([$box yMax] - $y) / $dy : ($dy < 0 ? ([$box yMin] - $y) / $dy : 1e9)}]
+    if {$tx < $ty} {
+      set y [expr {int($y + $tx * $dy)}]
+      set x [expr {$dx > 0 ? [$box xMax] + $halo : [$box xMin] - $halo - [$master getWidth]}]
+    } else {
+      set x [expr {int($x + $ty * $dx)}]
+      set y [expr {$dy > 0 ? [$box yMax] + $halo : [$box yMin] - $halo - [$master getHeight]}]
+    }
+    break
+  }
+  return [list $x $y]
+}
 proc repeat_clock_net {net depth} {
   global clock_net_reach clock_leaf_span grade_clock_buffers clock_repeaters
   set block [ord::get_db_block]
@@ -299,7 +334,8 @@ proc repeat_clock_net {net depth} {
       $iterm disconnect
       $iterm connect $repeated
     }
-    $repeater setLocation [expr {int($x0 + $part * ($cx - $x0))}] [expr {int($y0 + $part * ($cy - $y0))}]
+    lassign [repeater_site $x0 $y0 $cx $cy $part [$repeater getMaster]] x y
+    $repeater setLocation $x $y
     $repeater setPlacementStatus PLACED
     repeat_clock_net $repeated [expr {$depth + 1}]
   }

@@ -97,6 +97,38 @@ foreach inst [$block getInsts] {
 }
 puts "pdn: $slice_blockages M6 blockages over the slices from the abstract's obstruction"
 
+# Close the channels between the outer slices and the die edge below M7
+# In run E of the second ECO runs, seven nets from the north port band to the spine ran 77 to 80 um on M3 or M5 in
+# the 1 um channel between the east slices and the die's east edge, where no repeater can stand, and read up to
+# 122.8 ps of slew at SS against 90 ps (M3 has 36 ohm/um, M7 12.5). With M2 to M6 blocked there beside each slice,
+# such a net crosses the slice on M7 like the other crossings, where the post-route ECO puts a repeater on each side
+# of the crossing. A placement blockage keeps cells, whose pins would need M2, out of the same channel.
+set die [$block getDieArea]
+set channel_blockages 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "wcu_slice"} continue
+  set box [$inst getBBox]
+  set channels {}
+  if {[$box xMin] - [$die xMin] <= round(2 * $edge_margin * $dbu)} {
+    lappend channels [list [$die xMin] [$box xMin]]
+  }
+  if {[$die xMax] - [$box xMax] <= round(2 * $edge_margin * $dbu)} {
+    lappend channels [list [$box xMax] [$die xMax]]
+  }
+  foreach channel $channels {
+    lassign $channel x1 x2
+    foreach layer_name {M2 M3 M4 M5 M6} {
+      odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer $layer_name] $x1 [$box yMin] $x2 [$box yMax]
+      incr channel_blockages
+    }
+    odb::dbBlockage_create $block $x1 [$box yMin] $x2 [$box yMax]
+  }
+}
+if {$channel_blockages != 20} {
+  error "pdn: expected M2 to M6 blockages in four edge channels, made $channel_blockages"
+}
+puts "pdn: $channel_blockages M2 to M6 blockages in the channels between the slices and the die's east and west edges"
+
 # Check every supply pin
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -58,6 +58,8 @@ set place_density 0.60
 set setup_margin 20
 set hold_margin 5
 set input_delay_cell HB4xp67_ASAP7_75t_L
+# Hold delay cells at an SRAM's or a slice's pins, whose wire and pin load an HB1xp67 drove over the slew limit
+set macro_hold_cell HB4xp67_ASAP7_75t_L
 # Counted over the whole core, where the macros alone take 73%
 set max_utilization 0.95
 
