@@ -28,7 +28,7 @@ proc pin_location {inst pin} {
   return [$inst getLocation]
 }
 
-# The delay cell for an endpoint: a stronger one at a macro's pin
+# The delay cell for an endpoint: a buffer at a macro's pin
 # An HB1xp67 beside a staging SRAM's address pin drove it in 100.5 ps at SS after the post-route ECO (run E of the
 # second ECO runs), over the 90 ps slew limit; macro_hold_cell, where it is set, serves an SRAM's or a slice's pins.
 proc hold_cell_for {inst master} {

@@ -458,6 +458,10 @@ proc leaf_groups {} {
 # gate copy of the first trial of this step sat behind three such buffers and two repeaters, 98 ps late at its port
 # registers). Only a delay buffer with no slice or SRAM tap below it goes, so that those pins keep their targets; its
 # loads move to its input net. Groups that come out early are delayed in the next round.
+# A clock repeater (named after its driver, with _repeat and a number) is no delay buffer, though it carries a delay
+# buffer's name: in run F of the record Edge channel run this step took out the repeater that drove the fetch output
+# gates' leaf buffers in the south port band from beyond the south-east slice, and their loads went back on a BUFx24
+# in the spine, which then drove 349 um of wire, across the slice, in 145.8 ps at SS.
 set clock_gate_late 25.0
 proc feeds_tap {inst} {
   set nets [list [[$inst findITerm Y] getNet]]
@@ -490,7 +494,8 @@ proc upstream_delay_buffer {iterm} {
       return NULL
     }
     set inst [$driver getInst]
-    if {([string match delaybuf_* [$inst getName]] || [regexp {_delay[0-9]+$} [$inst getName]]) && ![feeds_tap $inst]} {
+    if {([string match delaybuf_* [$inst getName]] || [regexp {_delay[0-9]+$} [$inst getName]]) && \
+      ![regexp {_repeat[0-9]+$} [$inst getName]] && ![feeds_tap $inst]} {
       return $inst
     }
     set iterm [$inst findITerm A]

@@ -1,12 +1,14 @@
 # Top hold ECO
 set database build/bowfin_wcu/5_route.odb
 set clock_tree_built 1
+# The constraints come after the routed parasitics, so that the port budgets count from the register that sign-off
+# takes (read_constraints in flow/openroad/top_load.tcl)
+set sdc_after_parasitics 1
 source flow/openroad/top_load.tcl
 source flow/openroad/rc.tcl
 source flow/openroad/hold_cells.tcl
 source flow/openroad/route_violations.tcl
 source flow/openroad/eco_repair.tcl
-set_propagated_clock [all_clocks]
 set reports $build/reports
 file mkdir $reports
 
@@ -14,6 +16,7 @@ file mkdir $reports
 source flow/openroad/top_names.tcl
 
 # Take the useful-skew buffers off the registers on port paths
+# This step comes before the constraints are read, so it finds the port paths unconstrained.
 # Global route delays the clocks of registers at the ends of the slowest paths, but leaves out only the port
 # registers that the flow counts, those on a port's net through buffers. Sign-off's port skew counts every register
 # on a path from or to a port, such as the fetch check line behind its input multiplexer, which arrived 27 ps after
@@ -54,6 +57,11 @@ puts "eco: [llength $unskewed] useful-skew buffers taken off registers on port p
 foreach corner {ss ff} {
   read_spef -corner $corner $build/5_route.spef
 }
+read_constraints
+set_propagated_clock [all_clocks]
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  puts "eco: port budgets from [lindex [split $key ,] 1] for [lindex [split $key ,] 0]"
+}
 corner_slacks "eco: before"
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/5_hold_before.rpt
 
@@ -75,7 +83,9 @@ global_route -start_incremental
 # its routed wire nearest halfway that lies outside the slices and SRAMs (route_point_outside).
 # Resized and new cells are legalized with the rest held in place, and their nets are routed again below.
 source flow/openroad/top_sizing.tcl
-set eco_slew_limit 85
+# Sign-off read two 78 um M3 runs in the south column at 96.0 and 90.5 ps that this stage's own extraction had put
+# under 85 ps (run F of the record Edge channel run), 13% or more apart, so the stage repairs from 78 ps.
+set eco_slew_limit 78
 set eco_repeater_setup 30
 set eco_crossing_um 30
 set crossing_pairs 0

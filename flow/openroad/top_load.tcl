@@ -21,9 +21,22 @@ foreach corner {ss ff} {
 }
 
 read_db $database
-read_sdc flow/constraints/$design.sdc
-if {![info exists ::env(SIGNOFF_MODE)] || $::env(SIGNOFF_MODE) eq "func"} {
-  read_sdc flow/constraints/${design}_func.sdc
+
+# Read the constraints
+# The port budgets count from the register whose clock arrival lies nearest the mean (at_mean_arrival), chosen when
+# the SDC is read. A stage that times routed parasitics sets sdc_after_parasitics and calls read_constraints after
+# read_spef, as sign-off reads them: read first, the post-route ECO of run F (record Edge channel run) chose its
+# reference without wires and read hold at FF at +3.1 ps where sign-off, with a reference 26 ps before the mean at
+# FF, read -8.7 ps on the ingress port registers.
+proc read_constraints {} {
+  global design
+  read_sdc flow/constraints/$design.sdc
+  if {![info exists ::env(SIGNOFF_MODE)] || $::env(SIGNOFF_MODE) eq "func"} {
+    read_sdc flow/constraints/${design}_func.sdc
+  }
+}
+if {![info exists sdc_after_parasitics]} {
+  read_constraints
 }
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -58,8 +58,10 @@ set place_density 0.60
 set setup_margin 20
 set hold_margin 5
 set input_delay_cell HB4xp67_ASAP7_75t_L
-# Hold delay cells at an SRAM's or a slice's pins, whose wire and pin load an HB1xp67 drove over the slew limit
-set macro_hold_cell HB4xp67_ASAP7_75t_L
+# Hold delay cells at an SRAM's or a slice's pins, where an HB1xp67 drove the pin over the slew limit. The HB cells
+# differ in delay, not drive: as HB4xp67 they drove staging SRAM pins in 104 to 114 ps at SS over 1 to 5 um of wire
+# (run F of the record Edge channel run), so these are buffers.
+set macro_hold_cell BUFx4f_ASAP7_75t_L
 # Counted over the whole core, where the macros alone take 73%
 set max_utilization 0.95
 
