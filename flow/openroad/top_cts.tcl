@@ -238,12 +238,16 @@ proc pin_centre {object} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 # The site of a clock repeater: part of the way from (x0, y0) to the sinks' centre (cx, cy), in database units
-# A site on a slice or SRAM moves to the far side of it, just past its halo on the way to the centre. The legalizer
-# had moved such a repeater back to the near edge, beside its driver, so that its own net crossed the slice: in run E
-# of the second ECO runs a BUFx24 in the spine drove a leaf buffer in the south port band over 85.6 um of M7 and read
-# 90.6 ps of slew at SS against 90 ps. From the far side, the repeater drives only the wire beyond the slice.
+# A site on a slice or SRAM moves out of it. The legalizer had moved such a repeater back to the near edge, where its
+# own net crossed the slice to two leaf buffers: in run E of the second ECO runs a BUFx24 in the spine drove 85.6 um
+# of M7 into the south port band and read 90.6 ps of slew at SS against 90 ps. Placed at the far side instead (run F
+# of the record Edge channel run), the crossing stayed on the driver's net with its other loads. So a repeater goes
+# just outside the near edge, on the way from its driver, unless its driver stands within clock_near_edge um of that
+# edge; then it goes just past the far edge. A crossing then runs from a repeater at the near edge to one repeater at
+# the far edge, as the clock nets are repeated in turn.
+set clock_near_edge 5.0
 proc repeater_site {x0 y0 cx cy part master} {
-  global macro_halo
+  global macro_halo clock_near_edge
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set halo [expr {round($macro_halo * $dbu)}]
@@ -254,6 +258,23 @@ proc repeater_site {x0 y0 cx cy part master} {
     set box [$inst getBBox]
     if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} continue
     if {$cx > [$box xMin] && $cx < [$box xMax] && $cy > [$box yMin] && $cy < [$box yMax]} {
+      break
+    }
+    # The segment from the site back to the driver leaves the box where the way in enters it
+    set ex [expr {double($x0 - $x)}]
+    set ey [expr {double($y0 - $y)}]
+    set sx [expr {$ex > 0 ? ([$box xMax] - $x) / $ex : ($ex < 0 ? ([$box xMin] - $x) / $ex : 1e9)}]
+    set sy [expr {$ey > 0 ? ([$box yMax] - $y) / $ey : ($ey < 0 ? ([$box yMin] - $y) / $ey : 1e9)}]
+    set entry_x [expr {$x + min($sx, $sy) * $ex}]
+    set entry_y [expr {$y + min($sx, $sy) * $ey}]
+    if {abs($entry_x - $x0) + abs($entry_y - $y0) > $clock_near_edge * $dbu} {
+      if {$sx < $sy} {
+        set y [expr {int($entry_y)}]
+        set x [expr {$ex > 0 ? [$box xMax] + $halo : [$box xMin] - $halo - [$master getWidth]}]
+      } else {
+        set x [expr {int($entry_x)}]
+        set y [expr {$ey > 0 ? [$box yMax] + $halo : [$box yMin] - $halo - [$master getHeight]}]
+      }
       break
     }
     # The segment from the site to the centre leaves the box on the side that it reaches first
@@ -483,6 +504,21 @@ proc feeds_tap {inst} {
   }
   return 0
 }
+# A delay buffer that drives a clock repeater stays as well: taken out, it hands the repeater to its input net. In a
+# clock tree stage trial on run F's placement, delaybuf_30_clk went so, and the spine's BUFx24 came to drive both
+# south port band repeaters across the south-east slice besides its twelve other loads.
+proc drives_repeater {inst} {
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [regexp {_repeat[0-9]+$} [[$iterm getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
 proc upstream_delay_buffer {iterm} {
   for {set depth 0} {$depth < 40} {incr depth} {
     set net [$iterm getNet]
@@ -495,7 +531,7 @@ proc upstream_delay_buffer {iterm} {
     }
     set inst [$driver getInst]
     if {([string match delaybuf_* [$inst getName]] || [regexp {_delay[0-9]+$} [$inst getName]]) && \
-      ![regexp {_repeat[0-9]+$} [$inst getName]] && ![feeds_tap $inst]} {
+      ![regexp {_repeat[0-9]+$} [$inst getName]] && ![drives_repeater $inst] && ![feeds_tap $inst]} {
       return $inst
     }
     set iterm [$inst findITerm A]
