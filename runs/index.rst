@@ -79,6 +79,10 @@ the specification name the record that gives them.
      - slice final stage d00c8d5; run C ECO aa6aa6d; run D top 1324dab with ECO 4e002f0; run E ECO and final stage 303b2be
      - causes traced (slice M4 line ends at supply vias, edge-channel slew, return-path hold, early port registers, clock jogs under the rails' stack pads); slice S (final stage, sign-off); run C and run E (run B's routed top through the new post-route ECO); run D (top from the floorplan with the stack pads on the tracks); whole sign-off runs and own checks of each
      - slice S SIGNOFF PASS (28 passed); run E top SIGNOFF OPEN with 28 passed, open only 10 slew pins; DRC, slack (hold +3.3 ps), clocks pass; own flat timing and skew pass, clock layers fail at both levels; run D failed DRC on V4 spacing at the on-track stacks
+   * - `Edge channel run <2026-12-27-edge-channel-run.rst>`_
+     - run F top flow edf46c5 (``make -j2 signoff``, fresh clone); run G post-route ECO and final stage ed66363; clock tree stage trials fdf1cca
+     - causes traced (edge-channel slew, HB cells at SRAM pins, clock repeaters taken out by the tree's balancing, port budget reference read before parasitics); run F (top from the floorplan with the edge channels closed below M7, both sign-off runs, own checks); run G (run F's routed top through the new ECO, sign-off, own checks); two clock tree stage trials
+     - run F top SIGNOFF FAIL with 26 passed (hold -8.7 ps at FF, 15 slew pins, worst 145.8 ps on a clock net across a south slice), no net left in the edge channels; run G top SIGNOFF OPEN with 28 passed, slack passes, open 11 slew pins; run E stays the best top
 
 Runs
 ----
@@ -369,3 +373,21 @@ logs at the stage reached. Overflow is the global router's final total.
      - 0
      - 0 router violations after the ECO (4 before); DRC passes
      - die 70,858 um², cells 10,770 um²
+   * - Edge channel run, run F
+     - ``bowfin_wcu``
+     - top from the floorplan to GDS, sign-off
+     - +9.1 ps
+     - 0
+     - -8.7 ps
+     - 0
+     - 0 router violations after the ECO (1 before); DRC passes
+     - die 70,858 um², cells 10,741 um²
+   * - Edge channel run, run G
+     - ``bowfin_wcu``
+     - run F's routed top through the post-route ECO to GDS, sign-off
+     - +9.9 ps
+     - 0
+     - +3.6 ps
+     - 0
+     - 0 router violations after the ECO (1 before); DRC passes
+     - die 70,858 um², cells 10,752 um²

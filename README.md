@@ -52,6 +52,23 @@ commit that adds the record).
   levels fail (top 144 of 497 trunk nets, slice 21 of 86, with pieces below
   the trunk layers).
 
+Run E is still the best top. The flow has changed since (record Edge
+channel run): commit edf46c5 closes M2 to M6 in the channels between the
+outer slices and the die edge, and a rebuild on it from the floorplan with
+`make -j2 signoff` in a fresh clone (run F; slice and top synthesis taken up
+to date from earlier folders by make's content keys) took every net out of
+those channels but gave `SIGNOFF FAIL bowfin_wcu` with 26 passed: hold
+-8.7 ps at FF on ingress input paths, and 15 slew pins, worst 145.8 ps on a
+spine clock net that the clock tree's balancing had left crossing a south
+slice. Run F's routed database through the post-route ECO of commit
+ed66363, which reads the SDC after the routed parasitics as sign-off does
+(run G), passed slack at every corner and mode (setup +9.9 ps at SS, hold +3.6 ps
+at FF), gave `SIGNOFF OPEN bowfin_wcu` with 28 passed, and left 11 slew pins
+(worst 145.8 ps, the same clock net). The clock
+tree fix (commit fdf1cca) has run only as a trial of the tree stage, and the
+global-route stage's hold cells at SRAM pins (now buffers) have not been
+built; the top has not been rebuilt since.
+
 Every open or failing item has its row, with its figure and cause, in
 `signoff/pending` (own checks under keys without a colon).
 
@@ -114,16 +131,30 @@ Known weaknesses:
   stubborn-tile iterations that outgrew the machine's memory in the sixth
   and seventh routed tops. The post-route ECO routes again the nets of the
   violations left.
-- The slow pins left at SS are on nets from the north port band to the
-  spine. The slowest run 77 to 83 um on M3 or M5 in the 1 um channels
-  between the outer slices and the die's east and west edges, where the
-  wire's resistance sets the slew (M3 36 ohm/um, M7 12.5) and no repeater
-  can stand; the ECO's repeater ends at the spine's edge and shortens
-  nothing. Others cross a slice on M7 after a detour of 37 to 49 um along a
-  band edge to their M7 column; the ECO now puts a repeater on each side of
-  such a crossing (record Second ECO runs). The channel nets need their
-  crossing moved onto M7 over the slice, or repeater sites, in the floorplan
-  and global route.
+- In run E the slowest pins were on nets that ran 77 to 83 um on M3 or M5
+  in the 1 um channels between the outer slices and the die's east and west
+  edges, where no repeater can stand. Since commit edf46c5 those channels
+  are closed below M7 beside the slices, and runs F and G (record Edge
+  channel run) had no net there. Their slow signal pins are crossings of a
+  north slice on 75 to 80 um of M7 with a 37 to 44 um detour on M4 or M6
+  along the band or the spine, behind a single ECO repeater at one end
+  (94.7 to 105.6 ps in run G); the ECO's crossing pairs did not form on
+  them, and why has not been traced.
+- The clock tree's balancing step took out a repeater that crossed a south
+  slice, since repeaters carry their driver's delay-buffer name, and later
+  the delay buffer that drove the repeaters; a spine BUFx24 then drove
+  349 um across the slice in 145.8 ps (run F). Commit fdf1cca keeps both;
+  in a trial of the tree stage one 75 um crossing of that slice was still
+  left on a BUFx6f wire repeater of the tree's own repair. Not routed yet.
+- The flow's stages read the SDC when they load a database. The port
+  budgets count from the register nearest the mean clock arrival, chosen
+  when the SDC is read, so a stage that reads it before its parasitics
+  chooses another register than sign-off: run F's ECO read hold +3.1 ps at
+  FF where sign-off read -8.7 ps. The post-route ECO now reads the SDC after
+  the routed parasitics (run G: slack passes); the final stage's report
+  line still reads it first.
+- The ECO's own extraction read two 78 um M3 runs under 85 ps that sign-off
+  read at 96.0 and 90.5 ps (run F), so the ECO repairs slew from 78 ps.
 - Flat timing reads the return paths from the slices' read registers 6.8 ps
   worse at FF than sign-off's top through the slice's timing view. The
   post-route ECO gives those endpoints a hold margin of 9 ps on the views;
@@ -156,8 +187,11 @@ Known weaknesses:
   -4.4 ps at sign-off in the closure runs. The post-route ECO lifts every
   endpoint within 3 ps of zero to 6 ps, since routing its changed nets moved
   hold by up to 3 ps.
-- The post-route ECO's hold cells are HB1xp67, which drive some SRAM
-  address pins at about 100 ps (run D of the record Second ECO runs).
+- The kit's HB cells differ in delay, not in drive: HB1xp67 and HB4xp67
+  hold cells drove staging SRAM pins at 100 to 114 ps (runs E and F). Since
+  commit ed66363 hold cells at a macro's pins are BUFx4f; run G built this
+  in the post-route ECO only, and two HB4xp67 cells of run F's global-route
+  stage stand.
 
 ## Using the repository
 
