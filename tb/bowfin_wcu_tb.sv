@@ -156,6 +156,10 @@ module bowfin_wcu_tb #(
   int         measure_beats;
   int         fetch_stall_cycles;
 
+  // Ingress timing of one stream
+  longint     ingress_first_edge;
+  longint     ingress_last_edge;
+
   // Ring access state
   longint      access_sent_edge;
   longint      access_settled_edge;
@@ -463,6 +467,61 @@ module bowfin_wcu_tb #(
         $display("BENCH FAIL");
         $finish;
       end
+    endtask
+
+    // Wait with the beats held until the mask port has taken every queued word and ingress
+    // has read ahead, so the beats then run against staged words alone
+    static task stage_mask_words();
+      int waited;
+      waited = 0;
+      while (mask_queue.size() != 0 && waited < StuckCycles) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited >= StuckCycles) begin
+        report_stuck("mask staging");
+        $display("BENCH FAIL");
+        $finish;
+      end
+      clocks(8);
+    endtask
+
+    // Release the held beats and count the cycles from the first beat taken to the last, both
+    // edges included. Held edges are given after the first beat's edge a.
+    static task time_ingress(output int beats, output int cycles, output string held);
+      int beats_seen;
+      int held_count;
+      int waited;
+      beats = 0;
+      held = "";
+      held_count = 0;
+      ingress_first_edge = -1;
+      ingress_last_edge = -1;
+      beats_seen = u_checker.beats_taken;
+      waited = 0;
+      wt_hold = 0;
+      while ((beat_queue.size() != 0 || wt_valid) && waited < StuckCycles) begin
+        @(posedge clk);
+        #(drive_delay_ns / 2.0);
+        waited++;
+        if (u_checker.beats_taken != beats_seen) begin
+          if (ingress_first_edge < 0) ingress_first_edge = u_checker.edge_count;
+          ingress_last_edge = u_checker.edge_count;
+          beats += u_checker.beats_taken - beats_seen;
+        end else if (wt_valid && ingress_first_edge >= 0) begin
+          held_count++;
+          if (held_count <= 8) held = {held, $sformatf(" a+%0d", u_checker.edge_count - ingress_first_edge)};
+          else if (held_count == 9) held = {held, " ..."};
+        end
+        beats_seen = u_checker.beats_taken;
+      end
+      if (waited >= StuckCycles) begin
+        report_stuck("ingress");
+        $display("BENCH FAIL");
+        $finish;
+      end
+      if (held == "") held = " none";
+      cycles = ingress_first_edge < 0 ? 0 : int'(ingress_last_edge - ingress_first_edge) + 1;
     endtask
 
     // Let every taken row reach the banks and its error bits settle
@@ -1289,8 +1348,81 @@ module bowfin_wcu_tb #(
       queue_row(0, 32, MaskExact, 2);
       for (int i = 0; i < 32; i++) fetch_queue.push_back($urandom_range(255));
       quiesce(400);
+      fetch_burst_rate(3);
+      fetch_burst_rate(4);
       fetch_all_lines();
       check_status("credit");
+    endtask
+
+    // Fetch lines 220 up at consecutive edges once a 200-beat row on lines 0 to 199 has run
+    // for 20 cycles. Three reads fit the write buffer's spare slots and must hold no beat.
+    // Four reads exceed them, so their figure is printed and not checked.
+    static task fetch_burst_rate(input int reads);
+      string  name;
+      string  held;
+      int     beats;
+      int     cycles;
+      int     beats_before;
+      int     fetches_seen;
+      int     waited;
+      longint fetch_edges [$];
+      bit     in_row;
+      name = reads == 3 ? "three-fetch burst" : "four-fetch burst";
+      $display("credit: %s during a 200-beat row at full rate", name);
+      write_descriptor(0, 0, 3200, 0);
+      quiesce(0);
+
+      // Stage the row's mask words
+      wt_hold = 1;
+      queue_row(0, 200, MaskExact, -1);
+      stage_mask_words();
+      u_checker.reset_latency();
+      beats_before = u_checker.beats_taken;
+
+      // Offer the fetches after the row's 20th beat
+      fork
+        time_ingress(beats, cycles, held);
+        begin
+          while (u_checker.beats_taken - beats_before < 20) begin
+            @(posedge clk);
+            #(drive_delay_ns / 2.0);
+          end
+          for (int i = 0; i < reads; i++) fetch_queue.push_back(220 + i);
+          fetches_seen = u_checker.fetches_taken;
+          waited = 0;
+          while (fetch_edges.size() < reads && waited < 100) begin
+            @(posedge clk);
+            #(drive_delay_ns / 2.0);
+            waited++;
+            if (u_checker.fetches_taken != fetches_seen) fetch_edges.push_back(u_checker.edge_count);
+            fetches_seen = u_checker.fetches_taken;
+          end
+        end
+      join
+      wait_fetches_idle();
+
+      // Check the burst and the row's cycles
+      in_row = fetch_edges.size() == reads;
+      for (int i = 1; i < fetch_edges.size(); i++) begin
+        if (fetch_edges[i] != fetch_edges[0] + i) in_row = 0;
+      end
+      if (in_row && (fetch_edges[0] <= ingress_first_edge || fetch_edges[reads - 1] >= ingress_last_edge)) in_row = 0;
+      if (fetch_edges.size() > 0) begin
+        $display("credit: %s: %0d beats in %0d cycles, fetches taken at a+%0d to a+%0d, held at%s",
+                 name, beats, cycles, fetch_edges[0] - ingress_first_edge,
+                 fetch_edges[fetch_edges.size() - 1] - ingress_first_edge, held);
+      end
+      if (!in_row) begin
+        error($sformatf("credit: %s: %0d of %0d fetches taken, not at consecutive edges inside the row", name, fetch_edges.size(), reads));
+      end
+      if (u_checker.latency_count != reads || u_checker.latency_max != 7) begin
+        error($sformatf("credit: %s: %0d responses, latency up to %0d cycles, not %0d at 7",
+                        name, u_checker.latency_count, u_checker.latency_max, reads));
+      end
+      if (beats != 200) error($sformatf("credit: %s: %0d beats of 200 timed", name, beats));
+      if (reads <= 3 && cycles != 200) begin
+        error($sformatf("credit: %s: 200 beats took %0d cycles, not 200, so the reads held ingress", name, cycles));
+      end
     endtask
 
     static task run_merge();
@@ -1354,8 +1486,35 @@ module bowfin_wcu_tb #(
         for (int line = 0; line < 192; line++) fetch_queue.push_back(line);
         wait_fetches_idle();
       end
+      merge_rate();
       check_status("merge");
       clear_status(5'h1f);
+    endtask
+
+    // Rows of 40, 10 and 40 beats back to back at full rate. The middle row starts at slot 8
+    // of line 60, which the row before does not continue, so it takes one merge read, and its
+    // last line is half pad, which takes one pad command. The 90 beats take 92 cycles.
+    static task merge_rate();
+      string held;
+      int    beats;
+      int    cycles;
+      $display("merge: one merge read and one pad line among full-rate rows");
+      write_descriptor(40, 160, 640, 0);
+      write_descriptor(41, 968, 168, 0);
+      write_descriptor(42, 1280, 640, 0);
+      quiesce(0);
+      wt_hold = 1;
+      queue_row(40, 40, MaskExact, -1);
+      queue_row(41, 10, MaskExact, -1);
+      queue_row(42, 40, MaskExact, -1);
+      stage_mask_words();
+      time_ingress(beats, cycles, held);
+      $display("merge: isolated merge: %0d beats in %0d cycles, held at%s", beats, cycles, held);
+      if (beats != 90) error($sformatf("merge: isolated merge: %0d beats of 90 timed", beats));
+      if (cycles != 92) error($sformatf("merge: isolated merge: 90 beats took %0d cycles, not 92", cycles));
+      quiesce(0);
+      for (int line = 10; line < 90; line++) fetch_queue.push_back(line);
+      wait_fetches_idle();
     endtask
 
     static task run_ring();
@@ -1500,6 +1659,8 @@ module bowfin_wcu_tb #(
       wait_ingress_idle();
       $display("ring: 240 rows taken in %0d cycles", u_checker.edge_count - start_edge);
       quiesce(0);
+      ring_access_rate(1);
+      ring_access_rate(4);
 
       // The crossing must not rely on the clock ratio: with clk at 24 ns the core side takes
       // several ring cycles, so a response sent before the acknowledge returns carries old data
@@ -1514,6 +1675,94 @@ module bowfin_wcu_tb #(
       set_core_period(clk_period_ns);
       clocks(4);
       check_status("ring end");
+    endtask
+
+    // The crossing decides the cycle in which a ring read reaches the descriptor table, so the
+    // read is swept over 12 placements: the rows start 0 to 3 clk edges after a ring edge and
+    // the read is launched 1 to 3 ring edges after the first beat. A read answered before the
+    // last of back-to-back one-beat rows has met a row start, and at least one must do so.
+    static task ring_access_rate(input int row_beats);
+      string       rows;
+      string       held;
+      string       served;
+      logic [1:0]  status;
+      logic [31:0] read_data;
+      int          beats;
+      int          cycles;
+      int          first_desc;
+      int          offset;
+      int          launch;
+      int          met;
+      int          over;
+      int          worst;
+      int          beats_before;
+      longint      sent_edge;
+      longint      answered_edge;
+      first_desc = row_beats == 1 ? 48 : 32;
+      rows = row_beats == 1 ? "one-beat rows" : "four-beat rows";
+      $display("ring: one descriptor read against back-to-back %s", rows);
+      for (int i = 0; i < 8; i++) write_descriptor(first_desc + i, 16 * (160 + row_beats * i), 16 * row_beats, i);
+      quiesce(0);
+      met = 0;
+      over = 0;
+      worst = 0;
+      for (int placement = -1; placement < 12; placement++) begin
+        offset = placement < 0 ? 0 : placement % 4;
+        launch = placement < 0 ? 0 : 1 + placement / 4;
+
+        // Stage the rows' mask words
+        wt_hold = 1;
+        for (int row = 0; row < 100 / row_beats; row++) queue_row(first_desc + row % 8, row_beats, MaskExact, -1);
+        stage_mask_words();
+        @(posedge ring_clk);
+        clocks(offset);
+
+        // Run the rows with the read launched beside them
+        beats_before = u_checker.beats_taken;
+        status = 2'd0;
+        read_data = '0;
+        sent_edge = -1;
+        answered_edge = -1;
+        fork
+          time_ingress(beats, cycles, held);
+          if (placement >= 0) begin
+            while (u_checker.beats_taken == beats_before) @(posedge clk);
+            ring_clocks(launch);
+            sent_edge = u_checker.edge_count;
+            ring_access(OpReadDescriptor, first_desc + 3, 32'($urandom), status, read_data);
+            answered_edge = u_checker.edge_count;
+          end
+        join
+        if (beats != 100) error($sformatf("ring: %0d beats of 100 timed", beats));
+        if (placement < 0) begin
+          $display("ring: %s, no read: %0d beats in %0d cycles, held at%s", rows, beats, cycles, held);
+          if (cycles != beats) error($sformatf("ring: %s with no ring access took %0d cycles for %0d beats", rows, cycles, beats));
+          continue;
+        end
+
+        // Check the read and the cycles it cost
+        served = "";
+        if (status == 2'd0 && answered_edge < ingress_last_edge) begin
+          served = ", served during the rows";
+          met++;
+        end
+        $display("ring: %s from clk edge %0d after a ring edge, read launched %0d ring edges after the first beat: %0d beats in %0d cycles, held at%s, read sent at a+%0d and answered at a+%0d%s",
+                 rows, offset, launch, beats, cycles, held, sent_edge - ingress_first_edge, answered_edge - ingress_first_edge, served);
+        if (status != 2'd0) begin
+          error($sformatf("ring: descriptor read beside %s answered with status %0d", rows, status));
+        end else if (read_data[27:0] !== u_checker.descriptor_value[first_desc + 3]) begin
+          error($sformatf("ring: descriptor %0d read %h beside rows, expected %h", first_desc + 3, read_data[27:0],
+                          u_checker.descriptor_value[first_desc + 3]));
+        end
+        if (cycles > beats + 1) over++;
+        if (cycles > worst) worst = cycles;
+      end
+      if (over > 0) begin
+        error($sformatf("ring: one descriptor read held %s for more than one cycle in %0d of 12 placements, 100 beats in up to %0d cycles, more than 101",
+                        rows, over, worst));
+      end
+      if (row_beats == 1 && met == 0) error("ring: no descriptor read was served while one-beat rows ran");
+      quiesce(0);
     endtask
 
     // Make the error status non-zero with one illegal one-beat row
