@@ -523,6 +523,19 @@ states that reason. These changes were made after freeze.
        now waits at most 10 cycles. A request whose line keeps coming under
        rewrite still has no bound. The uncontended latency stays at 7
        cycles, and ingress without fetches keeps its rate.
+   * - A bank write registered at the edge of a command counts in the write
+       credit, and the command's fields are selected ahead of the credit.
+     - Testbench steps of the credit and merge runs. With eight lines owed
+       the credit withheld a command even when the write of the oldest
+       line was registered at that edge, so three fetch reads during
+       full-rate ingress held one beat and a merge held two, against none
+       and one in section Write buffer and write credit.
+   * - A ring access that meets a row start holds ingress only when a beat
+       is taken at that edge.
+     - Testbench step of the ring run. The hold was raised again by the
+       second of two back-to-back one-beat rows, so one access cost two
+       cycles, against one in Bowfin-WCU interface, section Ingress rate and
+       write credit.
 
 The outlines below are those of the floorplans after freeze. The die area
 goals of the limits (at most 10,870 um² for the slice and 71,300 um² for the

@@ -147,11 +147,14 @@ module wcu_ingress (
     endcase
   end
 
+  // Hold for a ring access that meets a row start only when a beat is taken
+  // at this edge, since without one the next cycle starts no row and the
+  // table serves the access then
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= room && words_ready && !(ring_waiting && row_start) && !start_hold;
+      ready_q <= room && words_ready && !(ring_waiting && row_start && beat_take) && !start_hold;
     end
   end
 

@@ -97,6 +97,7 @@ module wcu_row_seq #(
   logic                issue_tail;
   logic                issue_data;
   logic                start;
+  logic                select_first;
   logic                more_to_come;
 
   // Descriptors of rows taken but not yet started
@@ -142,8 +143,11 @@ module wcu_row_seq #(
   assign start      = issue_data && head_first;
   assign head_pop   = issue_data;
 
-  assign next_step = place(row_slot, row_remaining, row_end_mid);
-  assign step      = start ? first_step : next_step;
+  // Select the command's fields ahead of the issue decision, so that the late
+  // credit only gates the valid and the state updates
+  assign select_first = !tail_active && head_first;
+  assign next_step    = place(row_slot, row_remaining, row_end_mid);
+  assign step         = select_first ? first_step : next_step;
 
   assign cmd_valid = issue_tail || issue_data;
   assign cmd_data  = issue_data;
@@ -156,12 +160,12 @@ module wcu_row_seq #(
   assign cmd_fills = step.fills;
   assign cmd_rest  = step.rest;
   assign cmd_next_line = step.next_slot[11:4];
-  assign cmd_tag   = start ? row_count : row_tag;
+  assign cmd_tag   = select_first ? row_count : row_tag;
 
   // The row's first emission is not its last write of that line when the
   // row comes round to it again
   assign more_to_come = step.left || step.end_mid;
-  assign cmd_revisit  = step.wraps || (!start && row_revisit);
+  assign cmd_revisit  = step.wraps || (!select_first && row_revisit);
 
   // Entries dropped past the row's length
   assign over_length = issue_data && step.short_beat;

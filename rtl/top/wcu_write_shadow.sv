@@ -45,6 +45,7 @@ module wcu_write_shadow #(
   logic                  push;
 
   logic [3:0]            owed;
+  logic                  credit_room;
 
   // Follow the assembler. Within a row every command continues at the end of
   // the held positions, and a flush empties it between rows, so the held
@@ -164,19 +165,23 @@ module wcu_write_shadow #(
   end
 `endif
 
-  // Count the lines owed from the emitting command to its write, and decide
-  // the credit, with the late pop resolved last
+  // Count the lines owed from the emitting command to its write, and register
+  // the room for one more line, with the late pop resolved last
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      owed      <= 4'd0;
-      credit_ok <= 1'b0;
+      owed        <= 4'd0;
+      credit_room <= 1'b0;
     end else if (head_pop) begin
-      owed      <= emit ? owed : owed - 4'd1;
-      credit_ok <= emit ? (owed <= 4'd7) : (owed <= 4'd8);
+      owed        <= emit ? owed : owed - 4'd1;
+      credit_room <= emit ? (owed <= 4'd7) : (owed <= 4'd8);
     end else begin
-      owed      <= emit ? owed + 4'd1 : owed;
-      credit_ok <= emit ? (owed <= 4'd6) : (owed <= 4'd7);
+      owed        <= emit ? owed + 4'd1 : owed;
+      credit_room <= emit ? (owed <= 4'd6) : (owed <= 4'd7);
     end
   end
+
+  // A write registered at the edge of the command frees the line that the
+  // command may emit, so eight lines owed still pass with it
+  assign credit_ok = credit_room || head_pop;
 
 endmodule
