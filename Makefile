@@ -70,7 +70,7 @@ signoff-slice: views-slice
 # Build the hand-off views of both levels from the final databases, and read each back
 handoff: handoff-check
 
-ci: lock model-selftest design-check mutants early floorplan-check
+ci: lock model-selftest xcheck design-check mutants early floorplan-check
 	@echo "CI checks done"
 
 test: ci

@@ -69,7 +69,7 @@ own-checks-slice:
 
 own-checks-top:
 	@failed=""; \
-	for check in scan-check-top slvt-check-top channel-check clock-layers-top flat-timing skew-check ir-check; do \
+	for check in xcheck scan-check-top slvt-check-top channel-check clock-layers-top flat-timing skew-check ir-check; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks of the top: FAIL ($$failed )"; exit 1; fi; \

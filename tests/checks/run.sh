@@ -143,6 +143,13 @@ expect_fail constraints 'unconstrained endpoint u_ring_reset.meta' \
   env CHECK_DATABASE="$top_placed" CHECK_REPORT="$work/constraints_check.rpt" SLICE_LIB_SS=build/wcu_slice/wcu_slice_slow.lib \
   SLICE_LIB_FF=build/wcu_slice/wcu_slice_fast.lib openroad -no_splash -exit -threads 2 tests/checks/constraints_unbounded.tcl
 
+# Leave the fetch response flag without its reset in a copy of the sources
+mkdir -p "$work/xcheck_root"
+cp -r rtl models tb scripts "$work/xcheck_root"
+sed -i 's/fetch_rsp_valid <= 1.b0;/fetch_rsp_valid <= fetch_rsp_valid;/' "$work/xcheck_root/rtl/top/wcu_fetch.sv"
+expect_fail xcheck 'xcheck failed' \
+  env XCHECK_BUILD="$work/xcheck" bash "$work/xcheck_root/scripts/run_xcheck.sh"
+
 if [ ${#missed[@]} -gt 0 ]; then
   echo "checks selftest: FAIL (${missed[*]})"
   exit 1
