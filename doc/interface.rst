@@ -248,15 +248,17 @@ edge *n* + 7, which is the fetch latency of 7 cycles, and
 ``fetch_req_ready`` stays high for back-to-back requests.
 
 A line is under rewrite from the edge at which a row that covers it has its
-first beat taken until the last line of every such row has been written in
-all four slices. The unit checks the oldest request that it holds in every
-cycle, starting with the cycle that follows the edge that took it. The
-request passes its check in cycle *m*, and its response is sampled at edge
-*m* + 7, unless one of these holds in cycle *m*:
+first beat taken until edge *t* + 1, where *t* is the edge at which the top
+registers the last write of the line for every row that covers it
+(specification, Pipeline). The unit checks the oldest request that it holds
+in every cycle, starting with the cycle that follows the edge that took it.
+The request passes its check in cycle *m*, and its response is sampled at
+edge *m* + 7, unless one of these holds in cycle *m*:
 
 - its line is under rewrite;
-- a row's first beat was taken at one of the edges *m* − 3 to *m*, because
-  the lines of a new row are known only four cycles after its first beat.
+- a row's first beat was taken at one of the edges *m* − 3 to *m* (*m* − 2
+  to *m* for a row of length 0), because the lines of a new row are known
+  only four cycles after its first beat.
 
 Otherwise the request waits and is checked again in the next cycle. A request
 taken at edge *n* is uncontended when it passes in cycle *n*.
@@ -285,8 +287,8 @@ response is then sampled at edge *n* + 17. A request held behind another is
 counted from the cycle after the one ahead of it passes. The bound rests on
 the second condition above holding exactly whatever else holds ingress (the
 write credit, a ring access or the hold itself). A row whose first beat is
-taken at edge *s* must hold requests in cycles *s* to *s* + 3 and in no other
-cycle.
+taken at edge *s* must hold requests in cycles *s* to *s* + 3 (*s* + 2 for a
+row of length 0) and in no other cycle.
 
 A request whose line keeps coming under rewrite has no bound. It waits for
 every row that covers its line, also for rows whose first beat is taken after
@@ -397,10 +399,11 @@ that takes a beat, so the port never waits for ingress while no beats are
 taken, for example while a waiting fetch holds ingress (section Fetch). The
 first beat after a pause needs no word read ahead, and the catch-up that
 follows its edge reads that beat's word. The decision is registered, so at
-the ports the rule reads as follows. With the buffer in turn open, ``mask_ready`` is low in the cycle
-before edge n only if the open buffer held at least one word that no beat
-had taken after edge n-2, and only if a beat was taken at one of the edges
-n-6 to n-1. A beat can take a word before it is read ahead, so one untaken
+the ports the rule reads as follows. With the buffer in turn open,
+``mask_ready`` is low in the cycle before edge *n* only if the buffer that
+was open after edge *n* − 2 held at least one word that no beat had taken by
+that edge, and only if a beat was taken at one of the edges *n* − 6 to
+*n* − 1. A beat can take a word before it is read ahead, so one untaken
 word is the least that an observer can count.
 
 While beats are offered, no fetch or merge holds the banks and no waiting
@@ -476,8 +479,11 @@ are answered in that slot one cycle later and go no further: with status 2
 if the core is in reset, else with status 1 if another request is in
 progress or a completed response has not been sent yet, else with status 3
 for an unknown operation. An accepted request crosses to ``clk``, is
-carried out, and its response waits in the station until an empty slot passes.
-At most one request of this unit is in progress at a time.
+carried out, and its response waits in the station until a slot arrives
+empty. The response leaves at edge *j* + 4 of ``ring_clk``, where *j* is the
+edge that took the request, if that slot arrives empty, and otherwise in the
+first later slot that arrives empty. At most one request of this unit is in
+progress at a time.
 
 Error status
 ------------
@@ -492,9 +498,11 @@ Error status
    * - [4]
      - a row gave more entries than its length
 
-Bits stay set until operation 3 clears them. A bit that is set again in the
-cycle of its clear stays set. A core reset clears the status. A ring reset
-leaves it.
+A beat's error bits are set by edge *c* + 4, where *c* is the edge at which
+its command is issued (specification, Pipeline), so before any line that it
+fills is written. Bits stay set until operation 3 clears them. A bit that is
+set again in the cycle of its clear stays set. A core reset clears the
+status. A ring reset leaves it.
 
 A descriptor write that completes (its response is sent) before a row's
 first beat is taken serves that row. A write that is in progress while a
@@ -504,10 +512,14 @@ Resets
 ------
 
 ``rst_n`` is asserted asynchronously and released through a synchronizer.
-While it is low and for at least two edges of ``clk`` after it rises, ``wt_ready``,
-``mask_ready`` and ``fetch_req_ready`` are low, ``fetch_rsp_valid`` is low,
-and no transfer is taken. The ready outputs fall at once when ``rst_n``
-falls, without waiting for an edge. A core reset empties the staging buffers,
+While it is low and for at least two edges of ``clk`` after it rises,
+``wt_ready``, ``mask_ready`` and ``fetch_req_ready`` are low and no transfer
+is taken. The ready outputs fall at once when ``rst_n`` falls, without
+waiting for an edge. ``fetch_rsp_valid`` is low from the first edge after
+``rst_n`` falls, and a response can still be sampled at that edge.
+``mask_ready`` and ``fetch_req_ready`` are high at the fourth edge after
+``rst_n`` rises, and ``wt_ready`` one edge after the first mask word is
+taken. A core reset empties the staging buffers,
 the slice pipelines and write buffers, the pending fetches and the scoreboard,
 and clears the error status. Descriptors and line contents are kept. Rows and
 fetches in flight are lost, and a row cut by the reset leaves its lines in an

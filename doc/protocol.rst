@@ -190,8 +190,9 @@ Design rules from the ring model
 4. The ring half toggles the request only while nothing is pending and no
    response is held, and keeps the held request unchanged while it is
    pending. A request gets status 1 when, after the edge that takes it, a
-   request is pending or the response register is still full. A response
-   that leaves at that same edge therefore does not make the request busy.
+   request is pending or the response register is still full. A held
+   response leaves only in a slot that arrives empty, so a request that
+   arrives while a response is held gets status 1.
 5. Status 2 for a request that was in progress means that the request may or
    may not have been carried out, because the core can finish it just before
    its reset. Status 2 for a request that arrives during the reset still
@@ -384,10 +385,11 @@ Design rules from the pipeline model
    (wrapping) gets valid 1 and the row's tag. Rows of length 0 mark nothing.
 2. Scoreboard clear. When the top registers the bank write of line *l* for
    row *T*, and this is *T*'s last write of *l*, valid[*l*] is cleared if
-   tag[*l*] is *T*. A write of an earlier row never clears a line that a
-   later row has marked. A row longer than 4080 slots that starts inside a
-   line writes that line twice, and only the second write clears it. A mark
-   and a clear of the same line at one edge leave the line marked.
+   tag[*l*] is *T*. The RTL clears the line one edge after that write. A
+   write of an earlier row never clears a line that a later row has marked.
+   A row longer than 4080 slots that starts inside a line writes that line
+   twice, and only the second write clears it. A mark and a clear of the
+   same line at one edge leave the line marked.
 3. Tag width. Rows whose tags can still be in the scoreboard each own a line
    in the slice pipelines or write buffers (at most 8), or are in I1, I2 or
    the issue stage (at most 3). A 4-bit tag that counts rows in order of
@@ -495,6 +497,6 @@ its stage frees. An RTL ready that comes from a flop needs a skid register,
 and the hazard check then applies to each held fetch in order. The RTL holds
 one waiting fetch and one more behind it, and ``fetch_req_ready`` falls only
 when that second fetch is taken. The RTL also registers the descriptor and
-the line range before the mark, so a row start stalls every fetch for four
-cycles instead of two. Bowfin-WCU interface, section Fetch, gives the rule as
-built.
+the line range before the mark, so a row start stalls every fetch for at
+most four cycles instead of two. Bowfin-WCU interface, section Fetch, gives
+the rule as built.
