@@ -225,7 +225,11 @@ read and the write at no further cost. The slack is regained when ingress
 pauses, because the banks then write one line every cycle.
 
 The top issues a command only while the slice would still owe at most eight
-lines, counting the line that the command may emit. Beats already taken wait
+lines, counting the line that the command may emit. A write of the oldest
+line that the banks register at the edge of the command counts, where no
+fetch request is held or a row start holds every fetch in that cycle. The
+credit does not wait for the hazard check, so a write beside a fetch that
+waits on a line under rewrite does not count. Beats already taken wait
 in I1 and I2 meanwhile, and ``wt_ready`` falls before those stages overflow.
 Pad lines and the flush of a partial last line are each issued as a command
 of their own in an issue slot, and only with a free credit, so they are
@@ -524,7 +528,8 @@ states that reason. These changes were made after freeze.
        rewrite still has no bound. The uncontended latency stays at 7
        cycles, and ingress without fetches keeps its rate.
    * - A bank write registered at the edge of a command counts in the write
-       credit, and the command's fields are selected ahead of the credit.
+       credit where no fetch can take the bank cycle, and the command's
+       fields are selected ahead of the credit.
      - Testbench steps of the credit and merge runs. With eight lines owed
        the credit withheld a command even when the write of the oldest
        line was registered at that edge, so three fetch reads during

@@ -80,6 +80,7 @@ module bowfin_wcu (
   logic [7:0]          wb_line;
   logic [TAG_BITS-1:0] wb_tag;
   logic                wb_pop;
+  logic                wb_sure;
 
   logic                start_pending;
   logic [7:0]          check_line;
@@ -89,6 +90,7 @@ module bowfin_wcu (
   logic [TAG_BITS-1:0] clear_tag;
 
   logic                fetch_go;
+  logic                fetch_held;
   logic [7:0]          fetch_line;
   logic                start_hold;
   logic                sched_valid;
@@ -258,7 +260,8 @@ module bowfin_wcu (
     .head_revisit  (wb_revisit),
     .head_line     (wb_line),
     .head_tag      (wb_tag),
-    .head_pop      (wb_pop)
+    .head_pop      (wb_pop),
+    .write_sure    (wb_sure)
   );
 
   // Rewrite scoreboard
@@ -281,22 +284,25 @@ module bowfin_wcu (
   wcu_bank_sched #(
     .TAG_BITS (TAG_BITS)
   ) u_sched (
-    .clk          (clk),
-    .rst_n        (core_rst_n),
-    .fetch_go     (fetch_go),
-    .fetch_line   (fetch_line),
-    .head_valid   (wb_valid),
-    .head_full    (wb_full),
-    .head_revisit (wb_revisit),
-    .head_line    (wb_line),
-    .head_tag     (wb_tag),
-    .head_pop     (wb_pop),
-    .clear_valid  (clear_valid),
-    .clear_line   (clear_line),
-    .clear_tag    (clear_tag),
-    .sched_valid  (sched_valid),
-    .sched_op     (sched_op),
-    .sched_line   (sched_line)
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .fetch_go      (fetch_go),
+    .fetch_held    (fetch_held),
+    .start_pending (start_pending),
+    .fetch_line    (fetch_line),
+    .head_valid    (wb_valid),
+    .head_full     (wb_full),
+    .head_revisit  (wb_revisit),
+    .head_line     (wb_line),
+    .head_tag      (wb_tag),
+    .head_pop      (wb_pop),
+    .write_sure    (wb_sure),
+    .clear_valid   (clear_valid),
+    .clear_line    (clear_line),
+    .clear_tag     (clear_tag),
+    .sched_valid   (sched_valid),
+    .sched_op      (sched_op),
+    .sched_line    (sched_line)
   );
 
   // Fetch path
@@ -311,6 +317,7 @@ module bowfin_wcu (
     .line_busy       (line_busy),
     .start_pending   (start_pending),
     .fetch_go        (fetch_go),
+    .fetch_held      (fetch_held),
     .fetch_line      (fetch_line),
     .start_hold      (start_hold),
     .return_valid    (return_valid),

@@ -6,6 +6,8 @@ module wcu_bank_sched #(
   input  logic                clk,
   input  logic                rst_n,
   input  logic                fetch_go,
+  input  logic                fetch_held,
+  input  logic                start_pending,
   input  logic [7:0]          fetch_line,
   input  logic                head_valid,
   input  logic                head_full,
@@ -13,6 +15,7 @@ module wcu_bank_sched #(
   input  logic [7:0]          head_line,
   input  logic [TAG_BITS-1:0] head_tag,
   output logic                head_pop,
+  output logic                write_sure,
   output logic                clear_valid,
   output logic [7:0]          clear_line,
   output logic [TAG_BITS-1:0] clear_tag,
@@ -24,11 +27,19 @@ module wcu_bank_sched #(
   logic       merged;
   logic [1:0] merge_wait;
   logic       do_merge;
+  logic       write_ready;
   logic       do_write;
 
   // Fetch read, then merge read of a partial head, then write of the head
-  assign do_merge = !fetch_go && head_valid && !head_full && !merged;
-  assign do_write = !fetch_go && head_valid && (head_full || (merged && (merge_wait == 2'd0)));
+  assign write_ready = head_valid && (head_full || (merged && (merge_wait == 2'd0)));
+  assign do_merge    = !fetch_go && head_valid && !head_full && !merged;
+  assign do_write    = !fetch_go && write_ready;
+
+  // Flag a write that no fetch can take this cycle, for the write credit. It
+  // leaves out the hazard check's result, which would put the busy lookup
+  // ahead of the issue decision, so a write beside a fetch that waits on a
+  // line under rewrite does not count.
+  assign write_sure = write_ready && (!fetch_held || start_pending);
 
   assign head_pop    = do_write;
   assign sched_valid = fetch_go || do_merge || do_write;

@@ -11,6 +11,7 @@ module wcu_fetch (
   input  logic          line_busy,
   input  logic          start_pending,
   output logic          fetch_go,
+  output logic          fetch_held,
   output logic [7:0]    fetch_line,
   output logic          start_hold,
   input  logic [3:0]    return_valid,
@@ -35,7 +36,8 @@ module wcu_fetch (
   // Check the oldest held request. The ready flop falls one edge late, so a
   // second request can be held behind the one that waits.
   assign fetch_line = check_line;
-  assign fetch_go   = (held != 2'd0) && !line_busy && !start_pending;
+  assign fetch_held = (held != 2'd0);
+  assign fetch_go   = fetch_held && !line_busy && !start_pending;
 
   // Count the cycles that the oldest request has waited on row starts alone
   assign start_wait = (held != 2'd0) && !line_busy && start_pending;

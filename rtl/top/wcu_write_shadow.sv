@@ -22,7 +22,8 @@ module wcu_write_shadow #(
   output logic                head_revisit,
   output logic [7:0]          head_line,
   output logic [TAG_BITS-1:0] head_tag,
-  input  logic                head_pop
+  input  logic                head_pop,
+  input  logic                write_sure
 );
 
   localparam int ENTRY_BITS = TAG_BITS + 10;
@@ -182,6 +183,6 @@ module wcu_write_shadow #(
 
   // A write registered at the edge of the command frees the line that the
   // command may emit, so eight lines owed still pass with it
-  assign credit_ok = credit_room || head_pop;
+  assign credit_ok = credit_room || write_sure;
 
 endmodule
