@@ -244,7 +244,10 @@ proc pin_centre {object} {
 # of the record Edge channel run), the crossing stayed on the driver's net with its other loads. So a repeater goes
 # just outside the near edge, on the way from its driver, unless its driver stands within clock_near_edge um of that
 # edge; then it goes just past the far edge. A crossing then runs from a repeater at the near edge to one repeater at
-# the far edge, as the clock nets are repeated in turn.
+# the far edge, as the clock nets are repeated in turn. Past the far edge a repeater stands straight across from its
+# driver, so that the repeaters of several groups share one crossing: toward their groups' centres, a spine BUFx24
+# drove two repeaters 50 um apart beyond the south-east slice (98.8 and 108.4 ps of slew at SS on placement
+# estimates in the clock tree stage of the record Write credit run, 61.5 and 61.4 ps straight across).
 set clock_near_edge 5.0
 proc repeater_site {x0 y0 cx cy part master} {
   global macro_halo clock_near_edge
@@ -283,10 +286,10 @@ proc repeater_site {x0 y0 cx cy part master} {
     set tx [expr {$dx > 0 ? ([$box xMax] - $x) / $dx : ($dx < 0 ? ([$box xMin] - $x) / $dx : 1e9)}]
     set ty [expr {$dy > 0 ? ([$box yMax] - $y) / $dy : ($dy < 0 ? ([$box yMin] - $y) / $dy : 1e9)}]
     if {$tx < $ty} {
-      set y [expr {int($y + $tx * $dy)}]
+      set y [expr {min(max(int($y0), [$box yMin]), [$box yMax])}]
       set x [expr {$dx > 0 ? [$box xMax] + $halo : [$box xMin] - $halo - [$master getWidth]}]
     } else {
-      set x [expr {int($x + $ty * $dx)}]
+      set x [expr {min(max(int($x0), [$box xMin]), [$box xMax])}]
       set y [expr {$dy > 0 ? [$box yMax] + $halo : [$box yMin] - $halo - [$master getHeight]}]
     }
     break
