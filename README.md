@@ -69,6 +69,10 @@ tree fix (commit fdf1cca) has run only as a trial of the tree stage, and the
 global-route stage's hold cells at SRAM pins (now buffers) have not been
 built; the top has not been rebuilt since.
 
+The RTL changed after those runs (commits edca745 and 9dbb668: the write
+credit and the ring hold at ingress), and the layout of the current RTL has
+not been signed off yet, so the figures below are of the earlier RTL.
+
 Every open or failing item has its row, with its figure and cause, in
 `signoff/pending` (own checks under keys without a colon).
 
@@ -100,16 +104,22 @@ release 1.0.
 | Fetch latency, fetch wait | <= 8 cycles; wait bound 10 cycles | 7; worst wait 10 under back-to-back one-beat rows | bench runs workload and hazard |
 | Coverage and mutants | 90% lines and branches | 100% at both levels; top mutants 30 of 30 and 20 of 20 control | sign-off runs |
 
-The RTL was changed twice after freeze, both times for a design review
-finding (specification, RTL freeze). For DR-5 the crossing's two reset
-synchronizers assert at an edge of their clock as well as release there.
-For DR-21 a fetch that keeps waiting on row starts holds ingress, so a
-fetch whose line is not under rewrite waits at most 10 cycles (commits
-a2f8e20 and 9269a16); a fetch whose line keeps coming under rewrite by later
-rows still has no bound. An independent review of the second change, given
-the specification and the change only, found the mask port's rule broken
-after a hold, which a new testbench step confirmed and commit 9269a16 fixed
-(design review, Review of the fetch-wait change after freeze).
+The RTL was changed four times after freeze, each time for a design review
+finding or a failing testbench step (specification, RTL freeze). For DR-5
+the crossing's two reset synchronizers assert at an edge of their clock as
+well as release there. For DR-21 a fetch that keeps waiting on row starts
+holds ingress, so a fetch whose line is not under rewrite waits at most 10
+cycles (commits a2f8e20 and 9269a16); a fetch whose line keeps coming under
+rewrite by later rows still has no bound. An independent review of the
+second change, given the specification and the change only, found the mask
+port's rule broken after a hold, which a new testbench step confirmed and
+commit 9269a16 fixed (design review, Review of the fetch-wait change after
+freeze). Commit edca745 lets the write credit count a bank write registered
+at the edge of the command, so three fetch reads during full-rate ingress
+hold no beat and an isolated merge holds one cycle, and holds ingress for a
+ring access that meets a row start only when a beat is taken at that edge,
+so the access costs one cycle; the testbench steps of commit cff76f2 failed
+on the RTL before it (201, 93 and 102 cycles for 200, 92 and 101).
 
 Known weaknesses:
 
@@ -207,7 +217,7 @@ Make `build/` a link to a scratch folder first, for example
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, model self-test, sign-off's design, bench and coverage checks and mutants, the slice flow through placement, the early sign-off runs of both levels and the floorplan check |
+| `make ci` | the test command: lock, model self-test, the four-state simulation, sign-off's design, bench and coverage checks and mutants, the slice flow through placement, the early sign-off runs of both levels and the floorplan check |
 | `make bench` | builds the testbench in Verilator and runs every bench run |
 | `make xcheck` | the four-state simulation in Icarus |
 | `make model` | the Murphi models of the ring crossing and of fetches against rewrites (outside CI) |
@@ -218,7 +228,7 @@ Make `build/` a link to a scratch folder first, for example
 | `make hold-top` | the top's post-route ECO on the routed database, in the chain to the GDS: useful-skew buffers off registers on port paths, strong drivers for slow pins and repeaters on each side of a slice crossing or at the routed wire's point nearest halfway outside the macros, a clock buffer on each port-path register more than 42.2 ps early at SS, delay cells at each hold miss and within 3 ps of zero (to 6 ps) and on the slices' return paths (to 9 ps), the clock tree's non-default rules dropped, and only the changed nets and those of the routing stage's violations routed again; the slice's final stage takes out supply vias within 40 nm of an M4 line end |
 | `make eco-top` | an older repair-based post-route ECO of the top (`repair_design` and `repair_timing` under incremental global route), outside the chain to the GDS |
 | `make -j2 signoff` | rebuilds both levels to GDS, runs `signoff` whole on each (the slice's run beside the top's build, into `build/signoff/wcu_slice`; the top's into `build/signoff/top-whole`; both recorded in `runs/signoff.csv`) and the project's own checks (about four hours, outside CI) |
-| `make own-checks-slice own-checks-top` | scan shift, SLVT share, utilization, channels, clock layers, flat timing, skew and added IR drop |
+| `make own-checks-slice own-checks-top` | scan shift, SLVT share, utilization, channels, clock layers, the four-state simulation, flat timing, skew and added IR drop |
 | `make checks-selftest` | runs every own check on a bad input, which it must fail |
 | `make handoff` | after `make signoff`: GDS, abstract LEF, Liberty views at SS, TT and FF (late and early), netlists with and without physical cells, SPEF and SDC by mode for both levels, the grade set-up and the clock layer reports, each read back once, with the top's views compared with its flat netlist (see the integration notes) |
 | `make picture-slice` | the layout picture of the placed slice |
