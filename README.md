@@ -114,12 +114,15 @@ rewrite by later rows still has no bound. An independent review of the
 second change, given the specification and the change only, found the mask
 port's rule broken after a hold, which a new testbench step confirmed and
 commit 9269a16 fixed (design review, Review of the fetch-wait change after
-freeze). Commit edca745 lets the write credit count a bank write registered
-at the edge of the command, so three fetch reads during full-rate ingress
-hold no beat and an isolated merge holds one cycle, and holds ingress for a
-ring access that meets a row start only when a beat is taken at that edge,
-so the access costs one cycle; the testbench steps of commit cff76f2 failed
-on the RTL before it (201, 93 and 102 cycles for 200, 92 and 101).
+freeze). Commits edca745 and 9dbb668 let the write credit count a bank
+write registered at the edge of the command where no fetch can take that
+bank cycle, so three fetch reads during full-rate ingress hold no beat and
+an isolated merge holds one cycle, and hold ingress for a ring access that
+meets a row start only when a beat is taken at that edge, so the access
+costs one cycle. The testbench steps of commit cff76f2 failed on the RTL
+before them (201, 93 and 102 cycles for 200, 92 and 101). A write beside a
+fetch that waits on a line under rewrite is not counted, since the credit
+does not wait for the hazard check.
 
 Known weaknesses:
 
