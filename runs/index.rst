@@ -83,6 +83,10 @@ the specification name the record that gives them.
      - run F top flow edf46c5 (``make -j2 signoff``, fresh clone); run G post-route ECO and final stage ed66363; clock tree stage trials fdf1cca
      - causes traced (edge-channel slew, HB cells at SRAM pins, clock repeaters taken out by the tree's balancing, port budget reference read before parasitics); run F (top from the floorplan with the edge channels closed below M7, both sign-off runs, own checks); run G (run F's routed top through the new ECO, sign-off, own checks); two clock tree stage trials
      - run F top SIGNOFF FAIL with 26 passed (hold -8.7 ps at FF, 15 slew pins, worst 145.8 ps on a clock net across a south slice), no net left in the edge channels; run G top SIGNOFF OPEN with 28 passed, slack passes, open 11 slew pins; run E stays the best top
+   * - `Write credit run <2026-12-27-write-credit-run.rst>`_
+     - RTL edca745 (run H), 9dbb668 (run I); top clock tree 6d03572 (run J); slice flow unchanged since slice S
+     - both levels from an empty build folder; run H and run I to the top's clock tree stage, a tree stage trial, run J from the top's clock tree stage into detailed routing; the slice's whole sign-off run
+     - slice SIGNOFF PASS (28); top not routed: run H -250.5 ps at the tree stage (credit behind the hazard check), run J global route without overflow (SS -19.8 ps, FF hold -3.1 ps) and 2,247 router violations after iteration 1 when the session's time ran out
 
 Runs
 ----
@@ -391,3 +395,30 @@ logs at the stage reached. Overflow is the global router's final total.
      - 0
      - 0 router violations after the ECO (1 before); DRC passes
      - die 70,858 um², cells 10,752 um²
+   * - Write credit run, slice
+     - ``wcu_slice``
+     - GDS without ECO (the ECO stopped on DRT-1231), sign-off
+     - +5.3 ps
+     - 0
+     - +5.0 ps
+     - 0
+     - 0 violations
+     - die 10,866 um², cells 3,506 um²
+   * - Write credit run, run H
+     - ``bowfin_wcu``
+     - clock tree
+     - -250.5 ps (flow)
+     - -10,637.7 ps (flow)
+     - +1.6 ps (flow, FF)
+     - not routed
+     - not run
+     - not measured
+   * - Write credit run, run J
+     - ``bowfin_wcu``
+     - global route; detailed routing stopped in iteration 2
+     - -19.8 ps (flow, global route)
+     - -99.0 ps (flow)
+     - -3.1 ps (flow, FF)
+     - 0
+     - 2,247 router violations after iteration 1
+     - not measured

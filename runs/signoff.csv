@@ -17,7 +17,7 @@ bowfin_wcu,synth_cells,37247
 bowfin_wcu,timed_endpoints,62055
 bowfin_wcu,wire_length_um,662531
 wcu_slice,bench_beats_per_kcycle,1000
-wcu_slice,bench_cycles,9255
+wcu_slice,bench_cycles,9223
 wcu_slice,bench_fetch_latency_cycles,7
 wcu_slice,bench_fetch_wait_cycles,10
 wcu_slice,cell_area_um2,3505.95
@@ -27,7 +27,7 @@ wcu_slice,excepted_endpoints,0
 wcu_slice,exceptions,4
 wcu_slice,hold_slack_ns,0.004958
 wcu_slice,period_ns,0.943
-wcu_slice,power_mw,21.9055
+wcu_slice,power_mw,21.9131
 wcu_slice,setup_slack_ns,0.005287
 wcu_slice,synth_cells,14888
 wcu_slice,timed_endpoints,19914

@@ -70,8 +70,17 @@ global-route stage's hold cells at SRAM pins (now buffers) have not been
 built; the top has not been rebuilt since.
 
 The RTL changed after those runs (commits edca745 and 9dbb668: the write
-credit and the ring hold at ingress), and the layout of the current RTL has
-not been signed off yet, so the figures below are of the earlier RTL.
+credit and the ring hold at ingress), so the top's figures below are of the
+earlier RTL. A rebuild of both levels on the current RTL from an empty build
+folder (record Write credit run) gave `SIGNOFF PASS wcu_slice` with 28
+passed and the slice's figures above, but the top's detailed routing was
+still in its third iteration (2,247 violations after the second, 2 hours and
+7 minutes in) when the session's time ran out, so the top has not been
+routed or signed off on the current RTL. Since then the configuration counts
+each staging SRAM at its 4 mW budget (`power.macro_mw`, from the Liberty
+view's clock energy and leakage); run E counted them at their Liberty power
+of about 3 mW, and the top's IR check and the IR sum have not run with the
+budget.
 
 Every open or failing item has its row, with its figure and cause, in
 `signoff/pending` (own checks under keys without a colon).
@@ -90,7 +99,7 @@ release 1.0.
 | Clock slew | <= 60 ps | slice 55.7 ps; top 53.3 ps | sign-off runs |
 | Data slew | <= 90 ps | slice pass; top 10 pins over at SS, worst 122.8 ps (fail; 31 in run B) | sign-off runs |
 | Port skew | within 5% of the period (47.2 ps) | slice 18.6 ps; top 45.9 ps; own skew check worst port register 44.8 ps from its group's mean (48.2 ps in run B) | sign-off runs; own skew check |
-| Static IR drop | 0.7% slice, 1.8% top, 2.5% added | slice 0.215% VDD, 0.264% VSS; top 1.76% VDD (1.955% in the closure runs), 1.58% VSS; added 1.979% VDD, 1.847% VSS (pass); estimates, since the SRAM currents come from typical-only views | sign-off runs; own IR sum |
+| Static IR drop | 0.7% slice, 1.8% top, 2.5% added | slice 0.215% VDD, 0.264% VSS; top 1.76% VDD (1.955% in the closure runs), 1.58% VSS; added 1.979% VDD, 1.847% VSS (pass); estimates, since the SRAM currents come from typical-only views, and the top's staging SRAMs counted at their Liberty power (about 3 mW) instead of their 4 mW budget | sign-off runs; own IR sum |
 | Routing, DRC, LVS | no violation | slice 0 violations, DRC and LVS pass; top 0 violations after the post-route ECO (4 after the first detailed routing), routing, DRC and LVS pass in the windows that the deck ran on | flow logs; sign-off runs |
 | Clock trunks | M5-M6 slice, M6-M7 top | slice 93.7% of trunk wire on M5-M6, 21 of 86 nets with lower pieces (fail); top 86.2% on M6-M7, 144 of 497 nets with lower pieces (fail) | own clock layer check |
 | Die outline | slice <= 10,870 um², top <= 71,300 um² | 10,866.3 um², 70,857.9 um² | sign-off goals |
