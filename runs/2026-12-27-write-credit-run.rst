@@ -141,7 +141,7 @@ channel run. Detailed routing had run
 for 2 hours and 7 minutes and was in iteration 2 of 5 when the run was
 stopped, since the remaining iterations, the post-route ECO (about 40
 minutes), the final stage and the top's sign-off run and own checks (about
-50 minutes) could not end within the session. In the records Closure runs
+50 minutes) could not end in the time left for the run. In the records Closure runs
 and Edge channel run the whole detailed routing of the top took about 50
 and 80 minutes. The slice's sign-off run (16 minutes on 6 threads) ran
 beside the clock tree stage, and a CI run (about 4 threads) beside
@@ -157,7 +157,7 @@ are clocked in every cycle: 2 x 1.345 pJ x 1.0604 GHz + 0.129 mW = 2.982 mW
 before the data pins' own energy. ``macro_mw.fakeram_256x128`` is now
 1.018 mW, so each counts at 4 mW plus its data pins' share. The
 specification asks for the Liberty power measured on the workload; no top
-power run was made on a layout this session, so that figure, the top's IR
+power run was made on a layout of this record, so that figure, the top's IR
 check and the IR sum with this value are not yet measured. The descriptor
 SRAM's Liberty power (same tables) exceeds its 1 mW budget on the clock
 alone, so nothing is added to it.

@@ -86,7 +86,7 @@ the specification name the record that gives them.
    * - `Write credit run <2026-12-27-write-credit-run.rst>`_
      - RTL edca745 (run H), 9dbb668 (run I); top clock tree 6d03572 (run J); slice flow unchanged since slice S
      - both levels from an empty build folder; run H and run I to the top's clock tree stage, a tree stage trial, run J from the top's clock tree stage into detailed routing; the slice's whole sign-off run
-     - slice SIGNOFF PASS (28); top not routed: run H -250.5 ps at the tree stage (credit behind the hazard check), run J global route without overflow (SS -19.8 ps, FF hold -3.1 ps) and 2,247 router violations after iteration 1 when the session's time ran out
+     - slice SIGNOFF PASS (28); top not routed: run H -250.5 ps at the tree stage (credit behind the hazard check), run J global route without overflow (SS -19.8 ps, FF hold -3.1 ps) and 2,247 router violations after iteration 1 when the run was stopped for time
 
 Runs
 ----

@@ -75,7 +75,7 @@ earlier RTL. A rebuild of both levels on the current RTL from an empty build
 folder (record Write credit run) gave `SIGNOFF PASS wcu_slice` with 28
 passed and the slice's figures above, but the top's detailed routing was
 still in its third iteration (2,247 violations after the second, 2 hours and
-7 minutes in) when the session's time ran out, so the top has not been
+7 minutes in) when the run was stopped for time, so the top has not been
 routed or signed off on the current RTL. Since then the configuration counts
 each staging SRAM at its 4 mW budget (`power.macro_mw`, from the Liberty
 view's clock energy and leakage); run E counted them at their Liberty power
