@@ -74,59 +74,141 @@ proc route_point_outside {net boxes {step_um 1.0}} {
   return $best
 }
 
-# Repeater sites on both sides of a routed net's longest segment over a slice or SRAM, in database units
-# Returns {driver_side load_side} when the net's longest segment whose middle lies inside one of the boxes is at
-# least min_um long and has points outside the boxes beyond both ends of the part inside, where the repeaters stand
-# one step outside; {} otherwise. In run C of the post-route ECO runs, the halfway repeater of a net from the north
-# port band to the spine stood at one edge of the slice that the net crosses on 76 um of M7, and the other side's
-# detour and the crossing stayed on one driver (22 pins over the limit at the final stage's SS report).
-proc crossing_points {net boxes min_um {step_um 1.0}} {
+# The routed wire of a net as a path of points {x y} in database units, from its driver to one load
+# Each shape of the wire, vias included, joins the point where it starts to the point where it ends; layers are left
+# out, since a via joins its two layers at one point. The driver and the load stand at the wire points nearest their
+# pins' centres. Returns {} when the net has no wire or no driver, or the two points are not joined.
+proc routed_path {net load_iterm} {
+  set wire [$net getWire]
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
+  if {$wire eq "NULL" || $driver eq "NULL"} {
+    return {}
+  }
+  set path_itr [odb::new_dbWirePathItr]
+  set wire_path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  set neighbours {}
+  $path_itr begin $wire
+  while {[$path_itr getNextPath $wire_path]} {
+    set point [odb::dbWirePath_point_get $wire_path]
+    set from [list [$point getX] [$point getY]]
+    if {![dict exists $neighbours $from]} {
+      dict set neighbours $from {}
+    }
+    while {[$path_itr getNextShape $path_shape]} {
+      set point [odb::dbWirePathShape_point_get $path_shape]
+      set to [list [$point getX] [$point getY]]
+      if {$to ne $from} {
+        dict lappend neighbours $from $to
+        dict lappend neighbours $to $from
+      }
+      set from $to
+    }
+  }
+  set ends {}
+  foreach iterm [list $driver $load_iterm] {
+    lassign [$iterm getAvgXY] found x y
+    set best {}
+    set best_distance {}
+    dict for {node -} $neighbours {
+      set distance [expr {abs([lindex $node 0] - $x) + abs([lindex $node 1] - $y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $node
+        set best_distance $distance
+      }
+    }
+    lappend ends $best
+  }
+  lassign $ends start goal
+  if {$start eq "" || $goal eq ""} {
+    return {}
+  }
+  # Breadth-first from the driver's point
+  set previous [dict create $start {}]
+  set queue [list $start]
+  while {[llength $queue] && ![dict exists $previous $goal]} {
+    set queue [lassign $queue node]
+    foreach next [dict get $neighbours $node] {
+      if {![dict exists $previous $next]} {
+        dict set previous $next $node
+        lappend queue $next
+      }
+    }
+  }
+  if {![dict exists $previous $goal]} {
+    return {}
+  }
+  set path {}
+  for {set node $goal} {$node ne ""} {set node [dict get $previous $node]} {
+    set path [linsert $path 0 $node]
+  }
+  return $path
+}
+
+# Repeater sites on both sides of the longest run of a routed net's wire over slices or SRAMs, in database units
+# The wire's path from the driver to the load (routed_path) is sampled every step_um and at each of its corners. The
+# longest stretch of samples inside the boxes counts when it is at least min_um long and has a sample outside the
+# boxes on both sides; the sites are the last sample outside before it and the first one after it. Returns
+# {driver_side load_side}, or {} when the net has no such stretch.
+# In run C of the post-route ECO runs, the halfway repeater of a net from the north port band to the spine stood at
+# one edge of the slice that the net crosses on 76 um of M7, and the other side's detour and the crossing stayed on
+# one driver (22 pins over the limit at the final stage's SS report). An earlier form of this procedure walked the
+# longest single segment in steps of step_um from its low end, and found no site beyond a segment that ends less
+# than one step outside a box: on the routed slice it found 8 of the 11 crossings of 10 um or more over the SRAMs
+# that this form finds, and missed three runs over two SRAMs whose segment ends 16 nm or less beyond the second one.
+proc crossing_points {net load_iterm boxes min_um {step_um 1.0}} {
+  set path [routed_path $net $load_iterm]
+  if {[llength $path] < 2} {
     return {}
   }
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set step [expr {max(1, round($step_um * $dbu))}]
-  set longest {}
-  set longest_length 0
-  foreach segment [routed_segments $net] {
-    lassign $segment x1 y1 x2 y2
-    set length [expr {max($x2 - $x1, $y2 - $y1)}]
-    if {$length <= $longest_length} continue
-    if {![inside_boxes [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] $boxes]} continue
-    set longest $segment
-    set longest_length $length
+  lassign [lindex $path 0] x0 y0
+  set samples [list [list $x0 $y0]]
+  foreach point [lrange $path 1 end] {
+    lassign $point x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set count [expr {max(1, $length / $step)}]
+    for {set i 1} {$i <= $count} {incr i} {
+      set fraction [expr {double($i) / $count}]
+      lappend samples [list [expr {round($x0 + $fraction * ($x1 - $x0))}] [expr {round($y0 + $fraction * ($y1 - $y0))}]]
+    }
+    set x0 $x1
+    set y0 $y1
   }
-  if {$longest_length < $min_um * $dbu} {
-    return {}
-  }
-  # Walk the segment from its low end: the last outside point before the part inside and the first one after it
-  lassign $longest x1 y1 x2 y2
-  set vertical [expr {$y2 - $y1 > $x2 - $x1}]
-  set low {}
-  set high {}
-  set entered 0
-  for {set at 0} {$at <= $longest_length} {incr at $step} {
-    if {$vertical} {
-      set point [list [expr {($x1 + $x2) / 2}] [expr {$y1 + $at}]]
+  # A stretch that starts at the driver has no sample outside before it and is not taken
+  set best {}
+  set best_length 0
+  set before {}
+  set inside 0
+  set run_start {}
+  set run_length 0
+  set previous {}
+  foreach sample $samples {
+    if {[inside_boxes {*}$sample $boxes]} {
+      if {!$inside} {
+        set inside 1
+        set run_start $before
+        set run_length 0
+      }
+      if {$previous ne ""} {
+        set run_length [expr {$run_length + abs([lindex $sample 0] - [lindex $previous 0]) + \
+          abs([lindex $sample 1] - [lindex $previous 1])}]
+      }
     } else {
-      set point [list [expr {$x1 + $at}] [expr {($y1 + $y2) / 2}]]
+      if {$inside && $run_start ne "" && $run_length > $best_length} {
+        set best [list $run_start $sample]
+        set best_length $run_length
+      }
+      set inside 0
+      set before $sample
     }
-    if {[inside_boxes {*}$point $boxes]} {
-      set entered 1
-    } elseif {!$entered} {
-      set low $point
-    } elseif {$high eq ""} {
-      set high $point
-    }
+    set previous $sample
   }
-  if {$low eq "" || $high eq ""} {
+  if {$best_length < $min_um * $dbu} {
     return {}
   }
-  lassign [$driver getAvgXY] found driver_x driver_y
-  set low_distance [expr {abs([lindex $low 0] - $driver_x) + abs([lindex $low 1] - $driver_y)}]
-  set high_distance [expr {abs([lindex $high 0] - $driver_x) + abs([lindex $high 1] - $driver_y)}]
-  return [expr {$low_distance <= $high_distance ? [list $low $high] : [list $high $low]}]
+  return $best
 }
 
 # Whether a point lies inside one of the boxes {x1 y1 x2 y2}

@@ -78,8 +78,8 @@ global_route -start_incremental
 # closure runs: mostly nets across a slice driven by a BUFx3 or BUFx4f, and some 78 um runs on M3 in the channels
 # beside the slices behind a BUFx12f already. First each buffer or inverter that drives a pin over eco_slew_limit
 # takes the strong size of its kind; then each two-pin net whose load still reads over the limit behind a strong
-# driver gets repeaters, where the path keeps eco_repeater_setup of setup slack: one on each side of its longest
-# segment over a slice or SRAM where that is eco_crossing_um or longer (crossing_points), else one at the point of
+# driver gets repeaters, where the path keeps eco_repeater_setup of setup slack: one on each side of its wire's
+# longest run over slices or SRAMs where that is eco_crossing_um or longer (crossing_points), else one at the point of
 # its routed wire nearest halfway that lies outside the slices and SRAMs (route_point_outside).
 # Resized and new cells are legalized with the rest held in place, and their nets are routed again below.
 source flow/openroad/top_sizing.tcl
@@ -130,7 +130,7 @@ foreach line [split $slew_report \n] {
   # A net that crosses a slice or SRAM on a long segment gets a repeater on each side of it; any other net gets
   # one at the point of its routed wire nearest halfway, outside the slices and SRAMs
   set cell [lindex [get_lib_cells BUFx12f_ASAP7_75t_$flavour] 0]
-  set sites [crossing_points $net $macro_boxes $eco_crossing_um]
+  set sites [crossing_points $net $iterm $macro_boxes $eco_crossing_um]
   if {[llength $sites] == 2} {
     lassign [lindex $sites 1] x y
     set load_side [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -load_pins [list $load_pin] \
