@@ -261,6 +261,46 @@ proc sta_pin {iterm} {
   return $pin
 }
 
+# The endpoints whose hold slack is under the limit, worst first, among the candidates listed before any edit
+# This replaces hold_endpoints of flow/openroad/hold_cells.tcl in the post-route ECO, whose session edits the
+# netlist before it lists its hold endpoints. The timer's endpoint list (sta::endpoints) went stale there: in the
+# post-route ECO of the record Write credit route, after the slew repair it named the clock pins of registers (each
+# reading the hold slack of the paths that it launches, such as u_mask.hist_data[127]$_DFF_P_/CLK at -5.9 ps, the
+# slack of u_mask.g_fifo[1].held_word[127]$_DFF_P_/D), and 208 of the 331 delay cells went into clock pins; hold
+# at the final stage read -38.6 ps at SS and -28.2 ps at FF. The ECO therefore lists the endpoints under a limit by
+# name from the timer once, after it has read the routed parasitics and before it edits anything
+# (list_hold_candidates), and looks each up again by name at every call. The timer's list holds clock pins of
+# registers as well, before any edit too: a replay of that ECO with the lists taken before the edits still put
+# three delay cells in front of u_mask.tail_data[73]$_DFF_P_/CLK, which then missed hold by 26.7 ps at SS on the
+# scan path from u_mask.tail_data[13]. Clock pins are left out here and in add_hold_cells.
+if {[info procs timer_hold_endpoints] eq ""} {
+  rename hold_endpoints timer_hold_endpoints
+}
+proc list_hold_candidates {limit} {
+  global eco_hold_candidates
+  set eco_hold_candidates {}
+  foreach pin [timer_hold_endpoints $limit] {
+    if {[clock_pin $pin]} continue
+    lappend eco_hold_candidates [get_full_name $pin]
+  }
+  return [llength $eco_hold_candidates]
+}
+proc hold_endpoints {limit} {
+  global eco_hold_candidates
+  if {![info exists eco_hold_candidates]} {
+    error "hold endpoints: list_hold_candidates has not run"
+  }
+  set listed {}
+  foreach name $eco_hold_candidates {
+    set pin [endpoint_by_name $name]
+    set hold [get_property $pin slack_min]
+    if {$hold < $limit} {
+      lappend listed [list $hold $pin]
+    }
+  }
+  return [lmap entry [lsort -real -index 0 $listed] {lindex $entry 1}]
+}
+
 # The endpoints on paths from a slice's outputs whose hold slack is under the margin
 # Flat timing of run B read the slice-to-top return paths 6.8 ps worse at FF than the top on the slice's timing view
 # (hold -5.9 ps flat on u_slice2/rd_data[51] to g_port[2].u_port.return_data[51], +0.9 ps through the view), much

@@ -43,6 +43,9 @@ proc hold_cell_for {inst master} {
 # series beside its pin, until its hold slack reaches the margin or its setup slack would fall under the setup
 # margin. An output port is delayed beside the cell that drives it. The new cells and nets are named PREFIX_N and
 # PREFIX_net_N. Returns the number of cells, the number of endpoints and the endpoints left under zero.
+# The endpoints are kept by name and looked up again before each cell, each cell must then drive the pin that it
+# was inserted for, and clock pins are left out: in the post-route ECO of the record Write credit route, 208 of 331
+# delay cells went into registers' clock pins that the timer's endpoint list had named.
 proc add_hold_cells {margin cell_name max_cells prefix {further {}}} {
   global setup_margin
   set block [ord::get_db_block]
@@ -50,19 +53,15 @@ proc add_hold_cells {margin cell_name max_cells prefix {further {}}} {
   set default_master [lindex [get_lib_cells $cell_name] 0]
   set inserted 0
   set left {}
-  set pins [hold_endpoints 0]
-  set listed {}
-  foreach pin $pins {
-    dict set listed [get_full_name $pin] 1
-  }
-  foreach pin $further {
-    if {![dict exists $listed [get_full_name $pin]]} {
-      dict set listed [get_full_name $pin] 1
-      lappend pins $pin
+  set names {}
+  foreach pin [concat [hold_endpoints 0] $further] {
+    set name [get_full_name $pin]
+    if {$name ni $names && ![clock_pin $pin]} {
+      lappend names $name
     }
   }
-  foreach pin $pins {
-    set pin_name [get_full_name $pin]
+  foreach pin_name $names {
+    set pin [endpoint_by_name $pin_name]
     if {[$pin is_top_level_port]} {
       set bterm [$block findBTerm $pin_name]
       set driver [expr {$bterm eq "NULL" ? "NULL" : [[$bterm getNet] getFirstOutput]}]
@@ -71,33 +70,68 @@ proc add_hold_cells {margin cell_name max_cells prefix {further {}}} {
         continue
       }
       set inst [$driver getInst]
-    } else {
-      set inst [sta::sta_to_db_inst [$pin instance]]
-    }
-    if {[$pin is_top_level_port]} {
       lassign [$inst getLocation] x y
       set master $default_master
     } else {
+      set inst [sta::sta_to_db_inst [$pin instance]]
       lassign [pin_location $inst $pin] x y
       set master [hold_cell_for $inst $default_master]
     }
     set count 0
     while {$count < $max_cells} {
+      set pin [endpoint_by_name $pin_name]
       set hold [get_property $pin slack_min]
       set setup [get_property $pin slack_max]
       if {$hold >= $margin} break
       if {$setup < $setup_margin + $margin - $hold} break
-      insert_buffer -buffer_cell $master -load_pins [list $pin] \
+      set cell [sta::sta_to_db_inst [insert_buffer -buffer_cell $master -load_pins [list $pin] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name ${prefix}_$inserted -net_name ${prefix}_net_$inserted
+        -buffer_name ${prefix}_$inserted -net_name ${prefix}_net_$inserted]]
+      set driven {}
+      foreach iterm [[[$cell findITerm Y] getNet] getITerms] {
+        lappend driven [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+      }
+      foreach bterm [[[$cell findITerm Y] getNet] getBTerms] {
+        lappend driven [$bterm getName]
+      }
+      if {$pin_name ni $driven} {
+        error "hold cells: [$cell getName] was inserted for $pin_name but drives $driven"
+      }
       incr inserted
       incr count
     }
-    if {[get_property $pin slack_min] < 0} {
+    if {[get_property [endpoint_by_name $pin_name] slack_min] < 0} {
       lappend left $pin_name
     }
   }
-  return [list $inserted [llength $pins] $left]
+  return [list $inserted [llength $names] $left]
+}
+
+# Whether a pin carries a clock, such as a register's clock pin, which a delay cell must not delay as a hold
+# endpoint: the timer's endpoint list can name one, with the hold slack of the paths that it launches
+proc clock_pin {pin} {
+  return [expr {![$pin is_top_level_port] && ([get_property $pin is_clock] || [get_property $pin is_register_clock])}]
+}
+
+# The timer's pin or top-level port of a full name, looked up anew; an error when there is none
+proc endpoint_by_name {name} {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {$pin eq ""} {
+    set pin [get_pins -quiet $name]
+  }
+  if {$pin eq ""} {
+    set port [get_ports -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$port eq ""} {
+      set port [get_ports -quiet $name]
+    }
+    if {[llength $port] == 1} {
+      set pin [sta::get_port_pin $port]
+    }
+  }
+  if {[llength $pin] != 1 || [get_full_name $pin] ne $name} {
+    error "hold cells: no single pin or port named $name"
+  }
+  return $pin
 }
 
 # Legalize the instances that are not in the list of placed names, with the others held in place

@@ -63,6 +63,11 @@ foreach key [lsort [array names ::clock_arrival::chosen]] {
   puts "eco: port budgets from [lindex [split $key ,] 1] for [lindex [split $key ,] 0]"
 }
 corner_slacks "eco: before"
+# Hold endpoints from the timer before any edit (hold_endpoints in flow/openroad/eco_repair.tcl), under a limit
+# above the margins below (6 and 9 ps) by more than the slew repair and the routing of the changed nets move hold
+set eco_hold_candidate_limit 15
+puts "eco: [list_hold_candidates $eco_hold_candidate_limit] hold endpoints under $eco_hold_candidate_limit ps listed\
+  before the edits"
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/5_hold_before.rpt
 
 # Record placement and connections
@@ -93,6 +98,43 @@ set masters_before {}
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
+
+# Repair setup of the shift mode on its worst paths
+# The session times the function mode. In the shift mode scan_en and test_mode are 1, and rst_n reaches the ring
+# station's registers without the reset synchronizer; in the record Write credit route sign-off read -6.0 ps at SS
+# on rst_n's bound of one core period to u_ring_station.wait_data[10], through a chain of 25 BUFx2 and BUFx3 that
+# placement's repair built along one net. With the shift mode's case analysis set for the moment, each BUFx2 or
+# BUFx3 on a shift path with less than eco_shift_setup of setup slack takes the BUFx4f of its flavour. The names are
+# gathered first and the cells swapped after, since a slack query frees the path objects.
+set eco_shift_setup 10
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+set shift_before [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
+set shift_names {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+  -slack_max $eco_shift_setup] {
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[$pin is_top_level_port]} continue
+    dict set shift_names [get_full_name [$pin instance]] 1
+  }
+}
+set shift_upsized 0
+foreach name [dict keys $shift_names] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $name]]
+  }
+  if {$inst eq "NULL" || ![regexp {^BUFx[23]_ASAP7_75t_(\S+)$} [[$inst getMaster] getName] -> flavour]} continue
+  $inst swapMaster [$db findMaster BUFx4f_ASAP7_75t_$flavour]
+  incr shift_upsized
+}
+set shift_after [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+puts [format "eco: shift mode at SS: setup %.1f ps, %d buffers on paths under %s ps upsized, then %.1f ps" \
+  $shift_before $shift_upsized $eco_shift_setup $shift_after]
+
 lassign [upsize_slow_drivers $eco_slew_limit] upsized kept
 puts "eco: $upsized drivers of pins over $eco_slew_limit ps upsized, $kept other drivers of slow pins left"
 set repeaters 0
