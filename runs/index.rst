@@ -87,6 +87,10 @@ the specification name the record that gives them.
      - RTL edca745 (run H), 9dbb668 (run I); top clock tree 6d03572 (run J); slice flow unchanged since slice S
      - both levels from an empty build folder; run H and run I to the top's clock tree stage, a tree stage trial, run J from the top's clock tree stage into detailed routing; the slice's whole sign-off run
      - slice SIGNOFF PASS (28); top not routed: run H -250.5 ps at the tree stage (credit behind the hazard check), run J global route without overflow (SS -19.8 ps, FF hold -3.1 ps) and 2,247 router violations after iteration 1 when the run was stopped for time
+   * - `Write credit route <2026-12-27-write-credit-route.rst>`_
+     - top global route 6d03572 (run J); detailed routing, post-route ECO, final stage and sign-off f01ff4d (run K); post-route ECO and final stage 8e8025c (run L)
+     - run K: run J's global route routed in detail, the post-route ECO with path-based crossing repeaters, both whole sign-off runs, own checks; replays of the ECO; run L on run K's routed database
+     - slice SIGNOFF PASS (28); run K top SIGNOFF FAIL with 27 passed: hold -38.6 ps at SS (the ECO's delay cells in front of clock pins) and shift setup -6.0 ps, open 9 slew pins; staging SRAMs measured at 2.992 and 2.997 mW
 
 Runs
 ----
@@ -422,3 +426,21 @@ logs at the stage reached. Overflow is the global router's final total.
      - 0
      - 2,247 router violations after iteration 1
      - not measured
+   * - Write credit route, slice
+     - ``wcu_slice``
+     - sign-off of the slice of the record Write credit run
+     - +5.3 ps
+     - 0
+     - +5.0 ps
+     - 0
+     - 0 violations
+     - die 10,866 um², cells 3,506 um²
+   * - Write credit route, run K
+     - ``bowfin_wcu``
+     - run J's global route to GDS, sign-off
+     - +11.0 ps
+     - 0
+     - -27.6 ps
+     - 0
+     - 0 router violations after the ECO (4 before); DRC passes
+     - die 70,858 um², cells 10,831 um²

@@ -11,9 +11,10 @@ row descriptors and the error status. It is built for ASAP7 at 1.06 GHz
 four copies of one hardened slice (`wcu_slice`) and a top level
 (`bowfin_wcu`) with 23 SRAM macros in all.
 
-![Routed bowfin_wcu](runs/pictures/bowfin_wcu_second_eco.png)
+![Routed bowfin_wcu](runs/pictures/bowfin_wcu_write_credit_route_k.png)
 
-The routed top (346.68 x 204.39 um, run E of the record Second ECO runs): the four slices and the SRAMs in blue (the two staging SRAMs back to
+The routed top (346.68 x 204.39 um, run K of the record Write credit
+route): the four slices and the SRAMs in blue (the two staging SRAMs back to
 back in the north column, the descriptor SRAM under the spine), flops and
 clock gates in red, other cells in green, with the spine logic between the
 slices and the port bands along the north and south edges. The slice's
@@ -25,93 +26,70 @@ The design is not signed off. Only `SIGNOFF PASS` from the installed
 `signoff` command counts as signed off, and the project needs that command
 (version 1.6d here) to judge its results.
 
-The slice's figures come from the record Closure runs (flow of commit
-2e947ff, RTL of commit 1d73048), and its GDS from slice S of the record
-Second ECO runs (final stage of commit d00c8d5, which takes out nine supply
-vias; same figures, views equal byte for byte). The top's come from run E
-of the record Second ECO runs: run B's routed top (record Post-route ECO
-runs, flow commit b06e628 through detailed routing) through the post-route
-ECO and the final stage of commit 303b2be, judged with that commit's
-pending rows (the electrical row's text carries run E's figures since the
-commit that adds the record).
+All figures below are of the current RTL (commit 9dbb668) and come from the
+record Write credit route. The slice's come from its sign-off run there
+(run K; slice stages of the record Write credit run, same figures as the
+record Closure runs). The top's come from run K: run J's global route
+(commit 6d03572) routed in detail, with the post-route ECO, final stage,
+sign-off run and own checks of commit f01ff4d.
 
 - `wcu_slice`: `SIGNOFF PASS wcu_slice`, 28 passed, on the 273-row outline
   of 147.42 x 73.71 um (10,866.3 um², goal at most 10,870 um²), placed at
   56.13%.
-- `bowfin_wcu`: `SIGNOFF OPEN bowfin_wcu`, 28 passed, among them slack at
-  every corner and mode (setup +19.1 ps at SS, hold +3.3 ps at FF), DRC,
-  routing, LVS, IR (VDD 1.76% against 1.8%), clocks (port skew 45.9 ps
-  against 47.2 ps), crossings, rtl, equiv, gatesim, mutants, coverage,
-  levels and the die area goal (70,857.9 um², at most 71,300). Open:
-  electrical, 10 slew pins at SS (worst 122.8 ps; 31 in run B, 622 in the
-  closure runs), seven of them on nets that run 77 to 80 um on M3 or M5 in
-  the channel between the east slices and the die edge.
-- Own checks: scan shift, SLVT share, slice utilization, channels, flat
-  timing (worst setup +5.3 ps, hold +2.8 ps), the own skew check (44.8 ps
-  against 47.2 ps) and the IR sum pass; the clock layer checks of both
-  levels fail (top 144 of 497 trunk nets, slice 21 of 86, with pieces below
+- `bowfin_wcu`: `SIGNOFF FAIL bowfin_wcu`, 27 passed. Failed: slack, hold
+  -38.6 ps at SS and -27.6 ps at FF, where the post-route ECO had put its
+  delay cells in front of registers' clock pins (3 to 5 endpoints), and
+  setup -6.0 ps at SS in the shift mode on rst_n's bound of one core period
+  through a 25-buffer chain. Open: electrical, 9 slew pins at SS, worst
+  103.6 ps. Passed among others: setup at SS in the function mode
+  (+11.0 ps), DRC, routing, LVS, IR (VDD 1.763% against 1.8%, with the
+  staging SRAMs at their 4 mW budget), clocks (clock slew 49.4 ps, port
+  skew 42.1 ps against 47.2 ps), crossings, rtl, equiv, gatesim, mutants,
+  coverage, levels and the die area goal (70,857.9 um², at most 71,300).
+- Own checks: scan shift, SLVT share, slice utilization, channels, the
+  four-state simulation, the own skew check (43.9 ps against 47.2 ps) and
+  the IR sum (1.979% against 2.5%) pass; flat timing fails with run K's
+  hold (-38.6 ps) and shift setup (-6.0 ps); the clock layer checks of both
+  levels fail (top 123 of 525 trunk nets, slice 21 of 86, with pieces below
   the trunk layers).
 
-Run E is still the best top. The flow has changed since (record Edge
-channel run): commit edf46c5 closes M2 to M6 in the channels between the
-outer slices and the die edge, and a rebuild on it from the floorplan with
-`make -j2 signoff` in a fresh clone (run F; slice and top synthesis taken up
-to date from earlier folders by make's content keys) took every net out of
-those channels but gave `SIGNOFF FAIL bowfin_wcu` with 26 passed: hold
--8.7 ps at FF on ingress input paths, and 15 slew pins, worst 145.8 ps on a
-spine clock net that the clock tree's balancing had left crossing a south
-slice. Run F's routed database through the post-route ECO of commit
-ed66363, which reads the SDC after the routed parasitics as sign-off does
-(run G), passed slack at every corner and mode (setup +9.9 ps at SS, hold +3.6 ps
-at FF), gave `SIGNOFF OPEN bowfin_wcu` with 28 passed, and left 11 slew pins
-(worst 145.8 ps, the same clock net). The clock
-tree fix (commit fdf1cca) has run only as a trial of the tree stage, and the
-global-route stage's hold cells at SRAM pins (now buffers) have not been
-built; the top has not been rebuilt since.
-
-The RTL changed after those runs (commits edca745 and 9dbb668: the write
-credit and the ring hold at ingress), so the top's figures below are of the
-earlier RTL. A rebuild of both levels on the current RTL from an empty build
-folder (record Write credit run) gave `SIGNOFF PASS wcu_slice` with 28
-passed and the slice's figures above, but the top's detailed routing was
-still in its third iteration (2,247 violations after the second, 2 hours and
-7 minutes in) when the run was stopped for time, so the top has not been
-routed or signed off on the current RTL. Since then the configuration counts
-each staging SRAM at its 4 mW budget (`power.macro_mw`, from the Liberty
-view's clock energy and leakage); run E counted them at their Liberty power
-of about 3 mW, and the top's IR check and the IR sum have not run with the
-budget.
+Commit 8e8025c mends both of run K's slack misses in the post-route ECO:
+its delay cells go only to data endpoints listed before its edits, and
+buffers on shift-mode paths under 10 ps of setup slack are upsized. Run L,
+that ECO and the final stage on run K's routed database, was still running
+when this was written; it has no sign-off figures yet.
 
 Every open or failing item has its row, with its figure and cause, in
-`signoff/pending` (own checks under keys without a colon).
+`signoff/pending` (own checks under keys without a colon), except run K's
+slack misses, which are failures.
 
 Release 1.0 (record Release 1.0) hands over the views of the closure runs'
-databases from `make handoff`. It is not signed off, and the views of runs
-B and E have not been handed over; `doc/integration.rst` gives the open items of
-release 1.0.
+databases from `make handoff`, on the RTL before commit edca745. It is not
+signed off, and no later views have been handed over; `doc/integration.rst`
+gives the open items of release 1.0.
 
-| Target | Specification | Measured (slice: record Closure runs; top: run E of the record Second ECO runs) | Where |
+| Target | Specification | Measured (record Write credit route, run K; slice: its sign-off run there) | Where |
 |---|---|---|---|
-| Setup at SS, OCV 5%, 4% aging, 943 ps | slack >= 0 | slice +5.3 ps; top +19.1 ps in func, +60.2 ps in shift | sign-off runs |
-| Hold at FF, 3% capture clock derate | slack >= 0 | slice +5.0 ps; top +3.3 ps in func and shift (+0.9 ps in run B), +15.7 ps at SS | sign-off runs |
-| Setup and hold at TT | slack >= 0 | slice +128.5 / +15.8 ps; top +162.2 / +11.1 ps | sign-off runs |
-| Flat timing across the hierarchy | slack >= 0 | SS func +5.3 / +15.7 ps, SS shift +60.2 / +15.7 ps, FF func +230.0 / +2.8 ps, FF shift +262.6 / +2.8 ps (setup / hold; -5.9 ps hold in run B) | own flat timing |
-| Clock slew | <= 60 ps | slice 55.7 ps; top 53.3 ps | sign-off runs |
-| Data slew | <= 90 ps | slice pass; top 10 pins over at SS, worst 122.8 ps (fail; 31 in run B) | sign-off runs |
-| Port skew | within 5% of the period (47.2 ps) | slice 18.6 ps; top 45.9 ps; own skew check worst port register 44.8 ps from its group's mean (48.2 ps in run B) | sign-off runs; own skew check |
-| Static IR drop | 0.7% slice, 1.8% top, 2.5% added | slice 0.215% VDD, 0.264% VSS; top 1.76% VDD (1.955% in the closure runs), 1.58% VSS; added 1.979% VDD, 1.847% VSS (pass); estimates, since the SRAM currents come from typical-only views, and the top's staging SRAMs counted at their Liberty power (about 3 mW) instead of their 4 mW budget | sign-off runs; own IR sum |
-| Routing, DRC, LVS | no violation | slice 0 violations, DRC and LVS pass; top 0 violations after the post-route ECO (4 after the first detailed routing), routing, DRC and LVS pass in the windows that the deck ran on | flow logs; sign-off runs |
-| Clock trunks | M5-M6 slice, M6-M7 top | slice 93.7% of trunk wire on M5-M6, 21 of 86 nets with lower pieces (fail); top 86.2% on M6-M7, 144 of 497 nets with lower pieces (fail) | own clock layer check |
+| Setup at SS, OCV 5%, 4% aging, 943 ps | slack >= 0 | slice +5.3 ps; top +11.0 ps in func, -6.0 ps in shift (fail) | sign-off runs |
+| Hold at FF, 3% capture clock derate | slack >= 0 | slice +5.0 ps; top -27.6 ps in func and shift, -38.6 ps at SS (fail: the ECO's delay cells at clock pins) | sign-off runs |
+| Setup and hold at TT | slack >= 0 | slice +128.5 / +15.8 ps; top +174.3 / -30.4 ps | sign-off runs |
+| Flat timing across the hierarchy | slack >= 0 | SS func +5.3 / -38.6 ps, SS shift -6.0 / -38.6 ps, FF func +228.8 / -27.6 ps, FF shift +194.3 / -27.6 ps (setup / hold; fail) | own flat timing |
+| Clock slew | <= 60 ps | slice 55.7 ps; top 49.4 ps | sign-off runs |
+| Data slew | <= 90 ps | slice pass; top 9 pins over at SS, worst 103.6 ps (open) | sign-off runs |
+| Port skew | within 5% of the period (47.2 ps) | slice 18.6 ps; top 42.1 ps; own skew check worst port register 43.9 ps from its group's mean | sign-off runs; own skew check |
+| Static IR drop | 0.7% slice, 1.8% top, 2.5% added | slice 0.215% VDD, 0.264% VSS; top 1.763% VDD, 1.396% VSS; added 1.979% VDD, 1.660% VSS (pass); estimates, since the SRAM currents come from typical-only views; staging SRAMs at 4.010 and 4.015 mW (macro_mw 1.018 in run K, 1.008 configured now from run K's measured 2.992 mW) | sign-off runs; own IR sum |
+| Routing, DRC, LVS | no violation | slice 0 violations, DRC and LVS pass; top 0 violations after the post-route ECO (4 after detailed routing), routing, DRC and LVS pass in the windows that the deck ran on | flow logs; sign-off runs |
+| Clock trunks | M5-M6 slice, M6-M7 top | slice 93.7% of trunk wire on M5-M6, 21 of 86 nets with lower pieces (fail); top 85.1% on M6-M7, 123 of 525 nets with lower pieces (fail) | own clock layer check |
 | Die outline | slice <= 10,870 um², top <= 71,300 um² | 10,866.3 um², 70,857.9 um² | sign-off goals |
 | Slice utilization on a 2:1 outline | 56% | 56.13% at placement | own utilization check |
-| SLVT share | <= 35% of cells | slice 0.5% of 22,845; top 5.0% of 62,480 | own SLVT check |
+| SLVT share | <= 35% of cells | slice 0.5% of 22,845; top 5.5% of 63,334 | own SLVT check |
 | Top plain channels | <= 10 um | widest 1.10 um | own channel check |
-| Scan chains | every chain shifts on the routed netlist | slice 4,657 of 4,657 flops; top 32,154 of 32,154 flops in 6 chains | own scan shift simulation |
-| Cells | slice 26,000, top 17,000 planned (locked 34,000) | slice 14,888 at synthesis, 22,845 routed; top 37,247 at synthesis (35,629 without buffers and ties), 62,480 placed | sign-off runs |
-| Power at TT on the workload | | slice 21.9 mW; top 129.6 mW (SRAM figures are estimates from typical-only views) | sign-off runs |
+| Scan chains | every chain shifts on the routed netlist | slice 4,657 of 4,657 flops; top 32,158 of 32,158 flops in 6 chains | own scan shift simulation |
+| Cells | slice 26,000, top 17,000 planned (locked 34,000) | slice 14,888 at synthesis, 22,845 routed; top 37,330 at synthesis (35,718 logic cells), 63,334 placed | sign-off runs |
+| Power at TT on the workload | | slice 21.9 mW; top 131.5 mW (SRAM figures are estimates from typical-only views) | sign-off runs |
 | Throughput | >= 1000 beats per kcycle | 1000 | bench run workload |
 | Fetch latency, fetch wait | <= 8 cycles; wait bound 10 cycles | 7; worst wait 10 under back-to-back one-beat rows | bench runs workload and hazard |
-| Coverage and mutants | 90% lines and branches | 100% at both levels; top mutants 30 of 30 and 20 of 20 control | sign-off runs |
+| Coverage and mutants | 90% lines and branches | 100% at both levels; mutants 100% at both levels | sign-off runs |
 
 The RTL was changed four times after freeze, each time for a design review
 finding or a failing testbench step (specification, RTL freeze). For DR-5
@@ -153,21 +131,28 @@ Known weaknesses:
   stubborn-tile iterations that outgrew the machine's memory in the sixth
   and seventh routed tops. The post-route ECO routes again the nets of the
   violations left.
-- In run E the slowest pins were on nets that ran 77 to 83 um on M3 or M5
-  in the 1 um channels between the outer slices and the die's east and west
-  edges, where no repeater can stand. Since commit edf46c5 those channels
-  are closed below M7 beside the slices, and runs F and G (record Edge
-  channel run) had no net there. Their slow signal pins are crossings of a
-  north slice on 75 to 80 um of M7 with a 37 to 44 um detour on M4 or M6
-  along the band or the spine, behind a single ECO repeater at one end
-  (94.7 to 105.6 ps in run G); the ECO's crossing pairs did not form on
-  them, and why has not been traced.
-- The clock tree's balancing step took out a repeater that crossed a south
-  slice, since repeaters carry their driver's delay-buffer name, and later
-  the delay buffer that drove the repeaters; a spine BUFx24 then drove
-  349 um across the slice in 145.8 ps (run F). Commit fdf1cca keeps both;
-  in a trial of the tree stage one 75 um crossing of that slice was still
-  left on a BUFx6f wire repeater of the tree's own repair. Not routed yet.
+- Slew at the top: since commit edf46c5 no net runs in the 1 um channels
+  between the outer slices and the die edge. The post-route ECO repeats
+  slow two-pin nets behind a buffer; since commit f01ff4d it finds the two
+  sites of a slice crossing on the routed wire's path (43 pairs in run K,
+  30 in run G). Run K still left 9 pins over 90 ps at SS: two nets of
+  placement's wire repeaters (103.6 and 98.7 ps), four inputs of the ECO's
+  own crossing repeaters (90.4 to 98.2 ps), a hold buffer of the
+  global-route stage and two others; multi-pin nets and nets behind a gate
+  get no repeater from the ECO.
+- The clock tree keeps the repeaters that cross a slice (commit fdf1cca);
+  run K's tree, the first routed with it, read 49.4 ps of clock slew at
+  sign-off. One 73.5 um crossing of the south-west slice stands on a BUFx6f
+  wire repeater of the tree's own repair.
+- The post-route ECO times the function mode only; the shift mode's setup
+  is repaired there on BUFx2 and BUFx3 only, and hold in the shift mode
+  rests on the function mode's repair.
+- The timer's endpoint list names registers' clock pins too, and goes stale
+  after a session's edits (record Write credit route). The post-route ECO
+  lists its hold endpoints before its edits and leaves clock pins out. The
+  global-route stage's hold step (`top_global_route_hold.tcl`) still lists
+  them from the timer, in a session of its own; in run J none of its 361
+  delay cells drove a clock pin.
 - The flow's stages read the SDC when they load a database. The port
   budgets count from the register nearest the mean clock arrival, chosen
   when the SDC is read, so a stage that reads it before its parasitics
@@ -236,9 +221,9 @@ Make `build/` a link to a scratch folder first, for example
 | `make place-slice` | synthesis, floorplan, power grid, scan and placement of `wcu_slice` |
 | `make synth-top timing-top floorplan-top` | synthesis, timing and floorplan of the top |
 | `make views-slice` | clock tree, routing, GDS, netlist, SPEF, abstract and timing views of the slice |
-| `make cts-top`, `make route-top`, `make final-top` | power grid, scan, placement, clock tree, routing and GDS of the top, on 8 threads (`TOP_THREADS`; the slice's stages run on 6, `THREADS`); detailed routing (iterations 0 to 5; the post-route ECO of `hold-top` then routes the nets of the remaining violations again) took about 50 minutes and 28 GB in the record Closure runs and about 80 minutes beside other runs in run B of the record Post-route ECO runs; `final-top` runs `hold-top` first |
-| `make hold-top` | the top's post-route ECO on the routed database, in the chain to the GDS: useful-skew buffers off registers on port paths, strong drivers for slow pins and repeaters on each side of a slice crossing or at the routed wire's point nearest halfway outside the macros, a clock buffer on each port-path register more than 42.2 ps early at SS, delay cells at each hold miss and within 3 ps of zero (to 6 ps) and on the slices' return paths (to 9 ps), the clock tree's non-default rules dropped, and only the changed nets and those of the routing stage's violations routed again; the slice's final stage takes out supply vias within 40 nm of an M4 line end |
-| `make eco-top` | an older repair-based post-route ECO of the top (`repair_design` and `repair_timing` under incremental global route), outside the chain to the GDS |
+| `make cts-top`, `make route-top`, `make final-top` | power grid, scan, placement, clock tree, routing and GDS of the top, on 8 threads (`TOP_THREADS`; the slice's stages run on 6, `THREADS`); detailed routing (iterations 0 to 5; the post-route ECO of `hold-top` then routes the nets of the remaining violations again) took about 50 minutes and 28 GB in the record Closure runs, about 80 minutes beside other runs in run B of the record Post-route ECO runs and 2 hours 8 minutes at 28.5 GB in run K of the record Write credit route; `final-top` runs `hold-top` first |
+| `make hold-top` | the top's post-route ECO on the routed database, in the chain to the GDS: useful-skew buffers off registers on port paths, BUFx4f for BUFx2 and BUFx3 on shift-mode paths under 10 ps of setup slack, strong drivers for slow pins and repeaters on each side of a slice crossing or at the routed wire's point nearest halfway outside the macros, a clock buffer on each port-path register more than 42.2 ps early at SS, delay cells at each hold miss and within 3 ps of zero (to 6 ps; data endpoints listed before the edits, no clock pins) and on the slices' return paths (to 9 ps), the clock tree's non-default rules dropped, and only the changed nets and those of the routing stage's violations routed again; the slice's final stage takes out supply vias within 40 nm of an M4 line end |
+| `make eco-top` | an older repair-based post-route ECO of the top (`repair_design` and `repair_timing` under incremental global route, `flow/openroad/top_eco.tcl`), outside the chain to the GDS and outside CI; no run record has run it on the top (record Routed top gives why). The second router session on the violations' nets (`flow/openroad/top_route_again.tcl`) is likewise out of the chain and without a make target; it last ran at commit bf5e82e (record Seventh routed top) |
 | `make -j2 signoff` | rebuilds both levels to GDS, runs `signoff` whole on each (the slice's run beside the top's build, into `build/signoff/wcu_slice`; the top's into `build/signoff/top-whole`; both recorded in `runs/signoff.csv`) and the project's own checks (about four hours, outside CI) |
 | `make own-checks-slice own-checks-top` | scan shift, SLVT share, utilization, channels, clock layers, the four-state simulation, flat timing, skew and added IR drop |
 | `make checks-selftest` | runs every own check on a bad input, which it must fail |
