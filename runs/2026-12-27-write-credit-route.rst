@@ -15,8 +15,10 @@ runs and the own checks. The runs:
 - diagnosis sessions on run K's routed database that replay the post-route
   ECO up to its delay cells (4 to 6 threads).
 - run L: the post-route ECO and the final stage again on run K's routed
-  database (``make final-top -o route-top``), on the commit that adds this
-  record.
+  database (``make final-top -o route-top``, since the changed
+  ``hold_cells.tcl`` is also an input of the global-route stage, which
+  calls only its ``add_hold_cells_by_need``), on commit 8e8025c, then the
+  top's whole sign-off run and own checks.
 
 Detailed routing
 ----------------
@@ -153,5 +155,82 @@ Run K: own checks
    clock skew: PASS (worst port register 43.9 ps from its group's mean)
    ir sum: PASS (worst rail 1.979% of 2.5% over 2 levels)
 
-The picture ``runs/pictures/bowfin_wcu_write_credit_route_k.png`` is run
-K's final DEF drawn by ``scripts/layout_picture.py``.
+Run L: post-route ECO and final stage
+-------------------------------------
+
+The same ECO on run K's routed database with the hold endpoints listed
+before the edits and without clock pins, and the shift-mode step (commit
+8e8025c), 21:29 to 22:38, then the final stage:
+
+.. code-block:: text
+
+   eco: before: SS setup 11.1 ps hold 7.3 ps, FF setup 219.7 ps hold -5.9 ps, total negative slack 0.0 ps
+   eco: 6402 hold endpoints under 15 ps listed before the edits
+   eco: shift mode at SS: setup -2.4 ps, 28 buffers on paths under 10 ps upsized, then 11.1 ps
+   eco: 128 repeaters on two-pin nets still over 78 ps, 43 pairs of them on both sides of a slice or SRAM crossing
+   eco: after slew repair: SS setup 11.1 ps hold 7.3 ps, FF setup 219.7 ps hold -5.9 ps, total negative slack 0.0 ps
+   eco: 135 delay cells at 116 endpoints, 0 left under zero
+   eco: 59 delay cells at 59 endpoints, 59 of them on slice return paths under 9 ps, 0 left under zero
+   eco: after insertion: SS setup 11.1 ps hold 13.5 ps, FF setup 219.7 ps hold 1.2 ps, total negative slack 0.0 ps
+   eco: 621 nets to route again
+   eco: 0 violations after detailed routing
+   final: SS setup 5.9 ps hold 12.4 ps, FF setup 231.9 ps hold -1.2 ps, total negative slack 0.0 ps
+
+Before the fix, a replay of run K's ECO with only the stale list ruled out
+still put three delay cells in front of ``u_mask.tail_data[73]$_DFF_P_/CLK``
+(hold -26.7 ps at SS after insertion): the timer's endpoint list held that
+clock pin before any edit as well. The final stage's own report reads the
+constraints before the parasitics (README, known weaknesses), so its FF
+hold figure differs from sign-off's.
+
+Run L: sign-off
+---------------
+
+.. code-block:: text
+
+   SIGNOFF OPEN bowfin_wcu (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+   fail slew/func/SS: 9 pins over; worst wire7971/A 0.1036 ns (at most 0.09), wire7977/A 0.0987 ns (at most 0.09)
+
+Slack passes at every corner and mode: setup +11.0 ps at SS in the function
+mode and +29.2 ps in the shift mode, hold +12.4 ps at SS and +0.8 ps at FF
+(both modes), TT +175.3 / +11.2 ps. Clock slew 49.4 ps, port skew 42.2 ps,
+IR drop 1.763% (VDD; staging SRAMs at macro_mw 1.008: 2.992 + 1.008 and
+2.997 + 1.008 mW of Liberty power and budget), 131.5 mW, 63,325 placed
+cells, 0 router violations; DRC, LVS, routing, crossings, rtl, equiv,
+gatesim, mutants and coverage pass. The slew pins are run K's nine, with
+the same two worst (103.6 and 98.7 ps); the electrical row of
+``signoff/pending`` gives them.
+
+The picture ``runs/pictures/bowfin_wcu_write_credit_route_l.png`` is run
+L's final DEF drawn by ``scripts/layout_picture.py``; it replaces run K's.
+
+Run L: own checks
+-----------------
+
+The top's own checks ran as the targets of ``make own-checks-top``, one by
+one: the four-state simulation, scan shift, SLVT share, channels and clock
+layers beside the sign-off run, flat timing, the skew check and the IR sum
+after it. The slice's own checks are run K's (same slice).
+
+.. code-block:: text
+
+   xcheck passed
+   scan shift: PASS (6 chains, 32158 of 32158 scan flops, 32430 cycles)
+   slvt share: PASS (bowfin_wcu: 5.5% SLVT of 63325 cells, limit 35%)
+   top channels: PASS (widest plain channel 1.10 um, limit 10 um)
+   clock layers: FAIL (123 nets) (85.2% of the wire of 510 nets above the leaf level on M6 M7)
+   flat timing: PASS (worst setup 5.3 ps, hold 0.8 ps)
+   clock skew: PASS (worst port register 44.2 ps from its group's mean)
+   ir: VDD    0.215 + 1.763 = 1.979% (limit 2.5%)
+   ir: VSS    0.264 + 1.396 = 1.660% (limit 2.5%)
+   ir sum: PASS (worst rail 1.979% of 2.5% over 2 levels)
+
+Not run
+-------
+
+- The top's hand-off views (``make handoff``) of run L.
+- The slice's post-route ECO stopped as in earlier runs (DRT-1231), so the
+  routed slice stands, as in the record Write credit run.
+- Why detailed routing took about twice as long as in the records Closure
+  runs and Edge channel run, and why the ECO's slew repair left the two
+  wire repeaters' nets at 103.6 and 98.7 ps, are not traced.

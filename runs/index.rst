@@ -90,7 +90,7 @@ the specification name the record that gives them.
    * - `Write credit route <2026-12-27-write-credit-route.rst>`_
      - top global route 6d03572 (run J); detailed routing, post-route ECO, final stage and sign-off f01ff4d (run K); post-route ECO and final stage 8e8025c (run L)
      - run K: run J's global route routed in detail, the post-route ECO with path-based crossing repeaters, both whole sign-off runs, own checks; replays of the ECO; run L on run K's routed database
-     - slice SIGNOFF PASS (28); run K top SIGNOFF FAIL with 27 passed: hold -38.6 ps at SS (the ECO's delay cells in front of clock pins) and shift setup -6.0 ps, open 9 slew pins; staging SRAMs measured at 2.992 and 2.997 mW
+     - slice SIGNOFF PASS (28); run K top SIGNOFF FAIL with 27 passed: hold -38.6 ps at SS (the ECO's delay cells in front of clock pins) and shift setup -6.0 ps, open 9 slew pins; run L top SIGNOFF OPEN with 28 passed, slack passes (setup +11.0 ps, hold +0.8 ps), open only the 9 slew pins; staging SRAMs measured at 2.992 and 2.997 mW
 
 Runs
 ----
@@ -444,3 +444,12 @@ logs at the stage reached. Overflow is the global router's final total.
      - 0
      - 0 router violations after the ECO (4 before); DRC passes
      - die 70,858 um², cells 10,831 um²
+   * - Write credit route, run L
+     - ``bowfin_wcu``
+     - run K's routed top through the post-route ECO of 8e8025c to GDS, sign-off
+     - +11.0 ps
+     - 0
+     - +0.8 ps
+     - 0
+     - 0 router violations after the ECO (4 before); DRC passes
+     - die 70,858 um², cells 10,832 um²

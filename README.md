@@ -11,9 +11,9 @@ row descriptors and the error status. It is built for ASAP7 at 1.06 GHz
 four copies of one hardened slice (`wcu_slice`) and a top level
 (`bowfin_wcu`) with 23 SRAM macros in all.
 
-![Routed bowfin_wcu](runs/pictures/bowfin_wcu_write_credit_route_k.png)
+![Routed bowfin_wcu](runs/pictures/bowfin_wcu_write_credit_route_l.png)
 
-The routed top (346.68 x 204.39 um, run K of the record Write credit
+The routed top (346.68 x 204.39 um, run L of the record Write credit
 route): the four slices and the SRAMs in blue (the two staging SRAMs back to
 back in the north column, the descriptor SRAM under the spine), flops and
 clock gates in red, other cells in green, with the spine logic between the
@@ -28,64 +28,58 @@ The design is not signed off. Only `SIGNOFF PASS` from the installed
 
 All figures below are of the current RTL (commit 9dbb668) and come from the
 record Write credit route. The slice's come from its sign-off run there
-(run K; slice stages of the record Write credit run, same figures as the
-record Closure runs). The top's come from run K: run J's global route
-(commit 6d03572) routed in detail, with the post-route ECO, final stage,
-sign-off run and own checks of commit f01ff4d.
+(slice stages of the record Write credit run, same figures as the record
+Closure runs). The top's come from run L: run J's global route (commit
+6d03572), routed in detail in run K (commit f01ff4d), through the
+post-route ECO and final stage of commit 8e8025c, its whole sign-off run
+and the own checks. Run K, the same routed top through the ECO of f01ff4d,
+gave `SIGNOFF FAIL` (hold -38.6 ps from that ECO's delay cells in front of
+clock pins, shift setup -6.0 ps).
 
 - `wcu_slice`: `SIGNOFF PASS wcu_slice`, 28 passed, on the 273-row outline
   of 147.42 x 73.71 um (10,866.3 um², goal at most 10,870 um²), placed at
   56.13%.
-- `bowfin_wcu`: `SIGNOFF FAIL bowfin_wcu`, 27 passed. Failed: slack, hold
-  -38.6 ps at SS and -27.6 ps at FF, where the post-route ECO had put its
-  delay cells in front of registers' clock pins (3 to 5 endpoints), and
-  setup -6.0 ps at SS in the shift mode on rst_n's bound of one core period
-  through a 25-buffer chain. Open: electrical, 9 slew pins at SS, worst
-  103.6 ps. Passed among others: setup at SS in the function mode
-  (+11.0 ps), DRC, routing, LVS, IR (VDD 1.763% against 1.8%, with the
-  staging SRAMs at their 4 mW budget), clocks (clock slew 49.4 ps, port
-  skew 42.1 ps against 47.2 ps), crossings, rtl, equiv, gatesim, mutants,
-  coverage, levels and the die area goal (70,857.9 um², at most 71,300).
+- `bowfin_wcu`: `SIGNOFF OPEN bowfin_wcu`, 28 passed, among them slack at
+  every corner and mode (setup +11.0 ps at SS, hold +0.8 ps at FF), DRC,
+  routing, LVS, IR (VDD 1.763% against 1.8%, with the staging SRAMs at
+  their 4 mW budget), clocks (clock slew 49.4 ps, port skew 42.2 ps against
+  47.2 ps), crossings, rtl, equiv, gatesim, mutants, coverage, levels and
+  the die area goal (70,857.9 um², at most 71,300). Open: electrical, 9
+  slew pins at SS, worst 103.6 ps.
 - Own checks: scan shift, SLVT share, slice utilization, channels, the
-  four-state simulation, the own skew check (43.9 ps against 47.2 ps) and
-  the IR sum (1.979% against 2.5%) pass; flat timing fails with run K's
-  hold (-38.6 ps) and shift setup (-6.0 ps); the clock layer checks of both
-  levels fail (top 123 of 525 trunk nets, slice 21 of 86, with pieces below
-  the trunk layers).
-
-Commit 8e8025c mends both of run K's slack misses in the post-route ECO:
-its delay cells go only to data endpoints listed before its edits, and
-buffers on shift-mode paths under 10 ps of setup slack are upsized. Run L,
-that ECO and the final stage on run K's routed database, was still running
-when this was written; it has no sign-off figures yet.
+  four-state simulation, flat timing (worst setup +5.3 ps, hold +0.8 ps),
+  the own skew check (44.2 ps against 47.2 ps) and the IR sum (1.979%
+  against 2.5%) pass; the clock layer checks of both levels fail (top 123
+  of 510 trunk nets, slice 21 of 86, with pieces below the trunk layers).
+  The top's own checks ran one by one beside and after its sign-off run
+  (the targets of `make own-checks-top`), the slice's in run K.
 
 Every open or failing item has its row, with its figure and cause, in
-`signoff/pending` (own checks under keys without a colon), except run K's
-slack misses, which are failures.
+`signoff/pending` (own checks under keys without a colon).
 
 Release 1.0 (record Release 1.0) hands over the views of the closure runs'
 databases from `make handoff`, on the RTL before commit edca745. It is not
 signed off, and no later views have been handed over; `doc/integration.rst`
 gives the open items of release 1.0.
 
-| Target | Specification | Measured (record Write credit route, run K; slice: its sign-off run there) | Where |
+| Target | Specification | Measured (record Write credit route, run L; slice: its sign-off run there) | Where |
 |---|---|---|---|
-| Setup at SS, OCV 5%, 4% aging, 943 ps | slack >= 0 | slice +5.3 ps; top +11.0 ps in func, -6.0 ps in shift (fail) | sign-off runs |
-| Hold at FF, 3% capture clock derate | slack >= 0 | slice +5.0 ps; top -27.6 ps in func and shift, -38.6 ps at SS (fail: the ECO's delay cells at clock pins) | sign-off runs |
-| Setup and hold at TT | slack >= 0 | slice +128.5 / +15.8 ps; top +174.3 / -30.4 ps | sign-off runs |
-| Flat timing across the hierarchy | slack >= 0 | SS func +5.3 / -38.6 ps, SS shift -6.0 / -38.6 ps, FF func +228.8 / -27.6 ps, FF shift +194.3 / -27.6 ps (setup / hold; fail) | own flat timing |
+| Setup at SS, OCV 5%, 4% aging, 943 ps | slack >= 0 | slice +5.3 ps; top +11.0 ps in func, +29.2 ps in shift | sign-off runs |
+| Hold at FF, 3% capture clock derate | slack >= 0 | slice +5.0 ps; top +0.8 ps in func and shift, +12.4 ps at SS | sign-off runs |
+| Setup and hold at TT | slack >= 0 | slice +128.5 / +15.8 ps; top +175.3 / +11.2 ps | sign-off runs |
+| Flat timing across the hierarchy | slack >= 0 | SS func +5.3 / +12.4 ps, SS shift +29.2 / +12.4 ps, FF func +228.6 / +0.8 ps, FF shift +194.4 / +0.8 ps (setup / hold) | own flat timing |
 | Clock slew | <= 60 ps | slice 55.7 ps; top 49.4 ps | sign-off runs |
 | Data slew | <= 90 ps | slice pass; top 9 pins over at SS, worst 103.6 ps (open) | sign-off runs |
-| Port skew | within 5% of the period (47.2 ps) | slice 18.6 ps; top 42.1 ps; own skew check worst port register 43.9 ps from its group's mean | sign-off runs; own skew check |
-| Static IR drop | 0.7% slice, 1.8% top, 2.5% added | slice 0.215% VDD, 0.264% VSS; top 1.763% VDD, 1.396% VSS; added 1.979% VDD, 1.660% VSS (pass); estimates, since the SRAM currents come from typical-only views; staging SRAMs at 4.010 and 4.015 mW (macro_mw 1.018 in run K, 1.008 configured now from run K's measured 2.992 mW) | sign-off runs; own IR sum |
+| Port skew | within 5% of the period (47.2 ps) | slice 18.6 ps; top 42.2 ps; own skew check worst port register 44.2 ps from its group's mean | sign-off runs; own skew check |
+| Static IR drop | 0.7% slice, 1.8% top, 2.5% added | slice 0.215% VDD, 0.264% VSS; top 1.763% VDD, 1.396% VSS; added 1.979% VDD, 1.660% VSS (pass); estimates, since the SRAM currents come from typical-only views; staging SRAMs at 4.000 and 4.005 mW (macro_mw 1.008 from run K's measured Liberty power of 2.992 and 2.997 mW) | sign-off runs; own IR sum |
 | Routing, DRC, LVS | no violation | slice 0 violations, DRC and LVS pass; top 0 violations after the post-route ECO (4 after detailed routing), routing, DRC and LVS pass in the windows that the deck ran on | flow logs; sign-off runs |
-| Clock trunks | M5-M6 slice, M6-M7 top | slice 93.7% of trunk wire on M5-M6, 21 of 86 nets with lower pieces (fail); top 85.1% on M6-M7, 123 of 525 nets with lower pieces (fail) | own clock layer check |
+| Clock trunks | M5-M6 slice, M6-M7 top | slice 93.7% of trunk wire on M5-M6, 21 of 86 nets with lower pieces (fail); top 85.2% on M6-M7, 123 of 510 nets with lower pieces (fail) | own clock layer check |
 | Die outline | slice <= 10,870 um², top <= 71,300 um² | 10,866.3 um², 70,857.9 um² | sign-off goals |
 | Slice utilization on a 2:1 outline | 56% | 56.13% at placement | own utilization check |
-| SLVT share | <= 35% of cells | slice 0.5% of 22,845; top 5.5% of 63,334 | own SLVT check |
+| SLVT share | <= 35% of cells | slice 0.5% of 22,845; top 5.5% of 63,325 | own SLVT check |
 | Top plain channels | <= 10 um | widest 1.10 um | own channel check |
 | Scan chains | every chain shifts on the routed netlist | slice 4,657 of 4,657 flops; top 32,158 of 32,158 flops in 6 chains | own scan shift simulation |
-| Cells | slice 26,000, top 17,000 planned (locked 34,000) | slice 14,888 at synthesis, 22,845 routed; top 37,330 at synthesis (35,718 logic cells), 63,334 placed | sign-off runs |
+| Cells | slice 26,000, top 17,000 planned (locked 34,000) | slice 14,888 at synthesis, 22,845 routed; top 37,330 at synthesis (35,718 logic cells), 63,325 placed | sign-off runs |
 | Power at TT on the workload | | slice 21.9 mW; top 131.5 mW (SRAM figures are estimates from typical-only views) | sign-off runs |
 | Throughput | >= 1000 beats per kcycle | 1000 | bench run workload |
 | Fetch latency, fetch wait | <= 8 cycles; wait bound 10 cycles | 7; worst wait 10 under back-to-back one-beat rows | bench runs workload and hazard |
@@ -135,7 +129,7 @@ Known weaknesses:
   between the outer slices and the die edge. The post-route ECO repeats
   slow two-pin nets behind a buffer; since commit f01ff4d it finds the two
   sites of a slice crossing on the routed wire's path (43 pairs in run K,
-  30 in run G). Run K still left 9 pins over 90 ps at SS: two nets of
+  30 in run G). Runs K and L still left 9 pins over 90 ps at SS: two nets of
   placement's wire repeaters (103.6 and 98.7 ps), four inputs of the ECO's
   own crossing repeaters (90.4 to 98.2 ps), a hold buffer of the
   global-route stage and two others; multi-pin nets and nets behind a gate
