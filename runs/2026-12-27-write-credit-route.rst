@@ -6,8 +6,9 @@ RTL (commit 9dbb668) from run J's global-route database through detailed
 routing, the post-route ECO, the final stage, both levels' whole sign-off
 runs and the own checks. The runs:
 
-- run K: ``make route-top``, then ``make -j2 signoff``, on commit f01ff4d in
-  run J's build folder. make's content keys found the slice, the top's
+- run K: ``make route-top`` (started on commit 2839cde, whose detailed
+  routing inputs equal f01ff4d's), then ``make -j2 signoff`` on commit
+  f01ff4d, in run J's build folder. make's content keys found the slice, the top's
   synthesis and its stages to global route up to date (commit 6d03572), so
   detailed routing started from run J's global route; the post-route ECO,
   the final stage and every sign-off run and own check ran on commit
