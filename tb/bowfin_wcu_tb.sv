@@ -160,6 +160,11 @@ module bowfin_wcu_tb #(
   longint     ingress_first_edge;
   longint     ingress_last_edge;
 
+  // Fetches placed at exact edges
+  longint     fetch_taken_edges [$];
+  int         fetch_taken_lines [$];
+  longint     fetch_answer_edges [$];
+
   // Ring access state
   longint      access_sent_edge;
   longint      access_settled_edge;
@@ -1350,6 +1355,8 @@ module bowfin_wcu_tb #(
       quiesce(400);
       fetch_burst_rate(3);
       fetch_burst_rate(4);
+      burst_with_waiting_fetch(0);
+      burst_with_waiting_fetch(1);
       fetch_all_lines();
       check_status("credit");
     endtask
@@ -1425,6 +1432,125 @@ module bowfin_wcu_tb #(
       end
     endtask
 
+    // Queue fetches so that the first is taken at the given edge and each of the others at the
+    // edge after the one before, then record the edges that take and answer them. The driver
+    // presents a queued line from the edge after it is queued, so the lines go in one edge early.
+    static task offer_fetches(input string name, input longint first_edge, input int lines [$]);
+      int taken_seen;
+      int answers_seen;
+      int waited;
+      fetch_taken_edges.delete();
+      fetch_taken_lines.delete();
+      fetch_answer_edges.delete();
+      if (fetch_queue.size() != 0 || fetch_req_valid || u_checker.pending_fetches.size() != 0) begin
+        error($sformatf("%s: fetch port busy before the placed fetches", name));
+      end
+      while (u_checker.edge_count < first_edge - 1) begin
+        @(posedge clk);
+        #(drive_delay_ns / 2.0);
+      end
+      if (u_checker.edge_count != first_edge - 1) begin
+        error($sformatf("%s: fetches for edge %0d queued after edge %0d", name, first_edge, u_checker.edge_count));
+      end
+
+      // Record each edge after the checker has seen it
+      taken_seen = u_checker.fetches_taken;
+      answers_seen = u_checker.responses_seen;
+      foreach (lines[i]) fetch_queue.push_back(lines[i]);
+      waited = 0;
+      while (fetch_answer_edges.size() < lines.size() && waited < 600) begin
+        @(posedge clk);
+        #(drive_delay_ns / 2.0);
+        waited++;
+        if (u_checker.fetches_taken != taken_seen) begin
+          fetch_taken_edges.push_back(u_checker.edge_count);
+          fetch_taken_lines.push_back(int'(fetch_req_line));
+        end
+        if (u_checker.responses_seen != answers_seen) fetch_answer_edges.push_back(u_checker.edge_count);
+        taken_seen = u_checker.fetches_taken;
+        answers_seen = u_checker.responses_seen;
+      end
+
+      // Check the placement
+      foreach (lines[i]) begin
+        if (i >= fetch_taken_edges.size()) begin
+          error($sformatf("%s: fetch of line %0d never taken", name, lines[i]));
+        end else if (fetch_taken_edges[i] != first_edge + i || fetch_taken_lines[i] != lines[i]) begin
+          error($sformatf("%s: fetch of line %0d taken at edge %0d, not line %0d at edge %0d", name,
+                          fetch_taken_lines[i], fetch_taken_edges[i], lines[i], first_edge + i));
+        end
+      end
+      if (fetch_answer_edges.size() != lines.size()) begin
+        error($sformatf("%s: %0d of %0d fetches answered", name, fetch_answer_edges.size(), lines.size()));
+      end
+    endtask
+
+    // Fetch lines 220 to 222 at edges f to f + 2, f being the edge after a 200-beat row on lines
+    // 0 to 199 takes its 20th beat, and with waiting set line 199 at f + 3. That fetch waits for
+    // the row's last line and makes no bank access meanwhile, so the row still takes 200 cycles.
+    static task burst_with_waiting_fetch(input bit waiting);
+      string name;
+      string held;
+      string answered;
+      int    beats;
+      int    cycles;
+      int    beats_before;
+      int    last;
+      int    lines [$];
+      name = waiting ? "three fetch reads and a fetch waiting on line 199" : "three fetch reads alone";
+      $display("credit: %s during a 200-beat row at full rate", name);
+      write_descriptor(0, 0, 3200, 0);
+      quiesce(0);
+      fetch_gap_percent = 0;
+
+      // Stage the row's mask words
+      wt_hold = 1;
+      queue_row(0, 200, MaskExact, -1);
+      stage_mask_words();
+      beats_before = u_checker.beats_taken;
+      lines = '{220, 221, 222};
+      if (waiting) lines.push_back(199);
+
+      // Offer the fetches from the edge after the 20th beat
+      fork
+        time_ingress(beats, cycles, held);
+        begin
+          while (u_checker.beats_taken - beats_before < 20) begin
+            @(posedge clk);
+            #(drive_delay_ns / 2.0);
+          end
+          offer_fetches($sformatf("credit: %s", name), u_checker.edge_count + 1, lines);
+        end
+      join
+      wait_fetches_idle();
+
+      // Check the responses and the row's cycles
+      last = fetch_taken_edges.size() - 1;
+      answered = "";
+      if (waiting && fetch_answer_edges.size() == 4) begin
+        answered = $sformatf(", line 199 answered at a+%0d", fetch_answer_edges[3] - ingress_first_edge);
+      end
+      if (last >= 0) begin
+        $display("credit: %s: %0d beats in %0d cycles, fetches taken at a+%0d to a+%0d%s, held at%s",
+                 name, beats, cycles, fetch_taken_edges[0] - ingress_first_edge,
+                 fetch_taken_edges[last] - ingress_first_edge, answered, held);
+      end
+      for (int i = 0; i < 3 && i < fetch_answer_edges.size() && i <= last; i++) begin
+        if (fetch_answer_edges[i] - fetch_taken_edges[i] != 7) begin
+          error($sformatf("credit: %s: fetch of line %0d took %0d cycles, not 7", name, lines[i],
+                          fetch_answer_edges[i] - fetch_taken_edges[i]));
+        end
+      end
+      if (waiting && fetch_answer_edges.size() == 4 && fetch_answer_edges[3] <= ingress_last_edge + 7) begin
+        error($sformatf("credit: %s: line 199 answered at edge %0d, before the row's last beat at edge %0d was written",
+                        name, fetch_answer_edges[3], ingress_last_edge));
+      end
+      if (beats != 200) error($sformatf("credit: %s: %0d beats of 200 timed", name, beats));
+      if (cycles != 200) begin
+        error($sformatf("credit: %s: 200 beats took %0d cycles, not 200", name, cycles));
+      end
+    endtask
+
     static task run_merge();
       int a0_base;
       int ends [4];
@@ -1487,6 +1613,8 @@ module bowfin_wcu_tb #(
         wait_fetches_idle();
       end
       merge_rate();
+      merge_with_waiting_fetch(0);
+      merge_with_waiting_fetch(1);
       check_status("merge");
       clear_status(5'h1f);
     endtask
@@ -1514,6 +1642,69 @@ module bowfin_wcu_tb #(
       if (cycles != 92) error($sformatf("merge: isolated merge: 90 beats took %0d cycles, not 92", cycles));
       quiesce(0);
       for (int line = 10; line < 90; line++) fetch_queue.push_back(line);
+      wait_fetches_idle();
+    endtask
+
+    // Rows of 40 and 20 beats back to back at full rate. The second starts at slot 8 of line 60,
+    // which the first does not continue, so it takes one merge read and the 60 beats take 61
+    // cycles. With waiting set, a fetch of line 79 is taken at the fourth edge after the second
+    // row's first beat. It waits for the row's last line and must not add a cycle.
+    static task merge_with_waiting_fetch(input bit waiting);
+      string  name;
+      string  held;
+      string  answered;
+      int     beats;
+      int     cycles;
+      int     beats_before;
+      longint second_edge;
+      int     lines [$];
+      name = waiting ? "merge read and a fetch waiting on line 79" : "merge read alone";
+      $display("merge: %s among full-rate rows", name);
+      write_descriptor(1, 160, 640, 0);
+      write_descriptor(2, 968, 328, 0);
+      quiesce(0);
+      fetch_gap_percent = 0;
+
+      // Stage both rows' mask words
+      wt_hold = 1;
+      queue_row(1, 40, MaskExact, -1);
+      queue_row(2, 20, MaskExact, -1);
+      stage_mask_words();
+      beats_before = u_checker.beats_taken;
+      lines = '{79};
+
+      // Offer the fetch four edges after the second row's first beat
+      fork
+        time_ingress(beats, cycles, held);
+        begin
+          while (u_checker.beats_taken - beats_before < 41) begin
+            @(posedge clk);
+            #(drive_delay_ns / 2.0);
+          end
+          second_edge = u_checker.edge_count;
+          if (waiting) offer_fetches($sformatf("merge: %s", name), second_edge + 4, lines);
+        end
+      join
+      wait_fetches_idle();
+
+      // Check the response and the rows' cycles
+      answered = "";
+      if (waiting && fetch_taken_edges.size() == 1 && fetch_answer_edges.size() == 1) begin
+        answered = $sformatf(", fetch taken at a+%0d and answered at a+%0d", fetch_taken_edges[0] - ingress_first_edge,
+                             fetch_answer_edges[0] - ingress_first_edge);
+      end
+      $display("merge: %s: %0d beats in %0d cycles, second row from a+%0d%s, held at%s",
+               name, beats, cycles, second_edge - ingress_first_edge, answered, held);
+      if (waiting && fetch_answer_edges.size() == 1 && fetch_answer_edges[0] <= ingress_last_edge + 7) begin
+        error($sformatf("merge: %s: line 79 answered at edge %0d, before the row's last beat at edge %0d was written",
+                        name, fetch_answer_edges[0], ingress_last_edge));
+      end
+      if (beats != 60) error($sformatf("merge: %s: %0d beats of 60 timed", name, beats));
+      if (cycles != 61) error($sformatf("merge: %s: 60 beats took %0d cycles, not 61", name, cycles));
+
+      // Fetch both rows' lines
+      quiesce(0);
+      for (int line = 10; line <= 80; line++) fetch_queue.push_back(line);
       wait_fetches_idle();
     endtask
 
