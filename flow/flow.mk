@@ -1,13 +1,14 @@
 # Implementation flow
 
 # Tools and threads
-# OpenROAD runs the slice on 6 threads (THREADS) and the top on 8 (TOP_THREADS), so that both levels fit the
-# machine's 15 cores side by side. Each level's results repeat exactly at its own count only, so both stay pinned.
+# OpenROAD runs the slice on 6 threads (THREADS) and the top on 11 (TOP_THREADS). The top's detailed routing is
+# bound by compute, and 11 leaves 4 of the machine's 15 cores for CI beside it. Each level's results repeat exactly
+# at its own count only, so both stay pinned.
 # This Yosys has no thread option and runs on one.
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 export THREADS := 6
-TOP_THREADS := 8
+TOP_THREADS := 11
 export GRADE_DIR := build/grade
 PYTHON ?= python3
 OPENROAD := openroad -no_splash -exit -threads $(THREADS)

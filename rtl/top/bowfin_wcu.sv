@@ -91,6 +91,10 @@ module bowfin_wcu (
 
   logic                fetch_go;
   logic                fetch_held;
+  logic                fetch_wait;
+  logic [7:0]          ahead_line;
+  logic                check_busy_next;
+  logic                ahead_busy_next;
   logic [7:0]          fetch_line;
   logic                start_hold;
   logic                sched_valid;
@@ -268,16 +272,19 @@ module bowfin_wcu (
   wcu_scoreboard #(
     .TAG_BITS (TAG_BITS)
   ) u_scoreboard (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .row_start     (row_start),
-    .table_rdata   (table_rdata[23:0]),
-    .clear_valid   (clear_valid),
-    .clear_line    (clear_line),
-    .clear_tag     (clear_tag),
-    .check_line    (check_line),
-    .line_busy     (line_busy),
-    .start_pending (start_pending)
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .row_start       (row_start),
+    .table_rdata     (table_rdata[23:0]),
+    .clear_valid     (clear_valid),
+    .clear_line      (clear_line),
+    .clear_tag       (clear_tag),
+    .check_line      (check_line),
+    .ahead_line      (ahead_line),
+    .line_busy       (line_busy),
+    .check_busy_next (check_busy_next),
+    .ahead_busy_next (ahead_busy_next),
+    .start_pending   (start_pending)
   );
 
   // Bank scheduler
@@ -288,6 +295,7 @@ module bowfin_wcu (
     .rst_n         (core_rst_n),
     .fetch_go      (fetch_go),
     .fetch_held    (fetch_held),
+    .fetch_wait    (fetch_wait),
     .start_pending (start_pending),
     .fetch_line    (fetch_line),
     .head_valid    (wb_valid),
@@ -314,10 +322,14 @@ module bowfin_wcu (
     .fetch_req_ready (fetch_req_ready),
     .fetch_req_line  (fetch_req_line),
     .check_line      (check_line),
+    .ahead_line      (ahead_line),
     .line_busy       (line_busy),
+    .check_busy_next (check_busy_next),
+    .ahead_busy_next (ahead_busy_next),
     .start_pending   (start_pending),
     .fetch_go        (fetch_go),
     .fetch_held      (fetch_held),
+    .fetch_wait      (fetch_wait),
     .fetch_line      (fetch_line),
     .start_hold      (start_hold),
     .return_valid    (return_valid),

@@ -7,6 +7,7 @@ module wcu_bank_sched #(
   input  logic                rst_n,
   input  logic                fetch_go,
   input  logic                fetch_held,
+  input  logic                fetch_wait,
   input  logic                start_pending,
   input  logic [7:0]          fetch_line,
   input  logic                head_valid,
@@ -35,11 +36,10 @@ module wcu_bank_sched #(
   assign do_merge    = !fetch_go && head_valid && !head_full && !merged;
   assign do_write    = !fetch_go && write_ready;
 
-  // Flag a write that no fetch can take this cycle, for the write credit. It
-  // leaves out the hazard check's result, which would put the busy lookup
-  // ahead of the issue decision, so a write beside a fetch that waits on a
-  // line under rewrite does not count.
-  assign write_sure = write_ready && (!fetch_held || start_pending);
+  // Flag a write that no fetch can take this cycle, for the write credit. A
+  // fetch that waits on a line under rewrite is known from a flop, which
+  // keeps the busy lookup off the issue decision.
+  assign write_sure = write_ready && (!fetch_held || start_pending || fetch_wait);
 
   assign head_pop    = do_write;
   assign sched_valid = fetch_go || do_merge || do_write;

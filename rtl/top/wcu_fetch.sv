@@ -8,10 +8,14 @@ module wcu_fetch (
   output logic          fetch_req_ready,
   input  logic [7:0]    fetch_req_line,
   output logic [7:0]    check_line,
+  output logic [7:0]    ahead_line,
   input  logic          line_busy,
+  input  logic          check_busy_next,
+  input  logic          ahead_busy_next,
   input  logic          start_pending,
   output logic          fetch_go,
   output logic          fetch_held,
+  output logic          fetch_wait,
   output logic [7:0]    fetch_line,
   output logic          start_hold,
   input  logic [3:0]    return_valid,
@@ -26,6 +30,7 @@ module wcu_fetch (
   logic [7:0] newer_line;
   logic       start_wait;
   logic [2:0] wait_count;
+  logic       wait_next;
   logic       output_clk;
 
   // Ready flop, forced low at the port in reset. The internal transfer uses
@@ -79,6 +84,22 @@ module wcu_fetch (
     end
   end
 
+  // Register whether the oldest request of the next cycle waits on a line
+  // under rewrite. Its line is the one checked now unless a request passes
+  // or none is held, so both lookups are made and the late go picks one.
+  assign ahead_line = (held == 2'd2) ? newer_line : fetch_req_line;
+  assign wait_next  = fetch_go         ? (((held == 2'd2) || take) && ahead_busy_next)
+                    : (held == 2'd0)   ? (take && ahead_busy_next)
+                    :                    check_busy_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_wait <= 1'b0;
+    end else begin
+      fetch_wait <= wait_next;
+    end
+  end
+
   // Held requests, with the late go resolved last
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -116,6 +137,13 @@ module wcu_fetch (
   always_ff @(posedge clk) begin
     if (reset_applied && rst_n) begin
       assert (held <= 2'd2);
+    end
+  end
+
+  // Check that a registered wait holds a request on a busy line
+  always_ff @(posedge clk) begin
+    if (reset_applied && rst_n && fetch_wait) begin
+      assert (fetch_held && line_busy);
     end
   end
 

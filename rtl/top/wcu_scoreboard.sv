@@ -11,7 +11,10 @@ module wcu_scoreboard #(
   input  logic [7:0]          clear_line,
   input  logic [TAG_BITS-1:0] clear_tag,
   input  logic [7:0]          check_line,
+  input  logic [7:0]          ahead_line,
   output logic                line_busy,
+  output logic                check_busy_next,
+  output logic                ahead_busy_next,
   output logic                start_pending
 );
 
@@ -32,6 +35,7 @@ module wcu_scoreboard #(
   logic [TAG_BITS-1:0] next_tag;
 
   logic [255:0]        busy;
+  logic [255:0]        busy_next;
   logic [TAG_BITS-1:0] tag [256];
 
   // Register the descriptor as it leaves the SRAM, then work out the row's line range
@@ -93,14 +97,13 @@ module wcu_scoreboard #(
     /* verilator lint_on UNSIGNED */
     /* verilator lint_on CMPCONST */
     assign clear_here = clear_valid && (clear_line == 8'(l)) && (tag[l] == clear_tag);
+    assign busy_next[l] = (range_valid && in_range) || (busy[l] && !clear_here);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         busy[l] <= 1'b0;
-      end else if (range_valid && in_range) begin
-        busy[l] <= 1'b1;
-      end else if (clear_here) begin
-        busy[l] <= 1'b0;
+      end else begin
+        busy[l] <= busy_next[l];
       end
     end
 
@@ -114,5 +117,11 @@ module wcu_scoreboard #(
   // Hazard check: one busy bit, and every row start not yet marked
   assign line_busy     = busy[check_line];
   assign start_pending = row_start || desc_arrive || desc_held || range_valid;
+
+  // Look up the busy bits of the next edge for the line checked now and the
+  // line that would be checked next, so that the fetch path can register
+  // whether its oldest request waits in the next cycle
+  assign check_busy_next = busy_next[check_line];
+  assign ahead_busy_next = busy_next[ahead_line];
 
 endmodule
