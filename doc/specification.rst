@@ -226,10 +226,9 @@ pauses, because the banks then write one line every cycle.
 
 The top issues a command only while the slice would still owe at most eight
 lines, counting the line that the command may emit. A write of the oldest
-line that the banks register at the edge of the command counts, where no
-fetch request is held or a row start holds every fetch in that cycle. The
-credit does not wait for the hazard check, so a write beside a fetch that
-waits on a line under rewrite does not count. Beats already taken wait
+line that the banks register at the edge of the command counts. Whether the
+oldest fetch request waits on a line under rewrite is registered one edge
+ahead, so the credit does not wait for the hazard check. Beats already taken wait
 in I1 and I2 meanwhile, and ``wt_ready`` falls before those stages overflow.
 Pad lines and the flush of a partial last line are each issued as a command
 of their own in an issue slot, and only with a free credit, so they are
@@ -540,6 +539,15 @@ states that reason. These changes were made after freeze.
      - Testbench step of the ring run. The hold was raised again by the
        second of two back-to-back one-beat rows, so one access cost two
        cycles, against one in Bowfin-WCU interface, section Ingress rate and
+       write credit.
+   * - The fetch path registers whether its oldest request waits on a line
+       under rewrite in the next cycle, and a bank write beside such a
+       request counts in the write credit.
+     - Testbench steps of the credit and merge runs. A fetch that waits
+       makes no bank access, but the write beside it was registered and not
+       counted, so three fetch reads and a waiting fetch during full-rate
+       ingress held one beat, and a merge with a waiting fetch held ingress
+       for two cycles, against none and one in section Write buffer and
        write credit.
 
 The outlines below are those of the floorplans after freeze. The die area

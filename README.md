@@ -26,8 +26,9 @@ The design is not signed off. Only `SIGNOFF PASS` from the installed
 `signoff` command counts as signed off, and the project needs that command
 (version 1.6d here) to judge its results.
 
-All figures below are of the current RTL (commit 9dbb668) and come from the
-record Write credit route. The slice's come from its sign-off run there
+The current RTL (commit 4a66f09, the write credit beside a waiting fetch)
+has not been laid out yet. All figures below are of the RTL of commit
+9dbb668 and come from the record Write credit route. The slice's come from its sign-off run there
 (slice stages of the record Write credit run, same figures as the record
 Closure runs). The top's come from run L: run J's global route (commit
 6d03572), routed in detail in run K (commit f01ff4d), through the
@@ -101,9 +102,11 @@ bank cycle, so three fetch reads during full-rate ingress hold no beat and
 an isolated merge holds one cycle, and hold ingress for a ring access that
 meets a row start only when a beat is taken at that edge, so the access
 costs one cycle. The testbench steps of commit cff76f2 failed on the RTL
-before them (201, 93 and 102 cycles for 200, 92 and 101). A write beside a
-fetch that waits on a line under rewrite is not counted, since the credit
-does not wait for the hazard check.
+before them (201, 93 and 102 cycles for 200, 92 and 101). Commit 4a66f09
+counts the write beside a fetch that waits on a line under rewrite too, from
+a flop that registers the wait one edge ahead, so such a fetch costs ingress
+no cycle. The testbench steps of commit f41dddc failed on the RTL before it
+(201 and 62 cycles for 200 and 61).
 
 Known weaknesses:
 
