@@ -92,9 +92,10 @@ module bowfin_wcu (
   logic                fetch_go;
   logic                fetch_held;
   logic                fetch_wait;
-  logic [7:0]          ahead_line;
+  logic [7:0]          newer_line;
   logic                check_busy_next;
-  logic                ahead_busy_next;
+  logic                newer_busy_next;
+  logic                request_busy_next;
   logic [7:0]          fetch_line;
   logic                start_hold;
   logic                sched_valid;
@@ -272,19 +273,21 @@ module bowfin_wcu (
   wcu_scoreboard #(
     .TAG_BITS (TAG_BITS)
   ) u_scoreboard (
-    .clk             (clk),
-    .rst_n           (core_rst_n),
-    .row_start       (row_start),
-    .table_rdata     (table_rdata[23:0]),
-    .clear_valid     (clear_valid),
-    .clear_line      (clear_line),
-    .clear_tag       (clear_tag),
-    .check_line      (check_line),
-    .ahead_line      (ahead_line),
-    .line_busy       (line_busy),
-    .check_busy_next (check_busy_next),
-    .ahead_busy_next (ahead_busy_next),
-    .start_pending   (start_pending)
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .row_start         (row_start),
+    .table_rdata       (table_rdata[23:0]),
+    .clear_valid       (clear_valid),
+    .clear_line        (clear_line),
+    .clear_tag         (clear_tag),
+    .check_line        (check_line),
+    .newer_line        (newer_line),
+    .request_line      (fetch_req_line),
+    .line_busy         (line_busy),
+    .check_busy_next   (check_busy_next),
+    .newer_busy_next   (newer_busy_next),
+    .request_busy_next (request_busy_next),
+    .start_pending     (start_pending)
   );
 
   // Bank scheduler
@@ -315,27 +318,28 @@ module bowfin_wcu (
 
   // Fetch path
   wcu_fetch u_fetch (
-    .clk             (clk),
-    .rst_n           (core_rst_n),
-    .test_mode       (test_mode),
-    .fetch_req_valid (fetch_req_valid),
-    .fetch_req_ready (fetch_req_ready),
-    .fetch_req_line  (fetch_req_line),
-    .check_line      (check_line),
-    .ahead_line      (ahead_line),
-    .line_busy       (line_busy),
-    .check_busy_next (check_busy_next),
-    .ahead_busy_next (ahead_busy_next),
-    .start_pending   (start_pending),
-    .fetch_go        (fetch_go),
-    .fetch_held      (fetch_held),
-    .fetch_wait      (fetch_wait),
-    .fetch_line      (fetch_line),
-    .start_hold      (start_hold),
-    .return_valid    (return_valid),
-    .return_data     ({return_data[3], return_data[2], return_data[1], return_data[0]}),
-    .fetch_rsp_valid (fetch_rsp_valid),
-    .fetch_rsp_data  (fetch_rsp_data)
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .test_mode         (test_mode),
+    .fetch_req_valid   (fetch_req_valid),
+    .fetch_req_ready   (fetch_req_ready),
+    .fetch_req_line    (fetch_req_line),
+    .check_line        (check_line),
+    .newer_line        (newer_line),
+    .line_busy         (line_busy),
+    .check_busy_next   (check_busy_next),
+    .newer_busy_next   (newer_busy_next),
+    .request_busy_next (request_busy_next),
+    .start_pending     (start_pending),
+    .fetch_go          (fetch_go),
+    .fetch_held        (fetch_held),
+    .fetch_wait        (fetch_wait),
+    .fetch_line        (fetch_line),
+    .start_hold        (start_hold),
+    .return_valid      (return_valid),
+    .return_data       ({return_data[3], return_data[2], return_data[1], return_data[0]}),
+    .fetch_rsp_valid   (fetch_rsp_valid),
+    .fetch_rsp_data    (fetch_rsp_data)
   );
 
   // Error status

@@ -8,10 +8,11 @@ module wcu_fetch (
   output logic          fetch_req_ready,
   input  logic [7:0]    fetch_req_line,
   output logic [7:0]    check_line,
-  output logic [7:0]    ahead_line,
+  output logic [7:0]    newer_line,
   input  logic          line_busy,
   input  logic          check_busy_next,
-  input  logic          ahead_busy_next,
+  input  logic          newer_busy_next,
+  input  logic          request_busy_next,
   input  logic          start_pending,
   output logic          fetch_go,
   output logic          fetch_held,
@@ -27,7 +28,6 @@ module wcu_fetch (
   logic       ready_q;
   logic       take;
   logic [1:0] held;
-  logic [7:0] newer_line;
   logic       start_wait;
   logic [2:0] wait_count;
   logic       wait_next;
@@ -86,11 +86,11 @@ module wcu_fetch (
 
   // Register whether the oldest request of the next cycle waits on a line
   // under rewrite. Its line is the one checked now unless a request passes
-  // or none is held, so both lookups are made and the late go picks one.
-  assign ahead_line = (held == 2'd2) ? newer_line : fetch_req_line;
-  assign wait_next  = fetch_go         ? (((held == 2'd2) || take) && ahead_busy_next)
-                    : (held == 2'd0)   ? (take && ahead_busy_next)
-                    :                    check_busy_next;
+  // or none is held, so every lookup is made and the late go picks one. A
+  // request taken at this edge is looked up only by its group of lines.
+  assign wait_next = fetch_go       ? ((held == 2'd2) ? newer_busy_next : (take && request_busy_next))
+                   : (held == 2'd0) ? (take && request_busy_next)
+                   :                  check_busy_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -11,10 +11,12 @@ module wcu_scoreboard #(
   input  logic [7:0]          clear_line,
   input  logic [TAG_BITS-1:0] clear_tag,
   input  logic [7:0]          check_line,
-  input  logic [7:0]          ahead_line,
+  input  logic [7:0]          newer_line,
+  input  logic [7:0]          request_line,
   output logic                line_busy,
   output logic                check_busy_next,
-  output logic                ahead_busy_next,
+  output logic                newer_busy_next,
+  output logic                request_busy_next,
   output logic                start_pending
 );
 
@@ -36,6 +38,7 @@ module wcu_scoreboard #(
 
   logic [255:0]        busy;
   logic [255:0]        busy_next;
+  logic [63:0]         group_busy_next;
   logic [TAG_BITS-1:0] tag [256];
 
   // Register the descriptor as it leaves the SRAM, then work out the row's line range
@@ -118,10 +121,19 @@ module wcu_scoreboard #(
   assign line_busy     = busy[check_line];
   assign start_pending = row_start || desc_arrive || desc_held || range_valid;
 
-  // Look up the busy bits of the next edge for the line checked now and the
-  // line that would be checked next, so that the fetch path can register
-  // whether its oldest request waits in the next cycle
+  // Look up the busy bits of the next edge for the lines that the fetch path
+  // may check in the next cycle, so that it can register whether its oldest
+  // request waits there
   assign check_busy_next = busy_next[check_line];
-  assign ahead_busy_next = busy_next[ahead_line];
+  assign newer_busy_next = busy_next[newer_line];
+
+  // Look up a request at the port by its group of four lines, which keeps the
+  // port's path short. Only a group that stays under rewrite as a whole
+  // counts, so a line beside one that is not under rewrite is not seen here.
+  for (genvar g = 0; g < 64; g++) begin : g_group
+    assign group_busy_next[g] = &busy_next[4*g +: 4];
+  end
+
+  assign request_busy_next = group_busy_next[request_line[7:2]];
 
 endmodule
