@@ -23,6 +23,36 @@ proc routed_segments {net} {
   return $segments
 }
 
+# The routed length of a net's wire on each layer, in um, as a dict; empty for a net without a wire
+proc wire_layer_lengths {net} {
+  set lengths {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $lengths
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer ""
+  set last {}
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      set layer [[$decoder getLayer] getName]
+      set last {}
+    } elseif {$opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+      set layer [[$decoder getLayer] getName]
+    } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {[llength $last]} {
+        set length [expr {double(abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])) / $dbu}]
+        dict set lengths $layer [expr {([dict exists $lengths $layer] ? [dict get $lengths $layer] : 0.0) + $length}]
+      }
+      set last $point
+    }
+  }
+  return $lengths
+}
+
 # The point on a routed two-pin net nearest halfway along its wire that lies outside every box, in database units
 # The routed shapes are taken in the order of the wire's paths, each from one end to the other, and sampled every
 # step_um; a point inside one of the boxes (the slices and SRAMs with their halos) is never chosen. Returns {} when

@@ -91,6 +91,13 @@ source flow/openroad/top_sizing.tcl
 # Sign-off read two 78 um M3 runs in the south column at 96.0 and 90.5 ps that this stage's own extraction had put
 # under 85 ps (run F of the record Edge channel run), 13% or more apart, so the stage repairs from 78 ps.
 set eco_slew_limit 78
+# In run L of the record Write credit route, the nets that this stage routed beside two 77 um M3 runs and a 117 um
+# net took sign-off's slew at their ends from 65.4, 75.2 and 72.0 ps on this stage's extraction to 103.6, 98.7 and
+# 93.7 ps. Two-pin nets of eco_long_um or longer, or with eco_low_um or more on M2 and M3, take repeaters from
+# eco_long_slew_limit.
+set eco_long_slew_limit 62
+set eco_long_um 100
+set eco_low_um 40
 set eco_repeater_setup 30
 set eco_crossing_um 30
 set crossing_pairs 0
@@ -138,7 +145,10 @@ puts [format "eco: shift mode at SS: setup %.1f ps, %d buffers on paths under %s
 lassign [upsize_slow_drivers $eco_slew_limit] upsized kept
 puts "eco: $upsized drivers of pins over $eco_slew_limit ps upsized, $kept other drivers of slow pins left"
 set repeaters 0
-set_max_transition $eco_slew_limit [current_design]
+set delay_buffers 0
+set long_repeated 0
+set crossing_nets {}
+set_max_transition $eco_long_slew_limit [current_design]
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set slew_report [sta::redirect_string_end]
@@ -151,28 +161,69 @@ foreach inst [$block getInsts] {
     lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
-puts "eco: [regexp -all -line {\(VIOLATED\)} $slew_report] pins over $eco_slew_limit ps after upsizing"
+set over_limit 0
 foreach line [split $slew_report \n] {
-  if {![regexp {^\s*(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> load_name pin_name]} continue
+  if {[regexp {^\s*\S+\s+\S+\s+(\S+)\s+\S+\s+\(VIOLATED\)} $line -> slew] && $slew > $eco_slew_limit} {
+    incr over_limit
+  }
+}
+puts "eco: $over_limit pins over $eco_slew_limit ps after upsizing"
+foreach line [split $slew_report \n] {
+  if {![regexp {^\s*(\S+)/(\S+)\s+\S+\s+(\S+)\s+\S+\s+\(VIOLATED\)} $line -> load_name pin_name slew]} continue
   set load [$block findInst [string map {[ \\[ ] \\]} $load_name]]
   if {$load eq "NULL"} {
     set load [$block findInst $load_name]
   }
   if {$load eq "NULL"} continue
-  set iterm [$load findITerm $pin_name]
-  set net [$iterm getNet]
+  set net [[$load findITerm $pin_name] getNet]
   if {$net eq "NULL" || [dict exists $repeated [$net getName]] || [llength [$net getITerms]] != 2 || \
     [llength [$net getBTerms]]} continue
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-  set driver_master [[$driver getInst] getMaster]
-  if {![regexp {^BUFx[0-9]+[a-z]*_ASAP7_75t_(\S+)$} [$driver_master getName] -> flavour]} continue
-  set load_pin [get_pins -quiet [$load getName]/$pin_name]
+  # The pin over the limit may be the driver's own output, so the repeater goes ahead of the net's load
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver} {
+      set load_iterm $iterm
+    }
+  }
+  set load_pin [get_pins -quiet [[$load_iterm getInst] getName]/[[$load_iterm getMTerm] getName]]
   if {$load_pin eq "" || [get_property $load_pin slack_max] < $eco_repeater_setup} continue
+  set driver_master [[$driver getInst] getMaster]
+
+  # Buffer a delay cell that drives a pin over the limit
+  # Hold repair at global route put HB4xp67 cells (the weakest drive) in front of large inverters, and sign-off read
+  # 93.8 ps at such an output in run L of the record Write credit route. A BUFx4f beside the delay cell takes its load.
+  if {[regexp {^HB[0-9]xp67_ASAP7_75t_(\S+)$} [$driver_master getName] -> flavour]} {
+    if {$slew <= $eco_slew_limit} continue
+    lassign [[$driver getInst] getLocation] x y
+    insert_buffer -buffer_cell [lindex [get_lib_cells BUFx4f_ASAP7_75t_$flavour] 0] -load_pins [list $load_pin] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name slew_eco_$repeaters -net_name slew_eco_net_$repeaters
+    dict set repeated [$net getName] 1
+    incr repeaters
+    incr delay_buffers
+    continue
+  }
+  if {![regexp {^BUFx[0-9]+[a-z]*_ASAP7_75t_(\S+)$} [$driver_master getName] -> flavour]} continue
+
+  # Take a net under eco_slew_limit only where it is long or runs on M2 and M3
+  if {$slew <= $eco_slew_limit} {
+    set total 0.0
+    set low 0.0
+    dict for {layer length} [wire_layer_lengths $net] {
+      set total [expr {$total + $length}]
+      if {$layer in {M2 M3}} {
+        set low [expr {$low + $length}]
+      }
+    }
+    if {$total < $eco_long_um && $low < $eco_low_um} continue
+    incr long_repeated
+  }
+
   # A net that crosses a slice or SRAM on a long segment gets a repeater on each side of it; any other net gets
   # one at the point of its routed wire nearest halfway, outside the slices and SRAMs
   set cell [lindex [get_lib_cells BUFx12f_ASAP7_75t_$flavour] 0]
-  set sites [crossing_points $net $iterm $macro_boxes $eco_crossing_um]
+  set sites [crossing_points $net $load_iterm $macro_boxes $eco_crossing_um]
   if {[llength $sites] == 2} {
     lassign [lindex $sites 1] x y
     set load_side [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -load_pins [list $load_pin] \
@@ -180,9 +231,10 @@ foreach line [split $slew_report \n] {
       -buffer_name slew_eco_$repeaters -net_name slew_eco_net_$repeaters]]
     incr repeaters
     lassign [lindex $sites 0] x y
-    insert_buffer -buffer_cell $cell -load_pins [list [get_pins [$load_side getName]/A]] \
+    set driver_side [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -load_pins [list [get_pins [$load_side getName]/A]] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name slew_eco_$repeaters -net_name slew_eco_net_$repeaters
+      -buffer_name slew_eco_$repeaters -net_name slew_eco_net_$repeaters]]
+    lappend crossing_nets [[$driver_side findITerm Y] getNet]
     incr crossing_pairs
   } else {
     set point [route_point_outside $net $macro_boxes]
@@ -195,7 +247,9 @@ foreach line [split $slew_report \n] {
   dict set repeated [$net getName] 1
   incr repeaters
 }
-puts "eco: $repeaters repeaters on two-pin nets still over $eco_slew_limit ps, $crossing_pairs pairs of them on both sides\
+puts "eco: $delay_buffers delay cells over $eco_slew_limit ps buffered, $long_repeated long or M2 and M3 nets from\
+  $eco_long_slew_limit ps repeated"
+puts "eco: $repeaters repeaters on two-pin nets, $crossing_pairs pairs of them on both sides\
   of a slice or SRAM crossing"
 set resized {}
 foreach inst [$block getInsts] {
@@ -310,6 +364,22 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: non-default rules dropped from $rules_dropped nets"
+
+# Widen and space the wires of the crossing repeaters
+# In run L of the record Write credit route, sign-off read 90.4 to 98.2 ps at four load-side crossing repeaters.
+# Their nets ran about 90 um, 76 um of it on M7 over a slice beside other crossing wires, and coupling was 20.5 of
+# their 26.4 fF. Their new nets take double spacing on every layer and double width from M4 up, where the run lies.
+set crossing_rule [odb::dbTechNonDefaultRule_create $block eco_crossing]
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] ne "ROUTING"} continue
+  set layer_rule [odb::dbTechLayerRule_create $crossing_rule $layer]
+  $layer_rule setWidth [expr {[$layer getRoutingLevel] >= 4 ? 2 * [$layer getWidth] : [$layer getWidth]}]
+  $layer_rule setSpacing [expr {2 * [$layer getSpacing]}]
+}
+foreach net $crossing_nets {
+  $net setNonDefaultRule $crossing_rule
+}
+puts "eco: [llength $crossing_nets] crossing nets take double spacing, and double width from M4 up"
 
 # Connect the new cells' supply pins before routing
 global_connect
