@@ -91,6 +91,10 @@ the specification name the record that gives them.
      - top global route 6d03572 (run J); detailed routing, post-route ECO, final stage and sign-off f01ff4d (run K); post-route ECO and final stage 8e8025c (run L)
      - run K: run J's global route routed in detail, the post-route ECO with path-based crossing repeaters, both whole sign-off runs, own checks; replays of the ECO; run L on run K's routed database
      - slice SIGNOFF PASS (28); run K top SIGNOFF FAIL with 27 passed: hold -38.6 ps at SS (the ECO's delay cells in front of clock pins) and shift setup -6.0 ps, open 9 slew pins; run L top SIGNOFF OPEN with 28 passed, slack passes (setup +11.0 ps, hold +0.8 ps), open only the 9 slew pins; staging SRAMs measured at 2.992 and 2.997 mW
+   * - `Waiting fetch credit <2026-12-28-waiting-fetch-credit.rst>`_
+     - RTL 4a66f09 and f42a892; top run M 1a25d5c
+     - testbench steps of the write beside a waiting fetch, two RTL changes, the top rebuilt from synthesis (run M), the slice's whole sign-off run
+     - steps fail on the RTL before (201 and 62 cycles) and pass after; slice SIGNOFF PASS (28); the first top placement read -143.3 ps at the port's busy lookup; run M under way
 
 Runs
 ----

@@ -27,7 +27,7 @@ wcu_slice,excepted_endpoints,0
 wcu_slice,exceptions,4
 wcu_slice,hold_slack_ns,0.004958
 wcu_slice,period_ns,0.943
-wcu_slice,power_mw,21.9131
+wcu_slice,power_mw,21.9091
 wcu_slice,setup_slack_ns,0.005287
 wcu_slice,synth_cells,14888
 wcu_slice,timed_endpoints,19914
