@@ -63,6 +63,49 @@ foreach key [lsort [array names ::clock_arrival::chosen]] {
   puts "eco: port budgets from [lindex [split $key ,] 1] for [lindex [split $key ,] 0]"
 }
 corner_slacks "eco: before"
+
+# Swap the logic of the slowest function-mode paths to SLVT
+# Setup is repaired up to global route only, and a path from a port to the fetch path's wait flag read +20.3 ps at
+# the placement of run M of the record Waiting fetch credit. Each combinational cell on a path under eco_setup_margin
+# at SS takes the SLVT cell of its function. The two flavours share footprints and pins, so the wires stay and the
+# swapped cells are not routed again. Registers and clock cells keep their flavour. The swap comes before the hold
+# endpoints are listed, so that their list counts it.
+set eco_setup_margin 20
+set setup_before [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
+set vt_names {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 300 -endpoint_path_count 1 \
+  -slack_max $eco_setup_margin] {
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[$pin is_top_level_port]} continue
+    dict set vt_names [get_full_name [$pin instance]] 1
+  }
+}
+set vt_swapped {}
+foreach name [dict keys $vt_names] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $name]]
+  }
+  if {$inst eq "NULL" || [$inst isBlock] || [[$inst getMaster] isSequential] || \
+    [$inst findITerm CLK] ne "NULL" || [$inst findITerm GCLK] ne "NULL"} continue
+  set on_clock 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set on_clock 1
+    }
+  }
+  if {$on_clock} continue
+  if {![regexp {^(\S+)_ASAP7_75t_[LR]$} [[$inst getMaster] getName] -> function]} continue
+  set faster [$db findMaster ${function}_ASAP7_75t_SL]
+  if {$faster eq "NULL"} continue
+  $inst swapMaster $faster
+  dict set vt_swapped [$inst getName] 1
+}
+set setup_after [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
+puts [format "eco: %d cells on paths under %s ps at SS swapped to SLVT, setup %.1f ps, then %.1f ps" \
+  [dict size $vt_swapped] $eco_setup_margin $setup_before $setup_after]
+
 # Hold endpoints from the timer before any edit (hold_endpoints in flow/openroad/eco_repair.tcl), under a limit
 # above the margins below (6 and 9 ps) by more than the slew repair and the routing of the changed nets move hold
 set eco_hold_candidate_limit 15
@@ -254,7 +297,8 @@ puts "eco: $repeaters repeaters on two-pin nets, $crossing_pairs pairs of them o
 set resized {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters_before $name] && [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] ne [[$inst getMaster] getName] && \
+    ![dict exists $vt_swapped $name]} {
     dict set resized $name 1
   }
 }
