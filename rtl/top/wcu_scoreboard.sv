@@ -38,7 +38,9 @@ module wcu_scoreboard #(
 
   logic [255:0]        busy;
   logic [255:0]        busy_next;
-  logic [63:0]         group_busy_next;
+  logic [63:0]         group_busy;
+  logic                request_in_range;
+  logic                request_cleared;
   logic [TAG_BITS-1:0] tag [256];
 
   // Register the descriptor as it leaves the SRAM, then work out the row's line range
@@ -127,13 +129,23 @@ module wcu_scoreboard #(
   assign check_busy_next = busy_next[check_line];
   assign newer_busy_next = busy_next[newer_line];
 
-  // Look up a request at the port by its group of four lines, which keeps the
-  // port's path short. Only a group that stays under rewrite as a whole
-  // counts, so a line beside one that is not under rewrite is not seen here.
-  for (genvar g = 0; g < 64; g++) begin : g_group
-    assign group_busy_next[g] = &busy_next[4*g +: 4];
+  // Register which groups of four lines are wholly under rewrite, so that a
+  // request at the port is looked up among flops near the fetch path. Its
+  // line stays under rewrite at the next edge if its group is now and no
+  // clear names the line, or if the row being marked covers it. A line
+  // whose group is partly free is not seen here.
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 64; g++) begin
+      group_busy[g] <= &busy_next[4*g +: 4];
+    end
   end
 
-  assign request_busy_next = group_busy_next[request_line[7:2]];
+  assign request_in_range = range_all
+                         || (range_wraps ? ((request_line >= range_first) || (request_line <= range_last))
+                                         : ((request_line >= range_first) && (request_line <= range_last)));
+  assign request_cleared  = clear_valid && (clear_line == request_line);
+
+  assign request_busy_next = (range_valid && request_in_range)
+                          || (group_busy[request_line[7:2]] && !request_cleared);
 
 endmodule
