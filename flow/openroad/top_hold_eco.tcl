@@ -409,21 +409,22 @@ foreach net [$block getNets] {
 }
 puts "eco: non-default rules dropped from $rules_dropped nets"
 
-# Widen and space the wires of the crossing repeaters
+# Space the wires of the crossing repeaters
 # In run L of the record Write credit route, sign-off read 90.4 to 98.2 ps at four load-side crossing repeaters.
 # Their nets ran about 90 um, 76 um of it on M7 over a slice beside other crossing wires, and coupling was 20.5 of
-# their 26.4 fF. Their new nets take double spacing on every layer and double width from M4 up, where the run lies.
+# their 26.4 fF. Their new nets take double spacing on every layer, the rule that the clock tree's nets were routed
+# with.
 set crossing_rule [odb::dbTechNonDefaultRule_create $block eco_crossing]
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] ne "ROUTING"} continue
   set layer_rule [odb::dbTechLayerRule_create $crossing_rule $layer]
-  $layer_rule setWidth [expr {[$layer getRoutingLevel] >= 4 ? 2 * [$layer getWidth] : [$layer getWidth]}]
+  $layer_rule setWidth [$layer getWidth]
   $layer_rule setSpacing [expr {2 * [$layer getSpacing]}]
 }
 foreach net $crossing_nets {
   $net setNonDefaultRule $crossing_rule
 }
-puts "eco: [llength $crossing_nets] crossing nets take double spacing, and double width from M4 up"
+puts "eco: [llength $crossing_nets] crossing nets take double spacing"
 
 # Connect the new cells' supply pins before routing
 global_connect
