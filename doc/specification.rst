@@ -228,10 +228,12 @@ The top issues a command only while the slice would still owe at most eight
 lines, counting the line that the command may emit. A write of the oldest
 line that the banks register at the edge of the command counts. Whether the
 oldest fetch request waits on a line under rewrite is registered one edge
-ahead, so the credit does not wait for the hazard check. A request is looked
-up at the fetch port by its group of four lines (line / 4), so in the cycle
-after the edge that takes it, a write beside it counts only when its whole
-group is under rewrite. Beats already taken wait
+ahead, so the credit does not wait for the hazard check. For a request at
+the fetch port the flag comes from registered groups of four lines (line /
+4): its line counts as under rewrite if its whole group is under rewrite and
+no clear names the line, or if the row being marked covers it. In the cycle
+after the edge that takes a request whose line is under rewrite but whose
+group is partly free, a write beside it does not count. Beats already taken wait
 in I1 and I2 meanwhile, and ``wt_ready`` falls before those stages overflow.
 Pad lines and the flush of a partial last line are each issued as a command
 of their own in an issue slot, and only with a free credit, so they are
@@ -544,9 +546,9 @@ states that reason. These changes were made after freeze.
        cycles, against one in Bowfin-WCU interface, section Ingress rate and
        write credit.
    * - The fetch path registers whether its oldest request waits on a line
-       under rewrite in the next cycle (a request at the port by its group
-       of four lines), and a bank write beside such a request counts in the
-       write credit.
+       under rewrite in the next cycle (a request at the port from registered
+       groups of four lines), and a bank write beside such a request counts
+       in the write credit.
      - Testbench steps of the credit and merge runs. A fetch that waits
        makes no bank access, but the write beside it was registered and not
        counted, so three fetch reads and a waiting fetch during full-rate

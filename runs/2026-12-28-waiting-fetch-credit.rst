@@ -47,8 +47,8 @@ flop is set. Both steps then passed (200 and 61 cycles) and the bench passed
 12 of 12, with the workload at 1000 beats per kcycle, a fetch latency of 7
 cycles and a fetch wait of 10.
 
-The top's placement of run M (below) then read SS setup -143.3 ps at
-``fetch_wait``, the only endpoint under zero:
+The top's first start (run M, below) then read SS setup -143.3 ps at
+placement on ``fetch_wait``, the only endpoint under zero:
 
 .. code-block:: text
 
@@ -62,25 +62,59 @@ The top's placement of run M (below) then read SS setup -143.3 ps at
             885.1   data required time
            -143.3   slack (VIOLATED)
 
-Commit f42a892 looks up the line at the port by its group of four lines (a
-group that stays under rewrite as a whole) and the newer held line on its
-own. Both steps pass with it, and the bench passes 12 of 12, also when built
-with ``--assert``. The new assertion (a registered wait holds a request on a
-busy line) was seen to fail on a deliberately wrong wait flag, in the
-workload and merge runs. In the first cycle after the edge that takes a
-request whose line is under rewrite but whose group is not wholly so, the
-write beside it is still not counted; no step covers that case, and the
-README lists it.
+Commit f42a892 looked the line at the port up by its group of four lines (a
+group wholly under rewrite), the newer held line on its own. The second
+start read +20.3 ps on that path at placement, -32.1 ps after the clock tree
+and -68.8 ps at global route, where it was the worst endpoint. The port's
+select still reached the groups' AND gates spread over the busy array:
+
+.. code-block:: text
+
+   Startpoint: fetch_req_line[2] (input port clocked by clk)
+   Endpoint: fetch_wait$_SDFF_PN0_ (rising edge-triggered flip-flop clocked by clk)
+      614.3 ^ g_port[1].u_port.cmd_weights[285]$_DFF_P_/CLK   (port budget reference)
+      994.3 ^ input external delay
+     1156.8 v wire15152/Y (BUFx12f_ASAP7_75t_SL)              (ninth buffer of the select)
+      -68.8   slack (VIOLATED)
+
+Commit a35bf73 registers which groups of four lines are wholly under rewrite
+(64 flops), and a line at the port counts as staying under rewrite if its
+group is now and no clear names the line, or if the row being marked covers
+it (comparators on the range flops). Both steps pass with it (200 and 61
+cycles), the bench passes 12 of 12 and the four-state simulation passes. The
+new assertion (a registered wait holds a request on a busy line) was seen to
+fail on a deliberately wrong wait flag, in the workload and merge runs; the
+bench was also run with ``--assert`` (12 of 12) on commit f42a892. In the
+first cycle after the edge that takes a request whose line is under rewrite
+but whose group is partly free, the write beside it is still not counted;
+no step covers that case, and the README lists it.
 
 Run M
 -----
 
-Run M rebuilt the top on commit 1a25d5c from its synthesis (``make
-final-top``, 11 threads), then ran the top's whole sign-off run and the own
-checks of both levels. The slice's whole sign-off run ran on commit 4a66f09
-(same slice) in the first start of this run, which was stopped after the
-top's placement above:
+Run M ran ``make final-top`` at 11 threads, then the top's whole sign-off
+run and the own checks of both levels. Its first start (commit 4a66f09) was
+stopped after the top's placement above, its second (commits f42a892 and
+1a25d5c) after global route, with detailed routing just started:
+
+.. code-block:: text
+
+   place: SS setup 4.2 ps hold 9.5 ps, FF setup 161.0 ps hold -21.7 ps, total negative slack 0.0 ps
+   cts: SS setup -32.1 ps hold 18.0 ps, FF setup 134.6 ps hold 3.1 ps, total negative slack -218.6 ps
+   route: global: SS setup -68.8 ps hold 9.8 ps, FF setup 121.8 ps hold -6.0 ps, total negative slack -1228.2 ps
+   route: final: SS setup -74.5 ps hold 5.4 ps, FF setup 157.6 ps hold -1.7 ps, total negative slack -237.0 ps
+
+Beside the wait flag, the paths from ``mask_valid`` into the mask stage read
+-57.2 ps at global route (run J of the record Write credit run: -28.5 ps
+before that stage's repair). The slice's whole sign-off run ran in the first
+start, on commit 4a66f09 with the slice unchanged:
 
 .. code-block:: text
 
    SIGNOFF PASS wcu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Run N
+-----
+
+Run N is the same sequence on commit a35bf73 and the ECO of commit e742de2,
+from the top's synthesis.

@@ -92,9 +92,9 @@ the specification name the record that gives them.
      - run K: run J's global route routed in detail, the post-route ECO with path-based crossing repeaters, both whole sign-off runs, own checks; replays of the ECO; run L on run K's routed database
      - slice SIGNOFF PASS (28); run K top SIGNOFF FAIL with 27 passed: hold -38.6 ps at SS (the ECO's delay cells in front of clock pins) and shift setup -6.0 ps, open 9 slew pins; run L top SIGNOFF OPEN with 28 passed, slack passes (setup +11.0 ps, hold +0.8 ps), open only the 9 slew pins; staging SRAMs measured at 2.992 and 2.997 mW
    * - `Waiting fetch credit <2026-12-28-waiting-fetch-credit.rst>`_
-     - RTL 4a66f09 and f42a892; top run M 1a25d5c
-     - testbench steps of the write beside a waiting fetch, two RTL changes, the top rebuilt from synthesis (run M), the slice's whole sign-off run
-     - steps fail on the RTL before (201 and 62 cycles) and pass after; slice SIGNOFF PASS (28); the first top placement read -143.3 ps at the port's busy lookup; run M under way
+     - RTL 4a66f09, f42a892 and a35bf73; top runs M (two starts) and N
+     - testbench steps of the write beside a waiting fetch, three RTL changes, the top rebuilt from synthesis, the slice's whole sign-off run
+     - steps fail on the RTL before (201 and 62 cycles) and pass after; slice SIGNOFF PASS (28); run M stopped at -143.3 ps (placement) and -68.8 ps (global route) at the port's busy lookup; run N under way
 
 Runs
 ----

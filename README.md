@@ -26,7 +26,7 @@ The design is not signed off. Only `SIGNOFF PASS` from the installed
 `signoff` command counts as signed off, and the project needs that command
 (version 1.6d here) to judge its results.
 
-The current RTL (commit f42a892, the write credit beside a waiting fetch)
+The current RTL (commit a35bf73, the write credit beside a waiting fetch)
 has not been laid out yet. All figures below are of the RTL of commit
 9dbb668 and come from the record Write credit route. The slice's come from its sign-off run there
 (slice stages of the record Write credit run, same figures as the record
@@ -86,7 +86,7 @@ gives the open items of release 1.0.
 | Fetch latency, fetch wait | <= 8 cycles; wait bound 10 cycles | 7; worst wait 10 under back-to-back one-beat rows | bench runs workload and hazard |
 | Coverage and mutants | 90% lines and branches | 100% at both levels; mutants 100% at both levels | sign-off runs |
 
-The RTL was changed four times after freeze, each time for a design review
+The RTL was changed five times after freeze, each time for a design review
 finding or a failing testbench step (specification, RTL freeze). For DR-5
 the crossing's two reset synchronizers assert at an edge of their clock as
 well as release there. For DR-21 a fetch that keeps waiting on row starts
@@ -103,20 +103,20 @@ an isolated merge holds one cycle, and hold ingress for a ring access that
 meets a row start only when a beat is taken at that edge, so the access
 costs one cycle. The testbench steps of commit cff76f2 failed on the RTL
 before them (201, 93 and 102 cycles for 200, 92 and 101). Commits 4a66f09
-and f42a892 count the write beside a fetch that waits on a line under
+and a35bf73 count the write beside a fetch that waits on a line under
 rewrite too, from a flop that registers the wait one edge ahead. The
 testbench steps of commit f41dddc failed on the RTL before them (201 and 62
 cycles for 200 and 61).
 
 Known weaknesses:
 
-- A fetch request is looked up at the port by its group of four lines, since
-  the full lookup of the line there missed setup by 143.3 ps at the top's
-  placement (record Waiting fetch credit). In the first cycle after the edge
-  that takes a request whose line is under rewrite but whose group is not
-  wholly under rewrite, the write beside it is not counted, and with eight
-  lines owed such a fetch still costs ingress one cycle. No testbench step
-  covers that case.
+- A fetch request at the port is looked up among registered groups of four
+  lines, since the full lookup of its line missed setup by 143.3 ps at the
+  top's placement, and a lookup of unregistered groups by 68.8 ps at global
+  route (record Waiting fetch credit). In the first cycle after the edge
+  that takes a request whose line is under rewrite but whose group is partly
+  free, the write beside it is not counted, and with eight lines owed such a
+  fetch still costs ingress one cycle. No testbench step covers that case.
 
 - A router session that starts from a routed database applies the clock
   tree's non-default rules (double spacing) to the wires that the first
