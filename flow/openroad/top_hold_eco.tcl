@@ -68,8 +68,9 @@ corner_slacks "eco: before"
 # Setup is repaired up to global route only, and a path from a port to the fetch path's wait flag read +20.3 ps at
 # the placement of run M of the record Waiting fetch credit. Each combinational cell on a path under eco_setup_margin
 # at SS takes the SLVT cell of its function. The two flavours share footprints and pins, so the wires stay and the
-# swapped cells are not routed again. Registers and clock cells keep their flavour. The swap comes before the hold
-# endpoints are listed, so that their list counts it.
+# swapped cells are not routed again. Registers, clock cells and the buffers and delay cells of hold repair keep
+# their flavour, since the ports' paths carry hold buffers. The swap comes before the hold endpoints are listed, so
+# that their list counts it.
 set eco_setup_margin 20
 set setup_before [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
 set vt_names {}
@@ -95,8 +96,8 @@ foreach name [dict keys $vt_names] {
       set on_clock 1
     }
   }
-  if {$on_clock} continue
-  if {![regexp {^(\S+)_ASAP7_75t_[LR]$} [[$inst getMaster] getName] -> function]} continue
+  if {$on_clock || [string match *hold* $name] || [string match *delay* $name]} continue
+  if {![regexp {^(\S+)_ASAP7_75t_[LR]$} [[$inst getMaster] getName] -> function] || [string match HB* $function]} continue
   set faster [$db findMaster ${function}_ASAP7_75t_SL]
   if {$faster eq "NULL"} continue
   $inst swapMaster $faster
