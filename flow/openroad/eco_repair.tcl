@@ -436,3 +436,48 @@ proc delay_early_registers {clock margin buffer prefix} {
     $mean [llength $delayed]]
   return $delayed
 }
+
+# Delay cells on the short branch of a hold miss whose endpoint has no setup slack to give
+# The worst hold path of each endpoint is walked back from the endpoint, and a delay cell goes in front of the first
+# cell input whose worst setup slack leaves room for it, so that only the paths through that input are delayed.
+# Returns {inserted left}, left being the endpoints still under zero.
+proc add_branch_hold_cells {pin_names margin cell_name max_cells prefix} {
+  global setup_margin
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [lindex [get_lib_cells $cell_name] 0]
+  set inserted 0
+  set left {}
+  foreach pin_name $pin_names {
+    set count 0
+    while {$count < $max_cells} {
+      set endpoint [endpoint_by_name $pin_name]
+      set hold [get_property $endpoint slack_min]
+      if {$hold >= $margin} break
+      set site {}
+      set path_end [lindex [find_timing_paths -path_delay min -to $endpoint -group_path_count 1] 0]
+      foreach point [lrange [lreverse [get_property $path_end points]] 1 end] {
+        set pin [get_property $point pin]
+        if {[$pin is_top_level_port]} break
+        if {[get_property $pin direction] ne "input"} continue
+        if {[get_property $pin slack_max] >= $setup_margin + $margin - $hold} {
+          set site $pin
+          break
+        }
+      }
+      if {$site eq ""} break
+      set inst [sta::sta_to_db_inst [$site instance]]
+      lassign [pin_location $inst $site] x y
+      set cell [sta::sta_to_db_inst [insert_buffer -buffer_cell $master -load_pins [list $site] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name ${prefix}_$inserted -net_name ${prefix}_net_$inserted]]
+      puts "eco: [$cell getName] in front of [get_full_name $site] for $pin_name"
+      incr inserted
+      incr count
+    }
+    if {[get_property [endpoint_by_name $pin_name] slack_min] < 0} {
+      lappend left $pin_name
+    }
+  }
+  return [list $inserted $left]
+}

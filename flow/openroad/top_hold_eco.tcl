@@ -325,9 +325,17 @@ lassign [add_hold_cells $hold_eco_margin HB1xp67_ASAP7_75t_L 4 hold_eco [hold_en
 puts "eco: $inserted delay cells at $endpoints endpoints, [llength $left] left under zero"
 set hold_return_margin 9
 set returns [slice_return_endpoints $hold_return_margin]
-lassign [add_hold_cells $hold_return_margin HB1xp67_ASAP7_75t_L 4 hold_return $returns] inserted endpoints left
+lassign [add_hold_cells $hold_return_margin HB1xp67_ASAP7_75t_L 4 hold_return $returns] inserted endpoints \
+  return_left
 puts "eco: $inserted delay cells at $endpoints endpoints, [llength $returns] of them on slice return paths under\
-  $hold_return_margin ps, [llength $left] left under zero"
+  $hold_return_margin ps, [llength $return_left] left under zero"
+
+# Delay the short branch where the endpoint has no setup slack to give
+# In run N of the record Waiting fetch credit, fetch_wait kept -1.5 ps of hold at FF from fetch_req_line through the
+# row range comparison, while its setup from the range flops through the busy lookup was 0.0 ps at SS.
+lassign [add_branch_hold_cells [lsort -unique [concat $left $return_left]] $hold_eco_margin HB1xp67_ASAP7_75t_L 4 \
+  hold_eco_branch] inserted left
+puts "eco: $inserted delay cells on short branches, [llength $left] endpoints left under zero"
 foreach pin_name $left {
   puts "eco: hold miss left at $pin_name"
 }
