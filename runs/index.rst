@@ -92,9 +92,9 @@ the specification name the record that gives them.
      - run K: run J's global route routed in detail, the post-route ECO with path-based crossing repeaters, both whole sign-off runs, own checks; replays of the ECO; run L on run K's routed database
      - slice SIGNOFF PASS (28); run K top SIGNOFF FAIL with 27 passed: hold -38.6 ps at SS (the ECO's delay cells in front of clock pins) and shift setup -6.0 ps, open 9 slew pins; run L top SIGNOFF OPEN with 28 passed, slack passes (setup +11.0 ps, hold +0.8 ps), open only the 9 slew pins; staging SRAMs measured at 2.992 and 2.997 mW
    * - `Waiting fetch credit <2026-12-28-waiting-fetch-credit.rst>`_
-     - RTL 4a66f09, f42a892 and a35bf73; top runs M (two starts) and N
+     - RTL 4a66f09, f42a892 and a35bf73; run N to detailed routing b5826f2, post-route ECO and sign-off 3256d11
      - testbench steps of the write beside a waiting fetch, three RTL changes, the top rebuilt from synthesis, the slice's whole sign-off run
-     - steps fail on the RTL before (201 and 62 cycles) and pass after; slice SIGNOFF PASS (28); run M stopped at -143.3 ps (placement) and -68.8 ps (global route) at the port's busy lookup; run N under way
+     - steps fail on the RTL before (201 and 62 cycles) and pass after; slice SIGNOFF PASS (28); run M stopped at -143.3 ps (placement) and -68.8 ps (global route) at the port's busy lookup; run N top SIGNOFF OPEN with 28 passed (setup +8.0 ps, hold +3.0 ps), open 12 slew pins on multi-pin nets; own flat timing stopped on a load-less clock repeater
 
 Runs
 ----
@@ -457,3 +457,30 @@ logs at the stage reached. Overflow is the global router's final total.
      - 0
      - 0 router violations after the ECO (4 before); DRC passes
      - die 70,858 um², cells 10,832 um²
+   * - Waiting fetch credit, run M (second start)
+     - ``bowfin_wcu``
+     - synthesis to global route, stopped as detailed routing started
+     - -74.5 ps (global route)
+     - -237.0 ps
+     - +5.4 ps (SS)
+     - 0
+     - not routed
+     - not measured
+   * - Waiting fetch credit, slice
+     - ``wcu_slice``
+     - sign-off of the slice of the record Write credit run
+     - +5.3 ps
+     - 0
+     - +5.0 ps
+     - 0
+     - 0 violations
+     - die 10,866 um², cells 3,506 um²
+   * - Waiting fetch credit, run N
+     - ``bowfin_wcu``
+     - synthesis to GDS with the post-route ECO of 3256d11, sign-off
+     - +8.0 ps
+     - 0
+     - +3.0 ps
+     - 0
+     - 0 router violations before and after the ECO; DRC passes
+     - die 70,858 um², cells 11,133 um²

@@ -11,11 +11,11 @@ row descriptors and the error status. It is built for ASAP7 at 1.06 GHz
 four copies of one hardened slice (`wcu_slice`) and a top level
 (`bowfin_wcu`) with 23 SRAM macros in all.
 
-![Routed bowfin_wcu](runs/pictures/bowfin_wcu_write_credit_route_l.png)
+![Routed bowfin_wcu](runs/pictures/bowfin_wcu_waiting_fetch_credit_n.png)
 
-The routed top (346.68 x 204.39 um, run L of the record Write credit
-route): the four slices and the SRAMs in blue (the two staging SRAMs back to
-back in the north column, the descriptor SRAM under the spine), flops and
+The routed top (346.68 x 204.39 um, run N of the record Waiting fetch
+credit): the four slices and the SRAMs in blue (the two staging SRAMs back
+to back in the north column, the descriptor SRAM under the spine), flops and
 clock gates in red, other cells in green, with the spine logic between the
 slices and the port bands along the north and south edges. The slice's
 picture is in `runs/pictures/`.
@@ -26,34 +26,33 @@ The design is not signed off. Only `SIGNOFF PASS` from the installed
 `signoff` command counts as signed off, and the project needs that command
 (version 1.6d here) to judge its results.
 
-The current RTL (commit a35bf73, the write credit beside a waiting fetch)
-has not been laid out yet. All figures below are of the RTL of commit
-9dbb668 and come from the record Write credit route. The slice's come from its sign-off run there
-(slice stages of the record Write credit run, same figures as the record
-Closure runs). The top's come from run L: run J's global route (commit
-6d03572), routed in detail in run K (commit f01ff4d), through the
-post-route ECO and final stage of commit 8e8025c, its whole sign-off run
-and the own checks. Run K, the same routed top through the ECO of f01ff4d,
-gave `SIGNOFF FAIL` (hold -38.6 ps from that ECO's delay cells in front of
-clock pins, shift setup -6.0 ps).
+All figures below are of the current RTL (commit a35bf73) and come from
+run N of the record Waiting fetch credit: the top rebuilt from synthesis
+(stages to detailed routing on commit b5826f2, the post-route ECO and final
+stage on commit 3256d11), the whole sign-off runs of both levels and the
+own checks. The slice's layout is that of the record Write credit run (its
+RTL and flow have not changed since).
 
 - `wcu_slice`: `SIGNOFF PASS wcu_slice`, 28 passed, on the 273-row outline
   of 147.42 x 73.71 um (10,866.3 um², goal at most 10,870 um²), placed at
   56.13%.
 - `bowfin_wcu`: `SIGNOFF OPEN bowfin_wcu`, 28 passed, among them slack at
-  every corner and mode (setup +11.0 ps at SS, hold +0.8 ps at FF), DRC,
-  routing, LVS, IR (VDD 1.763% against 1.8%, with the staging SRAMs at
-  their 4 mW budget), clocks (clock slew 49.4 ps, port skew 42.2 ps against
+  every corner and mode (setup +8.0 ps at SS, hold +3.0 ps at FF), DRC,
+  routing, LVS, IR (VDD 1.764% against 1.8%, with the staging SRAMs at
+  their 4 mW budget), clocks (clock slew 50.7 ps, port skew 45.1 ps against
   47.2 ps), crossings, rtl, equiv, gatesim, mutants, coverage, levels and
-  the die area goal (70,857.9 um², at most 71,300). Open: electrical, 9
-  slew pins at SS, worst 103.6 ps.
+  the die area goal (70,857.9 um², at most 71,300). Open: electrical, 12
+  slew pins at SS, worst 95.8 ps, on two multi-pin nets.
 - Own checks: scan shift, SLVT share, slice utilization, channels, the
-  four-state simulation, flat timing (worst setup +5.3 ps, hold +0.8 ps),
-  the own skew check (44.2 ps against 47.2 ps) and the IR sum (1.979%
-  against 2.5%) pass; the clock layer checks of both levels fail (top 123
-  of 510 trunk nets, slice 21 of 86, with pieces below the trunk layers).
-  The top's own checks ran one by one beside and after its sign-off run
-  (the targets of `make own-checks-top`), the slice's in run K.
+  four-state simulation and the IR sum (1.980% against 2.5%) pass. Flat
+  timing fails: one clock repeater drives no load, so its net has no
+  parasitics and the check stops (its reports, read alone, give setup +5.3
+  ps and hold +3.0 ps). The own skew check did not run for want of the
+  flat latency table; the SS function-mode table alone puts one port
+  register of `u_slice0` 50.3 ps from its group's mean (47.2 ps allowed),
+  where sign-off's port skew passes. The clock layer checks of both levels
+  fail (top 182 of 753 trunk nets, slice 21 of 86, with pieces below the
+  trunk layers).
 
 Every open or failing item has its row, with its figure and cause, in
 `signoff/pending` (own checks under keys without a colon).
@@ -63,25 +62,25 @@ databases from `make handoff`, on the RTL before commit edca745. It is not
 signed off, and no later views have been handed over; `doc/integration.rst`
 gives the open items of release 1.0.
 
-| Target | Specification | Measured (record Write credit route, run L; slice: its sign-off run there) | Where |
+| Target | Specification | Measured (record Waiting fetch credit, run N) | Where |
 |---|---|---|---|
-| Setup at SS, OCV 5%, 4% aging, 943 ps | slack >= 0 | slice +5.3 ps; top +11.0 ps in func, +29.2 ps in shift | sign-off runs |
-| Hold at FF, 3% capture clock derate | slack >= 0 | slice +5.0 ps; top +0.8 ps in func and shift, +12.4 ps at SS | sign-off runs |
-| Setup and hold at TT | slack >= 0 | slice +128.5 / +15.8 ps; top +175.3 / +11.2 ps | sign-off runs |
-| Flat timing across the hierarchy | slack >= 0 | SS func +5.3 / +12.4 ps, SS shift +29.2 / +12.4 ps, FF func +228.6 / +0.8 ps, FF shift +194.4 / +0.8 ps (setup / hold) | own flat timing |
-| Clock slew | <= 60 ps | slice 55.7 ps; top 49.4 ps | sign-off runs |
-| Data slew | <= 90 ps | slice pass; top 9 pins over at SS, worst 103.6 ps (open) | sign-off runs |
-| Port skew | within 5% of the period (47.2 ps) | slice 18.6 ps; top 42.2 ps; own skew check worst port register 44.2 ps from its group's mean | sign-off runs; own skew check |
-| Static IR drop | 0.7% slice, 1.8% top, 2.5% added | slice 0.215% VDD, 0.264% VSS; top 1.763% VDD, 1.396% VSS; added 1.979% VDD, 1.660% VSS (pass); estimates, since the SRAM currents come from typical-only views; staging SRAMs at 4.000 and 4.005 mW (macro_mw 1.008 from run K's measured Liberty power of 2.992 and 2.997 mW) | sign-off runs; own IR sum |
-| Routing, DRC, LVS | no violation | slice 0 violations, DRC and LVS pass; top 0 violations after the post-route ECO (4 after detailed routing), routing, DRC and LVS pass in the windows that the deck ran on | flow logs; sign-off runs |
-| Clock trunks | M5-M6 slice, M6-M7 top | slice 93.7% of trunk wire on M5-M6, 21 of 86 nets with lower pieces (fail); top 85.2% on M6-M7, 123 of 510 nets with lower pieces (fail) | own clock layer check |
+| Setup at SS, OCV 5%, 4% aging, 943 ps | slack >= 0 | slice +5.3 ps; top +8.0 ps in func, +36.1 ps in shift | sign-off runs |
+| Hold at FF, 3% capture clock derate | slack >= 0 | slice +5.0 ps; top +3.0 ps in func and shift, +12.2 ps at SS | sign-off runs |
+| Setup and hold at TT | slack >= 0 | slice +128.5 / +15.8 ps; top +152.6 / +9.1 ps | sign-off runs |
+| Flat timing across the hierarchy | slack >= 0 | check stopped on a clock repeater's net without load or parasitics (fail); its reports read alone: SS func +5.3 / +12.2 ps, SS shift +36.1 / +12.2 ps, FF func +220.0 / +3.0 ps, FF shift +234.8 / +3.0 ps (setup / hold) | own flat timing |
+| Clock slew | <= 60 ps | slice 55.7 ps; top 50.7 ps | sign-off runs |
+| Data slew | <= 90 ps | slice pass; top 12 pins over at SS, worst 95.8 ps, loads of a 42-pin net and a scan input (open) | sign-off runs |
+| Port skew | within 5% of the period (47.2 ps) | slice 18.6 ps; top 45.1 ps; own skew check not run (no flat latency table), 50.3 ps in the SS function-mode table alone | sign-off runs; own skew check |
+| Static IR drop | 0.7% slice, 1.8% top, 2.5% added | slice 0.215% VDD, 0.264% VSS; top 1.764% VDD, 1.592% VSS; added 1.980% VDD, 1.857% VSS (pass); estimates, since the SRAM currents come from typical-only views; staging SRAMs at 4.000 and 4.005 mW (macro_mw 1.008 from run K's measured Liberty power of 2.992 and 2.997 mW) | sign-off runs; own IR sum |
+| Routing, DRC, LVS | no violation | slice 0 violations, DRC and LVS pass; top 0 violations after detailed routing and after the post-route ECO, routing, DRC and LVS pass in the windows that the deck ran on | flow logs; sign-off runs |
+| Clock trunks | M5-M6 slice, M6-M7 top | slice 93.7% of trunk wire on M5-M6, 21 of 86 nets with lower pieces (fail); top 86.6% on M6-M7, 182 of 753 nets with lower pieces (fail) | own clock layer check |
 | Die outline | slice <= 10,870 um², top <= 71,300 um² | 10,866.3 um², 70,857.9 um² | sign-off goals |
 | Slice utilization on a 2:1 outline | 56% | 56.13% at placement | own utilization check |
-| SLVT share | <= 35% of cells | slice 0.5% of 22,845; top 5.5% of 63,325 | own SLVT check |
+| SLVT share | <= 35% of cells | slice 0.5% of 22,845; top 5.1% of 64,682 | own SLVT check |
 | Top plain channels | <= 10 um | widest 1.10 um | own channel check |
-| Scan chains | every chain shifts on the routed netlist | slice 4,657 of 4,657 flops; top 32,158 of 32,158 flops in 6 chains | own scan shift simulation |
-| Cells | slice 26,000, top 17,000 planned (locked 34,000) | slice 14,888 at synthesis, 22,845 routed; top 37,330 at synthesis (35,718 logic cells), 63,325 placed | sign-off runs |
-| Power at TT on the workload | | slice 21.9 mW; top 131.5 mW (SRAM figures are estimates from typical-only views) | sign-off runs |
+| Scan chains | every chain shifts on the routed netlist | slice 4,657 of 4,657 flops; top 32,223 of 32,223 flops in 6 chains | own scan shift simulation |
+| Cells | slice 26,000, top 17,000 planned (locked 34,000) | slice 14,888 at synthesis, 22,845 routed; top 38,971 at synthesis (37,204 logic cells), 64,682 placed | sign-off runs |
+| Power at TT on the workload | | slice 21.9 mW; top 133.4 mW (SRAM figures are estimates from typical-only views) | sign-off runs |
 | Throughput | >= 1000 beats per kcycle | 1000 | bench run workload |
 | Fetch latency, fetch wait | <= 8 cycles; wait bound 10 cycles | 7; worst wait 10 under back-to-back one-beat rows | bench runs workload and hazard |
 | Coverage and mutants | 90% lines and branches | 100% at both levels; mutants 100% at both levels | sign-off runs |
@@ -138,13 +137,17 @@ Known weaknesses:
   violations left.
 - Slew at the top: since commit edf46c5 no net runs in the 1 um channels
   between the outer slices and the die edge. The post-route ECO repeats
-  slow two-pin nets behind a buffer; since commit f01ff4d it finds the two
-  sites of a slice crossing on the routed wire's path (43 pairs in run K,
-  30 in run G). Runs K and L still left 9 pins over 90 ps at SS: two nets of
-  placement's wire repeaters (103.6 and 98.7 ps), four inputs of the ECO's
-  own crossing repeaters (90.4 to 98.2 ps), a hold buffer of the
-  global-route stage and two others; multi-pin nets and nets behind a gate
-  get no repeater from the ECO.
+  slow two-pin nets behind a buffer, finds the two sites of a slice
+  crossing on the routed wire's path, and since run N also buffers slow
+  delay cells, repeats long and M2/M3 nets from 62 ps and spaces the
+  crossing nets. Run N left 12 pins over 90 ps at SS (worst 95.8 ps):
+  eleven loads of one 42-pin net behind a BUFx12f and a scan input on a
+  three-pin net. Multi-pin nets and nets behind a gate get no repeater from
+  the ECO.
+- In run N one clock repeater of the tree stage
+  (`delaybuf_40_clk_repeat37_repeat38`) drives no load, so its net has no
+  wire and no parasitics, and the own flat timing check stops on it. Where
+  it lost its loads is not traced.
 - The clock tree keeps the repeaters that cross a slice (commit fdf1cca);
   run K's tree, the first routed with it, read 49.4 ps of clock slew at
   sign-off. One 73.5 um crossing of the south-west slice stands on a BUFx6f
@@ -226,8 +229,8 @@ Make `build/` a link to a scratch folder first, for example
 | `make place-slice` | synthesis, floorplan, power grid, scan and placement of `wcu_slice` |
 | `make synth-top timing-top floorplan-top` | synthesis, timing and floorplan of the top |
 | `make views-slice` | clock tree, routing, GDS, netlist, SPEF, abstract and timing views of the slice |
-| `make cts-top`, `make route-top`, `make final-top` | power grid, scan, placement, clock tree, routing and GDS of the top, on 8 threads (`TOP_THREADS`; the slice's stages run on 6, `THREADS`); detailed routing (iterations 0 to 5; the post-route ECO of `hold-top` then routes the nets of the remaining violations again) took about 50 minutes and 28 GB in the record Closure runs, about 80 minutes beside other runs in run B of the record Post-route ECO runs and 2 hours 8 minutes at 28.5 GB in run K of the record Write credit route; `final-top` runs `hold-top` first |
-| `make hold-top` | the top's post-route ECO on the routed database, in the chain to the GDS: useful-skew buffers off registers on port paths, BUFx4f for BUFx2 and BUFx3 on shift-mode paths under 10 ps of setup slack, strong drivers for slow pins and repeaters on each side of a slice crossing or at the routed wire's point nearest halfway outside the macros, a clock buffer on each port-path register more than 42.2 ps early at SS, delay cells at each hold miss and within 3 ps of zero (to 6 ps; data endpoints listed before the edits, no clock pins) and on the slices' return paths (to 9 ps), the clock tree's non-default rules dropped, and only the changed nets and those of the routing stage's violations routed again; the slice's final stage takes out supply vias within 40 nm of an M4 line end |
+| `make cts-top`, `make route-top`, `make final-top` | power grid, scan, placement, clock tree, routing and GDS of the top, on 11 threads (`TOP_THREADS`; the slice's stages run on 6, `THREADS`); detailed routing (iterations 0 to 5; the post-route ECO of `hold-top` then routes the nets of the remaining violations again) took 55 minutes and 29.6 GB in run N of the record Waiting fetch credit (2 hours 8 minutes on 8 threads beside a CI run in run K of the record Write credit route); `final-top` runs `hold-top` first |
+| `make hold-top` | the top's post-route ECO on the routed database, in the chain to the GDS: useful-skew buffers off registers on port paths, SLVT cells for the logic of function-mode paths under 20 ps of setup slack at SS, BUFx4f for BUFx2 and BUFx3 on shift-mode paths under 10 ps, strong drivers for slow pins, a BUFx4f behind a slow delay cell, repeaters on two-pin nets over 78 ps (from 62 ps where the net is 100 um long or runs 40 um on M2 and M3) on each side of a slice crossing, whose middle net takes double spacing, or at the routed wire's point nearest halfway outside the macros, a clock buffer on each port-path register more than 42.2 ps early at SS, delay cells at each hold miss and within 3 ps of zero (to 6 ps; data endpoints listed before the edits, no clock pins), on the slices' return paths (to 9 ps) and, where an endpoint has no setup to give, on the hold path's first input with setup to spare, the clock tree's non-default rules dropped, and only the changed nets and those of the routing stage's violations routed again; the slice's final stage takes out supply vias within 40 nm of an M4 line end |
 | `make eco-top` | an older repair-based post-route ECO of the top (`repair_design` and `repair_timing` under incremental global route, `flow/openroad/top_eco.tcl`), outside the chain to the GDS and outside CI; no run record has run it on the top (record Routed top gives why). The second router session on the violations' nets (`flow/openroad/top_route_again.tcl`) is likewise out of the chain and without a make target; it last ran at commit bf5e82e (record Seventh routed top) |
 | `make -j2 signoff` | rebuilds both levels to GDS, runs `signoff` whole on each (the slice's run beside the top's build, into `build/signoff/wcu_slice`; the top's into `build/signoff/top-whole`; both recorded in `runs/signoff.csv`) and the project's own checks (about four hours, outside CI) |
 | `make own-checks-slice own-checks-top` | scan shift, SLVT share, utilization, channels, clock layers, the four-state simulation, flat timing, skew and added IR drop |
