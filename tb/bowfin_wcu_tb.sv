@@ -1355,8 +1355,9 @@ module bowfin_wcu_tb #(
       quiesce(400);
       fetch_burst_rate(3);
       fetch_burst_rate(4);
-      burst_with_waiting_fetch(0);
-      burst_with_waiting_fetch(1);
+      burst_with_waiting_fetch(200, -1);
+      burst_with_waiting_fetch(200, 199);
+      burst_with_waiting_fetch(198, 197);
       fetch_all_lines();
       check_status("credit");
     endtask
@@ -1485,31 +1486,38 @@ module bowfin_wcu_tb #(
       end
     endtask
 
-    // Fetch lines 220 to 222 at edges f to f + 2, f being the edge after a 200-beat row on lines
-    // 0 to 199 takes its 20th beat, and with waiting set line 199 at f + 3. That fetch waits for
-    // the row's last line and makes no bank access meanwhile, so the row still takes 200 cycles.
-    static task burst_with_waiting_fetch(input bit waiting);
+    // Fetch lines 220 to 222 at edges f to f + 2, f being the edge after a row of row_beats beats
+    // on lines 0 up takes its 20th beat, and with a waiting line given, that line at f + 3. That
+    // fetch waits for the row's last line and makes no bank access meanwhile, so the row still
+    // takes one cycle a beat.
+    static task burst_with_waiting_fetch(input int row_beats, input int waiting_line);
       string name;
       string held;
       string answered;
+      bit    waiting;
       int    beats;
       int    cycles;
       int    beats_before;
       int    last;
       int    lines [$];
-      name = waiting ? "three fetch reads and a fetch waiting on line 199" : "three fetch reads alone";
-      $display("credit: %s during a 200-beat row at full rate", name);
-      write_descriptor(0, 0, 3200, 0);
+      waiting = waiting_line >= 0;
+      name = "three fetch reads alone";
+      if (waiting) begin
+        name = $sformatf("three fetch reads and a fetch waiting on line %0d", waiting_line);
+        if (waiting_line / 4 * 4 + 3 >= row_beats) name = {name, " of a partly covered group"};
+      end
+      $display("credit: %s during a %0d-beat row at full rate", name, row_beats);
+      write_descriptor(0, 0, 16 * row_beats, 0);
       quiesce(0);
       fetch_gap_percent = 0;
 
       // Stage the row's mask words
       wt_hold = 1;
-      queue_row(0, 200, MaskExact, -1);
+      queue_row(0, row_beats, MaskExact, -1);
       stage_mask_words();
       beats_before = u_checker.beats_taken;
       lines = '{220, 221, 222};
-      if (waiting) lines.push_back(199);
+      if (waiting) lines.push_back(waiting_line);
 
       // Offer the fetches from the edge after the 20th beat
       fork
@@ -1528,7 +1536,7 @@ module bowfin_wcu_tb #(
       last = fetch_taken_edges.size() - 1;
       answered = "";
       if (waiting && fetch_answer_edges.size() == 4) begin
-        answered = $sformatf(", line 199 answered at a+%0d", fetch_answer_edges[3] - ingress_first_edge);
+        answered = $sformatf(", line %0d answered at a+%0d", waiting_line, fetch_answer_edges[3] - ingress_first_edge);
       end
       if (last >= 0) begin
         $display("credit: %s: %0d beats in %0d cycles, fetches taken at a+%0d to a+%0d%s, held at%s",
@@ -1542,12 +1550,12 @@ module bowfin_wcu_tb #(
         end
       end
       if (waiting && fetch_answer_edges.size() == 4 && fetch_answer_edges[3] <= ingress_last_edge + 7) begin
-        error($sformatf("credit: %s: line 199 answered at edge %0d, before the row's last beat at edge %0d was written",
-                        name, fetch_answer_edges[3], ingress_last_edge));
+        error($sformatf("credit: %s: line %0d answered at edge %0d, before the row's last beat at edge %0d was written",
+                        name, waiting_line, fetch_answer_edges[3], ingress_last_edge));
       end
-      if (beats != 200) error($sformatf("credit: %s: %0d beats of 200 timed", name, beats));
-      if (cycles != 200) begin
-        error($sformatf("credit: %s: 200 beats took %0d cycles, not 200", name, cycles));
+      if (beats != row_beats) error($sformatf("credit: %s: %0d beats of %0d timed", name, beats, row_beats));
+      if (cycles != row_beats) begin
+        error($sformatf("credit: %s: %0d beats took %0d cycles, not %0d", name, row_beats, cycles, row_beats));
       end
     endtask
 
