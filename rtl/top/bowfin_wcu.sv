@@ -95,7 +95,7 @@ module bowfin_wcu (
   logic [7:0]          newer_line;
   logic                check_busy_next;
   logic                newer_busy_next;
-  logic                request_busy_next;
+  logic                taken_busy;
   logic [7:0]          fetch_line;
   logic                start_hold;
   logic                sched_valid;
@@ -286,7 +286,7 @@ module bowfin_wcu (
     .line_busy         (line_busy),
     .check_busy_next   (check_busy_next),
     .newer_busy_next   (newer_busy_next),
-    .request_busy_next (request_busy_next),
+    .taken_busy        (taken_busy),
     .start_pending     (start_pending)
   );
 
@@ -329,7 +329,7 @@ module bowfin_wcu (
     .line_busy         (line_busy),
     .check_busy_next   (check_busy_next),
     .newer_busy_next   (newer_busy_next),
-    .request_busy_next (request_busy_next),
+    .taken_busy        (taken_busy),
     .start_pending     (start_pending),
     .fetch_go          (fetch_go),
     .fetch_held        (fetch_held),

@@ -37,7 +37,7 @@ module wcu_bank_sched #(
   assign do_write    = !fetch_go && write_ready;
 
   // Flag a write that no fetch can take this cycle, for the write credit. A
-  // fetch that waits on a line under rewrite is known from a flop, which
+  // fetch that waits on a line under rewrite is known from flops, which
   // keeps the busy lookup off the issue decision.
   assign write_sure = write_ready && (!fetch_held || start_pending || fetch_wait);
 

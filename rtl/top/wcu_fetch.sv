@@ -12,7 +12,7 @@ module wcu_fetch (
   input  logic          line_busy,
   input  logic          check_busy_next,
   input  logic          newer_busy_next,
-  input  logic          request_busy_next,
+  input  logic          taken_busy,
   input  logic          start_pending,
   output logic          fetch_go,
   output logic          fetch_held,
@@ -31,6 +31,9 @@ module wcu_fetch (
   logic       start_wait;
   logic [2:0] wait_count;
   logic       wait_next;
+  logic       wait_held;
+  logic       fresh_next;
+  logic       fresh;
   logic       output_clk;
 
   // Ready flop, forced low at the port in reset. The internal transfer uses
@@ -85,20 +88,25 @@ module wcu_fetch (
   end
 
   // Register whether the oldest request of the next cycle waits on a line
-  // under rewrite. Its line is the one checked now unless a request passes
-  // or none is held, so every lookup is made and the late go picks one. A
-  // request taken at this edge is looked up only by its group of lines.
-  assign wait_next = fetch_go       ? ((held == 2'd2) ? newer_busy_next : (take && request_busy_next))
-                   : (held == 2'd0) ? (take && request_busy_next)
-                   :                  check_busy_next;
+  // under rewrite. A request that stays or moves up from the newer slot is
+  // looked up before the edge, every lookup is made and the late go picks
+  // one. A request taken at the edge that becomes the oldest is looked up
+  // after the edge by the scoreboard, from the port's line registered there.
+  assign wait_next  = fetch_go       ? ((held == 2'd2) && newer_busy_next)
+                    : (held != 2'd0) && check_busy_next;
+  assign fresh_next = take && ((held == 2'd0) || (fetch_go && (held == 2'd1)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fetch_wait <= 1'b0;
+      wait_held <= 1'b0;
+      fresh     <= 1'b0;
     end else begin
-      fetch_wait <= wait_next;
+      wait_held <= wait_next;
+      fresh     <= fresh_next;
     end
   end
+
+  assign fetch_wait = wait_held || (fresh && taken_busy);
 
   // Held requests, with the late go resolved last
   always_ff @(posedge clk) begin
@@ -140,10 +148,10 @@ module wcu_fetch (
     end
   end
 
-  // Check that a registered wait holds a request on a busy line
+  // Check that the wait flag is exactly a held request on a busy line
   always_ff @(posedge clk) begin
-    if (reset_applied && rst_n && fetch_wait) begin
-      assert (fetch_held && line_busy);
+    if (reset_applied && rst_n) begin
+      assert (fetch_wait == (fetch_held && line_busy));
     end
   end
 

@@ -16,7 +16,7 @@ module wcu_scoreboard #(
   output logic                line_busy,
   output logic                check_busy_next,
   output logic                newer_busy_next,
-  output logic                request_busy_next,
+  output logic                taken_busy,
   output logic                start_pending
 );
 
@@ -38,9 +38,18 @@ module wcu_scoreboard #(
 
   logic [255:0]        busy;
   logic [255:0]        busy_next;
-  logic [63:0]         group_busy;
-  logic                request_in_range;
-  logic                request_cleared;
+  logic [255:0]        line_free;
+  logic [7:0]          taken_line;
+  logic [15:0]         taken_group;
+  logic                taken_range_valid;
+  logic                taken_range_all;
+  logic [7:0]          taken_range_first;
+  logic [7:0]          taken_range_last;
+  logic                taken_range_wraps;
+  logic                taken_clear_valid;
+  logic [7:0]          taken_clear_line;
+  logic                taken_clear_busy;
+  logic                taken_in_range;
   logic [TAG_BITS-1:0] tag [256];
 
   // Register the descriptor as it leaves the SRAM, then work out the row's line range
@@ -129,23 +138,40 @@ module wcu_scoreboard #(
   assign check_busy_next = busy_next[check_line];
   assign newer_busy_next = busy_next[newer_line];
 
-  // Register which groups of four lines are wholly under rewrite, so that a
-  // request at the port is looked up among flops near the fetch path. Its
-  // line stays under rewrite at the next edge if its group is now and no
-  // clear names the line, or if the row being marked covers it. A line
-  // whose group is partly free is not seen here.
+  // Keep an inverted copy of the busy bits for the port's lookup. The copy
+  // is placed by the fetch path, away from the marking logic, and its
+  // inversion keeps synthesis from merging it with the busy flops.
   always_ff @(posedge clk) begin
-    for (int g = 0; g < 64; g++) begin
-      group_busy[g] <= &busy_next[4*g +: 4];
+    if (!rst_n) begin
+      line_free <= '1;
+    end else begin
+      line_free <= ~busy_next;
     end
   end
 
-  assign request_in_range = range_all
-                         || (range_wraps ? ((request_line >= range_first) || (request_line <= range_last))
-                                         : ((request_line >= range_first) && (request_line <= range_last)));
-  assign request_cleared  = clear_valid && (clear_line == request_line);
+  // Register the port's line with its group of sixteen busy bits, the
+  // marking row's range and the clear, so the busy bit of a request taken at
+  // this edge is worked out after the edge from flops alone
+  always_ff @(posedge clk) begin
+    taken_line        <= request_line;
+    taken_group       <= ~line_free[16*request_line[7:4] +: 16];
+    taken_range_valid <= range_valid;
+    taken_range_all   <= range_all;
+    taken_range_first <= range_first;
+    taken_range_last  <= range_last;
+    taken_range_wraps <= range_wraps;
+    taken_clear_valid <= clear_valid;
+    taken_clear_line  <= clear_line;
+    taken_clear_busy  <= busy_next[clear_line];
+  end
 
-  assign request_busy_next = (range_valid && request_in_range)
-                          || (group_busy[request_line[7:2]] && !request_cleared);
+  // Busy bit of the line taken at the last edge. A clear of that line is
+  // settled by the line's own next busy bit, since the clear's tag decides it.
+  assign taken_in_range = taken_range_all
+                       || (taken_range_wraps ? ((taken_line >= taken_range_first) || (taken_line <= taken_range_last))
+                                             : ((taken_line >= taken_range_first) && (taken_line <= taken_range_last)));
+  assign taken_busy = (taken_range_valid && taken_in_range)
+                   || ((taken_clear_valid && (taken_clear_line == taken_line)) ? taken_clear_busy
+                                                                               : taken_group[taken_line[3:0]]);
 
 endmodule
