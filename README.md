@@ -26,8 +26,10 @@ The design is not signed off. Only `SIGNOFF PASS` from the installed
 `signoff` command counts as signed off, and the project needs that command
 (version 1.6d here) to judge its results.
 
-All figures below are of the current RTL (commit a35bf73) and come from
-run N of the record Waiting fetch credit: the top rebuilt from synthesis
+All figures below are of the RTL of commit a35bf73. The current RTL
+(commit 177b7c5) changes only the fetch path's wait flag, and its layout has
+not been rebuilt yet. The figures come from run N of the record Waiting
+fetch credit: the top rebuilt from synthesis
 (stages to detailed routing on commit b5826f2, the post-route ECO and final
 stage on commit 3256d11), the whole sign-off runs of both levels and the
 own checks. The slice's layout is that of the record Write credit run (its
@@ -105,17 +107,13 @@ before them (201, 93 and 102 cycles for 200, 92 and 101). Commits 4a66f09
 and a35bf73 count the write beside a fetch that waits on a line under
 rewrite too, from a flop that registers the wait one edge ahead. The
 testbench steps of commit f41dddc failed on the RTL before them (201 and 62
-cycles for 200 and 61).
+cycles for 200 and 61). Commit 177b7c5 makes the flag exact for a request
+taken at the edge, from registered copies of the port's line and its group
+of sixteen busy bits, whose first cycle the group-of-four lookup missed. The
+testbench step of commit 990f443 failed on the RTL before it (199 cycles for
+198).
 
 Known weaknesses:
-
-- A fetch request at the port is looked up among registered groups of four
-  lines, since the full lookup of its line missed setup by 143.3 ps at the
-  top's placement, and a lookup of unregistered groups by 68.8 ps at global
-  route (record Waiting fetch credit). In the first cycle after the edge
-  that takes a request whose line is under rewrite but whose group is partly
-  free, the write beside it is not counted, and with eight lines owed such a
-  fetch still costs ingress one cycle. No testbench step covers that case.
 
 - A router session that starts from a routed database applies the clock
   tree's non-default rules (double spacing) to the wires that the first
