@@ -795,6 +795,35 @@ foreach iterm $sram_clocks {
   puts [format "cts: %s clock pin at %.1f ps" $name [clock_latency $name/clk]]
 }
 
+# Take out clock buffers that the tap moves left without a load
+# In run N of the record Waiting fetch credit a retapped group took every load of a repeater, whose net then had no
+# wire and no parasitics, and the flat timing check stopped on it. A buffer taken out can leave its driver unloaded
+# in turn, so the search repeats.
+set unloaded 0
+while 1 {
+  set idle {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]] && ![string match delaynet_* [$net getName]]} continue
+    if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+      lappend idle $inst
+    }
+  }
+  if {![llength $idle]} break
+  foreach inst $idle {
+    set net [[$inst findITerm Y] getNet]
+    puts "cts: [$inst getName] drives no load, taken out"
+    [$inst findITerm A] disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr unloaded
+  }
+}
+puts "cts: $unloaded clock buffers without a load taken out"
+
 # Legalize the new buffers and repair the data nets
 # The weak and delay cells stay out of slew and setup repair, and serve hold only.
 set weak_cells [get_lib_cells {*xp*_ASAP7_75t_* *x1p*_ASAP7_75t_*}]
