@@ -206,6 +206,7 @@ foreach inst [$block getInsts] {
   }
 }
 set over_limit 0
+set slow_loads {}
 foreach line [split $slew_report \n] {
   if {[regexp {^\s*\S+\s+\S+\s+(\S+)\s+\S+\s+\(VIOLATED\)} $line -> slew] && $slew > $eco_slew_limit} {
     incr over_limit
@@ -220,10 +221,19 @@ foreach line [split $slew_report \n] {
   }
   if {$load eq "NULL"} continue
   set net [[$load findITerm $pin_name] getNet]
-  if {$net eq "NULL" || [dict exists $repeated [$net getName]] || [llength [$net getITerms]] != 2 || \
-    [llength [$net getBTerms]]} continue
+  if {$net eq "NULL" || [dict exists $repeated [$net getName]] || [llength [$net getBTerms]]} continue
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+
+  # Gather the slow loads of a net with several loads for a buffer of their own, placed below
+  if {[llength [$net getITerms]] != 2} {
+    set load_pin [get_pins -quiet [$load getName]/$pin_name]
+    if {$slew > $eco_slew_limit && [$load findITerm $pin_name] ne $driver && $load_pin ne "" && \
+      [get_property $load_pin slack_max] >= $eco_repeater_setup} {
+      dict lappend slow_loads [$net getName] [$load findITerm $pin_name]
+    }
+    continue
+  }
   # The pin over the limit may be the driver's own output, so the repeater goes ahead of the net's load
   foreach iterm [$net getITerms] {
     if {$iterm ne $driver} {
@@ -291,6 +301,48 @@ foreach line [split $slew_report \n] {
   dict set repeated [$net getName] 1
   incr repeaters
 }
+# Split the slow loads off a net with several loads
+# In run N of the record Waiting fetch credit sign-off read 11 loads of a 42-pin net behind a BUFx12f over the slew
+# limit at SS (worst 95.8 ps), and a scan input on a three-pin net, where the repair above takes two-pin nets alone.
+# The loads over eco_slew_limit that keep eco_repeater_setup of setup slack get a BUFx12f of the driver's flavour at
+# their centre, or beside the nearest of them where the centre lies on a slice or SRAM.
+set split_nets 0
+dict for {name iterms} $slow_loads {
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  if {![regexp {_ASAP7_75t_(\S+)$} [[[$driver getInst] getMaster] getName] -> flavour]} continue
+  set cx 0
+  set cy 0
+  set pins {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    incr cx $x
+    incr cy $y
+    lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  set cx [expr {$cx / [llength $iterms]}]
+  set cy [expr {$cy / [llength $iterms]}]
+  if {[inside_boxes $cx $cy $macro_boxes]} {
+    set best ""
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+        set site [list $x $y]
+      }
+    }
+    lassign $site cx cy
+  }
+  insert_buffer -buffer_cell [lindex [get_lib_cells BUFx12f_ASAP7_75t_$flavour] 0] -load_pins $pins \
+    -location [list [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]] \
+    -buffer_name slew_eco_$repeaters -net_name slew_eco_net_$repeaters
+  puts "eco: [llength $iterms] slow loads of $name split off behind slew_eco_$repeaters"
+  dict set repeated $name 1
+  incr repeaters
+  incr split_nets
+}
+puts "eco: $split_nets nets with several loads split"
 puts "eco: $delay_buffers delay cells over $eco_slew_limit ps buffered, $long_repeated long or M2 and M3 nets from\
   $eco_long_slew_limit ps repeated"
 puts "eco: $repeaters repeaters on two-pin nets, $crossing_pairs pairs of them on both sides\
