@@ -39,17 +39,9 @@ module wcu_scoreboard #(
   logic [255:0]        busy;
   logic [255:0]        busy_next;
   logic [255:0]        line_free;
-  logic [7:0]          taken_line;
+  logic [15:0]         taken_high;
+  logic [15:0]         taken_low;
   logic [15:0]         taken_group;
-  logic                taken_range_valid;
-  logic                taken_range_all;
-  logic [7:0]          taken_range_first;
-  logic [7:0]          taken_range_last;
-  logic                taken_range_wraps;
-  logic                taken_clear_valid;
-  logic [7:0]          taken_clear_line;
-  logic                taken_clear_busy;
-  logic                taken_in_range;
   logic [TAG_BITS-1:0] tag [256];
 
   // Register the descriptor as it leaves the SRAM, then work out the row's line range
@@ -138,9 +130,9 @@ module wcu_scoreboard #(
   assign check_busy_next = busy_next[check_line];
   assign newer_busy_next = busy_next[newer_line];
 
-  // Keep an inverted copy of the busy bits for the port's lookup. The copy
-  // is placed by the fetch path, away from the marking logic, and its
-  // inversion keeps synthesis from merging it with the busy flops.
+  // Keep an inverted copy of the busy bits beside the fetch path. The copy
+  // is placed away from the marking logic, and its inversion keeps synthesis
+  // from merging it with the busy flops.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       line_free <= '1;
@@ -149,29 +141,18 @@ module wcu_scoreboard #(
     end
   end
 
-  // Register the port's line with its group of sixteen busy bits, the
-  // marking row's range and the clear, so the busy bit of a request taken at
-  // this edge is worked out after the edge from flops alone
+  // Register the port's line decoded into two one-hot nibbles, so that the
+  // busy bit of a request taken at this edge is read after the edge from the
+  // copy through a shallow select
   always_ff @(posedge clk) begin
-    taken_line        <= request_line;
-    taken_group       <= ~line_free[16*request_line[7:4] +: 16];
-    taken_range_valid <= range_valid;
-    taken_range_all   <= range_all;
-    taken_range_first <= range_first;
-    taken_range_last  <= range_last;
-    taken_range_wraps <= range_wraps;
-    taken_clear_valid <= clear_valid;
-    taken_clear_line  <= clear_line;
-    taken_clear_busy  <= busy_next[clear_line];
+    taken_high <= 16'(1) << request_line[7:4];
+    taken_low  <= 16'(1) << request_line[3:0];
   end
 
-  // Busy bit of the line taken at the last edge. A clear of that line is
-  // settled by the line's own next busy bit, since the clear's tag decides it.
-  assign taken_in_range = taken_range_all
-                       || (taken_range_wraps ? ((taken_line >= taken_range_first) || (taken_line <= taken_range_last))
-                                             : ((taken_line >= taken_range_first) && (taken_line <= taken_range_last)));
-  assign taken_busy = (taken_range_valid && taken_in_range)
-                   || ((taken_clear_valid && (taken_clear_line == taken_line)) ? taken_clear_busy
-                                                                               : taken_group[taken_line[3:0]]);
+  for (genvar g = 0; g < 16; g++) begin : g_taken
+    assign taken_group[g] = |(taken_low & ~line_free[16*g +: 16]);
+  end
+
+  assign taken_busy = |(taken_high & taken_group);
 
 endmodule

@@ -108,8 +108,8 @@ and a35bf73 count the write beside a fetch that waits on a line under
 rewrite too, from a flop that registers the wait one edge ahead. The
 testbench steps of commit f41dddc failed on the RTL before them (201 and 62
 cycles for 200 and 61). Commit 177b7c5 makes the flag exact for a request
-taken at the edge, from registered copies of the port's line and its group
-of sixteen busy bits, whose first cycle the group-of-four lookup missed. The
+taken at the edge, read after the edge from a registered copy of the busy
+bits, whose first cycle the group-of-four lookup missed. The
 testbench step of commit 990f443 failed on the RTL before it (199 cycles for
 198).
 
