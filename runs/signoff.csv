@@ -17,7 +17,7 @@ bowfin_wcu,synth_cells,38971
 bowfin_wcu,timed_endpoints,62409
 bowfin_wcu,wire_length_um,686236
 wcu_slice,bench_beats_per_kcycle,1000
-wcu_slice,bench_cycles,9212
+wcu_slice,bench_cycles,9223
 wcu_slice,bench_fetch_latency_cycles,7
 wcu_slice,bench_fetch_wait_cycles,10
 wcu_slice,cell_area_um2,3505.95

@@ -39,9 +39,16 @@ module wcu_scoreboard #(
   logic [255:0]        busy;
   logic [255:0]        busy_next;
   logic [255:0]        line_free;
-  logic [15:0]         taken_high;
-  logic [15:0]         taken_low;
+  logic [15:0]         port_high;
+  logic                high_after;
+  logic                high_first;
+  logic                high_before;
+  logic                high_last;
+  logic                high_clear;
+  logic                clear_busy_next;
+  logic [15:0]         group_next;
   logic [15:0]         taken_group;
+  logic [15:0]         taken_low;
   logic [TAG_BITS-1:0] tag [256];
 
   // Register the descriptor as it leaves the SRAM, then work out the row's line range
@@ -141,18 +148,46 @@ module wcu_scoreboard #(
     end
   end
 
-  // Register the port's line decoded into two one-hot nibbles, so that the
-  // busy bit of a request taken at this edge is read after the edge from the
-  // copy through a shallow select
+  // Work out before the edge the next busy bits of the sixteen lines that
+  // share the port's upper nibble: the copy's bits, the marking row's range
+  // compared by nibble, and the clear, whose tag decides its own line
+  assign port_high   = 16'(1) << request_line[7:4];
+  assign high_after  = request_line[7:4] > range_first[7:4];
+  assign high_first  = request_line[7:4] == range_first[7:4];
+  assign high_before = request_line[7:4] < range_last[7:4];
+  assign high_last   = request_line[7:4] == range_last[7:4];
+  assign high_clear  = clear_valid && (request_line[7:4] == clear_line[7:4]);
+  assign clear_busy_next = busy_next[clear_line];
+
+  for (genvar j = 0; j < 16; j++) begin : g_port_line
+    logic [15:0] column_busy;
+    logic        from_first;
+    logic        to_last;
+    logic        in_range;
+
+    for (genvar g = 0; g < 16; g++) begin : g_column
+      assign column_busy[g] = !line_free[16*g + j];
+    end
+
+    // Line 0 and line 15 of the nibble compare against a bound they always meet
+    /* verilator lint_off CMPCONST */
+    /* verilator lint_off UNSIGNED */
+    assign from_first = high_after || (high_first && (4'(j) >= range_first[3:0]));
+    assign to_last    = high_before || (high_last && (4'(j) <= range_last[3:0]));
+    /* verilator lint_on UNSIGNED */
+    /* verilator lint_on CMPCONST */
+    assign in_range   = range_all || (range_wraps ? (from_first || to_last) : (from_first && to_last));
+    assign group_next[j] = (high_clear && (clear_line[3:0] == 4'(j))) ? clear_busy_next
+                         : ((range_valid && in_range) || |(port_high & column_busy));
+  end
+
+  // Register them with the port's lower nibble decoded, so that the busy bit
+  // of a request taken at this edge is one shallow select after the edge
   always_ff @(posedge clk) begin
-    taken_high <= 16'(1) << request_line[7:4];
-    taken_low  <= 16'(1) << request_line[3:0];
+    taken_group <= group_next;
+    taken_low   <= 16'(1) << request_line[3:0];
   end
 
-  for (genvar g = 0; g < 16; g++) begin : g_taken
-    assign taken_group[g] = |(taken_low & ~line_free[16*g +: 16]);
-  end
-
-  assign taken_busy = |(taken_high & taken_group);
+  assign taken_busy = |(taken_low & taken_group);
 
 endmodule
