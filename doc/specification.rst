@@ -231,8 +231,10 @@ a write beside a fetch request that waits on a line under rewrite, since
 such a fetch makes no bank access. Whether the oldest request waits is known
 from flops, so the credit does not wait for the hazard check. For a request
 that stays held the flag is registered one edge ahead. For a request taken
-at the edge it is read after the edge from a registered copy of the busy
-bits, through the port's line registered as two one-hot nibbles. Beats already taken wait in I1 and I2 meanwhile, and ``wt_ready`` falls before those stages overflow.
+at the edge, the next busy bits of the sixteen lines that share the port's
+upper nibble are registered at that edge, from a copy of the busy bits, the
+marking row's range and the clear, and the registered lower nibble selects
+one of them. Beats already taken wait in I1 and I2 meanwhile, and ``wt_ready`` falls before those stages overflow.
 Pad lines and the flush of a partial last line are each issued as a command
 of their own in an issue slot, and only with a free credit, so they are
 counted like any other line. Every beat gives 16 entries in every slice, so
@@ -552,17 +554,20 @@ states that reason. These changes were made after freeze.
        ingress held one beat, and a merge with a waiting fetch held ingress
        for two cycles, against none and one in section Write buffer and
        write credit.
-   * - The busy bit of a fetch request taken at an edge is read after that
-       edge from a registered copy of the busy bits, through the port's line
-       registered as two one-hot nibbles, and the wait flag is asserted to
-       equal a held request on a busy line.
+   * - The next busy bits of the sixteen lines that share the upper nibble
+       of the line at the fetch port are registered at each edge, and the
+       registered lower nibble selects the busy bit of a request taken
+       there. The wait flag is asserted to equal a held request on a busy
+       line.
      - Testbench step of the credit run with a fetch of line 197 during a
        row on lines 0 to 197. The port's lookup by groups of four lines
        missed a line whose group was partly free in the first cycle after
        the edge, so that write did not count and the row took 199 cycles
        for 198 beats. Looking the whole busy array up from the port before
        the edge missed timing (the path to the wait flop read -143 ps at
-       placement), so the port's line is only decoded before the edge.
+       placement), and reading the whole copy after the edge left 12.5 ps
+       at placement on the write credit's path, so the lookup is split at
+       the nibbles.
 
 The outlines below are those of the floorplans after freeze. The die area
 goals of the limits (at most 10,870 um² for the slice and 71,300 um² for the

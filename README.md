@@ -27,7 +27,7 @@ The design is not signed off. Only `SIGNOFF PASS` from the installed
 (version 1.6d here) to judge its results.
 
 All figures below are of the RTL of commit a35bf73. The current RTL
-(commit 177b7c5) changes only the fetch path's wait flag, and its layout has
+(commit 35fe68a) changes only the fetch path's wait flag, and its layout has
 not been rebuilt yet. The figures come from run N of the record Waiting
 fetch credit: the top rebuilt from synthesis
 (stages to detailed routing on commit b5826f2, the post-route ECO and final
@@ -107,11 +107,11 @@ before them (201, 93 and 102 cycles for 200, 92 and 101). Commits 4a66f09
 and a35bf73 count the write beside a fetch that waits on a line under
 rewrite too, from a flop that registers the wait one edge ahead. The
 testbench steps of commit f41dddc failed on the RTL before them (201 and 62
-cycles for 200 and 61). Commit 177b7c5 makes the flag exact for a request
-taken at the edge, read after the edge from a registered copy of the busy
-bits, whose first cycle the group-of-four lookup missed. The
-testbench step of commit 990f443 failed on the RTL before it (199 cycles for
-198).
+cycles for 200 and 61). Commits 177b7c5 to 35fe68a make the flag exact for a
+request taken at the edge, from the registered next busy bits of the sixteen
+lines that share the port's upper nibble, whose first cycle the
+group-of-four lookup missed. The testbench step of commit 990f443 failed on
+the RTL before it (199 cycles for 198).
 
 Known weaknesses:
 
