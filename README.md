@@ -87,7 +87,7 @@ gives the open items of release 1.0.
 | Fetch latency, fetch wait | <= 8 cycles; wait bound 10 cycles | 7; worst wait 10 under back-to-back one-beat rows | bench runs workload and hazard |
 | Coverage and mutants | 90% lines and branches | 100% at both levels; mutants 100% at both levels | sign-off runs |
 
-The RTL was changed five times after freeze, each time for a design review
+The RTL was changed six times after freeze, each time for a design review
 finding or a failing testbench step (specification, RTL freeze). For DR-5
 the crossing's two reset synchronizers assert at an edge of their clock as
 well as release there. For DR-21 a fetch that keeps waiting on row starts
