@@ -72,40 +72,50 @@ corner_slacks "eco: before"
 # their flavour, since the ports' paths carry hold buffers. The swap comes before the hold endpoints are listed, so
 # that their list counts it.
 set eco_setup_margin 20
-set setup_before [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
-set vt_names {}
-foreach path_end [find_timing_paths -path_delay max -group_path_count 300 -endpoint_path_count 1 \
-  -slack_max $eco_setup_margin] {
-  foreach point [get_property $path_end points] {
-    set pin [get_property $point pin]
-    if {[$pin is_top_level_port]} continue
-    dict set vt_names [get_full_name [$pin instance]] 1
-  }
-}
+# A pass can leave the worst path under zero where the swap brings others up behind it (run O3 of the record Exact
+# wait flag left -41.3 ps at global route on a chain of 27 BUFx2 from rst_n and -17.4 ps on three logic paths), so
+# the swap is repeated, up to eco_vt_passes times, while SS setup stays under zero and a pass finds cells to swap.
+set eco_vt_passes 3
 set vt_swapped {}
-foreach name [dict keys $vt_names] {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $name]]
-  }
-  if {$inst eq "NULL" || [$inst isBlock] || [[$inst getMaster] isSequential] || \
-    [$inst findITerm CLK] ne "NULL" || [$inst findITerm GCLK] ne "NULL"} continue
-  set on_clock 0
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      set on_clock 1
+for {set pass 1} {$pass <= $eco_vt_passes} {incr pass} {
+  set setup_before [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
+  set vt_names {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 300 -endpoint_path_count 1 \
+    -slack_max $eco_setup_margin] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port]} continue
+      dict set vt_names [get_full_name [$pin instance]] 1
     }
   }
-  if {$on_clock || [string match *hold* $name] || [string match *delay* $name]} continue
-  if {![regexp {^(\S+)_ASAP7_75t_[LR]$} [[$inst getMaster] getName] -> function] || [string match HB* $function]} continue
-  set faster [$db findMaster ${function}_ASAP7_75t_SL]
-  if {$faster eq "NULL"} continue
-  $inst swapMaster $faster
-  dict set vt_swapped [$inst getName] 1
+  set pass_swapped 0
+  foreach name [dict keys $vt_names] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL" || [$inst isBlock] || [[$inst getMaster] isSequential] || \
+      [$inst findITerm CLK] ne "NULL" || [$inst findITerm GCLK] ne "NULL"} continue
+    set on_clock 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set on_clock 1
+      }
+    }
+    if {$on_clock || [string match *hold* $name] || [string match *delay* $name]} continue
+    if {![regexp {^(\S+)_ASAP7_75t_[LR]$} [[$inst getMaster] getName] -> function] || [string match HB* $function]} continue
+    set faster [$db findMaster ${function}_ASAP7_75t_SL]
+    if {$faster eq "NULL"} continue
+    $inst swapMaster $faster
+    dict set vt_swapped [$inst getName] 1
+    incr pass_swapped
+  }
+  set setup_after [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
+  puts [format "eco: pass %d: %d cells on paths under %s ps at SS swapped to SLVT, setup %.1f ps, then %.1f ps" \
+    $pass $pass_swapped $eco_setup_margin $setup_before $setup_after]
+  if {$setup_after >= 0 || !$pass_swapped} break
 }
-set setup_after [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
-puts [format "eco: %d cells on paths under %s ps at SS swapped to SLVT, setup %.1f ps, then %.1f ps" \
-  [dict size $vt_swapped] $eco_setup_margin $setup_before $setup_after]
+puts [format "eco: %d cells swapped to SLVT in all" [dict size $vt_swapped]]
 
 # Hold endpoints from the timer before any edit (hold_endpoints in flow/openroad/eco_repair.tcl), under a limit
 # above the margins below (6 and 9 ps) by more than the slew repair and the routing of the changed nets move hold
