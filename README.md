@@ -27,8 +27,11 @@ The design is not signed off. Only `SIGNOFF PASS` from the installed
 (version 1.6d here) to judge its results.
 
 All figures below are of the RTL of commit a35bf73. The current RTL
-(commit 35fe68a) changes only the fetch path's wait flag, and its layout has
-not been rebuilt yet. The figures come from run N of the record Waiting
+(commit 35fe68a) changes only the fetch path's wait flag. Its top was
+rebuilt in run O3 of the record Exact wait flag, which is not closed:
+detailed routing left 574 violations, the post-route ECO began at SS setup
+-23.3 ps and ended with 4,147 routing violations, and no sign-off of that
+top was run. The figures come from run N of the record Waiting
 fetch credit: the top rebuilt from synthesis
 (stages to detailed routing on commit b5826f2, the post-route ECO and final
 stage on commit 3256d11), the whole sign-off runs of both levels and the
