@@ -8,11 +8,13 @@ SLICE_LEF := $(SLICE)/wcu_slice.lef
 SLICE_LIB_SS := $(SLICE)/wcu_slice_slow.lib
 SLICE_LIB_FF := $(SLICE)/wcu_slice_fast.lib
 SLICE_GDS := $(SLICE)/final.gds
+SLICE_VIEW_STAGE := views-slice
 else
 SLICE_LEF := $(SLICE)/3_place.lef
 SLICE_LIB_SS := $(SLICE)/3_place_ss.lib
 SLICE_LIB_FF := $(SLICE)/3_place_ss.lib
 SLICE_GDS :=
+SLICE_VIEW_STAGE := abstract-slice
 endif
 export SLICE_VIEW SLICE_LEF SLICE_LIB_SS SLICE_LIB_FF
 
@@ -23,7 +25,9 @@ KLAYOUT_TECH := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 .PHONY: pdn-top bumps-top scan-top global-place-top place-top cts-top global-route-top route-top hold-top eco-top final-top
 
 # Floorplan again with the chosen slice views, then taps and the power grid
-pdn-top: synth-top grade
+# The slice stage that writes the chosen views comes first, so that make -j runs the two levels side by side
+# without reading a view before it is written.
+pdn-top: synth-top grade $(SLICE_VIEW_STAGE)
 	$(call stage,pdn-top,$(TOP)/2_pdn.key,$(OPENROAD_COMMON) flow/settings/bowfin_wcu.tcl flow/openroad/top_floorplan.tcl \
 	  flow/openroad/top_pdn.tcl flow/constraints/bowfin_wcu.sdc $(TOP)/synth.v $(SLICE_LEF) $(SLICE_LIB_SS),$(TOP)/2_pdn.odb,\
 	  $(TOP_OPENROAD) -log $(TOP)/2_floorplan.log flow/openroad/top_floorplan.tcl >/dev/null && \
@@ -50,7 +54,8 @@ place-top: global-place-top
 	  $(TOP)/3_place.odb,$(TOP_OPENROAD) -log $(TOP)/3_place.log flow/openroad/top_place.tcl >/dev/null && \
 	  ! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(TOP)/3_place.log && grep '^place:' $(TOP)/3_place.log)
 
-cts-top: place-top
+# The slice's clock insertion delay comes from the routed slice's views, whichever views the top is placed with.
+cts-top: place-top views-slice
 	$(call stage,cts-top,$(TOP)/4_cts.key,$(TOP_LOAD) flow/openroad/top_cts.tcl flow/openroad/top_test_timing.tcl flow/openroad/top_slice_clock.tcl flow/openroad/top_clock_taps.tcl \
 	  $(SLICE)/wcu_slice_clock.tcl $(TOP)/3_place.odb,$(TOP)/4_cts.odb,\
 	  $(TOP_OPENROAD) -log $(TOP)/4_cts.log flow/openroad/top_cts.tcl >/dev/null && grep '^cts:' $(TOP)/4_cts.log)
