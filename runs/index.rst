@@ -95,6 +95,14 @@ the specification name the record that gives them.
      - RTL 4a66f09, f42a892 and a35bf73; run N to detailed routing b5826f2, post-route ECO and sign-off 3256d11
      - testbench steps of the write beside a waiting fetch, three RTL changes, the top rebuilt from synthesis, the slice's whole sign-off run
      - steps fail on the RTL before (201 and 62 cycles) and pass after; slice SIGNOFF PASS (28); run M stopped at -143.3 ps (placement) and -68.8 ps (global route) at the port's busy lookup; run N top SIGNOFF OPEN with 28 passed (setup +8.0 ps, hold +3.0 ps), open 12 slew pins on multi-pin nets; own flat timing stopped on a load-less clock repeater
+   * - `Exact wait flag <2026-12-28-exact-wait-flag.rst>`_
+     - RTL 177b7c5 (run O1), d10fa72 (run O2), 35fe68a (run O3); run O3's post-route ECO 85744ab
+     - the testbench step of a fetch waiting on a partly covered group, three versions of the wait flag's lookup, the top rebuilt from synthesis to its post-route ECO, the slice's whole sign-off run
+     - step fails on the RTL before (199 cycles for 198) and passes after; slice SIGNOFF PASS (28); run O3 detailed routing left 574 violations, the post-route ECO began at SS -23.3 ps and ended with 4,147 routing violations; no top sign-off
+   * - `Parallel make run <2026-12-28-parallel-make-run.rst>`_
+     - ec2dbcc
+     - ``make -j2 signoff`` from an empty build folder after the top's power grid and clock tree stages were made to wait for the slice views
+     - the slice's views were written before the top's power grid stage started; slice SIGNOFF PASS (28); top stages to detailed routing equal run O3's (574 violations); post-route ECO, top sign-off and own checks in the record
 
 Runs
 ----

@@ -38,6 +38,16 @@ stage on commit 3256d11), the whole sign-off runs of both levels and the
 own checks. The slice's layout is that of the record Write credit run (its
 RTL and flow have not changed since).
 
+`make -j2 signoff` runs the slice's stages beside the top's synthesis and
+starts the top's power grid only after the slice's views are written
+(commit ec2dbcc). Run P of the record Parallel make run is that command on
+commit ec2dbcc from an empty build folder: the slice signed off again
+(`SIGNOFF PASS wcu_slice`, 28 passed, figures equal to those above), and
+the top's stages to detailed routing repeated run O3's figures (574
+violations). Its post-route ECO, the top's final stage, sign-off and own
+checks had not ended when this status was written, so the top figures
+below are still run N's.
+
 - `wcu_slice`: `SIGNOFF PASS wcu_slice`, 28 passed, on the 273-row outline
   of 147.42 x 73.71 um (10,866.3 um², goal at most 10,870 um²), placed at
   56.13%.
