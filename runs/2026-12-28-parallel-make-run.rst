@@ -8,7 +8,7 @@ stage that writes the chosen slice views (``views-slice`` for the routed
 slice) and the top's clock tree stage for ``views-slice``, whose clock
 insertion delay it reads. This record is run P: ``make -j2 signoff`` on
 commit ec2dbcc in a checkout whose build folder began empty, on 11 threads
-for the top and 6 for the slice, started at 17:05 UTC.
+for the top and 6 for the slice, from 17:05 UTC until it was stopped at 23:27 in the top's post-route ECO.
 
 The order of the stages
 -----------------------
@@ -74,6 +74,13 @@ detailed routing equal run O3's:
    [INFO DRT-0199]   Number of violations = 574.
    route: 574 violations after the first detailed routing
 
+.. image:: pictures/bowfin_wcu_parallel_make_p.png
+   :alt: Run P's top after detailed routing
+
+Run P's top after detailed routing (``5_route.odb``, drawn by
+``scripts/layout_picture.py`` from its DEF): the four slices and the SRAMs
+in blue, flops and clock gates in red, other cells in green.
+
 Detailed routing took 1 hour 43 minutes (peak 30.9 GB). The top's stages
 from the power grid to detailed routing ran from 18:24 to 21:03.
 
@@ -84,14 +91,28 @@ for that ECO, and the routed slice went on to the final stage:
 
    eco-slice: the ECO stopped (see build/wcu_slice/5_eco.log); the routed database stands
 
-The post-route ECO and the rest
+The post-route ECO and the stop
 -------------------------------
 
-The top's post-route ECO (``hold-top``) began at 21:03 and was still in its
-router session at 22:50 UTC, when this part of the record was written; the
-top's final stage, its whole sign-off run and the own checks follow it in
-the same make run. Their results are not in this record yet, and the top is
-neither closed nor signed off.
+The top's post-route ECO (``hold-top``) began at 21:03. Its figures before
+routing equal run O3's:
+
+.. code-block:: text
+
+   eco: after slew repair: SS setup -24.5 ps hold -5.7 ps, FF setup 201.0 ps hold -10.6 ps, total negative slack -72.7 ps
+
+Its router session's first iteration ended at 23:15 with 4,873 violations
+(15 minutes 43 seconds, peak 32.7 GB). Run P was stopped at 23:27 UTC in
+the next iteration, since the top's final stage, sign-off (about 21
+minutes) and own checks could not end within the session's time. So run P
+has no final database, GDS, top sign-off or own checks; the top is neither
+closed nor signed off. Run O3's ECO, on the same inputs, ended its router
+session with 4,147 violations.
+
+What run P shows: the two levels' stages run side by side under
+``make -j2`` without a stage reading a view before it is written, and the
+slice's stages and sign-off repeat. Whether ``make -j2 signoff`` exits
+with the top's sign-off recorded was not shown by this run.
 
 CI passed on commit ec2dbcc (``.ci/run`` with an empty home folder, 13
 minutes 33 seconds, beside the slice's stages).

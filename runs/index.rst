@@ -101,8 +101,8 @@ the specification name the record that gives them.
      - step fails on the RTL before (199 cycles for 198) and passes after; slice SIGNOFF PASS (28); run O3 detailed routing left 574 violations, the post-route ECO began at SS -23.3 ps and ended with 4,147 routing violations; no top sign-off
    * - `Parallel make run <2026-12-28-parallel-make-run.rst>`_
      - ec2dbcc
-     - ``make -j2 signoff`` from an empty build folder after the top's power grid and clock tree stages were made to wait for the slice views
-     - the slice's views were written before the top's power grid stage started; slice SIGNOFF PASS (28); top stages to detailed routing equal run O3's (574 violations); post-route ECO, top sign-off and own checks in the record
+     - ``make -j2 signoff`` from an empty build folder, stopped in the top's post-route ECO, after the top's power grid and clock tree stages were made to wait for the slice views
+     - the slice's views were written before the top's power grid stage started; slice SIGNOFF PASS (28); top stages to detailed routing equal run O3's (574 violations); stopped in the top's post-route ECO (4,873 violations after its router's first iteration), no top sign-off or own checks
 
 Runs
 ----

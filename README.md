@@ -44,9 +44,10 @@ starts the top's power grid only after the slice's views are written
 commit ec2dbcc from an empty build folder: the slice signed off again
 (`SIGNOFF PASS wcu_slice`, 28 passed, figures equal to those above), and
 the top's stages to detailed routing repeated run O3's figures (574
-violations). Its post-route ECO, the top's final stage, sign-off and own
-checks had not ended when this status was written, so the top figures
-below are still run N's.
+violations). Run P was stopped in the top's post-route ECO (4,873 routing
+violations after its router's first iteration) for want of time, so it has
+no top GDS, top sign-off or own checks, and the top figures below are still
+run N's.
 
 - `wcu_slice`: `SIGNOFF PASS wcu_slice`, 28 passed, on the 273-row outline
   of 147.42 x 73.71 um (10,866.3 um², goal at most 10,870 um²), placed at
@@ -243,7 +244,7 @@ Make `build/` a link to a scratch folder first, for example
 | `make cts-top`, `make route-top`, `make final-top` | power grid, scan, placement, clock tree, routing and GDS of the top, on 11 threads (`TOP_THREADS`; the slice's stages run on 6, `THREADS`); detailed routing (iterations 0 to 5; the post-route ECO of `hold-top` then routes the nets of the remaining violations again) took 55 minutes and 29.6 GB in run N of the record Waiting fetch credit (2 hours 8 minutes on 8 threads beside a CI run in run K of the record Write credit route); `final-top` runs `hold-top` first |
 | `make hold-top` | the top's post-route ECO on the routed database, in the chain to the GDS: useful-skew buffers off registers on port paths, SLVT cells for the logic of function-mode paths under 20 ps of setup slack at SS, BUFx4f for BUFx2 and BUFx3 on shift-mode paths under 10 ps, strong drivers for slow pins, a BUFx4f behind a slow delay cell, repeaters on two-pin nets over 78 ps (from 62 ps where the net is 100 um long or runs 40 um on M2 and M3) on each side of a slice crossing, whose middle net takes double spacing, or at the routed wire's point nearest halfway outside the macros, a clock buffer on each port-path register more than 42.2 ps early at SS, delay cells at each hold miss and within 3 ps of zero (to 6 ps; data endpoints listed before the edits, no clock pins), on the slices' return paths (to 9 ps) and, where an endpoint has no setup to give, on the hold path's first input with setup to spare, the clock tree's non-default rules dropped, and only the changed nets and those of the routing stage's violations routed again; the slice's final stage takes out supply vias within 40 nm of an M4 line end |
 | `make eco-top` | an older repair-based post-route ECO of the top (`repair_design` and `repair_timing` under incremental global route, `flow/openroad/top_eco.tcl`), outside the chain to the GDS and outside CI; no run record has run it on the top (record Routed top gives why). The second router session on the violations' nets (`flow/openroad/top_route_again.tcl`) is likewise out of the chain and without a make target; it last ran at commit bf5e82e (record Seventh routed top) |
-| `make -j2 signoff` | rebuilds both levels to GDS, runs `signoff` whole on each (the slice's run beside the top's build, into `build/signoff/wcu_slice`; the top's into `build/signoff/top-whole`; both recorded in `runs/signoff.csv`) and the project's own checks (about four hours, outside CI) |
+| `make -j2 signoff` | rebuilds both levels to GDS, runs `signoff` whole on each (the slice's run beside the top's build, into `build/signoff/wcu_slice`; the top's into `build/signoff/top-whole`; both recorded in `runs/signoff.csv`) and the project's own checks (outside CI; in run P of the record Parallel make run the slice took 1 hour 19 minutes to its views and the top's stages from the power grid to detailed routing 2 hours 39 minutes, and its post-route ECO had run 2 hours 24 minutes when the run was stopped) |
 | `make own-checks-slice own-checks-top` | scan shift, SLVT share, utilization, channels, clock layers, the four-state simulation, flat timing, skew and added IR drop |
 | `make checks-selftest` | runs every own check on a bad input, which it must fail |
 | `make handoff` | after `make signoff`: GDS, abstract LEF, Liberty views at SS, TT and FF (late and early), netlists with and without physical cells, SPEF and SDC by mode for both levels, the grade set-up and the clock layer reports, each read back once, with the top's views compared with its flat netlist (see the integration notes) |
