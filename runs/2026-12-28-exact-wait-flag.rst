@@ -155,4 +155,10 @@ worst path it could not swap was not traced. The port
 budget's reference register moved from an ingress port register in run N
 to ``u_scoreboard.tag[34][2]`` here.
 
-The ECO session routed its changed nets to 4,147 violations and wrote its database. No final stage, sign-off of the top or own checks were run on run O3, and its layout is not closed.
+The ECO session routed its changed nets to 4,147 violations and wrote its
+database. This record gives no final stage, top sign-off report or own
+checks of run O3, and its layout is not closed. The top's rows of
+``runs/signoff.csv`` committed with this record were written by a sign-off
+run of the top whose report was not kept; they equal the figures of run Q
+of the record Parallel make run, which rebuilt the top on the same inputs
+and failed sign-off (setup -1301.8 ps, hold -251.5 ps).

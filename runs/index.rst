@@ -100,9 +100,9 @@ the specification name the record that gives them.
      - the testbench step of a fetch waiting on a partly covered group, three versions of the wait flag's lookup, the top rebuilt from synthesis to its post-route ECO, the slice's whole sign-off run
      - step fails on the RTL before (199 cycles for 198) and passes after; slice SIGNOFF PASS (28); run O3 detailed routing left 574 violations, the post-route ECO began at SS -23.3 ps and ended with 4,147 routing violations; no top sign-off
    * - `Parallel make run <2026-12-28-parallel-make-run.rst>`_
-     - ec2dbcc
-     - ``make -j2 signoff`` from an empty build folder, stopped in the top's post-route ECO, after the top's power grid and clock tree stages were made to wait for the slice views
-     - the slice's views were written before the top's power grid stage started; slice SIGNOFF PASS (28); top stages to detailed routing equal run O3's (574 violations); stopped in the top's post-route ECO (4,873 violations after its router's first iteration), no top sign-off or own checks
+     - run P ec2dbcc; run Q a45252c
+     - ``make -j2 signoff`` from an empty build folder (run P, stopped in the top's post-route ECO), after the top's power grid and clock tree stages were made to wait for the slice views; the same command resumed from run P's build folder to both sign-offs and the own checks (run Q)
+     - the slice's views were written before the top's power grid stage started; slice SIGNOFF PASS (28) in both runs; top stages to detailed routing equal run O3's (574 violations); run Q's post-route ECO ended with 4,147 routing violations, 4,098 of them in one window of the north port band; top SIGNOFF FAIL (23 passed; setup -1301.8 ps, hold -251.5 ps, 63 LVS shorts, port skew 299.0 ps)
 
 Runs
 ----
@@ -492,3 +492,12 @@ logs at the stage reached. Overflow is the global router's final total.
      - 0
      - 0 router violations before and after the ECO; DRC passes
      - die 70,858 um², cells 11,133 um²
+   * - Parallel make run, run Q
+     - ``bowfin_wcu``
+     - run P's routed top through the post-route ECO to GDS, sign-off
+     - -1301.8 ps
+     - -6.079 ns
+     - -240.9 ps
+     - 0
+     - 4,147 router violations after the ECO (574 before); DRC fails (466 markers)
+     - die 70,858 um², cells 11,479 um²

@@ -26,28 +26,37 @@ The design is not signed off. Only `SIGNOFF PASS` from the installed
 `signoff` command counts as signed off, and the project needs that command
 (version 1.6d here) to judge its results.
 
-All figures below are of the RTL of commit a35bf73. The current RTL
-(commit 35fe68a) changes only the fetch path's wait flag. Its top was
-rebuilt in run O3 of the record Exact wait flag, which is not closed:
-detailed routing left 574 violations, the post-route ECO began at SS setup
--23.3 ps and ended with 4,147 routing violations, and no sign-off of that
-top was run. The figures come from run N of the record Waiting
-fetch credit: the top rebuilt from synthesis
-(stages to detailed routing on commit b5826f2, the post-route ECO and final
-stage on commit 3256d11), the whole sign-off runs of both levels and the
-own checks. The slice's layout is that of the record Write credit run (its
-RTL and flow have not changed since).
+The current RTL (commit 35fe68a, which changes only the fetch path's wait
+flag from commit a35bf73) has a signed-off slice but no closed top. Run Q
+of the record Parallel make run is `make -j2 signoff` on commit a45252c,
+resumed after the top's detailed routing from the build folder of run P
+(that command on commit ec2dbcc from an empty build folder, whose stages to
+detailed routing match run O3 of the record Exact wait flag):
 
-`make -j2 signoff` runs the slice's stages beside the top's synthesis and
-starts the top's power grid only after the slice's views are written
-(commit ec2dbcc). Run P of the record Parallel make run is that command on
-commit ec2dbcc from an empty build folder: the slice signed off again
-(`SIGNOFF PASS wcu_slice`, 28 passed, figures equal to those above), and
-the top's stages to detailed routing repeated run O3's figures (574
-violations). Run P was stopped in the top's post-route ECO (4,873 routing
-violations after its router's first iteration) for want of time, so it has
-no top GDS, top sign-off or own checks, and the top figures below are still
-run N's.
+- `wcu_slice`: `SIGNOFF PASS wcu_slice`, 28 passed, with the figures below.
+- `bowfin_wcu`: `SIGNOFF FAIL bowfin_wcu`, 23 passed; failed routing, DRC,
+  LVS, slack and clocks, open electrical. Detailed routing left 574
+  violations and the post-route ECO's router 4,147, of which 4,098 lie in
+  one window of the north port band (x 290 to 320 um, y 180 to 205 um, over
+  the input buffers and the ingress port registers). From there come setup
+  -1301.8 ps at SS (19 endpoints), hold -251.5 ps at SS and -240.9 ps at FF
+  (319 and 524 endpoints), 726 slew pins over 90 ps at SS (worst 1.87 ns),
+  port skew 299.0 ps against 47.2 ps, 63 LVS shorts (VDD to VSS among them)
+  and 466 DRC markers. Each has its row in `signoff/pending`.
+- Own checks on run Q: the four-state simulation, scan shift of both
+  levels, SLVT share, slice utilization, channels and the IR sum (1.980%
+  against 2.5%) pass; flat timing fails (setup -1295.4 ps, hold -251.5 ps),
+  the own skew check fails (worst port register 314.0 ps from its group's
+  mean), and the clock layer checks fail (top 179 of 761 trunk nets, slice
+  21 of 86). `make -j2 signoff` exits with status 2 for these misses.
+
+The table and the list below are of the RTL of commit a35bf73 and come
+from run N of the record Waiting fetch credit: the top rebuilt from
+synthesis (stages to detailed routing on commit b5826f2, the post-route ECO
+and final stage on commit 3256d11), the whole sign-off runs of both levels
+and the own checks. The slice's layout is that of the record Write credit
+run (its RTL and flow have not changed since). The top of run N is not the
+current RTL's.
 
 - `wcu_slice`: `SIGNOFF PASS wcu_slice`, 28 passed, on the 273-row outline
   of 147.42 x 73.71 um (10,866.3 um², goal at most 10,870 um²), placed at
@@ -128,6 +137,14 @@ group-of-four lookup missed. The testbench step of commit 990f443 failed on
 the RTL before it (199 cycles for 198).
 
 Known weaknesses:
+
+- The top's post-route ECO on the current RTL (runs O3 and Q) routes its
+  changed nets into a window of the north port band (x 290 to 320 um, y
+  180 to 205 um) where detailed routing already left 560 of its 574
+  violations, and its router ends at 4,147 violations, 4,098 of them in
+  that window, with shorts that sign-off reads as setup, hold, slew, port
+  skew, LVS and DRC misses. The cause in the placement of that band was
+  not traced.
 
 - A router session that starts from a routed database applies the clock
   tree's non-default rules (double spacing) to the wires that the first
@@ -244,7 +261,7 @@ Make `build/` a link to a scratch folder first, for example
 | `make cts-top`, `make route-top`, `make final-top` | power grid, scan, placement, clock tree, routing and GDS of the top, on 11 threads (`TOP_THREADS`; the slice's stages run on 6, `THREADS`); detailed routing (iterations 0 to 5; the post-route ECO of `hold-top` then routes the nets of the remaining violations again) took 55 minutes and 29.6 GB in run N of the record Waiting fetch credit (2 hours 8 minutes on 8 threads beside a CI run in run K of the record Write credit route); `final-top` runs `hold-top` first |
 | `make hold-top` | the top's post-route ECO on the routed database, in the chain to the GDS: useful-skew buffers off registers on port paths, SLVT cells for the logic of function-mode paths under 20 ps of setup slack at SS, BUFx4f for BUFx2 and BUFx3 on shift-mode paths under 10 ps, strong drivers for slow pins, a BUFx4f behind a slow delay cell, repeaters on two-pin nets over 78 ps (from 62 ps where the net is 100 um long or runs 40 um on M2 and M3) on each side of a slice crossing, whose middle net takes double spacing, or at the routed wire's point nearest halfway outside the macros, a clock buffer on each port-path register more than 42.2 ps early at SS, delay cells at each hold miss and within 3 ps of zero (to 6 ps; data endpoints listed before the edits, no clock pins), on the slices' return paths (to 9 ps) and, where an endpoint has no setup to give, on the hold path's first input with setup to spare, the clock tree's non-default rules dropped, and only the changed nets and those of the routing stage's violations routed again; the slice's final stage takes out supply vias within 40 nm of an M4 line end |
 | `make eco-top` | an older repair-based post-route ECO of the top (`repair_design` and `repair_timing` under incremental global route, `flow/openroad/top_eco.tcl`), outside the chain to the GDS and outside CI; no run record has run it on the top (record Routed top gives why). The second router session on the violations' nets (`flow/openroad/top_route_again.tcl`) is likewise out of the chain and without a make target; it last ran at commit bf5e82e (record Seventh routed top) |
-| `make -j2 signoff` | rebuilds both levels to GDS, runs `signoff` whole on each (the slice's run beside the top's build, into `build/signoff/wcu_slice`; the top's into `build/signoff/top-whole`; both recorded in `runs/signoff.csv`) and the project's own checks (outside CI; in run P of the record Parallel make run the slice took 1 hour 19 minutes to its views and the top's stages from the power grid to detailed routing 2 hours 39 minutes, and its post-route ECO had run 2 hours 24 minutes when the run was stopped) |
+| `make -j2 signoff` | rebuilds both levels to GDS, runs `signoff` whole on each (the slice's run beside the top's build, into `build/signoff/wcu_slice`; the top's into `build/signoff/top-whole`; both recorded in `runs/signoff.csv`) and the project's own checks (outside CI; in runs P and Q of the record Parallel make run the slice took 1 hour 19 minutes to its views, the top's stages from the power grid to detailed routing 2 hours 39 minutes, its post-route ECO 3 hours 40 minutes, its final stage 3 minutes, its sign-off 34 minutes and the own checks 20 minutes; the command exits nonzero while a sign-off or own check fails) |
 | `make own-checks-slice own-checks-top` | scan shift, SLVT share, utilization, channels, clock layers, the four-state simulation, flat timing, skew and added IR drop |
 | `make checks-selftest` | runs every own check on a bad input, which it must fail |
 | `make handoff` | after `make signoff`: GDS, abstract LEF, Liberty views at SS, TT and FF (late and early), netlists with and without physical cells, SPEF and SDC by mode for both levels, the grade set-up and the clock layer reports, each read back once, with the top's views compared with its flat netlist (see the integration notes) |
