@@ -237,3 +237,6 @@ Exact wait flag.
 What run Q shows: ``make -j2 signoff`` runs to the end on this flow,
 records both levels' sign-off figures, and fails on the top's layout, not
 on the order of its stages. The top of the current RTL is not closed.
+
+CI passed on commit 7bd309c, which adds run Q's record and pending rows
+(``.ci/run`` with an empty home folder, 13 minutes 36 seconds).
